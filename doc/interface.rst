@@ -1,0 +1,460 @@
+Capstan-DRU interface specification
+===================================
+
+This document gives every port and register of ``capstan_dru`` and ``dru_bank``, and the outcome wherever two
+requests meet on one address or resource in one cycle. Cycle numbers refer to the pipeline tables of the
+specification. A transfer on a valid/ready port happens at the rising ``clk`` edge at which both are high.
+
+Top level ports
+---------------
+
+Every budget counts from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - 833 ps
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - asynchronous
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - 330 ps
+     - ingress beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - 330 ps
+     - ingress beat accepted; from a register
+   * - ``in_last``
+     - in
+     - 1
+     - west
+     - 330 ps
+     - 0 on the first beat of a header, 1 on the second
+   * - ``in_data``
+     - in
+     - 512
+     - west
+     - 330 ps
+     - header bits [511:0] on the first beat, [1023:512] on the second
+   * - ``in_key``
+     - in
+     - 104
+     - west
+     - 330 ps
+     - flow key, read on the first beat
+   * - ``in_class``
+     - in
+     - 3
+     - west
+     - 330 ps
+     - cost class, read on the first beat
+   * - ``in_length``
+     - in
+     - 11
+     - west
+     - 330 ps
+     - packet length in bytes, read on the first beat
+   * - ``disp_open``
+     - out
+     - 1
+     - north
+     - 460 ps
+     - dispatch open: engines may announce credits; from a register
+   * - ``disp_valid``
+     - out
+     - 1
+     - north
+     - 460 ps
+     - dispatch beat valid; from a register
+   * - ``disp_last``
+     - out
+     - 1
+     - north
+     - 460 ps
+     - second beat of a dispatched header
+   * - ``disp_engine``
+     - out
+     - 4
+     - north
+     - 460 ps
+     - engine that takes the header
+   * - ``disp_block``
+     - out
+     - 8
+     - north
+     - 460 ps
+     - buffer block of the header, to be given back on return
+   * - ``disp_data``
+     - out
+     - 512
+     - north
+     - 460 ps
+     - header bits, as on ingress
+   * - ``disp_credit``
+     - in
+     - 16
+     - north
+     - 460 ps
+     - one-cycle pulse per engine: one buffer free
+   * - ``retN_valid`` (N = 0..3)
+     - in
+     - 1
+     - north
+     - 460 ps
+     - return beat valid
+   * - ``retN_ready``
+     - out
+     - 1
+     - north
+     - 460 ps
+     - return beat accepted; from a register
+   * - ``retN_last``
+     - in
+     - 1
+     - north
+     - 460 ps
+     - fourth beat of a returned header
+   * - ``retN_block``
+     - in
+     - 8
+     - north
+     - 460 ps
+     - block of the returned header, the same on all four beats
+   * - ``retN_data``
+     - in
+     - 256
+     - north
+     - 460 ps
+     - beat k carries header bits [256*k +: 256]
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - 330 ps
+     - egress beat valid; from a register
+   * - ``out_ready``
+     - in
+     - 1
+     - east
+     - 330 ps
+     - egress beat accepted
+   * - ``out_last``
+     - out
+     - 1
+     - east
+     - 330 ps
+     - second beat of a header
+   * - ``out_data``
+     - out
+     - 512
+     - east
+     - 330 ps
+     - processed header bits, [511:0] on the first beat
+   * - ``ring_clk``
+     - in
+     - 1
+     - south
+     - 10 ns
+     - ring clock, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - south
+     - asynchronous
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - south
+     - 5 ns
+     - ring word valid
+   * - ``ring_in_data``
+     - in
+     - 16
+     - south
+     - 5 ns
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - south
+     - 5 ns
+     - ring word valid, from a register
+   * - ``ring_out_data``
+     - out
+     - 16
+     - south
+     - 5 ns
+     - ring word
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - shift mode
+     - scan shift enable and clock-gate test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - shift mode
+     - holds the reset synchronizers inactive
+   * - ``scan_in``
+     - in
+     - 37
+     - south
+     - shift mode
+     - chains 0 to 11 top ``clk``, 12 top ``ring_clk``, 13 + 6b + i chain i of bank b (i = 5 is its ``ring_clk`` chain)
+   * - ``scan_out``
+     - out
+     - 37
+     - south
+     - shift mode
+     - as ``scan_in``
+
+Handshake rules
+~~~~~~~~~~~~~~~
+
+- ``in_ready``, ``retN_ready``, ``out_valid``, ``disp_valid``, ``disp_open`` and ``ring_out_valid`` come from
+  registers. No ready depends on a valid of the same cycle.
+- A header is two beats in and out, and four beats on a return port. Beats of a header are contiguous on their
+  port; idle cycles between them are allowed on ingress and return ports.
+- ``disp_credit[e]`` must be pulsed only while ``disp_open`` is high, once per free buffer. An engine holds at most
+  15 credits.
+- A return must carry a block that the DRU dispatched to that engine and that has not been returned yet. Any other
+  return is taken and discarded (see Collisions).
+
+Bank ports
+----------
+
+All bank ports lie on the edge that faces the top's logic. A command issued by the commit stage in cycle c (a
+commit or a grant) is on the bank's port in c + 1, in the bank's command register in c + 2, and has taken effect at
+the end of c + 2. A bank output registered at the end of cycle k is on the port in k + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1
+     - clocks
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     - synchronous resets, active low, already synchronized and pipelined by the top; the bank registers each once
+   * - ``wr_valid``, ``wr_last``
+     - in
+     - 1
+     - return beat to the bank; ``wr_last`` on the fourth
+   * - ``wr_slot``
+     - in
+     - 6
+     - slot of the returned block
+   * - ``wr_data``
+     - in
+     - 256
+     - beat data
+   * - ``wr_credit``
+     - out
+     - 1
+     - one-cycle pulse: one write staging entry freed (or one beat discarded); the top starts with ``STAGE_BEATS``
+   * - ``cmd_alloc_valid``, ``cmd_alloc_slot[5:0]``, ``cmd_alloc_head``, ``cmd_alloc_engine[3:0]``,
+       ``cmd_alloc_cost[7:0]``
+     - in
+     - 20
+     - allocate a slot for a committed header
+   * - ``cmd_link_valid``, ``cmd_link_slot[5:0]``, ``cmd_link_block[7:0]``
+     - in
+     - 15
+     - set the successor of a slot
+   * - ``cmd_rel_valid``, ``cmd_rel_slot[5:0]``
+     - in
+     - 7
+     - release a slot: read it out to ``eg_*``
+   * - ``cmd_prom_valid``, ``cmd_prom_slot[5:0]``
+     - in
+     - 7
+     - promote a slot to the head of its flow
+   * - ``cand_valid``, ``cand_slot[5:0]``
+     - out
+     - 7
+     - one-cycle offer of a candidate (head and done)
+   * - ``cand_credit``
+     - in
+     - 1
+     - one-cycle pulse: one candidate queue place freed; the bank starts with ``CAND_DEPTH``
+   * - ``prom_valid``, ``prom_block[7:0]``
+     - out
+     - 9
+     - successor of a released block, to be promoted
+   * - ``done_valid``, ``done_engine[3:0]``, ``done_cost[7:0]``
+     - out
+     - 13
+     - the last beat of an accepted return has reached the bank
+   * - ``eg_valid``, ``eg_last``
+     - out
+     - 1
+     - egress beat; all ``eg_*`` are zero when ``eg_valid`` is low
+   * - ``eg_data``
+     - out
+     - 512
+     - egress beat data
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``, ``ring_out_data[15:0]``
+     - both
+     - 34
+     - ring, through the bank's node
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - both
+     - 6
+     - chains 0 to 4 ``clk``, chain 5 ``ring_clk``
+
+Configuration ring
+------------------
+
+The ring runs on ``ring_clk`` through five nodes in the order top (hop 0), ``u_bank0`` (1), ``u_bank1`` (2),
+``u_bank2`` (3), ``u_bank3`` (4). Each node passes every word through one register, so a word leaves
+``ring_out_*`` five cycles after it entered ``ring_in_*``.
+
+A frame is two words in consecutive cycles with ``ring_in_valid`` high. A valid word that follows a cycle without a
+valid word is a header; the next word, if valid in the next cycle, is its data word. A header without a data word is
+passed on and not acted upon.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - [15:14]
+     - operation: 01 write, 10 read, 11 done, 00 none
+   * - [13:11]
+     - hop count
+   * - [10:8]
+     - zero
+   * - [7:0]
+     - register address
+
+A node that receives a write or read header with hop count 0 acts on it and passes it on with the operation set to
+11. For a write it loads the data word into the register. For a read it replaces the data word by the register's
+value. A node that receives a write or read header with a non-zero hop count passes it on with the count decreased
+by one. Frames with operation 11 or 00 pass unchanged. Writes to read-only or unknown addresses are ignored and reads
+of unknown addresses return zero, but the frame is marked done either way.
+
+Top registers (hop 0)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ENGINE_ENABLE``
+     - read/write
+     - 0xFFFF
+     - bit e enables engine e for selection
+   * - 0x08 + c (c = 0..7)
+     - ``CLASS_COST[c]``
+     - read/write
+     - 0x4020
+     - bits [7:0] base, [15:8] slope of class c
+   * - 0x10
+     - ``DROPPED_BEATS``
+     - read
+     - 0
+     - ingress beats discarded for framing after a core reset, saturating at 0xFFFF
+   * - 0x11
+     - ``FULL_SET_WAITS``
+     - read
+     - 0
+     - commit cycles lost to a full set, saturating at 0xFFFF
+
+Bank registers (hop 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x10
+     - ``STALE_RETURNS``
+     - read
+     - 0
+     - returns discarded because their block was not waiting for one, saturating at 0xFFFF
+
+Status registers are copied from the core about every eight ring cycles, so a read shows a value at most about
+100 ns old. A core reset clears the core's counts, which reach the ring side with the next copy.
+
+Collisions
+----------
+
+Each row names two requests that meet on one address or resource in one cycle, and the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Consecutive headers on one set
+     - The younger header's row is corrected by the bypass from the older header's commit, so it sees the older
+       header's flow or tail. They commit in arrival order, two cycles apart at least.
+   * - A grant against an ingress header of the same flow
+     - Grants are in A cycles and commits in B cycles. A header that commits after the grant of its flow's tail
+       finds the way retired and becomes a new flow (``head`` = 1). One that committed before linked behind the
+       tail, and the link reaches the bank before the release.
+   * - Link against release of the same block
+     - Both travel through the same fixed pipe. The link was issued in an earlier cycle, so it arrives first and the
+       release promotes the new successor.
+   * - Alloc against promotion of the same block
+     - The promotion is issued at least six cycles after the alloc, so the alloc always arrives first.
+   * - Two return ports to one bank
+     - The bank takes one beat a cycle. The bank's arbiter serves whole headers round-robin, starting after the port
+       served last. The other port's beats wait in its buffer, and its ready falls when the buffer is full.
+   * - A staging write against an egress read of one SRAM
+     - The egress read goes first. The staged beat waits and drains in a later cycle.
+   * - A dispatch and a decrement on one engine counter
+     - Both apply in the same cycle: the counter becomes the sum clamped to 0 and 1023.
+   * - Several decrements on one counter
+     - Up to four banks can report in one cycle. All apply together.
+   * - A ring write against core use of that register
+     - The core uses the old value until the copy, which changes every configuration register in one ``clk`` cycle.
+       A select or cost sum in that cycle uses the values before it.
+   * - Returns for blocks not waiting for one
+     - All four beats are taken from the port, discarded in the bank and counted in ``STALE_RETURNS``. The write
+       credit returns at once.
+   * - A credit pulse for an engine at its credit limit
+     - The count stays at 15.
+   * - A beat with ``in_last`` = 1 where a first beat is expected
+     - Taken, discarded and counted in ``DROPPED_BEATS``.

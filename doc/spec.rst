@@ -1,0 +1,436 @@
+Capstan-DRU specification
+=========================
+
+Capstan-DRU is the dispatch and reorder unit of one engine cluster of the network processor. It takes packet
+headers from the parser on the west edge, finds or creates each header's flow, allocates a buffer block for it and
+dispatches it to one of 16 engines on the north edge. Engines return processed headers on four north ports. The
+returned headers are held in four reorder banks and leave on the east edge once they are processed and are the
+oldest header of their flow. One cluster serves one 400GbE port, whose minimum-frame rate of 595.2 Mpps is carried
+at one header per two cycles of the 1.2 GHz core clock.
+
+The design has two levels. ``capstan_dru`` is the top. ``dru_bank`` is the reorder-bank partition, hardened once
+and placed four times: ``u_bank0`` (north-west), ``u_bank1`` (north-east), ``u_bank2`` (south-west) and ``u_bank3``
+(south-east). Block number ``b[7:0]`` lives in bank ``b[7:6]`` at slot ``b[5:0]``.
+
+Ports, registers and the outcome of every collision are given in the interface specification. This document gives
+the operation, the pipeline cycle by cycle, the clocking and reset, the floorplan and the budgets.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Core clock ``clk``
+     - 833 ps
+     - 595.2 Mpps at two cycles a header needs 1.19 GHz
+   * - Header
+     - 1024 bits
+     - two 512-bit beats in and out, four 256-bit beats on a return port
+   * - Buffer blocks
+     - 256, 64 per bank
+     - a block lives about 100 to 250 cycles (dispatch, engine, return, wait, egress), so 256 blocks cover
+       128 headers in flight at full rate with room for engine latencies up to about 400 cycles
+   * - Flow table
+     - 64 sets, 4 ways
+     - two ``fakeram7_64x256``; a way holds a 104-bit key and an 8-bit tail block (112 bits), two ways a row
+   * - Engine counters
+     - 16 of 10 bits
+     - cost is at most 255; 10 bits hold four full-cost headers per engine before saturation
+   * - Engine credits
+     - 16 of 4 bits
+     - an engine may announce up to 15 buffers
+   * - Write staging
+     - ``STAGE_BEATS`` = 6 beats of 256 bits
+     - one beat a cycle into a bank needs the credit loop of 5 cycles covered; the accepted range is 4 to 7
+   * - Candidate queue
+     - ``CAND_DEPTH`` = 4 per bank
+     - covers the credit loop of 4 cycles at one candidate a cycle
+   * - Egress buffer
+     - ``EGRESS_BEATS`` = 12 beats of 512 bits
+     - the release arbiter reserves two beats when it reads a descriptor (g - 2) and gets a place back two cycles
+       after a beat leaves on ``out_*`` (the free pulse crosses the band through one register). Requests every
+       two cycles then hold 12 places at most, so 12 beats keep the full rate with ``out_ready`` high
+   * - Ingress header store
+     - ``HDR_SLOTS`` = 4 headers of two beats
+     - holds a header from its first beat until its second dispatch beat (at most 8 cycles at full rate)
+
+Normal operation
+----------------
+
+Ingress
+~~~~~~~
+
+A header is two 512-bit beats. The first beat (``in_last`` = 0) carries the 104-bit flow key, the 3-bit class and
+the 11-bit length in bytes beside the first 512 data bits. The second beat (``in_last`` = 1) carries the other 512
+data bits. ``in_ready`` comes from a register and never depends on ``in_valid``. Both beats are written into the
+ingress header store, where they stay until they have been dispatched.
+
+Flow lookup and commit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The key is hashed to a 6-bit set with CRC-6 (generator x^6 + x + 1, initial value 0, key bit 103 first, no final
+inversion). The set's row is read from both flow SRAMs. SRAM ``u_flow_lo`` holds ways 0 and 1, ``u_flow_hi`` ways 2
+and 3. Way ``w`` of a row occupies bits ``[112*(w%2) +: 112]``, with the key in the upper 104 bits and the tail
+block in the lower 8. Valid bits are flops.
+
+The commit stage is the one place where flow state changes. For each header it decides:
+
+- Hit, if a valid way of the set holds the key. The flow's tail block T is read from the way. The new block N becomes
+  the tail, ``is_tail[T]`` clears, ``is_tail[N]`` sets, and the bank of T gets ``link(T, N)`` while the bank of N
+  gets ``alloc(N, head = 0)``.
+- Miss, if no valid way holds the key and one way is free. The lowest free way takes the key with tail N,
+  ``is_tail[N]`` sets, and N's bank gets ``alloc(N, head = 1)``.
+- Full set, if no valid way holds the key and all four are valid. The header waits in the commit stage.
+
+The valid bits used are those after any grant in the same cycle, so a flow retired by a grant is never hit (design
+review R1). The descriptor SRAM (``fakeram7_256x32``) takes N's set and way in the commit cycle: bits [5:0] set,
+[7:6] way, [8] written since reset, the rest zero.
+
+A header commits only when it hits or finds a free way, a block is free, some engine is eligible, and its second
+beat has arrived. Otherwise it holds the commit stage, every younger header waits behind it, and ingress fills and
+then holds. No header ever commits before an older one (design review R3).
+
+Block allocation
+~~~~~~~~~~~~~~~~
+
+The free list is a 256-bit bitmap. The next block is the lowest free slot of the first bank, in the order 0, 1, 2,
+3, after the bank of the previous allocation that has a free slot. The rotation spreads blocks over the banks, so
+each bank takes about a quarter of the return beats. A block is free after reset. It leaves the free list at its
+commit and returns in the cycle after its second egress beat has left its bank.
+
+Cost and engine select
+~~~~~~~~~~~~~~~~~~~~~~
+
+The predicted cost of a header is ``min(255, base[class] + ((slope[class] * length) >> 8))``, with 8-bit base and
+slope per class from the configuration registers. Each engine has a 10-bit counter of predicted outstanding work.
+An engine is eligible when it is enabled in ``ENGINE_ENABLE`` and has at least one credit. The select picks the
+eligible engine with the smallest counter, the lowest index on a tie. At commit the winner's counter gains the
+cost (saturating at 1023) and the winner loses one credit. When the owning bank reports the last return beat of a
+header, the engine's counter loses that header's cost (saturating at 0). All changes to one counter in one cycle are
+applied together: ``new = clamp(old + gain - sum of losses, 0, 1023)``.
+
+The select takes two cycles: four minima of four engines in the compare cycle and the minimum of those four in the
+commit cycle, with the counter update. Commits are at least two cycles apart, so the next select always sees the
+previous winner's update. The select runs every cycle pair whether or not a header waits, from the counters and
+credits of its first cycle.
+
+Dispatch
+~~~~~~~~
+
+A committed header is sent as two beats on ``disp_*`` in the two cycles after its commit, with ``disp_engine``
+and ``disp_block`` on both beats and ``disp_last`` on the second. The dispatch bus has no ready: the engine has a
+buffer for the header because it had a credit. ``disp_credit[e]`` is a one-cycle pulse that gives engine ``e`` one
+credit.
+
+Returns
+~~~~~~~
+
+An engine returns the processed header on one of the four return ports as four 256-bit beats with the same
+``retN_block``, ``retN_last`` on the fourth, never interleaved with another header on that port. The return
+crossbar buffers two beats per port, sends each header whole to the bank ``retN_block[7:6]`` and takes one beat a
+cycle into each bank, as the bank's write credits allow. Where several ports hold a header for one bank, the bank's
+arbiter takes them round-robin, starting after the port it served last.
+
+In the bank, a return is accepted if its block is allocated and no return has yet started for it. A return for any
+other block is read and discarded whole, and counted in the bank's ``STALE_RETURNS`` register. Beat ``k`` of an
+accepted return is written to the bank's SRAM ``k`` at the block's slot, through the write staging. On the cycle
+after the last beat of an accepted return reaches the bank's write register, the bank reports ``done_*`` with the
+block's engine and cost.
+
+Ordering and release
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank keeps per block ``busy``, ``head``, ``done``, ``returned``, successor block, successor valid, engine and
+cost in flops. ``done`` sets when the last beat of the block's return has been written to SRAM 3.
+
+- A block that has ``head`` and ``done`` is offered to the top as a candidate, once, when the bank holds a
+  candidate credit. Among several, the bank offers the lowest slot at or after a pointer that moves past each slot
+  it offers.
+- The top queues candidates per bank. When the egress buffer has room for two more beats, its release arbiter takes
+  the queues round-robin, reserves the room, reads the block's descriptor and grants the block two cycles later.
+- At the grant, if ``is_tail[B]`` is set, the flow's valid bit clears and ``is_tail[B]`` clears: the flow is retired
+  in the same cycle. A header of that flow that looked the entry up earlier finds the bit clear at its commit and
+  becomes a new flow.
+- The bank of B gets ``release(B)``. It reads the header out of its four SRAMs. If B has a successor N, the bank sends
+  ``prom(N)``, which the top forwards to N's bank, where ``head[N]`` sets.
+
+The command pipes from the commit stage to each bank have a fixed latency and never stall: a command issued in
+cycle c is on the bank's port in c + 1, in the bank's command register in c + 2, and has taken effect at the end of
+c + 2. So a
+link reaches the bank before the release of the same block, and an alloc before any promotion of that block.
+
+Egress
+~~~~~~
+
+Each bank's egress register drives ``eg_*`` low when idle, so the top merges the four banks by AND-OR. Two top egress
+stages run along the band to the egress buffer at the east edge, whose head drives ``out_*``. Egress beat 0 is SRAM 0
+in bits [255:0] and SRAM 1 in [511:256]; beat 1 is SRAM 2 and SRAM 3. ``out_valid`` comes from a register.
+``out_ready`` can fall in any cycle: every beat in flight has a reserved place in the buffer.
+
+Single-flow rate
+~~~~~~~~~~~~~~~~
+
+Headers of one flow leave one at a time, because the next header of a flow becomes a candidate only after the
+previous one's release has promoted it. From one grant to the next of the same flow takes 12 cycles at best (grant
+g, release in the bank at g + 2, promotion on the bank port at g + 3, on the successor's bank port at g + 5,
+``head`` set at the end of g + 6, candidate on the bank port at g + 8, descriptor read at g + 10, grant at g + 12).
+One flow therefore leaves at most one header in 12 cycles, a sixth of the port rate, and the full rate needs at
+least six flows with headers ready. The sustained workload keeps at least 64
+flows active.
+
+Pipeline
+--------
+
+The flow SRAMs are read and written in alternate cycles. A free-running phase bit splits cycles into read cycles
+(phase A) and commit cycles (phase B). The first cycle after the core reset ends is a read cycle. Flow SRAM reads
+are sampled at the end of A cycles, commits and flow SRAM writes at the end of B cycles, descriptor reads for
+release at the end of A cycles and descriptor writes at the end of B cycles.
+
+Ingress to dispatch
+~~~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the transfer of the first ingress beat. With no contention and the second beat in cycle 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - west input registers
+     - key, class, length and data registered
+   * - 1 (A)
+     - hash
+     - CRC-6 to the set, flow SRAM address, slope times length
+   * - 2 (B)
+     - read
+     - flow SRAM rows registered, cost sum and saturation
+   * - 3 (A)
+     - compare
+     - rows corrected by the bypass, key compare per way, select first half
+   * - 4 (B)
+     - commit
+     - hit or miss, flow and valid update, allocation, select second half and counter update, commands, descriptor
+       write
+   * - 5
+     - dispatch
+     - first dispatch beat on ``disp_*``, second in cycle 6
+
+When cycle 1 is a B cycle, the header waits one cycle in the west input registers and every later cycle moves by
+one: the first dispatch beat is then on ``disp_*`` in cycle 6. The uncontended latency is 5 or 6 cycles against the
+budget of 9.
+
+A row read before the last write to the same set would be stale. Only the header ahead can write between a
+header's read and its commit, because a header that cannot move on from the read stage reads again in the next A
+cycle. The compare stage therefore replaces its row by the row that the last commit wrote when the sets are equal,
+and does so in every A cycle that it waits.
+
+Return to counter decrement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle r is the transfer of a return beat on ``retN_*``. With no contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - r
+     - port register (the port's two-beat buffer)
+   * - r + 1
+     - crossbar: the bank's arbiter picks the beat, which is registered beside the bank
+   * - r + 2
+     - ``wr_*`` at the bank, into its write register
+   * - r + 3
+     - write register into the staging; for the last beat of an accepted return, ``done_valid`` is registered
+   * - r + 4
+     - ``done_*`` at the bank port, registered in the top
+   * - r + 5
+     - counter update at the end of the cycle
+
+A select whose first cycle is r + 6 or later sees the decrement of a last beat transferred in cycle r. With
+contention the beat waits in its port buffer, for other headers to the same bank or for write credits, and the
+decrement moves later by the same number of cycles. The wait is not bounded by the DRU alone, since write credits
+depend on egress reads. A checker of the engine choice must accept the engines that are least for some decrement
+time at or after r + 6 for each outstanding last beat.
+
+Credits
+~~~~~~~
+
+A pulse on ``disp_credit[e]`` in cycle p is registered at the port at the end of p and counted at the end of p + 1.
+A select whose first cycle is p + 2 or later sees it. The credit taken by a commit in cycle c is gone for a select
+starting at c + 1.
+
+Release to egress
+~~~~~~~~~~~~~~~~~
+
+Cycle g is the release grant. It is an A cycle, and the descriptor was read in cycle g - 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - g - 2
+     - descriptor read, the block's queue popped, two egress places reserved
+   * - g
+     - grant in the commit stage, flow retirement
+   * - g + 1
+     - command register in the top, beside the bank
+   * - g + 2
+     - bank command register; SRAM 0 and 1 read; the successor looked up
+   * - g + 3
+     - SRAM 0 and 1 data into the bank egress register; SRAM 2 and 3 read; ``prom_*`` at the bank port
+   * - g + 4
+     - beat 0 on ``eg_*``, into top egress stage 1; beat 1 into the bank egress register
+   * - g + 5
+     - beat 0 in top egress stage 2; beat 1 on ``eg_*``; the block is freed at the end of the cycle
+   * - g + 6
+     - beat 0 into the egress buffer head
+   * - g + 7
+     - first egress beat on ``out_*``, second in g + 8
+
+The arbiter grants at most once in two cycles, which is the egress rate, so beats from different banks never meet
+in the merge (design review R2). The latency is the same from every bank, 7 cycles against the budget of 8.
+
+Collisions in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A grant and a commit never fall in one cycle, since grants are in A cycles and commits in B cycles. A grant in the A
+cycle before a commit is seen by that commit. In the bank, an egress read and a staging drain may want the same SRAM
+in one cycle: the read goes first and the staged beat waits. The staging drains its oldest beat, one a cycle.
+
+Clocks and reset
+----------------
+
+Clocks
+~~~~~~
+
+``clk`` (833 ps) drives every register but the ring's. ``ring_clk`` (10 ns) is asynchronous to it and drives the
+ring nodes' shift stage, their register files and the ring side of their crossings. Configuration crosses to
+``clk`` in ``dru_ring_node`` by a four-phase request and acknowledge, both through two-flop synchronizers, with the
+data held stable in a transfer register while the request is high. Status crosses back the same way, in a
+continuous loop that renews the ring side's copy about every eight ring cycles. These are the only crossings.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the ring side, a transfer is pending after any write to a configuration register, after the ring reset ends, and
+when the core side's ``core_up`` level (synchronized) rises. When a transfer is pending, and request and acknowledge
+are both low, the ring side loads the transfer register from the live registers, clears the pending flag and raises
+the request. The core side copies the transfer register into its registers in one cycle when it sees the request
+high and its acknowledge low, and raises the acknowledge. The ring side drops the request when it sees the
+acknowledge, and the core side drops the acknowledge when it sees the request low.
+
+The core side holds ``cfg_valid``, which clears in reset and sets on the first copy. ``in_ready`` and ``disp_open``
+stay low until it is set. A four-phase handshake has no toggle parity, so neither reset can leave the two sides
+agreeing that nothing is due.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. The top synchronizes each with a two-flop synchronizer in its
+own clock, for assertion and release alike, so every register, the port registers included, changes only on a clock
+edge. In shift mode ``test_mode`` holds both synchronizer outputs inactive.
+
+Core reset, counting from the first ``clk`` edge E0 at which the synchronizer samples ``rst_n`` low:
+
+- E1: the synchronized reset is asserted.
+- E2: the port registers (``in_ready``, ``retN_ready``, ``disp_valid``, ``disp_open``, ``out_valid``) clear. The
+  stretcher holds the synchronized reset for at least 8 cycles, so a pulse of one cycle resets everything.
+- E4: every other ``clk`` register of the top and the four banks is in reset, through a pipeline of the same depth to
+  each of the five instances (two stages: one in the top, one at the bank's port; the top's own copy has the same
+  two). All five leave reset on the same edge (design review R5).
+
+Transfers accepted up to E2 go into logic that is still running and are then discarded by its reset. No port accepts
+a transfer while the logic behind it is in reset. The first cycle after reset ends (the first cycle whose registers
+are out of reset) is a read cycle. ``retN_ready`` rises at the end of that cycle, so a return beat can be taken in
+the next one. ``in_ready`` and ``disp_open`` rise at the end of the cycle in which the configuration copy lands,
+which is at least three ring cycles after reset ends.
+
+A core reset alone clears every flow, block, counter, credit and the configuration copy, and leaves the ring's
+registers as they are. The ring side sees ``core_up`` rise again and sends the configuration.
+
+A ring reset alone, counting ``ring_clk`` edges alike, resets every ring node on the same edge and returns the
+registers to their defaults. The ring side then sends them to the core. A ring word is taken from the first cycle
+after the ring reset ends.
+
+Engines and reset
+~~~~~~~~~~~~~~~~~
+
+``disp_open`` is low in reset and until the configuration has been copied. When it falls, an engine drops every
+header it holds and forgets every credit it has announced. While it is high, the engine announces each free buffer
+by one pulse on its ``disp_credit`` bit. A return for a block that is not waiting for one, for example from before a
+reset, is discarded and counted (design review R4).
+
+Port framing across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset can fall between the two beats of a header at either end. After reset the DRU expects a first beat. A
+beat with ``in_last`` = 1 that arrives where a first beat is expected is taken and discarded, and counted in
+``DROPPED_BEATS``. On egress, a header may be cut after its first beat. The traffic manager must drop an unfinished
+header when a first beat (``out_last`` = 0) follows another first beat.
+
+Test
+~~~~
+
+Modes are ``func`` and ``shift``. In shift mode ``clk`` and ``ring_clk`` both run at 10 ns and ``scan_en`` and
+``test_mode`` are 1. Every flip-flop is a scan flop (``SDFHx1``, with a synchronous reset in front of it where it
+has one). Chains do not mix clock domains and hold at most about 1,000 flops. Each bank has five ``clk`` chains and
+one ``ring_clk`` chain. The top has twelve ``clk`` chains and one ``ring_clk`` chain of its own, and brings out the
+banks' chains, 37 in all. No chain ends on the first stage of a synchronizer.
+
+Clock gates (``ICGx*``, behind ``dru_clock_gate``) have their test pin on ``scan_en``. They gate the bank's staging
+entries, the egress and dispatch data registers and the ingress header store.
+
+Floorplan
+---------
+
+The banks sit in the four corners of a near-square die, flush with its edges. A channel of 10 um separates the two
+north banks, and another the two south banks. Between the pairs runs a band of top logic from the west edge to the
+east edge. ``u_bank0`` and ``u_bank1`` are placed R0 and ``u_bank2`` and ``u_bank3`` MX, so every bank's pin edge
+faces the band.
+
+- West third of the band: ingress, hash, the two flow SRAMs, commit stage, cost and engine select, dispatch.
+- Centre: return crossbar, descriptor SRAM, release arbiter.
+- East third: egress merge, egress buffer and the east port.
+- Dispatch pins on the north edge above ``u_bank0``, return pins above ``u_bank1``, on M7, crossing the north banks,
+  which leave M7 free. Their first and last registers sit on the band's north side.
+- ``in_*`` on the west edge within the band and ``out_*`` on the east edge within the band, on M4 and M6. Ring, test,
+  clock and reset pins on the south edge at the south channel.
+
+The bank is about 145 by 112 um, sized for 54% utilization with its SRAMs. Its four SRAMs stand in two columns at
+its left and right sides, against the far edge, with their pins facing the logic between them. Its pins are on M5
+and M3 along the edge that faces the band, with ``clk`` in the middle. The bank routes signals to M6 and has its grid
+on M1, M2, M5 and M6, with supply pins on M6. The top routes signals to M7 and adds M7, M8 and M9 straps; M8 and M9
+carry power only, and the top's supply pins are its M9 straps.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Cells
+     - bank 19,000 (set by ``STAGE_BEATS`` after the first synthesis); top 20,000 in the requirements, about
+       25,000 by our count of its registers
+   * - SRAMs
+     - 16 ``fakeram7_64x256`` in the banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32`` in the top
+   * - Timing
+     - SS 0.63 V 100 C for setup, FF also for hold, 5% OCV, setup uncertainty 25 ps, hold 10 ps, SRAMs with 10%
+       derate on their typical view
+   * - Threshold voltage
+     - SLVT at most 35% of cells at each level
+   * - Static IR drop
+     - 3% per rail, shared as 1% in the bank and 2% in the top, each SRAM drawing 3 mW
+   * - Latency
+     - ingress to dispatch at most 9 cycles (5 or 6), release grant to egress at most 8 (7)
+   * - Rate
+     - one header per two cycles in and out, with at least 64 active flows
