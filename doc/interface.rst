@@ -245,7 +245,7 @@ Handshake rules
 Bank ports
 ----------
 
-All bank ports lie on the edge that faces the top's logic. A command issued by the commit stage in cycle c (a
+All bank ports lie on the edge that faces the top's logic. Every bank output is zero while its valid is low. A command issued by the commit stage in cycle c (a
 commit or a grant) is on the bank's port in c + 1, in the bank's command register in c + 2, and has taken effect at
 the end of c + 2. A bank output registered at the end of cycle k is on the port in k + 1.
 
@@ -279,7 +279,8 @@ the end of c + 2. A bank output registered at the end of cycle k is on the port 
    * - ``wr_credit``
      - out
      - 1
-     - one-cycle pulse: one write staging entry freed (or one beat discarded); the top starts with ``STAGE_BEATS``
+     - one-cycle pulse: one write staging entry freed, or one beat discarded (on the port in r + 4); one credit a
+       cycle at most, a second one in the same cycle follows in the next; the top starts with ``STAGE_BEATS``
    * - ``cmd_alloc_valid``, ``cmd_alloc_slot[5:0]``, ``cmd_alloc_head``, ``cmd_alloc_engine[3:0]``,
        ``cmd_alloc_cost[7:0]``
      - in
@@ -304,7 +305,8 @@ the end of c + 2. A bank output registered at the end of cycle k is on the port 
    * - ``cand_credit``
      - in
      - 1
-     - one-cycle pulse: one candidate queue place freed; the bank starts with ``CAND_DEPTH``
+     - one-cycle pulse: one candidate queue place freed, counted at the end of the cycle it is on the port; the bank
+       starts with ``CAND_DEPTH``
    * - ``prom_valid``, ``prom_block[7:0]``
      - out
      - 9
@@ -358,6 +360,9 @@ passed on and not acted upon.
      - zero
    * - [7:0]
      - register address
+
+A node rewrites a header (operation set to 11, or hop count lowered) before it knows whether a data word follows.
+Without one, no register is read or written. ``ring_out_data`` is zero while ``ring_out_valid`` is low.
 
 A node that receives a write or read header with hop count 0 acts on it and passes it on with the operation set to
 11. For a write it loads the data word into the register. For a read it replaces the data word by the register's

@@ -135,8 +135,11 @@ crossbar buffers two beats per port, sends each header whole to the bank ``retN_
 cycle into each bank, as the bank's write credits allow. Where several ports hold a header for one bank, the bank's
 arbiter takes them round-robin, starting after the port it served last.
 
-In the bank, a return is accepted if its block is allocated and no return has yet started for it. A return for any
-other block is read and discarded whole, and counted in the bank's ``STALE_RETURNS`` register. Beat ``k`` of an
+In the bank, a return is accepted or discarded at its first beat, in the write register cycle, from the block's
+``busy`` and ``returned`` bits: it is accepted if the block is allocated and no return has yet started for it. The
+other beats follow that decision. A first beat in the cycle in which the alloc of its block takes effect is
+discarded. A discarded return is read whole and counted once in the bank's ``STALE_RETURNS`` register. The bank
+counts the beats of a return itself, so ``wr_last`` must come exactly on the fourth beat. Beat ``k`` of an
 accepted return is written to the bank's SRAM ``k`` at the block's slot, through the write staging. On the cycle
 after the last beat of an accepted return reaches the bank's write register, the bank reports ``done_*`` with the
 block's engine and cost.
@@ -147,9 +150,10 @@ Ordering and release
 Each bank keeps per block ``busy``, ``head``, ``done``, ``returned``, successor block, successor valid, engine and
 cost in flops. ``done`` sets when the last beat of the block's return has been written to SRAM 3.
 
-- A block that has ``head`` and ``done`` is offered to the top as a candidate, once, when the bank holds a
-  candidate credit. Among several, the bank offers the lowest slot at or after a pointer that moves past each slot
-  it offers.
+- A block that has ``head`` and ``done`` is offered to the top as a candidate when the bank holds a candidate
+  credit. ``head`` clears when the block is offered, so it is offered once. Among several, the bank offers the lowest
+  slot at or after a pointer that moves past each slot it offers. The pointer starts at slot 0 and wraps after
+  slot 63.
 - The top queues candidates per bank. When the egress buffer has room for two more beats, its release arbiter takes
   the queues round-robin, reserves the room, reads the block's descriptor and grants the block two cycles later.
 - At the grant, if ``is_tail[B]`` is set, the flow's valid bit clears and ``is_tail[B]`` clears: the flow is retired
@@ -321,7 +325,7 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 On the ring side, a transfer is pending after any write to a configuration register, after the ring reset ends, and
-when the core side's ``core_up`` level (synchronized) rises. When a transfer is pending, and request and acknowledge
+whenever a status copy shows the core's ``cfg_valid`` clear. When a transfer is pending, and request and acknowledge
 are both low, the ring side loads the transfer register from the live registers, clears the pending flag and raises
 the request. The core side copies the transfer register into its registers in one cycle when it sees the request
 high and its acknowledge low, and raises the acknowledge. The ring side drops the request when it sees the
@@ -331,12 +335,25 @@ The core side holds ``cfg_valid``, which clears in reset and sets on the first c
 stay low until it is set. A four-phase handshake has no toggle parity, so neither reset can leave the two sides
 agreeing that nothing is due.
 
+- The core's status request and configuration acknowledge have no reset. Each follows the other side's
+  synchronized signal, so a core reset never cuts a handshake. A request that arrives during a core reset is
+  acknowledged without a copy and is sent again, because the next status copy shows ``cfg_valid`` clear.
+- The stretched core reset (8 cycles, 6.7 ns) is shorter than a ring cycle, so the ring side cannot be relied on to
+  see a reset-status level fall. Carrying ``cfg_valid`` in the status copy avoids a third crossing. After a core
+  reset alone the copy lands 9 to 16 ring cycles later, and after power-up 6 ring cycles later. A second copy of the
+  same values can follow a core reset.
+- A read of a configuration register returns the ring-side value, which can be ahead of the core's copy until the
+  transfer lands. After a core reset the core's copy is zero until the transfer lands.
+- The first status copy after a ring reset is discarded, so status registers read 0 for about the first 16 ring
+  cycles.
+
 Resets
 ~~~~~~
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. The top synchronizes each with a two-flop synchronizer in its
 own clock, for assertion and release alike, so every register, the port registers included, changes only on a clock
-edge. In shift mode ``test_mode`` holds both synchronizer outputs inactive.
+edge. In shift mode ``test_mode`` holds both synchronizer outputs inactive. Only the synchronizer outputs are forced;
+the stretcher and pipeline flops are ordinary scan flops.
 
 Core reset, counting from the first ``clk`` edge E0 at which the synchronizer samples ``rst_n`` low:
 
@@ -354,7 +371,7 @@ the next one. ``in_ready`` and ``disp_open`` rise at the end of the cycle in whi
 which is at least three ring cycles after reset ends.
 
 A core reset alone clears every flow, block, counter, credit and the configuration copy, and leaves the ring's
-registers as they are. The ring side sees ``core_up`` rise again and sends the configuration.
+registers as they are. The ring side sees ``cfg_valid`` clear in the next status copy and sends the configuration.
 
 A ring reset alone, counting ``ring_clk`` edges alike, resets every ring node on the same edge and returns the
 registers to their defaults. The ring side then sends them to the core. A ring word is taken from the first cycle
@@ -386,7 +403,7 @@ one ``ring_clk`` chain. The top has twelve ``clk`` chains and one ``ring_clk`` c
 banks' chains, 37 in all. No chain ends on the first stage of a synchronizer.
 
 Clock gates (``ICGx*``, behind ``dru_clock_gate``) have their test pin on ``scan_en``. They gate the bank's staging
-entries, the egress and dispatch data registers and the ingress header store.
+entries and egress register, the top's egress and dispatch data registers and the ingress header store.
 
 Floorplan
 ---------

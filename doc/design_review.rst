@@ -1,0 +1,118 @@
+Capstan-DRU design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the
+plan. A second review of the plan, by reading alone, added cases C1 to C4. Rows D1 onwards were found while we
+wrote the specification and the RTL. Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless another
+test is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A grant retires a single-block flow while a header of that flow is in key compare. The header commits as a hit
+       behind the released block, its link is never acted on and the new block leaks. Repeated, every block is lost.
+     - high
+     - Hit or miss is decided in the commit cycle against the valid bits after any grant. A retired way makes the
+       header a new flow with ``head`` = 1.
+     - commit pipeline model (grant in every stage of a same-flow header); run ``r1``
+   * - R2
+     - Grants in consecutive cycles to two banks make their egress beats meet in the merge, or two grants to one bank
+       meet in its egress register.
+     - high
+     - At most one grant in two cycles; grants only in read cycles.
+     - run ``r2`` (egress burst with ingress idle); assertion in the egress merge that one bank drives a beat at most
+   * - R3
+     - A commit that fails for lack of a credit is replayed behind a younger header of the same flow, which then
+       leaves first. A full set or no free block does the same.
+     - high
+     - A failed commit holds the commit stage and every younger header waits. A waiting header reads its row again.
+     - commit pipeline model; run ``r3`` (back-to-back headers of one flow under each cause)
+   * - R4
+     - A core reset alone clears the credits while engines keep their buffers, and a header held across the reset
+       returns to a block given to a new header.
+     - high
+     - ``disp_open`` from a register, low in reset and until the configuration is copied. Engines drop held headers
+       and forget credits when it falls. Returns for blocks not waiting are discarded and counted.
+     - run ``r4`` (reset in mid-traffic, stale return, transfer in the first allowed cycle); run ``errors``
+   * - R5
+     - A one-cycle reset pulse reaches the banks a cycle after the top, which grants a candidate the bank still
+       offers from before the reset. Ring nodes leave reset on different edges and treat one word differently.
+     - high
+     - The same reset pipeline depth to all five instances, the top's own copy included, and a stretched reset.
+     - run ``r5`` (one-cycle pulses of ``rst_n`` and ``ring_rst_n`` in mid-traffic)
+   * - R6
+     - Handshake ports stay live while the reset synchronizer catches up, so neighbours complete transfers that the
+       reset then discards.
+     - medium
+     - Superseded by C2. Port registers now clear at a fixed edge (E2) before the logic behind them enters reset
+       (E4), so every transfer a port takes reaches logic that is still running, and is discarded with it.
+     - assertions in every run: no transfer after E2 until the port reopens
+   * - R7
+     - The top needs more cells than the 20,000 estimate (header store, 512-bit pipelines, egress buffer).
+     - medium
+     - The plan carries about 25,000 for the top; the locked ceiling of 40,000 is unchanged. Counted at the first
+       synthesis.
+     - first synthesis run record
+   * - C1
+     - After a core reset alone with an even number of earlier configuration writes, a toggle-qualified transfer
+       leaves both toggles equal, so the core never copies the configuration and ``in_ready`` stays low. A ring reset
+       alone has the same fault.
+     - high
+     - The transfer is a four-phase request and acknowledge with no parity. The ring side sends the whole
+       configuration after its own reset and whenever the core's reset-status level rises.
+     - run ``r5`` (each reset alone after an even and an odd number of writes)
+   * - C2
+     - Port valids and readies gated by an asynchronously asserted reset fall inside a running neighbour's setup
+       window, which can leave it metastable or split.
+     - high
+     - Reset assertion is synchronized too. Port registers clear on a clock edge, one pipeline stage before the
+       logic behind them. No output depends on a reset input without a register.
+     - reset runs ``r4`` and ``r5`` with the edge numbers of the specification; the top's timing has no path from
+       ``rst_n`` to an output
+   * - C3
+     - A core reset between the two beats of a header misframes ingress (the second beat is taken as a first) and
+       egress (the traffic manager pairs beats of two headers).
+     - medium
+     - A beat with ``in_last`` = 1 where a first beat is expected is discarded and counted. The traffic manager drops
+       an unfinished header when another first beat follows.
+     - run ``r4`` (reset between beats at both ends)
+   * - C4
+     - The counter decrement follows ``retN_last`` by a delay that grows with return contention, so a checker with
+       a fixed delay predicts another engine than the RTL picks.
+     - low
+     - The decrement is specified at the bank's report, at least six cycles after the last beat's transfer. The
+       checker accepts any engine that is least for some decrement time in that window.
+     - run ``select`` (exact choices without contention) and the select check of every run
+   * - D1
+     - Flow SRAM reads and writes of consecutive headers meet on one SRAM in one cycle when headers arrive an odd
+       number of cycles apart.
+     - high
+     - A phase bit splits cycles into read and commit cycles. A header that reaches the hash stage in a commit cycle
+       waits one cycle.
+     - commit pipeline model; runs ``workload`` and ``latency``
+   * - D2
+     - An egress buffer of eight beats with room reserved at the descriptor read holds up the release arbiter at full
+       rate, since the reservation lives twelve cycles.
+     - medium
+     - ``EGRESS_BEATS`` = 12.
+     - run ``workload`` (``out_cycles_per_header``)
+   * - D3
+     - A bank's write port takes one beat a cycle, a quarter of a header, so blocks allocated from one bank cap the
+       return rate at one header in four cycles.
+     - medium
+     - Allocation rotates over the banks.
+     - run ``workload``
+   * - D4
+     - With 64 or more active flows hashed into 64 sets of four ways, a fifth active flow in one set is likely, and
+       its header holds ingress until a flow of that set retires.
+     - medium
+     - None in the design: the set count and ways are fixed by the requirements. The loss is measured and printed.
+     - run ``workload`` (``full_set_wait_cycles``)
