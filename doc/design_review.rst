@@ -58,8 +58,9 @@ test is named.
    * - R7
      - The top needs more cells than the 20,000 estimate (header store, 512-bit pipelines, egress buffer).
      - medium
-     - The plan carries about 25,000 for the top; the locked ceiling of 40,000 is unchanged. Counted at the first
-       synthesis.
+     - The plan carries about 25,000 for the top; the locked ceiling of 40,000 is unchanged. The first synthesis
+       gave 48,319 cells at the top (19,033 flops, 7,219 of them in the egress buffer and stages), over every
+       estimate and under the 60,000 that sign-off allows a synthesized netlist. Still open.
      - first synthesis run record
    * - C1
      - After a core reset alone with an even number of earlier configuration writes, a toggle-qualified transfer
@@ -116,3 +117,16 @@ test is named.
      - medium
      - None in the design: the set count and ways are fixed by the requirements. The loss is measured and printed.
      - run ``workload`` (``full_set_wait_cycles``)
+   * - D5
+     - The stretched core reset (8 cycles, 6.7 ns) is shorter than one ring cycle, so a reset-status level sent to the
+       ring side can be missed, and the core never gets its configuration back.
+     - high
+     - The status copy carries the core's ``cfg_valid``. Any copy that shows it clear starts a transfer. The core's
+       handshake flops have no reset, so a core reset never cuts a handshake.
+     - run ``r5``; the ring node's own tests of each reset alone at every handshake state
+   * - D6
+     - The bank's estimate of 19,000 cells is far above what its function needs (11,383 at the largest staging).
+     - low
+     - ``STAGE_BEATS`` = 7, the nearest to the estimate. The bank's outline is set by its SRAMs and utilization, so
+       the smaller count does not move the floorplan.
+     - first synthesis run record

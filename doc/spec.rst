@@ -44,8 +44,9 @@ Main sizes
      - 16 of 4 bits
      - an engine may announce up to 15 buffers
    * - Write staging
-     - ``STAGE_BEATS`` = 6 beats of 256 bits
-     - one beat a cycle into a bank needs the credit loop of 5 cycles covered; the accepted range is 4 to 7
+     - ``STAGE_BEATS`` = 7 beats of 256 bits
+     - one beat a cycle into a bank needs the credit loop of 5 cycles covered, so 6 would do; the accepted range is
+       4 to 7, and 7 brings the bank nearest its estimate of 19,000 cells (first synthesis: 11,383 cells at 7)
    * - Candidate queue
      - ``CAND_DEPTH`` = 4 per bank
      - covers the credit loop of 4 cycles at one candidate a cycle
@@ -426,6 +427,72 @@ its left and right sides, against the far edge, with their pins facing the logic
 and M3 along the edge that faces the band, with ``clk`` in the middle. The bank routes signals to M6 and has its grid
 on M1, M2, M5 and M6, with supply pins on M6. The top routes signals to M7 and adds M7, M8 and M9 straps; M8 and M9
 carry power only, and the top's supply pins are its M9 straps.
+
+Partition budgets
+-----------------
+
+The bank's port budgets split each cycle that crosses its pin edge between the top and the bank. A budget is the
+share of the cycle outside the bank, counted like the top's own budgets from the mean clock arrival at the registers
+of the level being timed. The bank keeps the rest, less 25 ps of setup uncertainty. Every minimum delay is 0, so each
+level meets hold on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Outside
+     - Inside
+     - Top side
+   * - ``wr_valid``, ``wr_last``, ``wr_slot``, ``wr_data``, ``cmd_*``, ``rst_n``
+     - in
+     - 330 ps
+     - 478 ps
+     - register beside the bank, within 40 um of its pins
+   * - ``cand_credit``
+     - in
+     - 500 ps
+     - 308 ps
+     - candidate queue, in the band
+   * - ``wr_credit``, ``cand_valid``, ``cand_slot``, ``prom_*``, ``done_*``
+     - out
+     - 500 ps
+     - 308 ps
+     - crossbar credit count, candidate queue, promotion and done registers, in the band
+   * - ``eg_valid``, ``eg_last``, ``eg_data``
+     - out
+     - 500 ps
+     - 308 ps
+     - egress stage 1 in the east third, behind the AND-OR merge of the four banks
+   * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
+     - in, out
+     - 5 ns of ``ring_clk``
+     - 4,975 ps
+     - previous or next ring node
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - in, out
+     - 40% of the clock
+     - 60% less 25 ps
+     - top scan ports, no register; test controls are constant in each mode
+
+The floorplan is about 298 by 304 um, with 144 by 111 um banks in the corners and an 83 um band between them. The
+figures below are at the slow corner with 5% derate.
+
+- The top registers return beats (r + 1), commands (c + 1) and its reset stage beside each bank. Such a register
+  reaches the pin in about 110 ps: 65 ps clock to output, one buffer of 35 ps and 40 um of wire. The 330 ps leave
+  220 ps for skew between the two levels' clock trees and for repair. The bank registers these ports right behind
+  its pins, using about 60 ps of its 478 ps.
+- Every other top register lies within 250 um of the pins. The longest run is from ``eg_data`` of ``u_bank0`` and
+  ``u_bank2`` to egress stage 1, about 170 ps with three repeaters on M5 and M6, plus about 50 ps for the AND-OR
+  merge and 30 ps for setup. That is about 250 ps of the top's 500 ps. The rest covers detours of 2,048 egress wires.
+- Bank outputs come straight from registers. At the first placement the slowest (``eg_data``) take about 230 ps of
+  the bank's 308 ps, because the egress pins sit up to 50 um from their registers.
+- Each ring node passes a word through one register, so the ring takes half a ``ring_clk`` period on each side.
+- In shift mode the functional ports keep the same budgets in picoseconds against 10 ns clocks, and scan ports get
+  4 ns.
+
+330 + 478 + 25 = 833 ps and 500 + 308 + 25 = 833 ps. Flat timing across both levels checks the split, which neither
+level's sign-off judges.
 
 Budgets
 -------

@@ -2,7 +2,7 @@
 package dru_pkg;
 
   // BUFFER SIZES
-  localparam int STAGE_BEATS  = 6;   // bank write staging, 4 to 7
+  localparam int STAGE_BEATS  = 7;   // bank write staging, 4 to 7
   localparam int CAND_DEPTH   = 4;   // top candidate queue per bank
   localparam int EGRESS_BEATS = 12;  // egress buffer at the east edge
   localparam int HDR_SLOTS    = 4;   // ingress header store, in headers

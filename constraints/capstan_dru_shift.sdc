@@ -1,0 +1,13 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# TEST CONTROLS
+# Shift mode: every flop takes its scan input and the clock gates are held open.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode holds both reset synchronizers inactive during shift.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] capstan_dru_common.sdc]

@@ -1,0 +1,8 @@
+date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_without_buffers
+2026-12-20,first-synthesis,dru_bank,synthesis,137.1,0.0,,,,8031.9,10753,10736
+2026-12-20,first-synthesis-stage-beats-4,dru_bank,synthesis,172.9,0.0,,,,7838.5,10204,10191
+2026-12-20,first-synthesis-stage-beats-5,dru_bank,synthesis,162.5,0.0,,,,7925.4,10470,10453
+2026-12-20,first-synthesis-stage-beats-7,dru_bank,synthesis,156.8,0.0,,,,8131.2,11383,11367
+2026-12-20,first-synthesis,capstan_dru,synthesis,-46.5,-4493.6,,,,11952.3,48319,48306
+2026-12-20,first-synthesis-given-clock,dru_bank,synthesis,-38.0,-1221.4,,,,8036.5,12234,12228
+2026-12-20,first-synthesis-given-clock,capstan_dru,synthesis,-47.4,-4482.1,,,,11886.7,48984,48971

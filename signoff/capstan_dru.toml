@@ -1,0 +1,35 @@
+include = "signoff/capstan_dru.limits.toml"
+design = "designs/capstan_dru.json"
+
+[files]
+synth = "build/capstan_dru/synth/capstan_dru.v"
+def = "build/capstan_dru/final/capstan_dru.def"
+gds = "build/capstan_dru/final/capstan_dru.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/capstan_dru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/capstan_dru_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "dru_bank"
+lef = "build/dru_bank/views/dru_bank.lef"
+gds = "build/dru_bank/final/dru_bank.gds"
+lib = { slow = "build/dru_bank/views/dru_bank_slow.lib", typical = "build/dru_bank/views/dru_bank_typical.lib", fast = "build/dru_bank/views/dru_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
