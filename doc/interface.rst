@@ -305,8 +305,8 @@ the end of c + 2. A bank output registered at the end of cycle k is on the port 
    * - ``cand_credit``
      - in
      - 1
-     - one-cycle pulse: one candidate queue place freed, counted at the end of the cycle it is on the port; the bank
-       starts with ``CAND_DEPTH``
+     - one-cycle pulse: one candidate queue place freed, on the port in the cycle of the descriptor read (g - 2) and
+       counted at the end of that cycle; the bank starts with ``CAND_DEPTH``
    * - ``prom_valid``, ``prom_block[7:0]``
      - out
      - 9
@@ -463,3 +463,8 @@ Each row names two requests that meet on one address or resource in one cycle, a
      - The count stays at 15.
    * - A beat with ``in_last`` = 1 where a first beat is expected
      - Taken, discarded and counted in ``DROPPED_BEATS``.
+   * - A return whose ``retN_block`` changes after its first beat
+     - All beats go to the first beat's bank, each with its own slot bits.
+   * - A core reset between E2 and E4 with egress beats in flight
+     - ``out_valid`` is held low and beats that reach the egress buffer in that window are dropped, so a header can
+       be cut after its first beat.

@@ -52,9 +52,10 @@ Main sizes
      - covers the credit loop of 4 cycles at one candidate a cycle
    * - Egress buffer
      - ``EGRESS_BEATS`` = 12 beats of 512 bits
-     - the release arbiter reserves two beats when it reads a descriptor (g - 2) and gets a place back two cycles
-       after a beat leaves on ``out_*`` (the free pulse crosses the band through one register). Requests every
-       two cycles then hold 12 places at most, so 12 beats keep the full rate with ``out_ready`` high
+     - the release arbiter reserves two beats when it picks a candidate (g - 3). A beat that leaves on ``out_*`` in
+       cycle x sends a free pulse across the band through one register, and the arbiter counts it in the cycle it
+       arrives, for a decision in x + 1. A reservation then lives 12 cycles, so 12 beats keep the full rate with
+       ``out_ready`` high
    * - Ingress header store
      - ``HDR_SLOTS`` = 4 headers of two beats
      - holds a header from its first beat until its second dispatch beat (at most 8 cycles at full rate)
@@ -132,9 +133,11 @@ Returns
 
 An engine returns the processed header on one of the four return ports as four 256-bit beats with the same
 ``retN_block``, ``retN_last`` on the fourth, never interleaved with another header on that port. The return
-crossbar buffers two beats per port, sends each header whole to the bank ``retN_block[7:6]`` and takes one beat a
-cycle into each bank, as the bank's write credits allow. Where several ports hold a header for one bank, the bank's
-arbiter takes them round-robin, starting after the port it served last.
+crossbar buffers two beats per port, sends each header whole to the bank ``retN_block[7:6]`` of its first beat and
+takes one beat a cycle into each bank, as the bank's write credits allow. A header starts only when the bank holds a
+write credit, and the bank then serves that port until the beat with ``retN_last``. Where several ports hold a header
+for one bank, the bank's arbiter takes them round-robin, starting after the port it served last (port 0 first after
+reset). The release arbiter likewise serves bank 0 first after reset.
 
 In the bank, a return is accepted or discarded at its first beat, in the write register cycle, from the block's
 ``busy`` and ``returned`` bits: it is accepted if the block is allocated and no return has yet started for it. The
@@ -281,8 +284,10 @@ Cycle g is the release grant. It is an A cycle, and the descriptor was read in c
 
    * - Cycle
      - Work
+   * - g - 3
+     - release arbiter picks a bank, pops its queue, reserves two egress places; request registered
    * - g - 2
-     - descriptor read, the block's queue popped, two egress places reserved
+     - descriptor read; ``cand_credit`` to the bank
    * - g
      - grant in the commit stage, flow retirement
    * - g + 1
