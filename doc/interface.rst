@@ -400,7 +400,8 @@ Top registers (hop 0)
      - ``FULL_SET_WAITS``
      - read
      - 0
-     - commit cycles lost to a full set, saturating at 0xFFFF
+     - commit (B) cycles in which the header in the commit stage has no hit and four valid ways, whether or not
+       something else also holds it, saturating at 0xFFFF
 
 Bank registers (hop 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,6 +464,8 @@ Each row names two requests that meet on one address or resource in one cycle, a
      - The count stays at 15.
    * - A beat with ``in_last`` = 1 where a first beat is expected
      - Taken, discarded and counted in ``DROPPED_BEATS``.
+   * - A beat with ``in_last`` = 0 where a second beat is expected
+     - Taken as the second beat. ``in_ready`` stays high while a second beat is expected.
    * - A return whose ``retN_block`` changes after its first beat
      - All beats go to the first beat's bank, each with its own slot bits.
    * - A core reset between E2 and E4 with egress beats in flight

@@ -93,14 +93,15 @@ review R1). The descriptor SRAM (``fakeram7_256x32``) takes N's set and way in t
 [7:6] way, [8] written since reset, the rest zero.
 
 A header commits only when it hits or finds a free way, a block is free, some engine is eligible, and its second
-beat has arrived. Otherwise it holds the commit stage, every younger header waits behind it, and ingress fills and
+beat was transferred before the commit cycle. Otherwise it holds the commit stage, every younger header waits behind it, and ingress fills and
 then holds. No header ever commits before an older one (design review R3).
 
 Block allocation
 ~~~~~~~~~~~~~~~~
 
 The free list is a 256-bit bitmap. The next block is the lowest free slot of the first bank, in the order 0, 1, 2,
-3, after the bank of the previous allocation that has a free slot. The rotation spreads blocks over the banks, so
+3, after the bank of the previous allocation that has a free slot. After reset the previous allocation counts as
+bank 3, so the first block is block 0. The rotation spreads blocks over the banks, so
 each bank takes about a quarter of the return beats. A block is free after reset. It leaves the free list at its
 commit and returns in the cycle after its second egress beat has left its bank.
 
@@ -108,7 +109,7 @@ Cost and engine select
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The predicted cost of a header is ``min(255, base[class] + ((slope[class] * length) >> 8))``, with 8-bit base and
-slope per class from the configuration registers. Each engine has a 10-bit counter of predicted outstanding work.
+slope per class from the configuration registers as they stand in the cycle of the header's first beat. Each engine has a 10-bit counter of predicted outstanding work.
 An engine is eligible when it is enabled in ``ENGINE_ENABLE`` and has at least one credit. The select picks the
 eligible engine with the smallest counter, the lowest index on a tie. At commit the winner's counter gains the
 cost (saturating at 1023) and the winner loses one credit. When the owning bank reports the last return beat of a
@@ -232,6 +233,10 @@ Cycle 0 is the transfer of the first ingress beat. With no contention and the se
 When cycle 1 is a B cycle, the header waits one cycle in the west input registers and every later cycle moves by
 one: the first dispatch beat is then on ``disp_*`` in cycle 6. The uncontended latency is 5 or 6 cycles against the
 budget of 9.
+
+The compare and commit cycles of a header use one stage register. A header enters it at the end of a B cycle in
+which it is empty or its header commits. While it waits, it repeats the compare in every A cycle, with the bypass and
+the valid bits after that cycle's grant.
 
 A row read before the last write to the same set would be stale. Only the header ahead can write between a
 header's read and its commit, because a header that cannot move on from the read stage reads again in the next A
@@ -373,8 +378,8 @@ Core reset, counting from the first ``clk`` edge E0 at which the synchronizer sa
 Transfers accepted up to E2 go into logic that is still running and are then discarded by its reset. No port accepts
 a transfer while the logic behind it is in reset. The first cycle after reset ends (the first cycle whose registers
 are out of reset) is a read cycle. ``retN_ready`` rises at the end of that cycle, so a return beat can be taken in
-the next one. ``in_ready`` and ``disp_open`` rise at the end of the cycle in which the configuration copy lands,
-which is at least three ring cycles after reset ends.
+the next one. ``in_ready`` and ``disp_open`` rise at the end of the first cycle after the configuration copy
+lands, which is several ring cycles after reset ends.
 
 A core reset alone clears every flow, block, counter, credit and the configuration copy, and leaves the ring's
 registers as they are. The ring side sees ``cfg_valid`` clear in the next status copy and sends the configuration.

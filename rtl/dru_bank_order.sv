@@ -200,14 +200,14 @@ module dru_bank_order
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !alloc_valid || !busy[alloc_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) !link_valid || busy[link_slot] && !successor_valid[link_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || !busy[alloc_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !link_valid || busy[link_slot] && !successor_valid[link_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !release_valid || busy[release_slot] && done[release_slot] && !head[release_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !promote_valid || busy[promote_slot] && !head[promote_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) !finish_valid || busy[finish_slot] && returned[finish_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) !write_valid || write_last == (beat == 2'd3));
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(CAND_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !finish_valid || busy[finish_slot] && returned[finish_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || write_last == (beat == 2'd3));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_BITS'(CAND_DEPTH));
 
 endmodule

@@ -106,7 +106,7 @@ module dru_bank_stage
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !write_valid || (entry_valid & write_pointer) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !drain || head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || (entry_valid & write_pointer) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !drain || head_valid);
 
 endmodule

@@ -124,6 +124,6 @@ module dru_bank_store (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && upper_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_valid && upper_read));
 
 endmodule

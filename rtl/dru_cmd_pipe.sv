@@ -106,10 +106,10 @@ module dru_cmd_pipe
 
   // CHECKS
 
-  one_promotion : assert property (@(posedge clk) disable iff (!rst_n)
+  one_promotion : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (prom_valid & (prom_valid - 4'd1)) == '0);
 
-  promotions_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  promotions_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(prom_valid) == '0 || prom_valid == '0);
 
 endmodule

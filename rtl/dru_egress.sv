@@ -195,15 +195,15 @@ module dru_egress
 
   // CHECKS
 
-  one_bank_drives : assert property (@(posedge clk) disable iff (!rst_n)
+  one_bank_drives : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (eg_valid & (eg_valid - 4'd1)) == '0);
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    idle_bank_low : assert property (@(posedge clk) disable iff (!rst_n)
+    idle_bank_low : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       eg_valid[b] || (!eg_last[b] && eg_data[b] == '0));
   end
 
-  store_within_depth : assert property (@(posedge clk) disable iff (!rst_n)
+  store_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !store_write || (store_valid & write_select) == '0);
 
 endmodule

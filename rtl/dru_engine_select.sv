@@ -223,7 +223,7 @@ module dru_engine_select (
 
   // CHECKS
 
-  commit_in_b_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  commit_in_b_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !commit_valid || (!read_phase && sel_valid));
 
 endmodule

@@ -133,14 +133,14 @@ module dru_release_arb
   // CHECKS
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    queue_within_depth : assert property (@(posedge clk) disable iff (!rst_n)
+    queue_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(cand_valid[b] && queue_count[b] == COUNT_BITS'(CAND_DEPTH)));
   end
 
-  room_within_buffer : assert property (@(posedge clk) disable iff (!rst_n)
+  room_within_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     room <= ROOM_BITS'(EGRESS_BEATS));
 
-  request_in_read_phase : assert property (@(posedge clk) disable iff (!rst_n)
+  request_in_read_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !rel_req_valid || read_phase);
 
 endmodule

@@ -229,11 +229,11 @@ module dru_return_xbar
   // CHECKS
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    credit_within_stage : assert property (@(posedge clk) disable iff (!rst_n)
+    credit_within_stage : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(wr_credit[b] && !take[b] && credit[b] == CREDIT_BITS'(STAGE_BEATS)));
   end
 
-  no_push_when_full : assert property (@(posedge clk) disable iff (!rst_n)
+  no_push_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (push & spare_valid) == '0);
 
 endmodule
