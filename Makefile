@@ -10,6 +10,9 @@ all: synth
 -include flow/layout.mk
 -include tools/sim.mk
 -include model/model.mk
+-include tools/checks.mk
+-include flow/finish.mk
+-include flow/checks.mk
 
 # SIGN-OFF
 # CI holds both levels to the locked limits, the design description and the bench, proves the bank's last

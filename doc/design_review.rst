@@ -130,3 +130,17 @@ test is named.
      - ``STAGE_BEATS`` = 7, the nearest to the estimate. The bank's outline is set by its SRAMs and utilization, so
        the smaller count does not move the floorplan.
      - first synthesis run record
+   * - D7
+     - At power-up the core can leave reset before the ring side has been reset, and copy an unset transfer
+       register on a request left over from power-up. Seen in the four-state check of the synthesized netlist
+       (``in_ready`` unknown for 140 cycles).
+     - medium
+     - The specification requires ``ring_rst_n`` to have been low for five ring cycles before ``rst_n`` is released
+       at power-up. No logic can tell such a request from a real one.
+     - X-after-reset check (RTL and synthesized netlist)
+   * - D8
+     - The top holds about 18,100 ``clk`` flops, so twelve chains would hold 1,508 flops each, over the limit of
+       about 1,000.
+     - medium
+     - Twenty ``clk`` chains at the top; the scan ports grow from 37 to 45.
+     - floorplan check of the placed top; scan shift simulation

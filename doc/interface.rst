@@ -219,13 +219,13 @@ Every budget counts from the mean clock arrival at the port registers.
      - holds the reset synchronizers inactive
    * - ``scan_in``
      - in
-     - 37
+     - 45
      - south
      - shift mode
-     - chains 0 to 11 top ``clk``, 12 top ``ring_clk``, 13 + 6b + i chain i of bank b (i = 5 is its ``ring_clk`` chain)
+     - chains 0 to 19 top ``clk``, 20 top ``ring_clk``, 21 + 6b + i chain i of bank b (i = 5 is its ``ring_clk`` chain)
    * - ``scan_out``
      - out
-     - 37
+     - 45
      - south
      - shift mode
      - as ``scan_in``

@@ -381,6 +381,11 @@ are out of reset) is a read cycle. ``retN_ready`` rises at the end of that cycle
 the next one. ``in_ready`` and ``disp_open`` rise at the end of the first cycle after the configuration copy
 lands, which is several ring cycles after reset ends.
 
+At power-up both resets are low. ``ring_clk`` must run and ``ring_rst_n`` must have been low for at least five
+``ring_clk`` cycles before ``rst_n`` is released, so that the ring side's configuration request is known when the
+core leaves reset. Otherwise the core can copy an unset transfer register, since neither side of the handshake can
+tell a request left over from power-up from a real one.
+
 A core reset alone clears every flow, block, counter, credit and the configuration copy, and leaves the ring's
 registers as they are. The ring side sees ``cfg_valid`` clear in the next status copy and sends the configuration.
 
@@ -410,8 +415,10 @@ Test
 Modes are ``func`` and ``shift``. In shift mode ``clk`` and ``ring_clk`` both run at 10 ns and ``scan_en`` and
 ``test_mode`` are 1. Every flip-flop is a scan flop (``SDFHx1``, with a synchronous reset in front of it where it
 has one). Chains do not mix clock domains and hold at most about 1,000 flops. Each bank has five ``clk`` chains and
-one ``ring_clk`` chain. The top has twelve ``clk`` chains and one ``ring_clk`` chain of its own, and brings out the
-banks' chains, 37 in all. No chain ends on the first stage of a synchronizer.
+one ``ring_clk`` chain, about 900 and 50 flops. The top has about 18,100 ``clk`` flops in twenty chains and about
+370 ``ring_clk`` flops in one chain of its own, and brings out the banks' chains, 45 in all. No chain ends on the
+first stage of a synchronizer. Chains are stitched by location, and each chain of odd length ends in an inverter, so
+that no chain inverts from end to end (``SDFHx1`` has only an inverted output).
 
 Clock gates (``ICGx*``, behind ``dru_clock_gate``) have their test pin on ``scan_en``. They gate the bank's staging
 entries and egress register, the top's egress and dispatch data registers and the ingress header store.

@@ -451,8 +451,8 @@ module capstan_dru
     .ring_out_data    (ring_data[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[18:13]),
-    .scan_out         (scan_out[18:13])
+    .scan_in          (scan_in[26:21]),
+    .scan_out         (scan_out[26:21])
   );
 
   dru_bank u_bank1 (
@@ -494,8 +494,8 @@ module capstan_dru
     .ring_out_data    (ring_data[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[24:19]),
-    .scan_out         (scan_out[24:19])
+    .scan_in          (scan_in[32:27]),
+    .scan_out         (scan_out[32:27])
   );
 
   dru_bank u_bank2 (
@@ -537,8 +537,8 @@ module capstan_dru
     .ring_out_data    (ring_data[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[30:25]),
-    .scan_out         (scan_out[30:25])
+    .scan_in          (scan_in[38:33]),
+    .scan_out         (scan_out[38:33])
   );
 
   dru_bank u_bank3 (
@@ -580,13 +580,13 @@ module capstan_dru
     .ring_out_data    (ring_data[4]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[36:31]),
-    .scan_out         (scan_out[36:31])
+    .scan_in          (scan_in[44:39]),
+    .scan_out         (scan_out[44:39])
   );
 
   // SCAN
 
   // The top's own chains 0 to 12 are stitched after placement.
-  assign scan_out[12:0] = '0;
+  assign scan_out[20:0] = '0;
 
 endmodule

@@ -8,7 +8,7 @@ package dru_pkg;
   localparam int HDR_SLOTS    = 4;   // ingress header store, in headers
 
   // SCAN
-  localparam int SCAN_CHAINS      = 37;
+  localparam int SCAN_CHAINS      = 45;
   localparam int BANK_SCAN_CHAINS = 6;
 
 endpackage

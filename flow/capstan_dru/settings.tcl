@@ -1,0 +1,51 @@
+set design capstan_dru
+set netlist_file $::env(NETLIST)
+set sdc_file $::env(SDC)
+set bank_dir [file normalize $::env(BANK_DIR)]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_64x256.lef \
+  $platform_dir/lef/fakeram7_256x32.lef \
+  $bank_dir/abstract/dru_bank.lef]
+set macro_libs [list \
+  $platform_dir/lib/NLDM/fakeram7_64x256.lib \
+  $platform_dir/lib/NLDM/fakeram7_256x32.lib \
+  $bank_dir/abstract/dru_bank_slow.lib]
+
+# FLOOR PLAN
+set channel_width 10.0
+set band_utilization 0.55             ;# ceiling for the band's cells and SRAMs
+set macro_halo 2.0
+set bank_orientations {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX}
+set macro_orientations {R0 MX MY}
+set north_pin_layer M7
+set side_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# TAPS
+set tap_distance 25
+
+# POWER GRID
+set supply_pin_layer M9
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+
+# PLACEMENT
+set place_density 0.62
+set placement_dont_use {DFF* SDFL* SDFHx2* SDFHx3* SDFHx4* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set max_fanout 32
+
+# SCAN
+# Each entry: clock port, number of chains, first scan port bit. Bits 21 to
+# 44 belong to the banks' own chains.
+set scan_chains {
+  {clk 20 0}
+  {ring_clk 1 20}
+}
+set max_chain_length 1000
+set asynchronous_inputs {rst_n ring_rst_n}

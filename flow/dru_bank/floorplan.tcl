@@ -1,0 +1,140 @@
+source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join $flow_dir dru_bank settings.tcl]
+
+read_cell_lefs
+read_slow_liberty [flavours_in_netlist $netlist_file]
+read_verilog $netlist_file
+link_design $design
+read_constraints $sdc_file
+
+# OUTLINE
+# The core is sized from the netlist at the utilization target, counting
+# every flop at the size of its scan flop, two end caps a row and the
+# staggered taps, one per row every two tap distances. Its height is a whole
+# number of row pairs and its width a whole number of 0.432 um steps (eight
+# sites, nine M5 tracks), and the die keeps within the aspect ratio.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area [cell_area_after_scan]
+set macro_area [macro_area]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_area [master_area $tap_master]
+set row_height 0.27
+set width_step 0.432
+
+# The core sits one row inside the south and north edges and four sites
+# inside the west and east edges, so that no rail or strap touches the
+# outline and the supply pins are the M6 straps alone.
+set margin_y $row_height
+set margin_x 0.216
+
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set core_width [expr {$core_height * $aspect_ratio}]
+set taps [expr {($core_height / $row_height) * (2 + $core_width / (2 * $tap_distance))}]
+set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
+set core_height [snap_nearest [expr {sqrt($core_area / $aspect_ratio)}] [expr {2 * $row_height}]]
+set core_width [snap_nearest [expr {$core_area / $core_height}] $width_step]
+while {$core_width + 2 * $margin_x > $aspect_ratio * ($core_height + 2 * $margin_y)} {
+  set core_width [expr {$core_width - $width_step}]
+}
+
+set width [expr {$core_width + 2 * $margin_x}]
+set height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAMS
+# Two columns against the north edge, away from the pins. Egress beat 0 reads
+# SRAM 0 and 1 together and beat 1 reads SRAM 2 and 3, so 0 and 2 share the
+# west column (eg_data[255:0]) and 1 and 3 the east one. The west column is
+# mirrored so that every SRAM has its pin edge towards the logic between them.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort -dictionary $srams]
+if {[llength $srams] != 4} {
+  error "expected four SRAMs, found [llength $srams]"
+}
+
+set sram_master [[ord::get_db] findMaster fakeram7_64x256]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set m4_pitch 0.048
+set north_row_y [expr {floor(($height - $margin_y - $sram_height) / $m4_pitch) * $m4_pitch}]
+set west_x $margin_x
+set east_x [expr {$width - $margin_x - $sram_width}]
+set south_row_y [expr {$north_row_y - $sram_height}]
+
+place_macro -macro_name [lindex $srams 0] -location [list $west_x $north_row_y] -orientation MY -exact
+place_macro -macro_name [lindex $srams 1] -location [list $east_x $north_row_y] -orientation R0 -exact
+place_macro -macro_name [lindex $srams 2] -location [list $west_x $south_row_y] -orientation MY -exact
+place_macro -macro_name [lindex $srams 3] -location [list $east_x $south_row_y] -orientation R0 -exact
+foreach name $srams {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+check_macros $macro_orientations
+
+# PINS
+# Every pin is on the south edge, which faces the band at the top. The egress
+# halves sit under their SRAM columns and the return data and controls between
+# them, with clk fixed at the centre of the edge.
+set m5_pitch 0.048
+set clock_x [expr {0.012 + round(($width / 2 - 0.012) / $m5_pitch) * $m5_pitch}]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0] -force_to_die_boundary
+
+set egress_low {}
+set egress_high {}
+set return_data {}
+set controls {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
+    continue
+  }
+  if {[regexp {^eg_data\[(\d+)\]$} $name -> bit]} {
+    if {$bit < 256} {
+      lappend egress_low $name
+    } else {
+      lappend egress_high $name
+    }
+  } elseif {[string match {wr_data\[*} $name]} {
+    lappend return_data $name
+  } else {
+    lappend controls $name
+  }
+}
+set egress_low [lsort -dictionary $egress_low]
+set egress_high [lsort -dictionary $egress_high]
+set return_data [lsort -dictionary $return_data]
+
+set west_end [expr {0.36 * $width}]
+set east_start [expr {0.64 * $width}]
+set_io_pin_constraint -pin_names $egress_low -region bottom:1-$west_end
+set_io_pin_constraint -pin_names $egress_high -region bottom:$east_start-[expr {$width - 1}]
+set_io_pin_constraint -pin_names [concat $return_data $controls] -region bottom:$west_end-$east_start
+set_io_pin_constraint -pin_names $egress_low -group -order
+set_io_pin_constraint -pin_names $egress_high -group -order
+set_io_pin_constraint -pin_names $return_data -group -order
+place_pins -hor_layers M4 -ver_layers $pin_layers
+
+# REPORT
+set channel [open [report_file floorplan outline.rpt] w]
+puts $channel [format "die_um %.3f %.3f" $width $height]
+puts $channel [format "cell_area_after_scan_um2 %.1f" $cell_area]
+puts $channel [format "macro_area_um2 %.1f" $macro_area]
+puts $channel [format "tap_estimate %d" [expr {round($taps)}]]
+foreach name $srams {
+  set inst [$block findInst $name]
+  puts $channel [format "macro %s %s %.3f %.3f" $name [$inst getOrient] \
+    [expr {[lindex [$inst getLocation] 0] / double($dbu)}] [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
+}
+close $channel
+
+save_stage floorplan

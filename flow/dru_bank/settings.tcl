@@ -1,0 +1,37 @@
+set design dru_bank
+set netlist_file $::env(NETLIST)
+set sdc_file $::env(SDC)
+set macro_lefs [list $platform_dir/lef/fakeram7_64x256.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram7_64x256.lib]
+
+# FLOOR PLAN
+set target_utilization 0.54
+set aspect_ratio 1.3                  ;# width over height
+set macro_halo 2.0                    ;# rows cut around each SRAM
+set macro_orientations {R0 MY}
+set pin_layers {M3 M5}
+set clock_pin_layer M5
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# TAPS
+set tap_distance 25
+
+# POWER GRID
+set supply_pin_layer M6
+
+# PLACEMENT
+set place_density 0.62
+set placement_dont_use {DFF* SDFL* SDFHx2* SDFHx3* SDFHx4* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# SCAN
+# Each entry: clock port, number of chains, first scan port bit.
+set scan_chains {
+  {clk 5 0}
+  {ring_clk 1 5}
+}
+set max_chain_length 1000
+set max_fanout 32
+set asynchronous_inputs {}

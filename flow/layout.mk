@@ -1,0 +1,123 @@
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+include tools/layout.mk
+
+# INPUTS
+BANK_NETLIST ?= $(BUILD)/dru_bank/synth/dru_bank.v
+BANK_SDC ?= constraints/dru_bank_func.sdc
+TOP_NETLIST ?= $(BUILD)/capstan_dru/synth/capstan_dru.v
+TOP_SDC ?= constraints/capstan_dru_func.sdc
+
+LAYOUT_ENV_dru_bank = NETLIST=$(BANK_NETLIST) SDC=$(BANK_SDC)
+LAYOUT_ENV_capstan_dru = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BANK_DIR=$(BUILD)/dru_bank
+
+LAYOUT_COMMON = flow/common/flow.tcl flow/common/scan.tcl
+
+# STAGES
+# Each stage reads the database of the one before and writes its own
+# database, DEF and netlist, so make restarts from the first stage that
+# changed. A change of settings or of the common scripts restarts from the
+# floorplan.
+define layout_stages
+$(BUILD)/$(1)/floorplan/$(1).odb: flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) $(2)
+	$$(call run_layout,$(1),floorplan)
+$(BUILD)/$(1)/scan/$(1).odb: flow/$(1)/scan.tcl $(BUILD)/$(1)/floorplan/$(1).odb
+	$$(call run_layout,$(1),scan)
+$(BUILD)/$(1)/taps/$(1).odb: flow/$(1)/taps.tcl $(BUILD)/$(1)/scan/$(1).odb
+	$$(call run_layout,$(1),taps)
+$(BUILD)/$(1)/grid/$(1).odb: flow/$(1)/grid.tcl $(BUILD)/$(1)/taps/$(1).odb
+	$$(call run_layout,$(1),grid)
+$(BUILD)/$(1)/place/$(1).odb: flow/$(1)/place.tcl $(BUILD)/$(1)/grid/$(1).odb
+	$$(call run_layout,$(1),place)
+$(BUILD)/$(1)/stitch/$(1).odb: flow/$(1)/stitch.tcl $(BUILD)/$(1)/place/$(1).odb
+	$$(call run_layout,$(1),stitch)
+$(BUILD)/$(1)/detail/$(1).odb: flow/$(1)/detail.tcl $(BUILD)/$(1)/stitch/$(1).odb
+	$$(call run_layout,$(1),detail)
+endef
+
+$(eval $(call layout_stages,dru_bank,$(BANK_NETLIST) $(BANK_SDC) constraints/dru_bank_common.sdc))
+$(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/abstract/dru_bank.lef))
+
+# The early constraint check takes the bank's placed DEF.
+BANK_EARLY_INPUT = $(BUILD)/dru_bank/place/dru_bank.def
+$(BUILD)/dru_bank/place/dru_bank.def: $(BUILD)/dru_bank/place/dru_bank.odb ;
+
+$(BUILD)/dru_bank/abstract/dru_bank.lef: flow/dru_bank/abstract.tcl $(BUILD)/dru_bank/detail/dru_bank.odb
+	$(call run_layout,dru_bank,abstract)
+
+# TARGETS
+.PHONY: bank-place bank-layout top-layout layout check-floorplan check-floorplan-top check-floorplan-bad check-flow-bad \
+  layout-checks pictures
+
+bank-place: $(BUILD)/dru_bank/place/dru_bank.odb
+bank-layout: $(BUILD)/dru_bank/detail/dru_bank.odb
+top-layout: $(BUILD)/capstan_dru/detail/capstan_dru.odb
+layout: bank-layout top-layout
+layout-checks: check-floorplan check-floorplan-bad check-flow-bad
+
+# FLOORPLAN CHECKS
+# The check reads a stitched stage. Each bad case edits the bank in one way
+# that the check must refuse, and its name ends in the rule that must fail.
+CHECK_STAGE ?= detail
+FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_bad_*.tcl)
+
+check-floorplan: $(BUILD)/dru_bank/$(CHECK_STAGE)/dru_bank.odb
+	$(call run_layout_check,dru_bank,$(CHECK_STAGE),)
+
+check-floorplan-top: $(BUILD)/capstan_dru/$(CHECK_STAGE)/capstan_dru.odb
+	$(call run_layout_check,capstan_dru,$(CHECK_STAGE),)
+
+check-floorplan-bad: $(BUILD)/dru_bank/$(CHECK_STAGE)/dru_bank.odb
+	@test -n "$(FLOORPLAN_CASES)" || { echo "no bad floorplan cases"; exit 1; }
+	@mkdir -p $(BUILD)/dru_bank/check_bad
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .tcl); log=$(BUILD)/dru_bank/check_bad/$$name.log; \
+	  rule=$${name#floorplan_bad_}; rule=$${rule%%_*}; \
+	  if ($(call run_layout_check,dru_bank,$(CHECK_STAGE),$$case)) > $$log 2>&1; then \
+	    echo "$$case passed the floorplan check"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$rule:" $$log || { echo "$$case did not fail rule $$rule"; tail -5 $$log; exit 1; }; \
+	  echo "$$case fails rule $$rule as expected"; \
+	done
+
+# PICTURES
+PICTURE_DIR ?= doc/pictures
+PICTURE_WIDTH ?= 500
+
+define layout_picture
+$(PICTURE_DIR)/$(1)_placed.png: $(BUILD)/$(1)/detail/$(1).odb scripts/pictures.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$(1)/detail/$(1).def PICTURE_PNG=$$(abspath $$@) \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(2)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/pictures.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	@test -s $$@ || { tail -5 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
+
+$(eval $(call layout_picture,dru_bank,))
+$(eval $(call layout_picture,capstan_dru,$(BUILD)/dru_bank/abstract/dru_bank.lef))
+
+pictures: $(PICTURE_DIR)/dru_bank_placed.png $(PICTURE_DIR)/capstan_dru_placed.png
+
+# FLOW GUARDS
+# Each case breaks the placed bank in one way that a stage must stop on, and
+# the stop must name that fault.
+FLOW_CASES = $(wildcard tests/cases/flow_bad_*.tcl)
+
+check-flow-bad: $(BUILD)/dru_bank/place/dru_bank.odb
+	@test -n "$(FLOW_CASES)" || { echo "no bad flow cases"; exit 1; }
+	@mkdir -p $(BUILD)/dru_bank/flow_bad
+	@for case in $(FLOW_CASES); do \
+	  name=$$(basename $$case .tcl); log=$(BUILD)/dru_bank/flow_bad/$$name.log; \
+	  case $$name in \
+	    *constraint*) expected="match nothing" ;; \
+	    *endpoint*) expected="check_setup is not clean" ;; \
+	    *macro*) expected="illegal macro placement" ;; \
+	    *supply*) expected="supply pins are not connected" ;; \
+	    *) echo "$$case has no expected fault"; exit 1 ;; \
+	  esac; \
+	  if ($(call run_layout_script,dru_bank,$$case)) > $$log 2>&1; then \
+	    echo "$$case passed the flow's guards"; exit 1; \
+	  fi; \
+	  grep -q "$$expected" $$log || { echo "$$case did not stop on '$$expected'"; tail -5 $$log; exit 1; }; \
+	  echo "$$case stops on '$$expected' as expected"; \
+	done

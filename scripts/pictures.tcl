@@ -1,0 +1,20 @@
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef [concat [glob $platform_dir/lef/fakeram7_*.lef] $::env(PICTURE_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros, pins and signal wires only: the rails would cover the cells.
+gui::show "
+  gui::set_display_controls {Nets/Power} visible false
+  gui::set_display_controls {Nets/Ground} visible false
+  gui::set_display_controls {Instances/Physical/*} visible false
+  gui::set_display_controls {Misc/Instances/Names} visible false
+  gui::set_display_controls {Heat Maps/Placement Density} visible true
+  gui::set_heatmap Placement rebuild
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+" false
