@@ -28,7 +28,7 @@ early: $(BANK_EARLY_INPUT) $(TOP_SYNTH)
 	signoff run signoff/dru_bank.toml --early $(BANK_EARLY_INPUT)
 	signoff run signoff/capstan_dru.toml --early $(TOP_SYNTH)
 
-ci: signoff-ci prove-bank early
+ci: signoff-ci prove-bank early layout-checks
 
 # The top reads the bank's views, so the bank is laid out in a make run of its own first.
 signoff:

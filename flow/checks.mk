@@ -1,0 +1,157 @@
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_CHECKS_OUT ?= $(BUILD)/ft
+include tools/checks_layout.mk
+
+# LIBRARIES
+NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
+TIMING_VTS = RVT LVT SLVT
+
+# $(call cell_liberty,TAG): every cell group of the three threshold voltages at one corner
+cell_liberty = $(foreach vt,$(TIMING_VTS),\
+  $(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LAYOUT_CHECKS_OUT)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+SRAM_LIBERTY = $(NLDM_DIR)/fakeram7_64x256.lib $(NLDM_DIR)/fakeram7_256x32.lib
+TIMING_LIBERTY_slow = $(call cell_liberty,SS) $(SRAM_LIBERTY)
+TIMING_LIBERTY_fast = $(call cell_liberty,FF) $(SRAM_LIBERTY)
+CLOCK_GATE_LIBERTY = $(filter $(LAYOUT_CHECKS_OUT)/%,$(TIMING_LIBERTY_slow) $(TIMING_LIBERTY_fast))
+
+# OpenSTA passes no clock edge through a clock gate whose scan enable is held at 1, which leaves every gated
+# register untimed in shift mode. Run-time copies of the sequential libraries drop the condition on that arc,
+# so that the result does not depend on the timer.
+$(LAYOUT_CHECKS_OUT)/liberty/%.lib: $(NLDM_DIR)/%.lib flow/checks.mk
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@grep -q 'cell (ICGx1_ASAP7_75t' $@ || { echo "no clock gate in $@"; rm -f $@; exit 1; }
+	@! grep -q 'when : "(ENA)' $@ || { echo "clock gate condition left in $@"; rm -f $@; exit 1; }
+
+# FLAT TIMING
+# Both levels' final netlists and extracted parasitics as their sign-off runs leave them. A later run of the
+# sign-off command empties its folder, so this follows the full runs directly.
+FLAT_TOP_RUN ?= $(BUILD)/signoff/capstan_dru
+FLAT_BANK_RUN ?= $(BUILD)/signoff/dru_bank
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_BANK_NETLIST ?= $(FLAT_BANK_RUN)/layout/final.v
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_RUN)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_RUN)/parasitics/FF.spef
+FLAT_BANK_SPEF_slow ?= $(FLAT_BANK_RUN)/parasitics/SS.spef
+FLAT_BANK_SPEF_fast ?= $(FLAT_BANK_RUN)/parasitics/FF.spef
+FLAT_SDC_func ?= constraints/capstan_dru_func.sdc
+FLAT_SDC_shift ?= constraints/capstan_dru_shift.sdc
+FLAT_CORNERS = slow fast
+FLAT_MODES = func shift
+FLAT_OUT = $(LAYOUT_CHECKS_OUT)/flat
+
+# $(call flat_env,CORNER,MODE)
+flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+  FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_$(1)) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_LIBERTY="$(TIMING_LIBERTY_$(1))" \
+  FLAT_REPORT_DIR=$(FLAT_OUT)
+
+# $(call flat_session,CORNER,MODE): one session with its log, which sets status on a failure
+define flat_session
+  log=$(FLAT_OUT)/$(2)_$(1).log; code=0; \
+  $(call run_flat_timing,$(1),$(2)) > $$log 2>&1 || code=$$?; \
+  echo "$(2) $(1):"; \
+  grep -h -E '^(setup|hold)_(wns|tns)_ps|^FLAT TIMING' $$log || true; \
+  if [ $$code -ne 0 ]; then \
+    grep -q '^FLAT TIMING FAIL' $$log || grep -h -m 3 '^Error' $$log || tail -n 5 $$log; \
+    echo "see $$log"; status=1; \
+  fi;
+endef
+
+.PHONY: flat-timing flat-timing-bad check-targets check-targets-bad
+
+flat-timing: $(CLOCK_GATE_LIBERTY)
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(corner),$(mode)))) \
+	exit $$status
+
+# Each case must stop the run with its own message: a bank netlist whose module is not dru_bank, a missing
+# parasitics file, and a setup uncertainty that leaves no room in the cycle.
+FLAT_BAD_OUT = $(LAYOUT_CHECKS_OUT)/flat_bad
+
+# $(call flat_bad_case,NAME,OVERRIDES,MESSAGE)
+define flat_bad_case
+  log=$(FLAT_BAD_OUT)/$(1).log; \
+  if ($(MAKE) --no-print-directory -f flow/checks.mk flat-timing PLATFORM_DIR=$(PLATFORM_DIR) \
+      FLAT_OUT=$(FLAT_BAD_OUT)/$(1) FLAT_CORNERS=slow FLAT_MODES=func $(2)) > $$log 2>&1; then \
+    echo "FAIL $(1) passed flat timing"; exit 1; \
+  fi; \
+  grep -q "$(3)" $$log || { echo "FAIL $(1) did not stop on '$(3)'"; tail -n 5 $$log; exit 1; }; \
+  echo "$(1) stops on '$(3)' as expected";
+endef
+
+flat-timing-bad: $(CLOCK_GATE_LIBERTY)
+	@mkdir -p $(FLAT_BAD_OUT)
+	@$(call flat_bad_case,flat_bad_bank_module,FLAT_BANK_NETLIST=tests/cases/flat_bad_bank_module.v,does not link)
+	@$(call flat_bad_case,flat_bad_missing_spef,FLAT_BANK_SPEF_slow=$(FLAT_BAD_OUT)/missing.spef,is missing or empty)
+	@$(call flat_bad_case,flat_bad_uncertainty,FLAT_SDC_func=tests/cases/flat_bad_uncertainty.sdc,^setup_wns_ps -)
+
+# TARGETS
+# The routed database of each level with its extracted parasitics, and the bank's slow view for the top.
+TARGETS_OUT = $(LAYOUT_CHECKS_OUT)/targets
+TARGETS_DB_dru_bank ?= $(BUILD)/dru_bank/final/dru_bank.odb
+TARGETS_DB_capstan_dru ?= $(BUILD)/capstan_dru/final/capstan_dru.odb
+TARGETS_PARASITICS_dru_bank ?= $(BUILD)/dru_bank/final/dru_bank.spef
+TARGETS_PARASITICS_capstan_dru ?= $(BUILD)/capstan_dru/final/capstan_dru.spef
+TARGETS_BANK_VIEW ?= $(BUILD)/dru_bank/views/dru_bank_slow.lib
+TARGETS_LIBERTY_dru_bank = $(TIMING_LIBERTY_slow)
+TARGETS_LIBERTY_capstan_dru = $(TIMING_LIBERTY_slow) $(TARGETS_BANK_VIEW)
+
+# $(call targets_env,LEVEL,EDIT)
+targets_env = TARGETS_LEVEL=$(1) TARGETS_DB=$(TARGETS_DB_$(1)) TARGETS_PARASITICS=$(TARGETS_PARASITICS_$(1)) \
+  TARGETS_SDC=constraints/$(1)_func.sdc TARGETS_LIBERTY="$(TARGETS_LIBERTY_$(1))" \
+  TARGETS_REPORT=$(TARGETS_OUT)/$(1)$(if $(2),_$(basename $(notdir $(2)))).rpt TARGETS_EDIT=$(2) \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+
+# $(call targets_level,LEVEL): one level with its log, which sets status on a failure
+define targets_level
+  log=$(TARGETS_OUT)/$(1).log; code=0; \
+  $(call run_check_targets,$(1),) > $$log 2>&1 || code=$$?; \
+  grep -h -E '^(PASS|FAIL|TARGETS|band) |registers, latency' $$log || true; \
+  if [ $$code -ne 0 ]; then \
+    grep -h -m 3 '^Error' $$log || true; echo "see $$log"; status=1; \
+  fi;
+endef
+
+check-targets: $(CLOCK_GATE_LIBERTY)
+	@mkdir -p $(TARGETS_OUT)
+	@status=0; \
+	$(call targets_level,dru_bank) \
+	$(call targets_level,capstan_dru) \
+	exit $$status
+
+# Each case targets_bad_LEVEL_RULE.tcl (LEVEL bank or top) edits one level's database in memory, and the check
+# must then fail that rule, which the unedited level passes.
+TARGETS_BAD_CASES = $(wildcard tests/cases/targets_bad_*.tcl)
+case_level = $(if $(filter targets_bad_bank_%,$(1)),dru_bank,$(if $(filter targets_bad_top_%,$(1)),capstan_dru))
+case_rule = $(word 4,$(subst _, ,$(1)))
+
+# $(call targets_bad_case,FILE,NAME,LEVEL,RULE)
+define targets_bad_case
+  test -n "$(3)" || { echo "FAIL $(1) names no level"; exit 1; }; \
+  good=$(TARGETS_OUT)/$(3).log; bad=$(TARGETS_OUT)/$(2).log; \
+  if ! grep -q "^PASS $(4):" $$good || grep -q "^FAIL $(4):" $$good; then \
+    echo "FAIL $(3) does not pass rule $(4) unedited, see $$good"; exit 1; \
+  fi; \
+  if ($(call run_check_targets,$(3),$(1))) > $$bad 2>&1; then \
+    echo "FAIL $(1) passed the target checks"; exit 1; \
+  fi; \
+  grep -h "^FAIL $(4):" $$bad || { echo "FAIL $(1) did not fail rule $(4)"; tail -n 5 $$bad; exit 1; }; \
+  echo "$(1) fails rule $(4) as expected";
+endef
+
+check-targets-bad: $(CLOCK_GATE_LIBERTY)
+	@test -n "$(TARGETS_BAD_CASES)" || { echo "no bad target cases in tests/cases"; exit 1; }
+	@mkdir -p $(TARGETS_OUT)
+	@status=0; \
+	$(call targets_level,dru_bank) \
+	$(call targets_level,capstan_dru) \
+	$(foreach case,$(TARGETS_BAD_CASES),$(call targets_bad_case,$(case),$(basename $(notdir $(case))),$(call \
+	  case_level,$(basename $(notdir $(case)))),$(call case_rule,$(basename $(notdir $(case))))))

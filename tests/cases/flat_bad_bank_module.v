@@ -1,0 +1,3 @@
+module dru_bank_spare (clk);
+  input clk;
+endmodule

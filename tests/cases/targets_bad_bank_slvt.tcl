@@ -1,0 +1,10 @@
+# Every RVT and LVT cell of the bank swapped for its SLVT twin
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
+    set master [$db findMaster $twin]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+    }
+  }
+}
