@@ -1,0 +1,69 @@
+# SIMULATION
+
+SIM_OUT ?= build/t
+SIM_THREADS ?= 4
+SIM_CLOCK_NS ?= 0.833
+SIM_SEED ?= 1
+
+SIM_RTL = rtl/dru_pkg.sv $(filter-out rtl/dru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS = sim/fakeram7_64x256.v sim/fakeram7_256x32.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_BENCH = model/dru_ref_pkg.sv tb/dru_tb_pkg.sv tb/capstan_dru_tb.sv
+SIM_RUNS = workload latency r1 r2 r3 r4 r5 backpressure select config errors
+
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-TIMESCALEMOD
+
+# A run passes when it exits 0 and its last line, apart from the simulator's closing report, is BENCH PASS.
+define sim_judge
+  last=$$(grep -v -e '^- ' -e '^%' $(1) | tail -n 1 || true); \
+  if [ "$$code" -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS $(2)"; \
+  else echo "FAIL $(2) (exit $$code, see $(1))"; status=1; fi
+endef
+
+.PHONY: bench bench-poppy release-latency
+
+$(SIM_OUT)/bench/Vcapstan_dru_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tools/sim.mk
+	@mkdir -p $(SIM_OUT)
+	verilator $(VERILATOR_FLAGS) --top-module capstan_dru_tb -Mdir $(SIM_OUT)/bench \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_OUT)/bench.build.log 2>&1 || \
+	  { tail -n 20 $(SIM_OUT)/bench.build.log; exit 1; }
+
+bench: $(SIM_OUT)/bench/Vcapstan_dru_tb
+	@status=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_OUT)/$$run.log; \
+	  code=0; $< +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_CLOCK_NS) > $$log 2>&1 || code=$$?; \
+	  $(call sim_judge,$$log,$$run); \
+	  grep '^FIGURE' $$log | grep -v '^FIGURE cycles' || true; \
+	done; \
+	exit $$status
+
+$(SIM_OUT)/bench.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tools/sim.mk
+	@mkdir -p $(SIM_OUT)
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $@
+
+# Poppy runs four-state, so outputs that are unknown after reset show up here and not in the two-state runs.
+bench-poppy: $(SIM_OUT)/bench.f
+	@status=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_OUT)/poppy_$$run.log; \
+	  code=0; poppy sim -f $(SIM_OUT)/bench.f --top capstan_dru_tb --seed $(SIM_SEED) --timescale 1ns/1ps \
+	    +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_CLOCK_NS) > $$log 2>&1 || code=$$?; \
+	  $(call sim_judge,$$log,$$run); \
+	  grep '^FIGURE' $$log | grep -v '^FIGURE cycles' || true; \
+	done; \
+	exit $$status
+
+$(SIM_OUT)/release/Vrelease_latency_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tests/release_latency_tb.sv tools/sim.mk
+	@mkdir -p $(SIM_OUT)
+	verilator $(VERILATOR_FLAGS) --top-module release_latency_tb -Mdir $(SIM_OUT)/release \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tests/release_latency_tb.sv > $(SIM_OUT)/release.build.log 2>&1 || \
+	  { tail -n 20 $(SIM_OUT)/release.build.log; exit 1; }
+
+release-latency: $(SIM_OUT)/release/Vrelease_latency_tb
+	@log=$(SIM_OUT)/release_latency.log; \
+	code=0; $< +test=r2 +seed=$(SIM_SEED) +period_ns=$(SIM_CLOCK_NS) > $$log 2>&1 || code=$$?; \
+	grep '^RELEASE' $$log || true; \
+	if [ "$$code" -eq 0 ] && grep -q '^RELEASE LATENCY PASS' $$log; then echo "PASS release-latency"; \
+	else echo "FAIL release-latency (exit $$code, see $$log)"; exit 1; fi
