@@ -15,12 +15,12 @@ all: synth
 -include flow/checks.mk
 
 # SIGN-OFF
-# CI holds both levels to the locked limits, the design description and the bench, proves the bank's last
-# flow netlist, and runs the early constraint checks on each level's netlist, or on the bank's placement
+# CI holds both levels to the locked limits, the design description, the bench, its coverage and its mutants,
+# proves the bank's last flow netlist, and runs the early constraint checks on each level's netlist, or on the bank's placement
 # where the layout include sets BANK_EARLY_INPUT.
 signoff-ci:
-	signoff run signoff/dru_bank.toml --only lock,design,bench
-	signoff run signoff/capstan_dru.toml --only lock,design,bench
+	signoff run signoff/dru_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-dru_bank
+	signoff run signoff/capstan_dru.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-capstan_dru
 
 BANK_EARLY_INPUT ?= $(BANK_SYNTH)
 

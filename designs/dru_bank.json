@@ -54,6 +54,7 @@
       "rtl/dru_release_arb.sv",
       "rtl/dru_egress.sv",
       "rtl/capstan_dru.sv",
+      "sim/fakeram7_256x32.v",
       "model/dru_ref_pkg.sv",
       "tb/dru_tb_pkg.sv",
       "tb/capstan_dru_tb.sv"

@@ -33,3 +33,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# PORT BUDGETS
+# The locked limits give the functional budgets. Every port has the same driver and load, and shift mode keeps the
+# functional budgets in picoseconds.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "disp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "ret*"
+modes = ["shift"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+
+# Scan ports are timed at 40% of the clock of their chain; the clk chains' 0.333 ns is the tighter figure.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
