@@ -239,6 +239,7 @@ Handshake rules
   port; idle cycles between them are allowed on ingress and return ports.
 - ``disp_credit[e]`` must be pulsed only while ``disp_open`` is high, once per free buffer. An engine holds at most
   15 credits.
+- An engine returns a header no earlier than the cycle after its last dispatch beat.
 - A return must carry a block that the DRU dispatched to that engine and that has not been returned yet. Any other
   return is taken and discarded (see Collisions).
 

@@ -167,6 +167,15 @@ cost in flops. ``done`` sets when the last beat of the block's return has been w
 - The bank of B gets ``release(B)``. It reads the header out of its four SRAMs. If B has a successor N, the bank sends
   ``prom(N)``, which the top forwards to N's bank, where ``head[N]`` sets.
 
+The bank clears ``busy``, ``head``, ``done``, ``returned`` and successor valid of a released block in its command
+register cycle (g + 2), after it has looked up the successor. A reused block's alloc reaches the bank at g + 9 at the
+earliest. The top forwards a promotion through the command pipe of the successor's bank, behind every command it
+issued to that bank earlier.
+
+Headers leave east in grant order, because every bank takes seven cycles from grant to egress and the egress buffer
+is first in, first out. After a flow is retired, its next header starts a new chain with no link to the old one, and
+only this order keeps the two chains in sequence.
+
 The command pipes from the commit stage to each bank have a fixed latency and never stall: a command issued in
 cycle c is on the bank's port in c + 1, in the bank's command register in c + 2, and has taken effect at the end of
 c + 2. So a
@@ -190,6 +199,40 @@ g, release in the bank at g + 2, promotion on the bank port at g + 3, on the suc
 One flow therefore leaves at most one header in 12 cycles, a sixth of the port rate, and the full rate needs at
 least six flows with headers ready. The sustained workload keeps at least 64
 flows active.
+
+Model checking
+--------------
+
+The ordering protocol and the commit pipeline are model-checked in Murphi (``make model``, outside CI), at the
+smallest sizes at which requests collide. Neither model found a fault in this specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - What it leaves out
+   * - Messages: commit stage, command pipes, bank state, candidates, release arbiter
+     - 3 flows, one set of 2 ways, 4 blocks in 2 banks, candidate queue of 1
+     - 976,436
+     - cycle timing (pipes are in-order queues), engine select, staging and crossbar (a return is one event),
+       candidate pointer and round-robin order, egress buffer, resets and stale returns
+   * - Commit pipeline, cycle by cycle
+     - 2 sets of 2 ways, 2 flows a set, 3 blocks; and 1 set of 2 ways with 3 flows (full set)
+     - 2,195,898 and 194,689
+     - the banks (any busy head may be granted in any A cycle), the content of a way whose valid bit is clear, the
+       second flow SRAM, engine select and second beat (one ready input), the descriptor SRAM; arrivals may come
+       every cycle, faster than the real rate
+
+The message model checks ownership (a free block is referenced nowhere, a block has at most one predecessor,
+``is_tail`` marks exactly the tails of valid ways), data (the header read out at release is the one committed to the
+block), per-flow order at the grant, and deadlock (every block comes back). Any message that a state does not expect
+is an error. The pipeline model checks that every commit sees the current row of its set (R1) and that no header
+commits before an older one (R3). Each model was seen to fail on an injected bug (``make model-mutant``): no
+retirement, no promotion, hit decided on the valid bits of the compare cycle, no bypass, no re-read, and a compare
+stage that overwrites a waiting commit. The re-read matters only when the last commit was to another set, so tests of
+it need two sets at least.
 
 Pipeline
 --------
@@ -234,7 +277,8 @@ When cycle 1 is a B cycle, the header waits one cycle in the west input register
 one: the first dispatch beat is then on ``disp_*`` in cycle 6. The uncontended latency is 5 or 6 cycles against the
 budget of 9.
 
-The compare and commit cycles of a header use one stage register. A header enters it at the end of a B cycle in
+While the read stage holds a header, the flow SRAM address of an A cycle is that header's set, and the header in
+the west input registers waits. The compare and commit cycles of a header use one stage register. A header enters it at the end of a B cycle in
 which it is empty or its header commits. While it waits, it repeats the compare in every A cycle, with the bypass and
 the valid bits after that cycle's grant.
 
