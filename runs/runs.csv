@@ -6,3 +6,5 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-20,first-synthesis,capstan_dru,synthesis,-46.5,-4493.6,,,,11952.3,48319,48306
 2026-12-20,first-synthesis-given-clock,dru_bank,synthesis,-38.0,-1221.4,,,,8036.5,12234,12228
 2026-12-20,first-synthesis-given-clock,capstan_dru,synthesis,-47.4,-4482.1,,,,11886.7,48984,48971
+2026-12-20,first-placement,dru_bank,placement,94.0,0.0,-9.1,,,,12233,
+2026-12-20,first-placement,capstan_dru,placement,37.4,0.0,-9.0,,,,58803,
