@@ -57,17 +57,20 @@ input_budget $ring_outside 5000 [get_ports {ring_in_valid ring_in_data[*]}]
 output_budget $ring_outside 5000 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # SCAN CHAINS
-# Chain 12 and chain 5 of each bank (18, 24, 30, 36) shift on ring_clk, the others on clk.
+# Chain 20 and chain 5 of each bank (26, 32, 38, 44) shift on ring_clk, the others on clk. Scan ports have no
+# register at the top and run straight to the south edge, up to 300 um from a bank. They carry chain data only in
+# shift mode, so they get 10% of their clock as the outside share: 1 ns of 10 ns in shift mode, and in functional
+# mode just enough to keep them constrained.
 for {set chain 0} {$chain < [llength [get_ports scan_in[*]]]} {incr chain} {
-    if {$chain == 12 || ($chain > 12 && ($chain - 13) % 6 == 5)} {
+    if {$chain == 20 || ($chain > 20 && ($chain - 21) % 6 == 5)} {
         set clock $ring_outside
         set period $ring_period
     } else {
         set clock $clk_outside
         set period $clk_period
     }
-    input_budget $clock [expr {0.4 * $period}] [get_ports scan_in[$chain]]
-    output_budget $clock [expr {0.4 * $period}] [get_ports scan_out[$chain]]
+    input_budget $clock [expr {0.1 * $period}] [get_ports scan_in[$chain]]
+    output_budget $clock [expr {0.1 * $period}] [get_ports scan_out[$chain]]
 }
 
 # ASYNCHRONOUS RESETS

@@ -549,8 +549,11 @@ figures below are at the slow corner with 5% derate.
 - Bank outputs come straight from registers. At the first placement the slowest (``eg_data``) take about 230 ps of
   the bank's 308 ps, because the egress pins sit up to 50 um from their registers.
 - Each ring node passes a word through one register, so the ring takes half a ``ring_clk`` period on each side.
-- In shift mode the functional ports keep the same budgets in picoseconds against 10 ns clocks, and scan ports get
-  4 ns.
+- In shift mode the functional ports keep the same budgets in picoseconds against 10 ns clocks, and the bank's scan
+  ports get 4 ns.
+- The top's own scan ports have no register and run up to 300 um to a bank, so the top gives them 10% of their
+  clock as the outside share (1 ns in shift mode). In functional mode they carry no data, and the budget only keeps
+  them constrained.
 
 330 + 478 + 25 = 833 ps and 500 + 308 + 25 = 833 ps. Flat timing across both levels checks the split, which neither
 level's sign-off judges.

@@ -67,9 +67,9 @@ modes = ["shift"]
 input_ns = [0.0, 0.460]
 output_ns = [0.0, 0.460]
 
-# Scan ports are timed at 40% of the clock of their chain; the clk chains' 0.333 ns is the tighter figure.
+# Scan ports are timed at 10% of the clock of their chain; the clk chains' 0.083 ns is the tighter figure.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.333]
-output_ns = [0.0, 0.333]
+input_ns = [0.0, 0.083]
+output_ns = [0.0, 0.083]
