@@ -470,7 +470,7 @@ entries and egress register, the top's egress and dispatch data registers and th
 Floorplan
 ---------
 
-The banks sit in the four corners of a near-square die, flush with its edges. A channel of 10 um separates the two
+The banks sit in the four corners of a near-square die, flush with its edges. A channel of 10.08 um separates the two
 north banks, and another the two south banks. Between the pairs runs a band of top logic from the west edge to the
 east edge. ``u_bank0`` and ``u_bank1`` are placed R0 and ``u_bank2`` and ``u_bank3`` MX, so every bank's pin edge
 faces the band.

@@ -36,7 +36,7 @@ $(BUILD)/$(1)/detail/$(1).odb: flow/$(1)/detail.tcl $(BUILD)/$(1)/stitch/$(1).od
 endef
 
 $(eval $(call layout_stages,dru_bank,$(BANK_NETLIST) $(BANK_SDC) constraints/dru_bank_common.sdc))
-$(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/abstract/dru_bank.lef))
+$(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/views/dru_bank_slow.lib))
 
 # The early constraint check takes the bank's placed DEF.
 BANK_EARLY_INPUT = $(BUILD)/dru_bank/place/dru_bank.def
@@ -94,7 +94,7 @@ $(PICTURE_DIR)/$(1)_placed.png: $(BUILD)/$(1)/detail/$(1).odb scripts/pictures.t
 endef
 
 $(eval $(call layout_picture,dru_bank,))
-$(eval $(call layout_picture,capstan_dru,$(BUILD)/dru_bank/abstract/dru_bank.lef))
+$(eval $(call layout_picture,capstan_dru,$(BUILD)/dru_bank/views/dru_bank_slow.lib))
 
 pictures: $(PICTURE_DIR)/dru_bank_placed.png $(PICTURE_DIR)/capstan_dru_placed.png
 

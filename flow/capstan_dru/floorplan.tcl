@@ -10,7 +10,8 @@ read_constraints $sdc_file
 # OUTLINE
 # Two banks and the channel between them set the width. The band between
 # the bank pairs is as tall as a square die allows, and taller where the top's
-# own cells and SRAMs would fill it past band_utilization.
+# own cells and SRAMs would fill it past band_utilization or its wires need
+# band_min_height.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
@@ -22,7 +23,7 @@ set width [expr {2 * $bank_width + $channel_width}]
 set cell_area [cell_area_after_scan]
 set band_macro_area [expr {[macro_area] - 4 * [master_area $bank_master]}]
 set band_area [expr {$cell_area + $band_macro_area}]
-set band_height [expr {max($width - 2 * $bank_height, $band_area / ($band_utilization * $width))}]
+set band_height [expr {max($width - 2 * $bank_height, $band_area / ($band_utilization * $width), $band_min_height)}]
 set band_height [expr {ceil($band_height / (2 * $row_height)) * 2 * $row_height}]
 set height [expr {2 * $bank_height + $band_height}]
 
@@ -158,7 +159,7 @@ for {set i 0} {$i < [llength $south]} {incr i} {
 proc north_tracks {start end} {
   global m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset margin_x
   set pitch 0.064
-  set clearance [expr {$m7_strap_width / 2 + $pitch}]
+  set clearance [expr {$m7_strap_width / 2 + 2 * $pitch}]
   set tracks {}
   for {set track [expr {int(ceil(($start - 0.016) / $pitch))}]} {0.016 + $track * $pitch <= $end} {incr track} {
     set x [expr {0.016 + $track * $pitch}]

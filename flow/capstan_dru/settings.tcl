@@ -5,14 +5,20 @@ set bank_dir [file normalize $::env(BANK_DIR)]
 set macro_lefs [list \
   $platform_dir/lef/fakeram7_64x256.lef \
   $platform_dir/lef/fakeram7_256x32.lef \
-  $bank_dir/abstract/dru_bank.lef]
+  $bank_dir/views/dru_bank.lef]
 set macro_libs [list \
   $platform_dir/lib/NLDM/fakeram7_64x256.lib \
   $platform_dir/lib/NLDM/fakeram7_256x32.lib \
-  $bank_dir/abstract/dru_bank_slow.lib]
+  $bank_dir/views/dru_bank_slow.lib]
 
 # FLOOR PLAN
-set channel_width 10.0
+# A multiple of 0.144 um puts the east banks' M3 and M5 pins on the top's
+# tracks; at 10.0 um the router found no access to 1,820 of them.
+set channel_width 10.08
+# About 2,400 nets cross the middle of the band, most of them the west banks'
+# egress beats and the crossbar's beats for them. Detailed routing did not
+# converge on a band of 80 um and did on one of 100 um.
+set band_min_height 99.9
 set band_utilization 0.55             ;# ceiling for the band's cells and SRAMs
 set macro_halo 2.0
 set bank_orientations {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX}

@@ -70,7 +70,9 @@ set m4_pitch 0.048
 set north_row_y [expr {floor(($height - $margin_y - $sram_height) / $m4_pitch) * $m4_pitch}]
 set west_x $margin_x
 set east_x [expr {$width - $margin_x - $sram_width}]
-set south_row_y [expr {$north_row_y - $sram_height}]
+# The south SRAMs stand 22 M4 pitches below the north ones. Abutted, the
+# north SRAMs' lowest pins were hemmed in by the south SRAMs' obstruction.
+set south_row_y [expr {$north_row_y - $sram_height - 22 * $m4_pitch}]
 
 place_macro -macro_name [lindex $srams 0] -location [list $west_x $north_row_y] -orientation MY -exact
 place_macro -macro_name [lindex $srams 1] -location [list $east_x $north_row_y] -orientation R0 -exact

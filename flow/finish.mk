@@ -1,0 +1,48 @@
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+include tools/finish.mk
+
+# LIBRARIES
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+BANK_VIEW_DIR = $(BUILD)/dru_bank/views
+BANK_VIEWS = $(BANK_VIEW_DIR)/dru_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEW_DIR)/dru_bank_$(corner).lib)
+BANK_GDS = $(BUILD)/dru_bank/final/dru_bank.gds
+BANK_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+  $(BANK_VIEW_DIR)/dru_bank.lef
+
+# STAGES AFTER PLACEMENT
+# Clock tree, routing and the final database each read the stage before. The
+# final DEF is streamed to GDS with the cells' and blocks' own layouts.
+# $(call finish_stages,LEVEL,EXTRA_INPUTS,BLOCK_GDS,MACRO_LEFS)
+define finish_stages
+$(BUILD)/$(1)/cts/$(1).odb: flow/$(1)/cts.tcl flow/finish.tcl $(BUILD)/$(1)/detail/$(1).odb $(2)
+	$$(call run_finish,$(1),cts,cts)
+$(BUILD)/$(1)/route/$(1).odb: flow/$(1)/route.tcl $(BUILD)/$(1)/cts/$(1).odb
+	$$(call run_finish,$(1),route,route)
+$(BUILD)/$(1)/final/$(1).odb: flow/$(1)/finish.tcl $(BUILD)/$(1)/route/$(1).odb
+	$$(call run_finish,$(1),finish,final)
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/$(1).odb ;
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/merge_gds.py $(3)
+	$$(call merge_gds,$(1),$(3),$(4))
+endef
+
+$(eval $(call finish_stages,dru_bank,,,$(BANK_MACRO_LEFS)))
+$(eval $(call finish_stages,capstan_dru,$(BANK_VIEWS),$(BANK_GDS),$(TOP_MACRO_LEFS)))
+
+# PARTITION VIEWS
+# Each corner's timing view is written in a session that loads that corner
+# alone. The slow session also writes the abstract.
+$(BANK_VIEW_DIR)/dru_bank_%.lib: flow/dru_bank/views.tcl flow/finish.tcl $(BUILD)/dru_bank/final/dru_bank.odb
+	$(call run_finish,dru_bank,views,views,VIEW_CORNER=$*,$*)
+$(BANK_VIEW_DIR)/dru_bank.lef: $(BANK_VIEW_DIR)/dru_bank_slow.lib ;
+
+# TARGETS
+.PHONY: bank-final bank-views top-final
+
+bank-final: $(BUILD)/dru_bank/final/dru_bank.gds
+bank-views: $(BANK_VIEWS)
+top-final: $(BUILD)/capstan_dru/final/capstan_dru.gds

@@ -1,0 +1,106 @@
+import fnmatch
+import sys
+
+import pya
+
+# INPUTS
+# Passed as -rd name=value: the DEF, the GDS to write, the platform's layer
+# technology, LEF and GDS files separated by spaces, and name patterns of
+# cells that may stay empty.
+def_file = globals()["def_file"]
+gds_file = globals()["gds_file"]
+tech_file = globals()["tech_file"]
+lef_files = globals()["lef_files"].split()
+cell_gds_files = globals()["cell_gds_files"].split()
+block_gds_files = globals().get("block_gds_files", "").split()
+allow_empty = globals().get("allow_empty", "").split()
+
+# DEF WITH THE PLATFORM'S LAYER MAP
+# The technology's own LEF list counts from the DEF's folder, so it is
+# replaced by full paths, and no LEF is picked up beside the DEF. Placement
+# blockages and regions have no layer in the map and are left out.
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 0
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+print(f"read {def_file}: top cell {top.name}, {top.child_instances()} instances")
+
+# Every cell that the DEF placed is emptied and takes its drawn layout from
+# the GDS files. Vias drawn from the DEF stay.
+placed = {}
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA"):
+        continue
+    cell.clear()
+    placed[cell.name] = cell
+
+# CELL LIBRARIES
+library_cells = set()
+for path in cell_gds_files:
+    library = pya.Layout()
+    library.read(path)
+    if library.dbu != layout.dbu:
+        sys.exit(f"{path}: database unit {library.dbu} differs from {layout.dbu}")
+    for source in library.each_cell():
+        library_cells.add(source.name)
+        if source.name in placed:
+            target = placed[source.name]
+            for index in library.layer_indexes():
+                target.shapes(layout.layer(library.get_info(index))).insert(source.shapes(index))
+
+
+# HARDENED BLOCKS
+# A block's GDS holds the same library cells under the same names. Those
+# instances point at the cells read above, and the block's own cells (its
+# vias and any other) are copied under the block's name, so that equal names
+# in two DEFs cannot meet.
+def copy_cell(source_layout, source, target, prefix, copied):
+    for index in source_layout.layer_indexes():
+        target.shapes(layout.layer(source_layout.get_info(index))).insert(source.shapes(index))
+    for instance in source.each_inst():
+        child = source_layout.cell(instance.cell_index)
+        if child.name in library_cells or child.name in placed:
+            child_target = layout.cell(child.name)
+            if child_target is None:
+                child_target = layout.create_cell(child.name)
+        elif child.name in copied:
+            child_target = copied[child.name]
+        else:
+            child_target = layout.create_cell(prefix + child.name)
+            copied[child.name] = child_target
+            copy_cell(source_layout, child, child_target, prefix, copied)
+        array = instance.cell_inst.dup()
+        array.cell_index = child_target.cell_index()
+        target.insert(array)
+
+
+for path in block_gds_files:
+    block = pya.Layout()
+    block.read(path)
+    block_top = block.top_cell()
+    if block_top.name not in placed:
+        sys.exit(f"{path}: {block_top.name} is not placed in {top.name}")
+    if block.dbu != layout.dbu:
+        sys.exit(f"{path}: database unit {block.dbu} differs from {layout.dbu}")
+    copy_cell(block, block_top, placed[block_top.name], block_top.name + "_", {})
+    print(f"merged {block_top.name} from {path}")
+
+# CHECK
+empty = sorted(
+    name
+    for name, cell in placed.items()
+    if cell.is_empty() and not any(fnmatch.fnmatch(name, pattern) for pattern in allow_empty)
+)
+if empty:
+    sys.exit(f"no layout for {len(empty)} cells: {' '.join(empty[:20])}")
+
+layout.write(gds_file)
+print(f"wrote {gds_file}: {len(placed)} cells placed")
