@@ -1,0 +1,48 @@
+# Clock tree, routing, fill and the partition's views run in laypnr on eight
+# threads pinned to eight cores of their own. KLayout merges the GDS.
+FINISH_THREADS ?= 8
+FINISH_CPUS ?= 0-5,13-14
+FINISH_TOOL ?= taskset -c $(FINISH_CPUS) laypnr
+GDS_TOOL ?= klayout -zz
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+# Sign-off holds the registers on port paths within 5 % of the period or
+# 30 ps of the mean arrival, so the tree is held to 20 ps, and its slew at
+# the registers to 50 ps at the slow corner, which keeps the typical corner
+# under 60 ps.
+FINISH_TREE_OPTIONS ?= -max_skew 20 -max_slew 50
+
+# laypnr's repair also buffers nets into and over hardened blocks against
+# crosstalk, which no sign-off limit asks for. At the top that took 15,000
+# buffers at global route, so those cures are turned off in every stage.
+FINISH_SETTINGS ?= set_signoff_parts -noise_cures 0
+
+# $(call run_finish,LEVEL,SCRIPT,FOLDER[,ENVIRONMENT[,LOG]]): run flow/LEVEL/SCRIPT.tcl with its log in
+# the stage's build folder
+define run_finish
+	@mkdir -p $(BUILD)/$(1)/$(3)
+	@echo "layout $(1) $(2)$(if $(4), $(4))"
+	@start=$$(date +%s); status=0; log=$(BUILD)/$(1)/$(3)/$(or $(5),$(1)).log; \
+	BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(FINISH_THREADS) \
+	CLOCK_TREE_OPTIONS="$(FINISH_TREE_OPTIONS)" TOOL_SETTINGS="$(FINISH_SETTINGS)" $(LAYOUT_ENV_$(1)) $(4) \
+	$(FINISH_TOOL) -no_init -no_splash -threads $(FINISH_THREADS) -exit flow/$(1)/$(2).tcl \
+	  > $$log 2>&1 || status=$$?; \
+	echo "$(1) $(2)$(if $(4), $(4)) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/stage_times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $$log; exit $$status; fi
+endef
+
+# $(call merge_gds,LEVEL,BLOCK_GDS,MACRO_LEFS): the final DEF streamed with the platform's layer map, cells
+# kept as instances and filled from the library GDS, hardened blocks from their own GDS
+define merge_gds
+	@echo "gds $(1)"
+	@$(GDS_TOOL) -r flow/merge_gds.py \
+	  -rd def_file=$(BUILD)/$(1)/final/$(1).def \
+	  -rd gds_file=$(BUILD)/$(1)/final/$(1).gds \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd "lef_files=$(CELL_LEFS) $(3)" \
+	  -rd "cell_gds_files=$(CELL_GDS)" \
+	  -rd "block_gds_files=$(2)" \
+	  -rd "allow_empty=fakeram7_*" \
+	  > $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/gds.log; rm -f $(BUILD)/$(1)/final/$(1).gds; exit 1; }
+	@tail -1 $(BUILD)/$(1)/final/gds.log
+endef
