@@ -112,11 +112,15 @@ test is named.
      - Allocation rotates over the banks.
      - run ``workload``
    * - D4
-     - With 64 or more active flows hashed into 64 sets of four ways, a fifth active flow in one set is likely, and
-       its header holds ingress until a flow of that set retires.
-     - medium
-     - None in the design: the set count and ways are fixed by the requirements. The loss is measured and printed.
-     - run ``workload`` (``full_set_wait_cycles``)
+     - With 64 or more active flows hashed into 64 sets of four ways, a fifth active flow in one set is likely (about
+       one chance in five for 64 random keys that stay active), and its header holds all ingress until a flow of
+       that set retires. The workload misses the rate: 3.04 cycles per header with 256 random flows, and 5.36 with
+       64 flows kept active, of which five share one set.
+     - high
+     - Not fixed. The requirements fix the table (64 sets, four ways, a full set stalls ingress). Indexing the two
+       flow SRAMs by two different hashes (a skewed four-way table) would make a stall need both halves full, but it
+       changes the architecture and needs its own review. Listed as open.
+     - run ``workload`` (``full_set_wait_cycles``, ``most_flows_in_one_set``)
    * - D5
      - The stretched core reset (8 cycles, 6.7 ns) is shorter than one ring cycle, so a reset-status level sent to the
        ring side can be missed, and the core never gets its configuration back.
@@ -144,3 +148,16 @@ test is named.
      - medium
      - Twenty ``clk`` chains at the top; the scan ports grow from 37 to 45.
      - floorplan check of the placed top; scan shift simulation
+   * - D9
+     - The first top layout had a band of 80 um. About 2,400 nets cross the band's middle (the west banks' egress
+       beats and the crossbar's beats for them), and detailed routing did not converge. The east banks' pins sat off
+       the top's tracks with a 10 um channel.
+     - high
+     - The band is at least 99.9 um tall (die about 300 by 323 um, aspect 1.08) and the channel 10.08 um.
+     - top routing run
+   * - D10
+     - The top grows from about 47,000 cells at synthesis to about 72,500 after the clock tree, mostly hold cells on
+       scan paths whose neighbours hang on different branches of a nine-level tree.
+     - medium
+     - Not fixed. Ordering each chain by clock leaf after the tree is built would remove most of them.
+     - top clock tree run

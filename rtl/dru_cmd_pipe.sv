@@ -105,11 +105,20 @@ module dru_cmd_pipe
   end
 
   // CHECKS
+  // The banks' outputs mean nothing until this block's reset has been low
+  // once, and a random power-up state can hold rst_n high before that, so
+  // the checks wait for it. The flag only serves the checks.
+  bit reset_seen = 1'b0;
 
-  one_promotion : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  one_promotion : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (prom_valid & (prom_valid - 4'd1)) == '0);
 
-  promotions_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  promotions_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $past(prom_valid) == '0 || prom_valid == '0);
 
 endmodule

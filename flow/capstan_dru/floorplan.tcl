@@ -187,8 +187,10 @@ proc place_north_pins {pins start end} {
   }
 }
 
-place_north_pins [lsort -dictionary $north_dispatch] 1.0 [expr {$bank_width - 1.0}]
-place_north_pins [lsort -dictionary $north_return] [expr {$bank_width + $channel_width + 1.0}] [expr {$width - 1.0}]
+# The router has no horizontal room in the die's corners, so the pins keep
+# 5 um from the west and east edges.
+place_north_pins [lsort -dictionary $north_dispatch] 5.0 [expr {$bank_width - 1.0}]
+place_north_pins [lsort -dictionary $north_return] [expr {$bank_width + $channel_width + 1.0}] [expr {$width - 5.0}]
 
 # SIDE PINS
 # Ingress and egress pins stay within the band.
