@@ -94,9 +94,23 @@ $(PICTURE_DIR)/$(1)_placed.png: $(BUILD)/$(1)/detail/$(1).odb scripts/pictures.t
 endef
 
 $(eval $(call layout_picture,dru_bank,))
-$(eval $(call layout_picture,capstan_dru,$(BUILD)/dru_bank/views/dru_bank_slow.lib))
+$(eval $(call layout_picture,capstan_dru,$(BUILD)/dru_bank/views/dru_bank.lef))
 
-pictures: $(PICTURE_DIR)/dru_bank_placed.png $(PICTURE_DIR)/capstan_dru_placed.png
+# Routed pictures show the wires instead of the density map.
+define routed_picture
+$(PICTURE_DIR)/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).odb scripts/pictures.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$(1)/final/$(1).def PICTURE_PNG=$$(abspath $$@) \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(2)" PICTURE_HEATMAP=0 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/pictures.tcl > $(BUILD)/$(1)/picture_routed.log 2>&1
+	@test -s $$@ || { tail -5 $(BUILD)/$(1)/picture_routed.log; exit 1; }
+endef
+
+$(eval $(call routed_picture,dru_bank,))
+$(eval $(call routed_picture,capstan_dru,$(BUILD)/dru_bank/views/dru_bank.lef))
+
+pictures: $(PICTURE_DIR)/dru_bank_placed.png $(PICTURE_DIR)/capstan_dru_placed.png \
+  $(PICTURE_DIR)/dru_bank_routed.png $(PICTURE_DIR)/capstan_dru_routed.png
 
 # FLOW GUARDS
 # Each case breaks the placed bank in one way that a stage must stop on, and

@@ -9,12 +9,16 @@ foreach lef [concat [glob $platform_dir/lef/fakeram7_*.lef] $::env(PICTURE_LEFS)
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros, pins and signal wires only: the rails would cover the cells.
+# A placed design shows its density map, a routed one its wires.
+set heatmap [expr {![info exists ::env(PICTURE_HEATMAP)] || $::env(PICTURE_HEATMAP)}]
 gui::show "
   gui::set_display_controls {Nets/Power} visible false
   gui::set_display_controls {Nets/Ground} visible false
   gui::set_display_controls {Instances/Physical/*} visible false
   gui::set_display_controls {Misc/Instances/Names} visible false
-  gui::set_display_controls {Heat Maps/Placement Density} visible true
-  gui::set_heatmap Placement rebuild
+  if {$heatmap} {
+    gui::set_display_controls {Heat Maps/Placement Density} visible true
+    gui::set_heatmap Placement rebuild
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 " false
