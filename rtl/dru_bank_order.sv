@@ -38,6 +38,15 @@ module dru_bank_order
   output logic [15:0] stale_returns
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   localparam int SLOTS = 64;
   localparam int CREDIT_BITS = $clog2(CAND_DEPTH + 1);
 
@@ -200,14 +209,14 @@ module dru_bank_order
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || !busy[alloc_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !link_valid || busy[link_slot] && !successor_valid[link_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !alloc_valid || !busy[alloc_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !link_valid || busy[link_slot] && !successor_valid[link_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    !release_valid || busy[release_slot] && done[release_slot] && !head[release_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    !promote_valid || busy[promote_slot] && !head[promote_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !finish_valid || busy[finish_slot] && returned[finish_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || write_last == (beat == 2'd3));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_BITS'(CAND_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !finish_valid || busy[finish_slot] && returned[finish_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !write_valid || write_last == (beat == 2'd3));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) credits <= CREDIT_BITS'(CAND_DEPTH));
 
 endmodule

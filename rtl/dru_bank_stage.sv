@@ -21,6 +21,15 @@ module dru_bank_stage
   output logic         wr_credit
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   localparam int OWED_BITS = $clog2(STAGE_BEATS + 1);
 
   // Pointers are one-hot, so the read side is an AND-OR and the gate enables are single gates.
@@ -106,7 +115,7 @@ module dru_bank_stage
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || (entry_valid & write_pointer) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !drain || head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !write_valid || (entry_valid & write_pointer) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !drain || head_valid);
 
 endmodule

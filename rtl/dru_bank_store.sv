@@ -20,6 +20,15 @@ module dru_bank_store (
   output logic [511:0] eg_data
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // EGRESS READ SEQUENCE
   logic       upper_read;       // SRAM 2 and 3 read, SRAM 0 and 1 data out
   logic       upper_capture;    // SRAM 2 and 3 data out
@@ -124,6 +133,6 @@ module dru_bank_store (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_valid && upper_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(release_valid && upper_read));
 
 endmodule

@@ -38,6 +38,15 @@ module dru_commit
   output logic [15:0]                  full_set_waits
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   localparam int SLOT_BITS = $clog2(HDR_SLOTS);
 
   // PHASE AND STAGE CONTROL
@@ -275,31 +284,31 @@ module dru_commit
 
   // CHECKS
 
-  commit_in_b_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_in_b_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !commit_fire || !read_phase);
 
-  grant_in_a_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grant_in_a_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !grant_valid || read_phase);
 
-  grants_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grants_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !grant_valid || !$past(grant_valid));
 
-  allocate_free_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  allocate_free_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !commit_fire || free_map[next_block]);
 
-  give_back_busy_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  give_back_busy_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !drain_valid[4] || !free_map[drain_block[4]]);
 
-  grant_busy_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grant_busy_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !grant_valid || !free_map[grant_block]);
 
-  descriptor_written : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  descriptor_written : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !fetch_valid || desc_rdata[8]);
 
-  link_behind_tail : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  link_behind_tail : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(commit_fire && cm_hit) || is_tail[cm_tail]);
 
-  hit_not_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  hit_not_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     read_phase || !cmp_valid || !(cm_hit && cm_full));
 
 endmodule

@@ -26,6 +26,15 @@ module dru_dispatch
   output logic [511:0]                 disp_data
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // BEAT SEQUENCE
 
   // Beat 0 is loaded at the end of the commit cycle (B) and beat 1 at the end
@@ -96,7 +105,7 @@ module dru_dispatch
 
   // CHECKS
 
-  beats_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beats_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(load_first && load_second));
 
 endmodule

@@ -16,6 +16,15 @@ module dru_egress
   output logic              beat_freed
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   localparam int STORE_BEATS = EGRESS_BEATS - 1;   // the head register holds one more
 
   // BANK MERGE
@@ -195,15 +204,15 @@ module dru_egress
 
   // CHECKS
 
-  one_bank_drives : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_bank_drives : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (eg_valid & (eg_valid - 4'd1)) == '0);
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    idle_bank_low : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    idle_bank_low : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       eg_valid[b] || (!eg_last[b] && eg_data[b] == '0));
   end
 
-  store_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  store_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !store_write || (store_valid & write_select) == '0);
 
 endmodule

@@ -17,6 +17,15 @@ module dru_engine_select (
   input  logic [7:0]      commit_cost
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   localparam int ENGINES = 16;
   localparam int GROUPS  = 4;
   localparam int BANKS   = 4;
@@ -223,7 +232,7 @@ module dru_engine_select (
 
   // CHECKS
 
-  commit_in_b_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_in_b_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !commit_valid || (!read_phase && sel_valid));
 
 endmodule

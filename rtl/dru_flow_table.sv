@@ -24,6 +24,15 @@ module dru_flow_table (
   output logic [7:0]   cm_tail
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // A way is the 104-bit key above the 8-bit tail block.
   typedef logic [111:0] way_t;
 
@@ -244,10 +253,10 @@ module dru_flow_table (
 
   // CHECKS
 
-  one_live_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_live_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(read_phase && cmp_valid) || (hit_ways & (hit_ways - 4'd1)) == 4'd0);
 
-  commit_to_free_or_hit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_to_free_or_hit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !commit_fire || cm_hit == valid_map[cmp_set][cm_way]);
 
 endmodule

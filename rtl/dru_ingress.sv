@@ -29,6 +29,15 @@ module dru_ingress
   output logic [15:0]                  dropped_beats
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   localparam int SLOT_BITS  = $clog2(HDR_SLOTS);
   localparam int COUNT_BITS = $clog2(HDR_SLOTS + 1);
 
@@ -181,16 +190,16 @@ module dru_ingress
 
   // CHECKS
 
-  slot_free_at_first_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  slot_free_at_first_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !take_first || used_slots < COUNT_BITS'(HDR_SLOTS));
 
   // Slots are taken and given back in arrival order, so a header that left
   // the store out of order would show here as a slot that is not the oldest.
-  oldest_slot_released : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  oldest_slot_released : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !slot_release
     || read_pick[2 * ((int'(write_slot) + int'(expect_second) - int'(used_slots) + HDR_SLOTS) % HDR_SLOTS) + 1]);
 
-  input_register_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  input_register_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !take_first || !hdr_valid || hdr_take);
 
 endmodule

@@ -13,6 +13,15 @@ module dru_release_arb
   input  logic            beat_freed
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   localparam int PTR_BITS = $clog2(CAND_DEPTH);
   localparam int COUNT_BITS = $clog2(CAND_DEPTH + 1);
   localparam int ROOM_BITS = $clog2(EGRESS_BEATS + 1);
@@ -133,14 +142,14 @@ module dru_release_arb
   // CHECKS
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    queue_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queue_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(cand_valid[b] && queue_count[b] == COUNT_BITS'(CAND_DEPTH)));
   end
 
-  room_within_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  room_within_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     room <= ROOM_BITS'(EGRESS_BEATS));
 
-  request_in_read_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  request_in_read_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !rel_req_valid || read_phase);
 
 endmodule

@@ -17,6 +17,15 @@ module dru_return_xbar
   input  logic [3:0]        wr_credit
 );
 
+  // The checks below wait until this block's reset has been low once: a
+  // random power-up state can hold rst_n high before any reset has acted.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   localparam int CREDIT_BITS = $clog2(STAGE_BEATS + 1);
 
   // PORT BUFFERS
@@ -229,11 +238,11 @@ module dru_return_xbar
   // CHECKS
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    credit_within_stage : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_within_stage : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(wr_credit[b] && !take[b] && credit[b] == CREDIT_BITS'(STAGE_BEATS)));
   end
 
-  no_push_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_push_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (push & spare_valid) == '0);
 
 endmodule
