@@ -470,6 +470,10 @@ entries and egress register, the top's egress and dispatch data registers and th
 Floorplan
 ---------
 
+The die is 299.52 by 323.46 um (aspect 1.08). Its width is two banks and the channel. Its height is two banks and a
+band of 99.9 um, which the wires across the band's middle set: about 2,400 nets cross it, most of them the west
+banks' egress beats and the crossbar's beats for them, and detailed routing did not converge on a band of 80 um.
+
 The banks sit in the four corners of a near-square die, flush with its edges. A channel of 10.08 um separates the two
 north banks, and another the two south banks. Between the pairs runs a band of top logic from the west edge to the
 east edge. ``u_bank0`` and ``u_bank1`` are placed R0 and ``u_bank2`` and ``u_bank3`` MX, so every bank's pin edge
@@ -483,11 +487,22 @@ faces the band.
 - ``in_*`` on the west edge within the band and ``out_*`` on the east edge within the band, on M4 and M6. Ring, test,
   clock and reset pins on the south edge at the south channel.
 
-The bank is about 145 by 112 um, sized for 54% utilization with its SRAMs. Its four SRAMs stand in two columns at
+The bank is 144.72 by 111.78 um, sized for 54% utilization with its SRAMs (54.4% after placement, 56.3% after
+routing). Its four SRAMs stand in two columns at
 its left and right sides, against the far edge, with their pins facing the logic between them. Its pins are on M5
 and M3 along the edge that faces the band, with ``clk`` in the middle. The bank routes signals to M6 and has its grid
 on M1, M2, M5 and M6, with supply pins on M6. The top routes signals to M7 and adds M7, M8 and M9 straps; M8 and M9
 carry power only, and the top's supply pins are its M9 straps.
+
+Power feed points
+-----------------
+
+Static IR drop is judged at each level against its share of the 3% per rail: 1% in the bank and 2% in the top, with
+each SRAM drawing 3 mW. Each level is fed at its own supply pins, the sign-off default. The bank's supply pins are its
+M6 straps, which the top's grid joins from M7 along their whole length, so feeding them all is what the top gives
+it. The top's supply pins are its M9 straps, which the package bumps of the cluster land on. We have no bump map, so
+the top is fed over all its M9 straps. That leaves out the drop in M9 between bumps, which the top's 2% must also
+cover and which is not measured here.
 
 Partition budgets
 -----------------
@@ -536,7 +551,8 @@ level meets hold on its own.
      - 60% less 25 ps
      - top scan ports, no register; test controls are constant in each mode
 
-The floorplan is about 298 by 304 um, with 144 by 111 um banks in the corners and an 83 um band between them. The
+The floorplan is 299.52 by 323.46 um, with 144.72 by 111.78 um banks in the corners and a band of 99.9 um between
+them. The
 figures below are at the slow corner with 5% derate.
 
 - The top registers return beats (r + 1), commands (c + 1) and its reset stage beside each bank. Such a register

@@ -8,3 +8,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-20,first-synthesis-given-clock,capstan_dru,synthesis,-47.4,-4482.1,,,,11886.7,48984,48971
 2026-12-20,first-placement,dru_bank,placement,94.0,0.0,-9.1,,,,12233,
 2026-12-20,first-placement,capstan_dru,placement,37.4,0.0,-9.0,,,,58803,
+2026-12-20,first-routes-and-signoff,dru_bank,routing,44.1,0.0,9.7,0,4,,15042,
+2026-12-20,first-routes-and-signoff-srams-apart,dru_bank,sign-off,39.6,0.0,11.4,0,0,2770.0,15627,
+2026-12-20,first-routes-and-signoff-band-80,capstan_dru,clock tree,18.5,0.0,5.4,,,11862,72536,
+2026-12-20,first-routes-and-signoff-band-100,capstan_dru,routing,22.1,0.0,1.6,,8,12092.7,75522,
