@@ -93,6 +93,49 @@ for path in block_gds_files:
     copy_cell(block, block_top, placed[block_top.name], block_top.name + "_", {})
     print(f"merged {block_top.name} from {path}")
 
+# BLOCK PLACEMENT
+# The DEF reader places a mirrored block by the cell's extent when it reads
+# the DEF, which is still empty then, so a block placed FS lands one block
+# height too low. Each block instance is moved so that its extent starts at
+# the DEF's location, as DEF places every component.
+import re
+
+block_masters = set()
+for path in block_gds_files:
+    probe = pya.Layout()
+    probe.read(path)
+    block_masters.add(probe.top_cell().name)
+
+locations = {}
+with open(def_file) as handle:
+    for line in handle:
+        match = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if match and match.group(2) in block_masters:
+            locations.setdefault(match.group(2), []).append((int(match.group(3)), int(match.group(4))))
+
+def_units = None
+with open(def_file) as handle:
+    for line in handle:
+        match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            def_units = int(match.group(1))
+            break
+scale = 1.0 / (def_units * layout.dbu)
+
+for master, places in locations.items():
+    wanted = [(round(x * scale), round(y * scale)) for x, y in places]
+    for instance in list(top.each_inst()):
+        if layout.cell(instance.cell_index).name != master:
+            continue
+        box = instance.bbox()
+        nearest = min(wanted, key=lambda point: abs(point[0] - box.left) + abs(point[1] - box.bottom)
+                      + min(abs(point[1] - box.top), abs(point[1] - box.bottom)))
+        shift = pya.Vector(nearest[0] - box.left, nearest[1] - box.bottom)
+        if shift.x or shift.y:
+            instance.transform(pya.Trans(shift))
+            print(f"moved {master} at {box.left},{box.bottom} by {shift.x},{shift.y}")
+        wanted.remove(nearest)
+
 # CHECK
 empty = sorted(
     name

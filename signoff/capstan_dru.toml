@@ -73,3 +73,41 @@ name = "scan_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.083]
 output_ns = [0.0, 0.083]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.g_config.cfg_ack", "u_ring.g_config.cfg_req", "u_ring.status_ack", "u_ring.status_req"]
+reason = "four-phase request and acknowledge of the ring node's configuration and status transfers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous core reset input, synchronized for assertion and release alike"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous ring reset input, synchronized for assertion and release alike"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_config.cfg_xfer"]
+to = ["u_ring.cfg"]
+reason = "configuration held in the transfer register while the request is high; the core copies it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_xfer"]
+to = ["u_ring.status_copy"]
+reason = "status values held in the transfer register while the request is high; the ring side copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_config.core_cfg_xfer"]
+to = ["u_ring.g_config.core_configured"]
+reason = "the core's cfg_valid travels with the status values and is copied with them"
