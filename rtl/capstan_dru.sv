@@ -139,6 +139,7 @@ module capstan_dru
   dru_ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_top_n),
+    .chip_rst_n    (rst_n),
     .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .cfg_valid     (cfg_valid),
@@ -182,6 +183,7 @@ module capstan_dru
   dru_flow_table u_flow_table (
     .clk          (clk),
     .rst_n        (rst_top_n),
+    .chip_rst_n   (rst_n),
     .read_phase   (read_phase),
     .hdr_key      (hdr_key),
     .hdr_take     (hdr_take),
@@ -223,6 +225,7 @@ module capstan_dru
   dru_engine_select u_select (
     .clk           (clk),
     .rst_n         (rst_top_n),
+    .chip_rst_n    (rst_n),
     .read_phase    (read_phase),
     .engine_enable (cfg[0]),
     .disp_credit   (disp_credit),
@@ -247,6 +250,7 @@ module capstan_dru
   dru_commit u_commit (
     .clk            (clk),
     .rst_n          (rst_top_n),
+    .chip_rst_n     (rst_n),
     .read_phase     (read_phase),
     .hdr_valid      (hdr_valid),
     .hdr_slot       (hdr_slot),
@@ -284,6 +288,7 @@ module capstan_dru
   dru_dispatch u_dispatch (
     .clk          (clk),
     .rst_n        (rst_top_n),
+    .chip_rst_n   (rst_n),
     .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .read_phase   (read_phase),
@@ -323,6 +328,7 @@ module capstan_dru
   dru_cmd_pipe u_cmd_pipe (
     .clk              (clk),
     .rst_n            (rst_top_n),
+    .chip_rst_n       (rst_n),
     .alloc_valid      (commit_fire),
     .alloc_block      (commit_block),
     .alloc_head       (~cm_hit),
@@ -360,6 +366,7 @@ module capstan_dru
   dru_return_xbar u_xbar (
     .clk        (clk),
     .rst_n      (rst_top_n),
+    .chip_rst_n (rst_n),
     .port_rst_n (port_rst_n),
     .ret_valid  ({ret3_valid, ret2_valid, ret1_valid, ret0_valid}),
     .ret_ready  ({ret3_ready, ret2_ready, ret1_ready, ret0_ready}),
@@ -386,6 +393,7 @@ module capstan_dru
   dru_release_arb u_release (
     .clk           (clk),
     .rst_n         (rst_top_n),
+    .chip_rst_n    (rst_n),
     .read_phase    (read_phase),
     .cand_valid    (cand_valid),
     .cand_slot     (cand_slot),
@@ -398,6 +406,7 @@ module capstan_dru
   dru_egress u_egress (
     .clk        (clk),
     .rst_n      (rst_top_n),
+    .chip_rst_n (rst_n),
     .port_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .eg_valid   (eg_valid),

@@ -4,6 +4,7 @@ module dru_cmd_pipe
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            chip_rst_n,  // the top's rst_n, for the checks only
   input  logic            alloc_valid,
   input  logic [7:0]      alloc_block,
   input  logic            alloc_head,
@@ -105,20 +106,18 @@ module dru_cmd_pipe
   end
 
   // CHECKS
-  // The banks' outputs mean nothing until this block's reset has been low
-  // once, and a random power-up state can hold rst_n high before that, so
-  // the checks wait for it. The flag only serves the checks.
-  bit reset_seen = 1'b0;
+  // The checks start four edges after the first edge that samples the top's
+  // rst_n low, when the reset has reached every register. This block's own
+  // rst_n comes through flops that can look low and then high at power-up.
+  bit [3:0] chip_reset_seen = '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    chip_reset_seen <= {chip_reset_seen[2:0], chip_reset_seen[0] || !chip_rst_n};
 
-  one_promotion : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  one_promotion : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     (prom_valid & (prom_valid - 4'd1)) == '0);
 
-  promotions_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  promotions_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     $past(prom_valid) == '0 || prom_valid == '0);
 
 endmodule

@@ -4,6 +4,7 @@ module dru_commit
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         chip_rst_n,  // the top's rst_n, for the checks only
   output logic                         read_phase,     // 1 in A cycles
 
   input  logic                         hdr_valid,
@@ -38,14 +39,13 @@ module dru_commit
   output logic [15:0]                  full_set_waits
 );
 
-  // The checks below wait until this block's reset has been low once: a
-  // random power-up state can hold rst_n high before any reset has acted.
-  bit reset_seen = 1'b0;
+  // The checks start four edges after the first edge that samples the top's
+  // rst_n low, when the reset has reached every register. This block's own
+  // rst_n comes through flops that can look low and then high at power-up.
+  bit [3:0] chip_reset_seen = '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    chip_reset_seen <= {chip_reset_seen[2:0], chip_reset_seen[0] || !chip_rst_n};
 
   localparam int SLOT_BITS = $clog2(HDR_SLOTS);
 
@@ -284,31 +284,31 @@ module dru_commit
 
   // CHECKS
 
-  commit_in_b_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  commit_in_b_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !commit_fire || !read_phase);
 
-  grant_in_a_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  grant_in_a_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !grant_valid || read_phase);
 
-  grants_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  grants_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !grant_valid || !$past(grant_valid));
 
-  allocate_free_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  allocate_free_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !commit_fire || free_map[next_block]);
 
-  give_back_busy_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  give_back_busy_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !drain_valid[4] || !free_map[drain_block[4]]);
 
-  grant_busy_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  grant_busy_block : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !grant_valid || !free_map[grant_block]);
 
-  descriptor_written : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  descriptor_written : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !fetch_valid || desc_rdata[8]);
 
-  link_behind_tail : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  link_behind_tail : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !(commit_fire && cm_hit) || is_tail[cm_tail]);
 
-  hit_not_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  hit_not_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     read_phase || !cmp_valid || !(cm_hit && cm_full));
 
 endmodule

@@ -4,6 +4,7 @@ module dru_dispatch
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         chip_rst_n,  // the top's rst_n, for the checks only
   input  logic                         port_rst_n,
   input  logic                         scan_en,
   input  logic                         read_phase,
@@ -26,14 +27,13 @@ module dru_dispatch
   output logic [511:0]                 disp_data
 );
 
-  // The checks below wait until this block's reset has been low once: a
-  // random power-up state can hold rst_n high before any reset has acted.
-  bit reset_seen = 1'b0;
+  // The checks start four edges after the first edge that samples the top's
+  // rst_n low, when the reset has reached every register. This block's own
+  // rst_n comes through flops that can look low and then high at power-up.
+  bit [3:0] chip_reset_seen = '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    chip_reset_seen <= {chip_reset_seen[2:0], chip_reset_seen[0] || !chip_rst_n};
 
   // BEAT SEQUENCE
 
@@ -105,7 +105,7 @@ module dru_dispatch
 
   // CHECKS
 
-  beats_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  beats_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !(load_first && load_second));
 
 endmodule

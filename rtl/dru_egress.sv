@@ -4,6 +4,7 @@ module dru_egress
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              chip_rst_n,  // the top's rst_n, for the checks only
   input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic [3:0]        eg_valid,
@@ -16,14 +17,13 @@ module dru_egress
   output logic              beat_freed
 );
 
-  // The checks below wait until this block's reset has been low once: a
-  // random power-up state can hold rst_n high before any reset has acted.
-  bit reset_seen = 1'b0;
+  // The checks start four edges after the first edge that samples the top's
+  // rst_n low, when the reset has reached every register. This block's own
+  // rst_n comes through flops that can look low and then high at power-up.
+  bit [3:0] chip_reset_seen = '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    chip_reset_seen <= {chip_reset_seen[2:0], chip_reset_seen[0] || !chip_rst_n};
 
   localparam int STORE_BEATS = EGRESS_BEATS - 1;   // the head register holds one more
 
@@ -204,15 +204,15 @@ module dru_egress
 
   // CHECKS
 
-  one_bank_drives : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  one_bank_drives : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     (eg_valid & (eg_valid - 4'd1)) == '0);
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    idle_bank_low : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    idle_bank_low : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
       eg_valid[b] || (!eg_last[b] && eg_data[b] == '0));
   end
 
-  store_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  store_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !store_write || (store_valid & write_select) == '0);
 
 endmodule

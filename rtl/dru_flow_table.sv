@@ -2,6 +2,7 @@
 module dru_flow_table (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         chip_rst_n,  // the top's rst_n, for the checks only
   input  logic         read_phase,
 
   input  logic [103:0] hdr_key,
@@ -24,14 +25,13 @@ module dru_flow_table (
   output logic [7:0]   cm_tail
 );
 
-  // The checks below wait until this block's reset has been low once: a
-  // random power-up state can hold rst_n high before any reset has acted.
-  bit reset_seen = 1'b0;
+  // The checks start four edges after the first edge that samples the top's
+  // rst_n low, when the reset has reached every register. This block's own
+  // rst_n comes through flops that can look low and then high at power-up.
+  bit [3:0] chip_reset_seen = '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    chip_reset_seen <= {chip_reset_seen[2:0], chip_reset_seen[0] || !chip_rst_n};
 
   // A way is the 104-bit key above the 8-bit tail block.
   typedef logic [111:0] way_t;
@@ -253,10 +253,10 @@ module dru_flow_table (
 
   // CHECKS
 
-  one_live_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  one_live_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !(read_phase && cmp_valid) || (hit_ways & (hit_ways - 4'd1)) == 4'd0);
 
-  commit_to_free_or_hit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  commit_to_free_or_hit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !commit_fire || cm_hit == valid_map[cmp_set][cm_way]);
 
 endmodule

@@ -4,6 +4,7 @@ module dru_ingress
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         chip_rst_n,  // the top's rst_n, for the checks only
   input  logic                         port_rst_n,
   input  logic                         scan_en,
   input  logic                         cfg_valid,
@@ -29,14 +30,13 @@ module dru_ingress
   output logic [15:0]                  dropped_beats
 );
 
-  // The checks below wait until this block's reset has been low once: a
-  // random power-up state can hold rst_n high before any reset has acted.
-  bit reset_seen = 1'b0;
+  // The checks start four edges after the first edge that samples the top's
+  // rst_n low, when the reset has reached every register. This block's own
+  // rst_n comes through flops that can look low and then high at power-up.
+  bit [3:0] chip_reset_seen = '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    chip_reset_seen <= {chip_reset_seen[2:0], chip_reset_seen[0] || !chip_rst_n};
 
   localparam int SLOT_BITS  = $clog2(HDR_SLOTS);
   localparam int COUNT_BITS = $clog2(HDR_SLOTS + 1);
@@ -190,16 +190,16 @@ module dru_ingress
 
   // CHECKS
 
-  slot_free_at_first_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  slot_free_at_first_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !take_first || used_slots < COUNT_BITS'(HDR_SLOTS));
 
   // Slots are taken and given back in arrival order, so a header that left
   // the store out of order would show here as a slot that is not the oldest.
-  oldest_slot_released : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  oldest_slot_released : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !slot_release
     || read_pick[2 * ((int'(write_slot) + int'(expect_second) - int'(used_slots) + HDR_SLOTS) % HDR_SLOTS) + 1]);
 
-  input_register_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  input_register_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !take_first || !hdr_valid || hdr_take);
 
 endmodule

@@ -4,6 +4,7 @@ module dru_release_arb
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            chip_rst_n,  // the top's rst_n, for the checks only
   input  logic            read_phase,
   input  logic [3:0]      cand_valid,
   input  logic [3:0][5:0] cand_slot,
@@ -13,14 +14,13 @@ module dru_release_arb
   input  logic            beat_freed
 );
 
-  // The checks below wait until this block's reset has been low once: a
-  // random power-up state can hold rst_n high before any reset has acted.
-  bit reset_seen = 1'b0;
+  // The checks start four edges after the first edge that samples the top's
+  // rst_n low, when the reset has reached every register. This block's own
+  // rst_n comes through flops that can look low and then high at power-up.
+  bit [3:0] chip_reset_seen = '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    chip_reset_seen <= {chip_reset_seen[2:0], chip_reset_seen[0] || !chip_rst_n};
 
   localparam int PTR_BITS = $clog2(CAND_DEPTH);
   localparam int COUNT_BITS = $clog2(CAND_DEPTH + 1);
@@ -142,14 +142,14 @@ module dru_release_arb
   // CHECKS
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    queue_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    queue_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
       !(cand_valid[b] && queue_count[b] == COUNT_BITS'(CAND_DEPTH)));
   end
 
-  room_within_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  room_within_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     room <= ROOM_BITS'(EGRESS_BEATS));
 
-  request_in_read_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  request_in_read_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !rel_req_valid || read_phase);
 
 endmodule

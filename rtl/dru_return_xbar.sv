@@ -4,6 +4,7 @@ module dru_return_xbar
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              chip_rst_n,  // the top's rst_n, for the checks only
   input  logic              port_rst_n,
   input  logic [3:0]        ret_valid,
   output logic [3:0]        ret_ready,
@@ -17,14 +18,13 @@ module dru_return_xbar
   input  logic [3:0]        wr_credit
 );
 
-  // The checks below wait until this block's reset has been low once: a
-  // random power-up state can hold rst_n high before any reset has acted.
-  bit reset_seen = 1'b0;
+  // The checks start four edges after the first edge that samples the top's
+  // rst_n low, when the reset has reached every register. This block's own
+  // rst_n comes through flops that can look low and then high at power-up.
+  bit [3:0] chip_reset_seen = '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    chip_reset_seen <= {chip_reset_seen[2:0], chip_reset_seen[0] || !chip_rst_n};
 
   localparam int CREDIT_BITS = $clog2(STAGE_BEATS + 1);
 
@@ -238,11 +238,11 @@ module dru_return_xbar
   // CHECKS
 
   for (genvar b = 0; b < 4; b++) begin : g_check
-    credit_within_stage : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    credit_within_stage : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
       !(wr_credit[b] && !take[b] && credit[b] == CREDIT_BITS'(STAGE_BEATS)));
   end
 
-  no_push_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+  no_push_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     (push & spare_valid) == '0);
 
 endmodule
