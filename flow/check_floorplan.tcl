@@ -203,10 +203,13 @@ if {$design eq "dru_bank"} {
       }
     }
     set column [lsort -real -index 0 $column]
-    set stacked [expr {[llength $column] == 2 && abs([lindex $column 0 1] - [lindex $column 1 0]) < 0.001}]
+    # The two SRAMs of a column stand 22 M4 pitches apart, so that the north
+    # one's lowest pins stay reachable.
+    set gap [expr {[llength $column] == 2 ? [lindex $column 1 0] - [lindex $column 0 1] : -1}]
+    set stacked [expr {abs($gap - 22 * 0.048) < 0.001}]
     set top [lindex $column end 1]
     result macros [expr {$stacked && [lindex $core_box 3] - $top < 0.27}] \
-      "$side column of [llength $column] SRAMs stacked against the north edge"
+      "$side column of [llength $column] SRAMs stacked against the north edge, [format %.3f $gap] um apart"
   }
 } else {
   set east_x [expr {[$die xMax]}]
