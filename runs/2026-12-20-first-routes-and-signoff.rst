@@ -87,8 +87,23 @@ pins and the VSS rails. They were not repaired in this run. About 12,900 of the 
 hold cells on scan paths, because chain neighbours hang on different branches of a nine-level tree (design review
 D10).
 
+Top sign-off
+------------
+
+The top's first whole run, on the band of 99.9 um, passed placement, grid, macros, structure, equivalence with the
+synthesized netlist and the RTL, the bench and coverage, slack (setup +7.3 ps at SS, hold +4.4 ps at FF), electrical,
+power and corners. It failed:
+
+- crossings: the ring node's handshakes and transfers and the two reset inputs had no entries (listed since);
+- lvs: the GDS merge put the mirrored south banks one block height too low (moved since);
+- routing: 9 markers along the north banks' pin edge;
+- gatesim: the bench judged outputs at the first edge of random starts (the bench fix came after this run began);
+- ir: VSS dropped 2.026% against 2%, at ``u_bank0``; VDD was within.
+
+None of the fixes has been through a whole top run yet.
+
 What went unchecked
 -------------------
 
-- The top's whole sign-off and flat timing are in the next record, if they finished.
+- Flat timing is in its own record.
 - IR drop is fed at each level's supply pins (the bank's M6 straps, the top's M9 straps), the sign-off default.

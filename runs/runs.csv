@@ -12,3 +12,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-20,first-routes-and-signoff-srams-apart,dru_bank,sign-off,39.6,0.0,11.4,0,0,2770.0,15627,
 2026-12-20,first-routes-and-signoff-band-80,capstan_dru,clock tree,18.5,0.0,5.4,,,11862,72536,
 2026-12-20,first-routes-and-signoff-band-100,capstan_dru,routing,22.1,0.0,1.6,,8,12092.7,75522,
+2026-12-20,first-routes-and-signoff-top,capstan_dru,sign-off,7.3,0.0,4.4,,9,,75522,
