@@ -1,5 +1,7 @@
 include = "signoff/capstan_dru.limits.toml"
 design = "designs/capstan_dru.json"
+# The top is large: its timing audit did not finish within the default time-outs on a shared machine.
+patience = 6
 
 [files]
 synth = "build/capstan_dru/synth/capstan_dru.v"
