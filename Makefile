@@ -6,6 +6,18 @@ SHELL := /bin/bash
 
 all: synth
 
+# CONTENT STAMPS
+# A stage depends on the content of its inputs rather than their dates. Each input has a stamp holding its hash,
+# which is rewritten only when the hash changes, and stages list the stamps.
+STAMP_DIR = $(BUILD)/content
+content = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+.PRECIOUS: $(STAMP_DIR)/%.sha256
+$(STAMP_DIR)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 -include tools/flow.mk
 -include flow/layout.mk
 -include tools/sim.mk
@@ -30,9 +42,15 @@ early: $(BANK_EARLY_INPUT) $(TOP_SYNTH)
 
 ci: signoff-ci prove-bank early layout-checks
 
-# The top reads the bank's views, so the bank is laid out in a make run of its own first.
+# The top reads the bank's views, so the bank is built and signed off first. Every check runs even when an
+# earlier one fails, and the target fails if any of them did.
 signoff:
-	$(MAKE) synth-bank bank-layout
-	$(MAKE) synth-top top-layout
-	signoff run signoff/dru_bank.toml
-	signoff run signoff/capstan_dru.toml
+	$(MAKE) bank-final bank-views
+	$(MAKE) top-final
+	@status=0; \
+	signoff run signoff/dru_bank.toml --record || status=1; \
+	signoff run signoff/capstan_dru.toml --record || status=1; \
+	for check in scan-shift x-after-reset flat-timing check-targets; do \
+	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -598,3 +598,16 @@ Budgets
      - ingress to dispatch at most 9 cycles (5 or 6), release grant to egress at most 8 (7)
    * - Rate
      - one header per two cycles in and out, with at least 64 active flows
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``403b3a5``, the last one to change ``rtl/`` or ``sim/``. Both levels were laid out,
+routed and signed off from that RTL, and the first full pass called for no RTL change: its misses are in the layout
+and in the flow table's capacity, not in the logic.
+
+From here on an RTL change needs a reason from a sign-off report, a review or a failing test, given in its commit
+message. A change is then made as an ECO where the design review asks for one. The one open item that would change
+the RTL is design review D4 (a full flow-table set stalls ingress, so the sustained-rate goals are missed with 64
+active flows). Its fix changes the flow table's organization, which the requirements fix, and needs its own review
+before any RTL is written.

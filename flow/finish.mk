@@ -19,16 +19,24 @@ TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fak
 # final DEF is streamed to GDS with the cells' and blocks' own layouts.
 # $(call finish_stages,LEVEL,EXTRA_INPUTS,BLOCK_GDS,MACRO_LEFS)
 define finish_stages
-$(BUILD)/$(1)/cts/$(1).odb: flow/$(1)/cts.tcl flow/finish.tcl $(BUILD)/$(1)/detail/$(1).odb $(2)
+$(BUILD)/$(1)/cts/$(1).odb: $(call content,flow/$(1)/cts.tcl flow/finish.tcl $(BUILD)/$(1)/detail/$(1).odb $(2))
 	$$(call run_finish,$(1),cts,cts)
-$(BUILD)/$(1)/route/$(1).odb: flow/$(1)/route.tcl $(BUILD)/$(1)/cts/$(1).odb
+$(BUILD)/$(1)/route/$(1).odb: $(call content,flow/$(1)/route.tcl $(BUILD)/$(1)/cts/$(1).odb)
 	$$(call run_finish,$(1),route,route)
-$(BUILD)/$(1)/final/$(1).odb: flow/$(1)/finish.tcl $(BUILD)/$(1)/route/$(1).odb
+$(BUILD)/$(1)/final/$(1).odb: $(call content,flow/$(1)/finish.tcl $(BUILD)/$(1)/$(FINAL_INPUT_$(1))/$(1).odb)
 	$$(call run_finish,$(1),finish,final)
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/$(1).odb ;
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/merge_gds.py $(3)
+$(BUILD)/$(1)/final/$(1).gds: $(call content,$(BUILD)/$(1)/final/$(1).def flow/merge_gds.py $(3))
 	$$(call merge_gds,$(1),$(3),$(4))
 endef
+
+# The top's routed database passes an ECO stage, which routes again the nets
+# of any router marker and repairs timing on extracted wires.
+FINAL_INPUT_dru_bank = route
+FINAL_INPUT_capstan_dru = eco
+
+$(BUILD)/capstan_dru/eco/capstan_dru.odb: $(call content,flow/capstan_dru/eco.tcl $(BUILD)/capstan_dru/route/capstan_dru.odb)
+	$(call run_finish,capstan_dru,eco,eco)
 
 $(eval $(call finish_stages,dru_bank,,,$(BANK_MACRO_LEFS)))
 $(eval $(call finish_stages,capstan_dru,$(BANK_VIEWS),$(BANK_GDS),$(TOP_MACRO_LEFS)))
@@ -36,7 +44,7 @@ $(eval $(call finish_stages,capstan_dru,$(BANK_VIEWS),$(BANK_GDS),$(TOP_MACRO_LE
 # PARTITION VIEWS
 # Each corner's timing view is written in a session that loads that corner
 # alone. The slow session also writes the abstract.
-$(BANK_VIEW_DIR)/dru_bank_%.lib: flow/dru_bank/views.tcl flow/finish.tcl $(BUILD)/dru_bank/final/dru_bank.odb
+$(BANK_VIEW_DIR)/dru_bank_%.lib: $(call content,flow/dru_bank/views.tcl flow/finish.tcl $(BUILD)/dru_bank/final/dru_bank.odb)
 	$(call run_finish,dru_bank,views,views,VIEW_CORNER=$*,$*)
 $(BANK_VIEW_DIR)/dru_bank.lef: $(BANK_VIEW_DIR)/dru_bank_slow.lib ;
 

@@ -19,19 +19,19 @@ LAYOUT_COMMON = flow/common/flow.tcl flow/common/scan.tcl
 # changed. A change of settings or of the common scripts restarts from the
 # floorplan.
 define layout_stages
-$(BUILD)/$(1)/floorplan/$(1).odb: flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) $(2)
+$(BUILD)/$(1)/floorplan/$(1).odb: $(call content,flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) $(2))
 	$$(call run_layout,$(1),floorplan)
-$(BUILD)/$(1)/scan/$(1).odb: flow/$(1)/scan.tcl $(BUILD)/$(1)/floorplan/$(1).odb
+$(BUILD)/$(1)/scan/$(1).odb: $(call content,flow/$(1)/scan.tcl $(BUILD)/$(1)/floorplan/$(1).odb)
 	$$(call run_layout,$(1),scan)
-$(BUILD)/$(1)/taps/$(1).odb: flow/$(1)/taps.tcl $(BUILD)/$(1)/scan/$(1).odb
+$(BUILD)/$(1)/taps/$(1).odb: $(call content,flow/$(1)/taps.tcl $(BUILD)/$(1)/scan/$(1).odb)
 	$$(call run_layout,$(1),taps)
-$(BUILD)/$(1)/grid/$(1).odb: flow/$(1)/grid.tcl $(BUILD)/$(1)/taps/$(1).odb
+$(BUILD)/$(1)/grid/$(1).odb: $(call content,flow/$(1)/grid.tcl $(BUILD)/$(1)/taps/$(1).odb)
 	$$(call run_layout,$(1),grid)
-$(BUILD)/$(1)/place/$(1).odb: flow/$(1)/place.tcl $(BUILD)/$(1)/grid/$(1).odb
+$(BUILD)/$(1)/place/$(1).odb: $(call content,flow/$(1)/place.tcl $(BUILD)/$(1)/grid/$(1).odb)
 	$$(call run_layout,$(1),place)
-$(BUILD)/$(1)/stitch/$(1).odb: flow/$(1)/stitch.tcl $(BUILD)/$(1)/place/$(1).odb
+$(BUILD)/$(1)/stitch/$(1).odb: $(call content,flow/$(1)/stitch.tcl $(BUILD)/$(1)/place/$(1).odb)
 	$$(call run_layout,$(1),stitch)
-$(BUILD)/$(1)/detail/$(1).odb: flow/$(1)/detail.tcl $(BUILD)/$(1)/stitch/$(1).odb
+$(BUILD)/$(1)/detail/$(1).odb: $(call content,flow/$(1)/detail.tcl $(BUILD)/$(1)/stitch/$(1).odb)
 	$$(call run_layout,$(1),detail)
 endef
 
@@ -42,7 +42,7 @@ $(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/ca
 BANK_EARLY_INPUT = $(BUILD)/dru_bank/place/dru_bank.def
 $(BUILD)/dru_bank/place/dru_bank.def: $(BUILD)/dru_bank/place/dru_bank.odb ;
 
-$(BUILD)/dru_bank/abstract/dru_bank.lef: flow/dru_bank/abstract.tcl $(BUILD)/dru_bank/detail/dru_bank.odb
+$(BUILD)/dru_bank/abstract/dru_bank.lef: $(call content,flow/dru_bank/abstract.tcl $(BUILD)/dru_bank/detail/dru_bank.odb)
 	$(call run_layout,dru_bank,abstract)
 
 # TARGETS

@@ -7,7 +7,7 @@ set macro_views [dict create]
 foreach corner {slow fast} {
   dict set macro_views $corner [concat $sram_libs [file join $bank_dir views dru_bank_$corner.lib]]
 }
-open_finish_stage route {slow fast} $macro_views
+open_finish_stage eco {slow fast} $macro_views
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FILL

@@ -12,9 +12,23 @@ set_dont_use $placement_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-# Overflow stops the run here, as the router is not given leave to end
-# congested.
-global_route -congestion_report_file [report_file route congestion.rpt] -verbose
+# More overflow than the few edges allowed stops the run here.
+proc check_overflow {report} {
+  global overflow_allowed
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set overflow [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+  puts "Gcell edges over capacity: $overflow"
+  if {$overflow > $overflow_allowed} {
+    error "global routing left $overflow gcell edges over capacity, more than $overflow_allowed"
+  }
+}
+
+global_route -congestion_report_file [report_file route congestion.rpt] -verbose -allow_congestion
+check_overflow [report_file route congestion.rpt]
 estimate_parasitics -global_routing
 report_finish_timing route/global
 
@@ -23,7 +37,8 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_hold
 detailed_placement
-global_route -end_incremental -congestion_report_file [report_file route congestion_repaired.rpt]
+global_route -end_incremental -congestion_report_file [report_file route congestion_repaired.rpt] -allow_congestion
+check_overflow [report_file route congestion_repaired.rpt]
 estimate_parasitics -global_routing
 report_finish_timing route/repaired
 check_ready_to_route -20 -5

@@ -30,6 +30,18 @@ set south_pin_layers {M5 M7}
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+# Global routing may leave this many gcell edges over their capacity. The
+# top gcell row over the north banks has no horizontal layer, and a north
+# pin's route that the global router shifts there by one gcell shows as
+# overflow, while the pin's own M7 track runs straight down.
+set overflow_allowed 10
+
+# CLOCK TREE
+# LVT buffers took the latest register from about 500 to 410 ps at
+# placement, against the project's bound of half the period.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
 
 # TAPS
 set tap_distance 25
@@ -40,6 +52,9 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
+# The banks draw their current at few points of the top's grid, and at
+# 21.6 um the drop there was 2.03% of VSS.
+set upper_strap_pitch 10.8
 
 # PLACEMENT
 set place_density 0.62
