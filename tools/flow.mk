@@ -21,10 +21,11 @@ define synthesize
 	@grep -h "FLOW-040\|PROOF-001" $(BUILD)/$(1)/synth/synth.log
 endef
 
-$(BANK_SYNTH): tools/synth.tcl $(BANK_RTL) constraints/dru_bank_func.sdc constraints/dru_bank_common.sdc
+$(BANK_SYNTH): $(call content,tools/synth.tcl $(BANK_RTL) constraints/dru_bank_func.sdc constraints/dru_bank_common.sdc)
 	$(call synthesize,dru_bank)
 
-$(TOP_SYNTH): tools/synth.tcl $(RTL) constraints/capstan_dru_func.sdc constraints/capstan_dru_common.sdc $(BANK_SLOW_VIEW)
+$(TOP_SYNTH): $(call content,tools/synth.tcl $(RTL) constraints/capstan_dru_func.sdc constraints/capstan_dru_common.sdc \
+  $(BANK_SLOW_VIEW))
 	$(call synthesize,capstan_dru)
 
 .PHONY: synth synth-bank synth-top
@@ -43,7 +44,7 @@ BANK_FLOW_NETLIST ?= $(BANK_SYNTH)
 endif
 
 .PRECIOUS: $(BUILD)/f1/dru_bank_%.v
-$(BUILD)/f1/dru_bank_%.v: $(BUILD)/dru_bank/%/dru_bank.odb tools/eqcheck/write_netlist.tcl
+$(BUILD)/f1/dru_bank_%.v: $(call content,$(BUILD)/dru_bank/%/dru_bank.odb tools/eqcheck/write_netlist.tcl)
 	@mkdir -p $(@D)
 	DEF=$(BUILD)/dru_bank/$*/dru_bank.def NETLIST=$@ $(PIN) laypnr -no_init -no_splash \
 	  -exit tools/eqcheck/write_netlist.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
