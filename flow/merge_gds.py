@@ -43,18 +43,27 @@ for cell in layout.each_cell():
     placed[cell.name] = cell
 
 # CELL LIBRARIES
-library_cells = set()
+# The libraries stay loaded, since a block can use cells that the top does
+# not place.
+library_cells = {}
 for path in cell_gds_files:
     library = pya.Layout()
     library.read(path)
     if library.dbu != layout.dbu:
         sys.exit(f"{path}: database unit {library.dbu} differs from {layout.dbu}")
     for source in library.each_cell():
-        library_cells.add(source.name)
-        if source.name in placed:
-            target = placed[source.name]
-            for index in library.layer_indexes():
-                target.shapes(layout.layer(library.get_info(index))).insert(source.shapes(index))
+        library_cells[source.name] = (library, source)
+
+
+def draw_library_cell(target):
+    library, source = library_cells[target.name]
+    for index in library.layer_indexes():
+        target.shapes(layout.layer(library.get_info(index))).insert(source.shapes(index))
+
+
+for name, target in placed.items():
+    if name in library_cells:
+        draw_library_cell(target)
 
 
 # HARDENED BLOCKS
@@ -71,6 +80,8 @@ def copy_cell(source_layout, source, target, prefix, copied):
             child_target = layout.cell(child.name)
             if child_target is None:
                 child_target = layout.create_cell(child.name)
+                if child.name in library_cells:
+                    draw_library_cell(child_target)
         elif child.name in copied:
             child_target = copied[child.name]
         else:
