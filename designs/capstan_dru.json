@@ -72,7 +72,8 @@
       "+test=backpressure",
       "+test=select",
       "+test=config",
-      "+test=errors"
+      "+test=errors",
+      "+test=orders"
     ],
     "timescale": "1ns/1ps"
   },
