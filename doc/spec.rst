@@ -234,6 +234,12 @@ retirement, no promotion, hit decided on the valid bits of the compare cycle, no
 stage that overwrites a waiting commit. The re-read matters only when the last commit was to another set, so tests of
 it need two sets at least.
 
+Each counterexample is a directed test of the testbench. Runs ``r1`` and ``r3`` race grants against same-flow
+headers in every stage and hold a failed commit under each cause. Run ``orders`` covers the bypass (two headers of
+a new flow committed two cycles apart), the re-read (three headers over two sets with credits placed so that the
+commits fall at t + 6, t + 8 and t + 10), 260 retirements of one key, egress order when a flow's next header
+commits in the next bank one cycle after the grant, and a flow that holds all 256 blocks.
+
 Pipeline
 --------
 
@@ -395,8 +401,10 @@ agreeing that nothing is due.
   acknowledged without a copy and is sent again, because the next status copy shows ``cfg_valid`` clear.
 - The stretched core reset (8 cycles, 6.7 ns) is shorter than a ring cycle, so the ring side cannot be relied on to
   see a reset-status level fall. Carrying ``cfg_valid`` in the status copy avoids a third crossing. After a core
-  reset alone the copy lands 9 to 16 ring cycles later, and after power-up 6 ring cycles later. A second copy of the
-  same values can follow a core reset.
+  reset alone the copy lands at most 16 ring cycles after E0, or after ``rst_n`` rises for a reset longer than
+  that, and can land as early as one ring cycle after ``rst_n`` rises. The testbench measured 5.5 to 11.4 ring
+  cycles after E0 over 600 short resets. After power-up it lands 6 ring cycles later. A second copy of the same
+  values can follow a core reset.
 - A read of a configuration register returns the ring-side value, which can be ahead of the core's copy until the
   transfer lands. After a core reset the core's copy is zero until the transfer lands.
 - The first status copy after a ring reset is discarded, so status registers read 0 for about the first 16 ring
