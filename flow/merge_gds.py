@@ -156,5 +156,8 @@ empty = sorted(
 if empty:
     sys.exit(f"no layout for {len(empty)} cells: {' '.join(empty[:20])}")
 
-layout.write(gds_file)
+# Without time stamps, equal layouts give equal files.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"wrote {gds_file}: {len(placed)} cells placed")

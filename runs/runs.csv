@@ -13,3 +13,7 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-20,first-routes-and-signoff-band-80,capstan_dru,clock tree,18.5,0.0,5.4,,,11862,72536,
 2026-12-20,first-routes-and-signoff-band-100,capstan_dru,routing,22.1,0.0,1.6,,8,12092.7,75522,
 2026-12-20,first-routes-and-signoff-top,capstan_dru,sign-off,7.3,0.0,4.4,,9,,75522,
+2026-12-20,second-pass-top-tree,capstan_dru,clock tree,26.4,0.0,4.0,,,11716.4,70217,
+2026-12-20,second-pass-top-route,capstan_dru,routing,24.8,0.0,-1.3,1,0,12214.6,76961,
+2026-12-20,second-pass-top-eco,capstan_dru,routing,24.4,0.0,7.4,,0,12315.9,78357,
+2026-12-20,second-pass-top-signoff,capstan_dru,sign-off,19.5,0.0,7.3,,0,12315.9,78357,

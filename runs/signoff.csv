@@ -1,4 +1,26 @@
 name,figure,value
+capstan_dru,bench_active_flows,24
+capstan_dru,bench_cycles,37885
+capstan_dru,bench_full_set_wait_cycles,10990
+capstan_dru,bench_in_cycles_per_header,5.3577
+capstan_dru,bench_ingress_to_dispatch_cycles,6
+capstan_dru,bench_most_flows_in_one_set,5
+capstan_dru,bench_out_cycles_per_header,5.3649
+capstan_dru,bench_workload_from_ns,2778
+capstan_dru,bench_workload_to_ns,29555
+capstan_dru,cell_area_um2,12319.9
+capstan_dru,core_area_um2,29875.3
+capstan_dru,die_area_um2,96882.7
+capstan_dru,excepted_endpoints,732
+capstan_dru,exceptions,12
+capstan_dru,hold_slack_ns,0.00731
+capstan_dru,max_delays_ns,0.833
+capstan_dru,period_ns,0.833
+capstan_dru,power_mw,172.3
+capstan_dru,setup_slack_ns,0.019495
+capstan_dru,synth_cells,46924
+capstan_dru,timed_endpoints,79806
+capstan_dru,wire_length_um,1.11797e+06
 dru_bank,bench_active_flows,24
 dru_bank,bench_cycles,37885
 dru_bank,bench_full_set_wait_cycles,10990
