@@ -112,7 +112,8 @@ writes no time stamps, so that equal layouts give equal files.
      - 172.3 mW
 
 The timing audit (clocks, sdc, constrained, exceptions) finished this time, in about 75 minutes for the functional
-mode at the slow corner, and passed. LVS and DRC with the mended merge were not run in this pass.
+mode at the slow corner, and passed. On the GDS merged again, LVS alone (``signoff run --only lvs``) passes 7 of 7
+items. DRC was not run again in this pass.
 
 Flat timing
 -----------
