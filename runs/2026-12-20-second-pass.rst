@@ -124,3 +124,21 @@ mode. Every path across a bank's edge meets setup and hold by 71 ps or more at t
 registers are still clocked before the top's (375 against 411 ps at the slow corner, 43 ps apart in the first
 pass), so the flat mean arrival still lies earlier than the top's own. The top's input paths now keep more hold
 margin after the ECO stage's repair, and no longer miss.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check at the top passes its bars, with two survivors, in both whole runs of this pass. We added
+run ``orders`` (directed tests for every protocol-model counterexample that lacked one, and a flow that holds all
+256 blocks), and neither survivor is caught by it. On reading the RTL, neither changes anything that a port can
+show:
+
+- ``is_tail[116]`` inverted in ``is_tail & ~tail_clear`` (``dru_commit``). The mutated bit toggles in every cycle
+  in which it is not set or cleared. ``is_tail`` is read for a release only in A cycles, sets and hit clears fall
+  in B cycles, and a grant's clear (an A cycle) leaves the block free until its next allocation sets it again, so
+  every A-cycle read sees the true value. The RTL's assertion that a hit links behind a tail (read in B cycles)
+  fires on this mutant, but the check runs without assertions. A scratch copy of the mutation at the read, not
+  at the register, was what the new run was first seen to catch; the check's own mutation passes every run.
+- ``status_take && status_primed`` inverted (``dru_ring_node``). The core then takes three status copies per core
+  reset instead of one, all of the same values, and the configuration copy lands within the specified 16 ring
+  cycles (6.5 to 12.4 after E0 over 600 short resets, against 5.5 to 11.4 without it).
