@@ -43,14 +43,23 @@ early: $(BANK_EARLY_INPUT) $(TOP_SYNTH)
 ci: signoff-ci prove-bank early layout-checks
 
 # The top reads the bank's views, so the bank is built and signed off first. Every check runs even when an
-# earlier one fails, and the target fails if any of them did.
+# earlier one fails, each failure is noted, and the target fails at the end if any was. A level whose run ends
+# with open items exits 0, so its verdict line is read as well. Lines that call make stay apart, since make runs
+# them even under -n.
+SIGNOFF_FAILED = $(BUILD)/logs/signoff-failed.txt
+
 signoff:
 	$(MAKE) bank-final bank-views
 	$(MAKE) top-final
-	@status=0; \
-	signoff run signoff/dru_bank.toml --record || status=1; \
-	signoff run signoff/capstan_dru.toml --record || status=1; \
-	for check in scan-shift x-after-reset flat-timing check-targets; do \
-	  $(MAKE) $$check || { echo "$$check failed"; status=1; }; \
-	done; \
-	exit $$status
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(SIGNOFF_FAILED)
+	@for level in dru_bank capstan_dru; do \
+	  log=$(BUILD)/logs/signoff-$$level.log; \
+	  signoff run signoff/$$level.toml --record | tee $$log || true; \
+	  grep -q "^SIGNOFF PASS $$level" $$log || echo "$$level is not signed off" >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) scan-shift || echo "scan-shift failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) x-after-reset || echo "x-after-reset failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) flat-timing || echo "flat-timing failed" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-targets || echo "check-targets failed" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); exit 1; fi

@@ -142,3 +142,23 @@ show:
 - ``status_take && status_primed`` inverted (``dru_ring_node``). The core then takes three status copies per core
   reset instead of one, all of the same values, and the configuration copy lands within the specified 16 ring
   cycles (6.5 to 12.4 after E0 over 600 short resets, against 5.5 to 11.4 without it).
+
+From a clean checkout
+---------------------
+
+``make signoff`` on a clean clone of commit ``2a6f036`` (with the mended merge and run ``orders``) rebuilt both
+levels from synthesis to GDS, ran both whole sign-offs and the project's checks, in about two hours. Every layout
+and sign-off figure came out as in the runs above, so the build repeats exactly.
+
+::
+
+    SIGNOFF PASS dru_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN capstan_dru (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    SCAN TRACE PASS (6 chains, 4491 of 4491 scan flops; 45 chains, 36432 of 36432 scan flops)
+    PASS x-after-reset rtl and netlist, reset length 1 and 8
+    FLAT TIMING PASS func slow, shift slow, func fast, shift fast
+    TARGETS PASS dru_bank, TARGETS PASS capstan_dru
+
+The top's DRC and LVS pass there with the mended merge. The top stays open on its rate goals alone. That run
+exited 0, since a level with open items does; ``make signoff`` now reads each level's verdict line and fails
+unless both give SIGNOFF PASS.

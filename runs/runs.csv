@@ -17,3 +17,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-20,second-pass-top-route,capstan_dru,routing,24.8,0.0,-1.3,1,0,12214.6,76961,
 2026-12-20,second-pass-top-eco,capstan_dru,routing,24.4,0.0,7.4,,0,12315.9,78357,
 2026-12-20,second-pass-top-signoff,capstan_dru,sign-off,19.5,0.0,7.3,,0,12315.9,78357,
+2026-12-20,second-pass-clean-signoff,capstan_dru,sign-off,19.5,0.0,7.3,,0,12315.9,78357,
