@@ -382,6 +382,13 @@ ring nodes' shift stage, their register files and the ring side of their crossin
 data held stable in a transfer register while the request is high. Status crosses back the same way, in a
 continuous loop that renews the ring side's copy about every eight ring cycles. These are the only crossings.
 
+Each level has one ``clk`` tree. The banks hang on the top's tree as sinks with their own insertion delay, and the
+SRAMs' clock pins hang on the register tree, each behind a copy of the leaf buffer nearest to it. We hold the
+spread of ``clk`` over all registers of a level to 10% of the period (83.3 ps) and its insertion delay to half the
+period (416.5 ps). With 5% early and late derates, the unshared tenth of a tree of that depth then stays within 5%
+of the period, the bound that sign-off puts on port registers. The top's tree is built of LVT buffers, which brought
+its latest register from 489 to 412 ps.
+
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -511,6 +518,10 @@ M6 straps, which the top's grid joins from M7 along their whole length, so feedi
 it. The top's supply pins are its M9 straps, which the package bumps of the cluster land on. We have no bump map, so
 the top is fed over all its M9 straps. That leaves out the drop in M9 between bumps, which the top's 2% must also
 cover and which is not measured here.
+
+Sign-off draws each bank's current at one node of the bank's supply pins, so the drop seen at the banks is set by
+the top's grid above them. With M8 and M9 straps 1.6 um wide at a pitch of 21.6 um the worst drop was 2.03% (VSS at
+``u_bank0``). At 10.8 um it is 1.39% on VDD and 1.45% on VSS.
 
 Partition budgets
 -----------------
