@@ -385,8 +385,8 @@ continuous loop that renews the ring side's copy about every eight ring cycles. 
 Each level has one ``clk`` tree. The banks hang on the top's tree as sinks with their own insertion delay, and the
 SRAMs' clock pins hang on the register tree, each behind a copy of the leaf buffer nearest to it. We hold the
 spread of ``clk`` over all registers of a level to 10% of the period (83.3 ps) and its insertion delay to half the
-period (416.5 ps). With 5% early and late derates, the unshared tenth of a tree of that depth then stays within 5%
-of the period, the bound that sign-off puts on port registers. The top's tree is built of LVT buffers, which brought
+period (416.5 ps). The 5% early and late derates turn a tenth of the tree's unshared delay into skew, which at half
+the period stays within 5% of the period, the bound that sign-off puts on port registers. The top's tree is built of LVT buffers, which brought
 its latest register from 489 to 412 ps.
 
 Configuration transfer
