@@ -243,6 +243,20 @@ Handshake rules
 - A return must carry a block that the DRU dispatched to that engine and that has not been returned yet. Any other
   return is taken and discarded (see Collisions).
 
+Flows and ingress stalls
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Headers with equal ``in_key`` belong to one flow while the flow holds a header inside the DRU, and leave east in the
+order they arrived. A flow ends when its last header is granted for release; a later header with the same key starts
+a new flow.
+
+A key's set is its four candidate ways in the flow table: two in SRAM A at row hash A of the key and two in SRAM B
+at row hash B (the specification gives both hashes). A header whose key starts a new flow while all four candidate
+ways hold other flows cannot be taken, and ingress stalls: ``in_ready`` falls once the headers behind it fill the
+ingress stages, and no younger header is dispatched. The header commits, and ingress moves again, once one of the
+four flows ends; the specification gives the cycle. Two keys share a candidate way only through a common row, so
+five flows stall one another only if each key's two rows are held by the other four.
+
 Bank ports
 ----------
 
@@ -434,9 +448,9 @@ Each row names two requests that meet on one address or resource in one cycle, a
 
    * - Requests
      - Outcome
-   * - Consecutive headers on one set
-     - The younger header's row is corrected by the bypass from the older header's commit, so it sees the older
-       header's flow or tail. They commit in arrival order, two cycles apart at least.
+   * - Consecutive headers whose keys share a flow SRAM row
+     - The younger header's copy of that row is corrected by the bypass from the older header's commit, so it sees
+       the older header's flow or tail. They commit in arrival order, two cycles apart at least.
    * - A grant against an ingress header of the same flow
      - Grants are in A cycles and commits in B cycles. A header that commits after the grant of its flow's tail
        finds the way retired and becomes a new flow (``head`` = 1). One that committed before linked behind the

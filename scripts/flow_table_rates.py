@@ -80,7 +80,7 @@ def main():
     args = parser.parse_args()
 
     names = {"skewed": "skewed, emptier row", "a_first": "skewed, SRAM A first", "single": "one index, four ways"}
-    print(f"# fixed flows: share of {args.trials} random key sets in which an insertion finds its set full")
+    print(f"# fixed flows: share of {args.trials} groups of random flows in which an insertion finds its set full")
     for organization, label in names.items():
         for flows in (64, 96, 128):
             rate = fixed_rate(organization, flows, args.trials, args.seed)
