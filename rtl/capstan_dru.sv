@@ -170,14 +170,14 @@ module capstan_dru
   logic       cm_hit;
   logic       cm_full;
   logic [1:0] cm_way;
-  logic [5:0] cm_set;
+  logic [5:0] cm_row;
   logic [7:0] cm_tail;
   logic [7:0] cm_cost;
   logic       commit_fire;
   logic [7:0] commit_block;
   logic [$clog2(HDR_SLOTS)-1:0] commit_slot;
   logic       retire_valid;
-  logic [5:0] retire_set;
+  logic [5:0] retire_row;
   logic [1:0] retire_way;
 
   dru_flow_table u_flow_table (
@@ -194,12 +194,12 @@ module capstan_dru
     .commit_fire  (commit_fire),
     .commit_block (commit_block),
     .retire_valid (retire_valid),
-    .retire_set   (retire_set),
+    .retire_row   (retire_row),
     .retire_way   (retire_way),
     .cm_hit       (cm_hit),
     .cm_full      (cm_full),
     .cm_way       (cm_way),
-    .cm_set       (cm_set),
+    .cm_row       (cm_row),
     .cm_tail      (cm_tail)
   );
 
@@ -264,7 +264,7 @@ module capstan_dru
     .cm_hit         (cm_hit),
     .cm_full        (cm_full),
     .cm_way         (cm_way),
-    .cm_set         (cm_set),
+    .cm_row         (cm_row),
     .cm_tail        (cm_tail),
     .sel_valid      (sel_valid),
     .commit_fire    (commit_fire),
@@ -275,7 +275,7 @@ module capstan_dru
     .grant_valid    (grant_valid),
     .grant_block    (grant_block),
     .retire_valid   (retire_valid),
-    .retire_set     (retire_set),
+    .retire_row     (retire_row),
     .retire_way     (retire_way),
     .full_set_waits (full_set_waits)
   );

@@ -20,7 +20,7 @@ module dru_commit
   input  logic                         cm_hit,
   input  logic                         cm_full,
   input  logic [1:0]                   cm_way,
-  input  logic [5:0]                   cm_set,
+  input  logic [5:0]                   cm_row,
   input  logic [7:0]                   cm_tail,
 
   input  logic                         sel_valid,
@@ -33,7 +33,7 @@ module dru_commit
   output logic                         grant_valid,
   output logic [7:0]                   grant_block,
   output logic                         retire_valid,
-  output logic [5:0]                   retire_set,
+  output logic [5:0]                   retire_row,
   output logic [1:0]                   retire_way,
 
   output logic [15:0]                  full_set_waits
@@ -231,7 +231,7 @@ module dru_commit
     .ce    (read_phase ? rel_req_valid : commit_fire),
     .we    (~read_phase),
     .addr  (read_phase ? rel_req_block : next_block),
-    .wdata ({23'd0, 1'b1, cm_way, cm_set}),
+    .wdata ({23'd0, 1'b1, cm_way, cm_row}),
     .rdata (desc_rdata)
   );
 
@@ -263,7 +263,7 @@ module dru_commit
     end
     if (fetch_valid) begin
       grant_block <= fetch_block;
-      retire_set  <= desc_rdata[5:0];
+      retire_row  <= desc_rdata[5:0];
       retire_way  <= desc_rdata[7:6];
       grant_tail  <= fetch_tail & ~(commit_fire & cm_hit & (cm_tail == fetch_block));
     end
