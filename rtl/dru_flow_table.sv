@@ -128,11 +128,11 @@ module dru_flow_table (
     end
   end
 
-  // Whether the bypass row is one of the compare stage's rows is settled at
-  // the end of each B cycle, when either side can change, so the compare
-  // cycle starts with the selects in registers. The row index alone is not
-  // enough, because rows of the two SRAMs with equal indices hold different
-  // keys. A committing header leaves the stage to the read stage's header.
+  // Whether the bypass row is one of the compare stage's rows is settled
+  // when a header enters the compare stage, so the compare cycle starts with
+  // the selects in registers. Both sides change only at a commit, which also
+  // moves the read stage's header in. The row index alone is not enough,
+  // because rows of the two SRAMs with equal indices hold different keys.
   logic [1:0] cmp_bypass;                // per SRAM
   logic       same_row;
 
@@ -144,10 +144,7 @@ module dru_flow_table (
     end else if (!read_phase) begin
       if (commit_fire) begin
         cmp_bypass <= {cm_way[1] & same_row, ~cm_way[1] & same_row};
-      end else if (cmp_valid) begin
-        cmp_bypass[0] <= bypass_valid & ~bypass_hi & (bypass_row == cmp_row_a);
-        cmp_bypass[1] <= bypass_valid & bypass_hi & (bypass_row == cmp_row_b);
-      end else begin
+      end else if (!cmp_valid) begin
         cmp_bypass[0] <= bypass_valid & ~bypass_hi & (bypass_row == rd_row_a);
         cmp_bypass[1] <= bypass_valid & bypass_hi & (bypass_row == rd_row_b);
       end
@@ -211,33 +208,31 @@ module dru_flow_table (
     end
   end
 
-  // The valid bits of the two rows that the compare stage will hold are read
-  // at the end of each B cycle, with that cycle's commit merged in, so only
-  // the grant is left for the A cycle. The rows of both stages are looked up
-  // and the choice comes last, to keep a select off the row index.
+  // The valid bits of the compare stage's two rows are held in live_ways, so
+  // only the grant is left for the A cycle. A header entering the stage takes
+  // them from the map at the end of the B cycle, with that cycle's commit
+  // merged in. A header that stays keeps the bits of its last A cycle, after
+  // that cycle's grant, because only its own commit could change them since.
   logic [3:0] commit_way_bit;
   logic [3:0] rd_row_bits;
-  logic [3:0] cmp_row_bits;
   logic [3:0] live_ways;
+  logic [3:0] live;
 
   always_comb begin
     commit_way_bit = '0;
     commit_way_bit[cm_way] = same_row;
-    rd_row_bits  = {valid_map[1][rd_row_b], valid_map[0][rd_row_a]};
-    cmp_row_bits = {valid_map[1][cmp_row_b], valid_map[0][cmp_row_a]};
+    rd_row_bits = {valid_map[1][rd_row_b], valid_map[0][rd_row_a]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live_ways <= '0;
-    end else if (!read_phase) begin
-      if (commit_fire) begin
-        live_ways <= rd_row_bits | commit_way_bit;
-      end else if (cmp_valid) begin
-        live_ways <= cmp_row_bits;
-      end else begin
-        live_ways <= rd_row_bits;
-      end
+    end else if (read_phase) begin
+      live_ways <= live;
+    end else if (commit_fire) begin
+      live_ways <= rd_row_bits | commit_way_bit;
+    end else if (!cmp_valid) begin
+      live_ways <= rd_row_bits;
     end
   end
 
@@ -253,7 +248,6 @@ module dru_flow_table (
   logic [1:0] bypass_match;
   logic [3:0] way_match;
   logic [1:0] retire_in_row;
-  logic [3:0] live;
   logic [3:0] hit_ways;
   logic       any_hit;
   logic [1:0] hit_way;
@@ -337,6 +331,9 @@ module dru_flow_table (
 
   hit_in_key_rows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !(commit_fire && cm_hit) || cm_row == (cm_way[1] ? check_row_b : check_row_a));
+
+  live_ways_from_map : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
+    !cmp_valid || live_ways == {valid_map[1][cmp_row_b], valid_map[0][cmp_row_a]});
 
   retire_valid_way : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !retire_valid || valid_map[retire_way[1]][retire_row][retire_way[0]]);
