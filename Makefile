@@ -25,6 +25,7 @@ $(STAMP_DIR)/%.sha256: %
 -include tools/checks.mk
 -include flow/finish.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 # SIGN-OFF
 # CI holds both levels to the locked limits, the design description, the bench, its coverage and its mutants,

@@ -1,0 +1,141 @@
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# HAND-OFF VIEWS
+# Every view of both levels is written from the final databases and
+# gathered in one folder, with a manifest of sizes and checksums. The pin
+# order files are also copied to doc/, where they are kept under version
+# control.
+VIEWS_DIR = $(BUILD)/views
+VIEW_LEVELS = capstan_dru dru_bank
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+TOP_VIEW_DIR = $(BUILD)/capstan_dru/views
+
+# Top timing views, one corner a session, and the abstract from the slow one
+$(TOP_VIEW_DIR)/capstan_dru_%.lib: $(call content,flow/capstan_dru/views.tcl flow/finish.tcl \
+  $(BUILD)/capstan_dru/final/capstan_dru.odb $(BANK_VIEW_DIR)/dru_bank_%.lib)
+	$(call run_finish,capstan_dru,views,views,VIEW_CORNER=$*,$*)
+$(TOP_VIEW_DIR)/capstan_dru.lef: $(TOP_VIEW_DIR)/capstan_dru_slow.lib ;
+
+# Constraints of each mode with the budgets resolved. The functional session
+# also writes the netlist, and the bank's sessions its budgets.
+# $(call handoff_rule,LEVEL,MODE,EXTRA_INPUTS)
+define handoff_rule
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(call content,flow/$(1)/handoff.tcl flow/handoff.tcl flow/finish.tcl \
+  constraints/$(1)_common.sdc constraints/$(1)_$(2).sdc $(BUILD)/$(1)/final/$(1).odb $(3))
+	$$(call run_finish,$(1),handoff,views,VIEW_MODE=$(2) SDC=constraints/$(1)_$(2).sdc,handoff_$(2))
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_rule,dru_bank,$(mode),)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_rule,capstan_dru,$(mode),$(BANK_VIEWS))))
+$(foreach level,$(VIEW_LEVELS),$(eval $(BUILD)/$(level)/views/$(level).v: $(BUILD)/$(level)/views/$(level)_func.sdc ;))
+$(foreach mode,$(VIEW_MODES),$(eval $(BANK_VIEW_DIR)/dru_bank_budgets_$(mode).sdc: $(BANK_VIEW_DIR)/dru_bank_$(mode).sdc ;))
+
+# Pin order along each edge, from the final DEF
+define pin_order_rule
+$(VIEWS_DIR)/$(1)_pins.txt: $(call content,$(BUILD)/$(1)/final/$(1).def scripts/pin_order.py)
+	@mkdir -p $$(@D)
+	python3 scripts/pin_order.py $(BUILD)/$(1)/final/$(1).def $$@ "the final DEF of $(1)"
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(eval $(call pin_order_rule,$(level))))
+
+# COPIES
+# $(call view_copy,SOURCE,NAME)
+define view_copy
+$(VIEWS_DIR)/$(2): $(1)
+	@mkdir -p $$(@D)
+	cp -f $$< $$@
+VIEW_FILES += $(VIEWS_DIR)/$(2)
+endef
+
+VIEW_FILES =
+$(foreach level,$(VIEW_LEVELS),\
+  $(eval $(call view_copy,$(BUILD)/$(level)/final/$(level).gds,$(level).gds)) \
+  $(eval $(call view_copy,$(BUILD)/$(level)/views/$(level).lef,$(level).lef)) \
+  $(eval $(call view_copy,$(BUILD)/$(level)/views/$(level).v,$(level).v)) \
+  $(eval $(call view_copy,$(BUILD)/$(level)/final/$(level).spef,$(level).spef)) \
+  $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,$(BUILD)/$(level)/views/$(level)_$(corner).lib,$(level)_$(corner).lib))) \
+  $(foreach mode,$(VIEW_MODES),$(eval $(call view_copy,$(BUILD)/$(level)/views/$(level)_$(mode).sdc,$(level)_$(mode).sdc))) \
+  $(eval VIEW_FILES += $(VIEWS_DIR)/$(level)_pins.txt))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_copy,$(BANK_VIEW_DIR)/dru_bank_budgets_$(mode).sdc,dru_bank_budgets_$(mode).sdc)))
+
+$(VIEWS_DIR)/MANIFEST.txt: $(VIEW_FILES)
+	@for path in $(sort $(VIEW_FILES)); do \
+	  printf '%-28s %11d  %s\n' $$(basename $$path) $$(stat -c %s $$path) $$(sha256sum $$path | cut -d ' ' -f 1); \
+	done > $@
+	@cat $@
+
+.PHONY: views check-views check-views-bad
+
+views: $(VIEWS_DIR)/MANIFEST.txt
+	@for level in $(VIEW_LEVELS); do \
+	  cmp -s $(VIEWS_DIR)/$${level}_pins.txt doc/pins_$$level.txt \
+	    || { cp $(VIEWS_DIR)/$${level}_pins.txt doc/pins_$$level.txt; echo "doc/pins_$$level.txt rewritten"; }; \
+	done
+
+# INTEGRATOR LOAD
+# The top's abstract, slow timing view and netlist are loaded as a chip
+# would load them, each level's netlist is timed by its hand-off constraints
+# alone, and each GDS is opened and compared with its abstract and netlist.
+VIEWS_LOAD_DIR = $(BUILD)/views_load
+VIEWS_THREADS ?= 4
+VIEW_CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+VIEW_SRAM_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+VIEW_LIBERTY_capstan_dru = $(VIEW_CELL_LIBERTY) $(VIEW_SRAM_LIBERTY) $(VIEWS_DIR)/dru_bank_slow.lib
+VIEW_LIBERTY_dru_bank = $(VIEW_CELL_LIBERTY) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+VIEW_BLOCKS_capstan_dru = dru_bank fakeram7_64x256 fakeram7_256x32
+VIEW_BLOCKS_dru_bank = fakeram7_64x256
+
+# $(call load_abstract,LEF,LIBERTY)
+load_abstract = PLATFORM_DIR=$(PLATFORM_DIR) LOAD_DESIGN=capstan_dru LOAD_LEF=$(1) LOAD_LIBERTY=$(2) \
+  LOAD_NETLIST=$(VIEWS_DIR)/capstan_dru.v LOAD_CELL_LIBERTY="$(VIEW_CELL_LIBERTY)" LOAD_DIR=$(VIEWS_LOAD_DIR) \
+  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/load_abstract.tcl
+
+# $(call load_netlist,LEVEL,SDC)
+load_netlist = LOAD_DESIGN=$(1) LOAD_NETLIST=$(VIEWS_DIR)/$(1).v LOAD_SPEF=$(VIEWS_DIR)/$(1).spef LOAD_SDC=$(2) \
+  LOAD_CLOCK_REPORT=$(BUILD)/$(1)/views/$(1)_func.clocks.rpt LOAD_LIBERTY="$(VIEW_LIBERTY_$(1))" \
+  sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/load_netlist.tcl
+
+# $(call load_gds,LEVEL,LEF)
+load_gds = $(PYTHON_EXE) scripts/load_gds.py $(VIEWS_DIR)/$(1).gds $(2) $(VIEWS_DIR)/$(1).v $(VIEW_BLOCKS_$(1))
+
+# $(call load_step,NAME,COMMAND,VERDICT): one step with its log, which sets status on a failure
+define load_step
+  log=$(VIEWS_LOAD_DIR)/$(1).log; code=0; \
+  ($(2)) > $$log 2>&1 || code=$$?; \
+  grep -h -E '^(FAIL|PASS) |^LOAD |^LEF macro|^supply pin|^path |^Liberty cell|^netlist |instances|^extent | cells, ' $$log || true; \
+  if [ $$code -ne 0 ]; then grep -h -m 3 '^Error' $$log || tail -n 3 $$log; echo "see $$log"; status=1; fi;
+endef
+
+check-views: $(VIEWS_DIR)/MANIFEST.txt
+	@mkdir -p $(VIEWS_LOAD_DIR)
+	@status=0; \
+	$(call load_step,abstract,$(call load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_DIR)/capstan_dru_slow.lib)) \
+	$(foreach level,$(VIEW_LEVELS),$(call load_step,netlist_$(level),$(call load_netlist,$(level),$(VIEWS_DIR)/$(level)_func.sdc))) \
+	$(foreach level,$(VIEW_LEVELS),$(call load_step,gds_$(level),$(call load_gds,$(level),$(VIEWS_DIR)/$(level).lef))) \
+	exit $$status
+
+# Each case spoils one view, or gives the pin order a pin off every edge,
+# and the step must stop with its own message.
+VIEWS_BAD_DIR = $(VIEWS_LOAD_DIR)/bad
+
+# $(call views_bad_case,NAME,COMMAND,MESSAGE)
+define views_bad_case
+  log=$(VIEWS_BAD_DIR)/$(1).log; \
+  if ($(2)) > $$log 2>&1; then echo "FAIL $(1) passed"; exit 1; fi; \
+  grep -q "$(3)" $$log || { echo "FAIL $(1) did not stop on '$(3)'"; tail -n 5 $$log; exit 1; }; \
+  echo "$(1) stops on '$(3)' as expected";
+endef
+
+check-views-bad: $(VIEWS_DIR)/MANIFEST.txt
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@sed -f tests/cases/views_bad_liberty_pin.sed $(VIEWS_DIR)/capstan_dru_slow.lib > $(VIEWS_BAD_DIR)/capstan_dru_slow.lib
+	@sed -f tests/cases/views_bad_lef_size.sed $(VIEWS_DIR)/capstan_dru.lef > $(VIEWS_BAD_DIR)/capstan_dru.lef
+	@sed -f tests/cases/views_bad_sdc_helper.sed $(VIEWS_DIR)/capstan_dru_func.sdc > $(VIEWS_BAD_DIR)/capstan_dru_func.sdc
+	@$(call views_bad_case,views_bad_liberty_pin,$(call load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_BAD_DIR)/capstan_dru_slow.lib),not a pin of the Liberty view)
+	@$(call views_bad_case,views_bad_lef_size,$(call load_gds,capstan_dru,$(VIEWS_BAD_DIR)/capstan_dru.lef),the LEF size is)
+	@$(call views_bad_case,views_bad_sdc_helper,$(call load_netlist,capstan_dru,$(VIEWS_BAD_DIR)/capstan_dru_func.sdc),calls at_mean_arrival)
+	@$(call views_bad_case,pin_order_bad_inner_pin,python3 scripts/pin_order.py tests/cases/pin_order_bad_inner_pin.def \
+	  $(VIEWS_BAD_DIR)/pins.txt case,does not lie on exactly one edge)
