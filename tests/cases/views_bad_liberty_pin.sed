@@ -1,0 +1,1 @@
+s/pin("out_valid")/pin("out_valid_spare")/

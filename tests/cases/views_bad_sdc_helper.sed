@@ -1,0 +1,2 @@
+1i\
+set clk_outside [at_mean_arrival clk]
