@@ -662,6 +662,25 @@ level meets hold on its own.
      - 60% less 25 ps
      - top scan ports, no register; test controls are constant in each mode
 
+The hand-off views give these budgets as SDC, one file for each mode, written from the final bank. There each
+budget names as its reference the bank register whose clock arrives nearest the mean at all three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at the bank's registers (SS, TT, FF)
+     - Reference register
+     - Run
+   * - ``clk``
+     - 204.2, 145.4 and 112.4 ps
+     - ``u_stage.g_entry[4].data[8]``
+     - views run
+   * - ``ring_clk``
+     - 69.2, 49.2 and 37.9 ps
+     - ``u_ring.status_copy[9]``
+     - views run
+
 The floorplan is 299.52 by 323.46 um, with 144.72 by 111.78 um banks in the corners and a band of 99.9 um between
 them. The
 figures below are at the slow corner with 5% derate.
