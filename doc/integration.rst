@@ -1,0 +1,330 @@
+Capstan-DRU integration notes
+=============================
+
+Capstan-DRU (``capstan_dru``) is the dispatch and reorder unit of one engine cluster, a hard block of 299.52 by
+323.46 um in ASAP7 with a core clock of 833 ps. The chip places eight of them, one for each 400GbE port. These
+notes are for the chip team. They give what the chip must provide at the block's edges, its supplies and clocks,
+and the views that we hand over. Ports, registers and the protocol on each edge are given in the interface
+specification, and the pipeline, clocking and reset in the specification.
+
+Figures of the views run come from ``make views`` on the current layouts (the top's second pass and the bank's
+signed-off layout), as recorded in the views run record of 2026-12-21. They will be refreshed from the final run.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of 299.52 by 323.46 um with its origin at the lower left corner. Four reorder banks
+fill the corners, and a band of top logic 99.9 um high runs between them from the west edge to the east edge.
+Every signal pin lies on the outline, and all pins of one interface share one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+     - Span along the edge
+   * - north
+     - dispatch (``disp_*``) above the west half, returns (``retN_*``) above the east half
+     - M7
+     - 1,611
+     - 5.0 to 294.5 um
+   * - east
+     - egress (``out_*``), within the band
+     - M4, M6
+     - 515
+     - 121.5 to 183.8 um
+   * - south
+     - ``clk``, ``ring_clk``, resets, ring, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, at the south channel
+     - M5, M7
+     - 130
+     - 145.7 to 154.0 um
+   * - west
+     - ingress (``in_*``), within the band
+     - M4, M6
+     - 633
+     - 140.0 to 210.6 um
+
+Pin counts and spans are from the views run. The pin order of each level is in ``doc/pins_capstan_dru.txt`` and
+``doc/pins_dru_bank.txt``: every pin by edge, in order along the edge, with its layer, its direction and the
+offset of its centre in um from the west end (north and south edges) or the south end (east and west edges). Both
+files are written from the final DEF by ``make views`` and must not be edited. Offsets are in the block's own
+frame. A cluster placed mirrored keeps the order of its pins, counted from the other end.
+
+The bank's pins all lie on its south edge, on M3 and M5. The top places ``u_bank0`` and ``u_bank1`` as drawn and
+``u_bank2`` and ``u_bank3`` mirrored about the x axis, so that every bank's pin edge faces the band. The chip
+never sees these pins, which are listed for the block's own reviews.
+
+Pins are 69 to 84 nm deep and are reached only from outside the outline, since the abstract blocks M1 to M7 over
+the whole block. Each edge with pins therefore needs a routing channel at the chip level. The north edge carries
+1,611 wires to the engines on M7.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.7 V at TT and 0.77 V at FF. Its top grid
+ends in straps on M8 and M9, which carry power only and are the block's supply pins in the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Straps (``VDD``, ``VSS``)
+     - First centres from the lower left corner
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10.8 um
+     - 27, 28
+     - ``VSS`` at x = 4.216 um, ``VDD`` at x = 7.416 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+     - 30, 30
+     - as in the abstract
+
+The package bumps of the cluster land on the M9 straps. We have no bump map, so sign-off fed the top at every M9
+strap and each bank at its M6 straps, which the top's M7 straps join along their whole length.
+
+The limit is 3% static drop per rail from the block's supply pins, with each SRAM drawing 3 mW. It is shared out as
+2% in the top and 1% in each bank, because the drops add. The chip must hold the supply at the M9 straps: the drop
+in the package, the bumps and the chip's own grid is outside the block's 3%. Where the bumps reach only some points
+of a strap, the drop along M9 between them comes out of what the top leaves of its 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Static drop
+     - Run
+   * - top, fed at every M9 strap
+     - 2%
+     - ``VDD`` 1.387%, ``VSS`` 1.445%
+     - top sign-off, second pass
+   * - bank, fed at every M6 strap
+     - 1%
+     - ``VDD`` 0.33%
+     - bank sign-off
+   * - power at TT on the sustained workload, top
+     -
+     - 172.3 mW
+     - top sign-off, second pass
+
+The drop along M9 between bumps was not measured. At the current figures it must stay within 0.55% on ``VSS``.
+
+Clocks
+------
+
+``clk`` (833 ps) drives the core, and ``ring_clk`` (10 ns) the configuration ring. They are asynchronous to each
+other, and every crossing between them is inside the block. Both enter on M5 at the south edge (``clk`` at
+149.724 um, ``ring_clk`` at 145.740 um). The block holds its own clock trees, built from those pins, with the banks
+hung on the top's tree as sinks with their own insertion delay.
+
+.. list-table:: Insertion delay, views run
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the top's registers
+     - Earliest and latest clock pin, banks' registers and SRAMs included
+   * - ``clk``
+     - SS
+     - 403.7 ps
+     - 275.0 to 445.5 ps
+   * - ``clk``
+     - TT
+     - 302.8 ps
+     - 209.7 to 336.1 ps
+   * - ``clk``
+     - FF
+     - 246.9 ps
+     - 172.6 to 278.7 ps
+   * - ``ring_clk``
+     - SS
+     - 292.6 ps
+     - 259.3 to 314.5 ps
+   * - ``ring_clk``
+     - TT
+     - 221.7 ps
+     - 194.8 to 239.1 ps
+   * - ``ring_clk``
+     - FF
+     - 182.4 ps
+     - 158.7 to 197.9 ps
+
+At every corner the earliest ``clk`` pin is a bank's clock pin, with the bank's own insertion added. The latest is
+a flow-table SRAM's clock pin at SS and an ingress register at TT and FF. The timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+on both clock pins, so that the chip's tree builder can balance the block against its own registers.
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. An input with a
+budget of 330 ps must be stable 330 ps after the clock edge reaches the block's registers on average, that is
+330 ps plus the mean arrival above after the edge at the ``clk`` pin. The budgets are 330 ps on the west and east
+edges, 460 ps on the north edge, half a ``ring_clk`` period (5 ns) on the ring, and 10% of the clock on the scan
+ports. They are given port by port in the interface specification (section Top level ports). The hand-off
+constraints name, for each clock, the register clock pin nearest the mean arrival at all three corners as the
+reference of every budget.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low. The block synchronizes each with two
+flops in its own clock, for assertion and release alike, so the chip needs no timing on either.
+
+At power-up both resets are held low. ``ring_clk`` must run, and ``ring_rst_n`` must have been low for at least
+five ``ring_clk`` cycles, before ``rst_n`` is released. Otherwise the core can copy an unset configuration. After
+the core leaves reset, ``in_ready`` and ``disp_open`` stay low until the configuration has been copied from the
+ring side, several ``ring_clk`` cycles later.
+
+A reset of one domain alone is allowed at any time:
+
+- A core reset alone clears every flow, block, counter and credit and the core's copy of the configuration, and
+  leaves the ring registers as they are. The ring side sends the configuration again, and ``in_ready`` and
+  ``disp_open`` rise once it lands, at most 16 ``ring_clk`` cycles after the reset is first sampled, or after
+  ``rst_n`` rises for a longer reset. When ``disp_open`` falls, the engines must drop every header they hold and
+  forget every credit. A header can be cut after its first beat on egress, and the traffic manager must drop it.
+- A ring reset alone returns the ring registers to their defaults, which the ring side then sends to the core.
+
+Cycle numbers for each step are in the specification (sections Resets, Configuration transfer, Engines and reset,
+and Port framing across a reset).
+
+Scan and test ports
+-------------------
+
+Modes are functional and shift. In shift mode ``clk`` and ``ring_clk`` both run at 10 ns, and ``scan_en`` and
+``test_mode`` are held at 1. In functional operation the chip must hold both at 0: ``test_mode`` holds the reset
+synchronizers inactive, and ``scan_en`` opens every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan port bits
+     - Chains
+     - Clock
+     - Flops
+   * - 0 to 19
+     - the top's own
+     - ``clk``
+     - about 18,100 in all, at most about 1,000 a chain
+   * - 20
+     - the top's ring node
+     - ``ring_clk``
+     - about 370
+   * - 21 + 6b + i, i = 0 to 4
+     - chain i of bank b
+     - ``clk``
+     - about 900 each
+   * - 21 + 6b + 5
+     - the ring chain of bank b
+     - ``ring_clk``
+     - about 50
+
+The 45 chains hold 36,432 scan flops, all traced by the scan shift simulation of the top's clean checkout run
+(second pass). No chain inverts from end to end. Every scan port is on the south edge, with no register between the
+port and its chain, so the chip's test logic should sit near the south channel.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use inside the block
+     - For the chip over the block
+   * - M1 to M7
+     - signals and clocks (M2 to M7), rails, straps on M5 to M7
+     - blocked
+   * - M8, M9
+     - supply straps only
+     - free between the straps: 6.0 um and 1.6 um gaps alternate in each 10.8 um pitch
+
+Chip wires over the block on M8 and M9 run beside the block's straps. No crosstalk or coupling between such wires and
+the block was analysed.
+
+Views
+-----
+
+``make views`` builds every view of both levels from the final databases into ``build/views``, with a manifest of
+sizes and checksums, and rewrites the two pin order files in ``doc/``. It runs only the steps whose inputs have
+changed. ``make check-views`` then loads the top's views as a chip would and checks each GDS, and
+``make check-views-bad`` shows each of those steps failing on a spoiled view.
+
+.. list-table:: Views of the views run
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Size
+   * - ``capstan_dru.gds``
+     - the top with the banks' layout inside
+     - 141.1 MB
+   * - ``capstan_dru.lef``
+     - outline, pins with layer and place, obstructions on M1 to M7, the M8 and M9 straps as supply pins
+     - 460 kB
+   * - ``capstan_dru_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS (0.63 V, 100 C), TT and FF, each written with that corner alone
+     - 7.8 MB each
+   * - ``capstan_dru.v``
+     - the top's final netlist, the banks as instances of ``dru_bank``
+     - 9.7 MB
+   * - ``capstan_dru.spef``
+     - the top's extracted parasitics
+     - 144.6 MB
+   * - ``capstan_dru_func.sdc``, ``_shift.sdc``
+     - the top's constraints of each mode, with the budgets resolved
+     - 1.3 MB each
+   * - ``dru_bank.gds``, ``dru_bank.lef``, ``dru_bank_*.lib``
+     - the bank's layout, abstract and timing views at SS, TT and FF
+     - 26.6 MB, 139 kB, 2.4 to 2.6 MB
+   * - ``dru_bank.v``, ``dru_bank.spef``
+     - the bank's final netlist and parasitics
+     - 2.0 MB, 27.8 MB
+   * - ``dru_bank_func.sdc``, ``_shift.sdc``
+     - the bank's constraints of each mode, with the budgets resolved
+     - 370 kB each
+   * - ``dru_bank_budgets_func.sdc``, ``_shift.sdc``
+     - the port budgets that the top gives each bank port group
+     - 5 kB each
+   * - ``capstan_dru_pins.txt``, ``dru_bank_pins.txt``
+     - pin order, as in ``doc/``
+     - 120 kB, 38 kB
+
+- The constraints read without the sign-off installation. They are written from the final design with the clocks
+  propagated and every port budget tied to a named register clock pin by ``-reference_pin``. Their header states
+  each clock's mean arrival at the three corners and the reference pins. In the views run, OpenSTA timed each
+  level's netlist and parasitics by these constraints alone to within 0.3 ps of the slack measured with the
+  project's constraints.
+- ASAP7's extraction rules have one corner, so one SPEF of each level serves SS, TT and FF.
+- The netlists leave out fill, decap and tap cells, which have no timing view and no signal pin. The GDS holds them.
+- The integrator load in the views run read the technology and cell LEFs, the top's abstract, the cell and top
+  Liberty at SS and a wrapper of the top's netlist in OpenROAD, and found the 2,889 signal pins equal in LEF,
+  Liberty and netlist, with ``VDD`` and ``VSS`` on M8 and M9. KLayout opened the GDS with one top cell of the
+  outline's size, holding 4 banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32``.
+
+Known limits
+------------
+
+- One flow leaves at most one header in 12 cycles, because its next header becomes a candidate only after the
+  previous release has promoted it. The full rate of one header in two cycles needs at least six flows with
+  headers ready (specification, section Single-flow rate).
+- A header whose flow-table set is full waits in the commit stage and holds all ingress behind it. The stall rates
+  for a fixed set of flows and with flow turnover are in the specification (section Flow lookup and commit). The
+  flow table is changing to a skewed four-way organization, with SRAM A indexed by one hash and SRAM B by an
+  independent one, so a stall will need both halves of a header's ways full, and those rates will change with it.
+  Until then the top misses its sustained-rate goals with 64 active flows.
+- The SRAMs (``fakeram7_64x256`` and ``fakeram7_256x32``) have a typical timing view only, used at every corner
+  with a 10% derate, and no layout: their cells are empty in both GDS files, and the chip must take their layout
+  from the memory supplier. Every figure that rests on them is an estimate: setup and hold on SRAM paths at SS and
+  FF, the clock arrival at their pins, their 3 mW each in the IR drop, and the power.
+- The timing views leave out the path exceptions that name ``-through`` or ``-to`` points, so a model can be
+  tighter than the block on such paths. The crossings between ``clk`` and ``ring_clk`` and the reset inputs are
+  bounded inside the block and need no exception at the chip.
+- The abstracts carry no antenna data. Nets that the chip routes to the block's pins are not checked for antenna
+  effects inside the block.
+- The top is not signed off: it stays open on its rate goals alone (see the README's status).
