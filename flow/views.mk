@@ -78,13 +78,18 @@ views: $(VIEWS_DIR)/MANIFEST.txt
 # INTEGRATOR LOAD
 # The top's abstract, slow timing view and netlist are loaded as a chip
 # would load them, each level's netlist is timed by its hand-off constraints
-# alone, and each GDS is opened and compared with its abstract and netlist.
+# of each mode alone, and each GDS is opened and compared with its abstract
+# and netlist.
 VIEWS_LOAD_DIR = $(BUILD)/views_load
 VIEWS_THREADS ?= 4
 VIEW_CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 VIEW_SRAM_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-VIEW_LIBERTY_capstan_dru = $(VIEW_CELL_LIBERTY) $(VIEW_SRAM_LIBERTY) $(VIEWS_DIR)/dru_bank_slow.lib
-VIEW_LIBERTY_dru_bank = $(VIEW_CELL_LIBERTY) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+# OpenSTA passes no clock edge through a clock gate whose scan enable is
+# held at 1, so the netlists are timed with the flat timing's copies of the
+# sequential libraries, which drop that condition. Otherwise every gated
+# register goes untimed in shift mode.
+VIEW_LIBERTY_capstan_dru = $(call cell_liberty,SS) $(VIEW_SRAM_LIBERTY) $(VIEWS_DIR)/dru_bank_slow.lib
+VIEW_LIBERTY_dru_bank = $(call cell_liberty,SS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 VIEW_BLOCKS_capstan_dru = dru_bank fakeram7_64x256 fakeram7_256x32
 VIEW_BLOCKS_dru_bank = fakeram7_64x256
 
@@ -93,9 +98,9 @@ load_abstract = PLATFORM_DIR=$(PLATFORM_DIR) LOAD_DESIGN=capstan_dru LOAD_LEF=$(
   LOAD_NETLIST=$(VIEWS_DIR)/capstan_dru.v LOAD_CELL_LIBERTY="$(VIEW_CELL_LIBERTY)" LOAD_DIR=$(VIEWS_LOAD_DIR) \
   openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/load_abstract.tcl
 
-# $(call load_netlist,LEVEL,SDC)
-load_netlist = LOAD_DESIGN=$(1) LOAD_NETLIST=$(VIEWS_DIR)/$(1).v LOAD_SPEF=$(VIEWS_DIR)/$(1).spef LOAD_SDC=$(2) \
-  LOAD_CLOCK_REPORT=$(BUILD)/$(1)/views/$(1)_func.clocks.rpt LOAD_LIBERTY="$(VIEW_LIBERTY_$(1))" \
+# $(call load_netlist,LEVEL,MODE,SDC)
+load_netlist = LOAD_DESIGN=$(1) LOAD_NETLIST=$(VIEWS_DIR)/$(1).v LOAD_SPEF=$(VIEWS_DIR)/$(1).spef LOAD_SDC=$(3) \
+  LOAD_CLOCK_REPORT=$(BUILD)/$(1)/views/$(1)_$(2).clocks.rpt LOAD_LIBERTY="$(VIEW_LIBERTY_$(1))" \
   sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/load_netlist.tcl
 
 # $(call load_gds,LEVEL,LEF)
@@ -109,11 +114,12 @@ define load_step
   if [ $$code -ne 0 ]; then grep -h -m 3 '^Error' $$log || tail -n 3 $$log; echo "see $$log"; status=1; fi;
 endef
 
-check-views: $(VIEWS_DIR)/MANIFEST.txt
+check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
 	@mkdir -p $(VIEWS_LOAD_DIR)
 	@status=0; \
 	$(call load_step,abstract,$(call load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_DIR)/capstan_dru_slow.lib)) \
-	$(foreach level,$(VIEW_LEVELS),$(call load_step,netlist_$(level),$(call load_netlist,$(level),$(VIEWS_DIR)/$(level)_func.sdc))) \
+	$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(call load_step,netlist_$(level)_$(mode),$(call \
+	  load_netlist,$(level),$(mode),$(VIEWS_DIR)/$(level)_$(mode).sdc)))) \
 	$(foreach level,$(VIEW_LEVELS),$(call load_step,gds_$(level),$(call load_gds,$(level),$(VIEWS_DIR)/$(level).lef))) \
 	exit $$status
 
@@ -129,13 +135,13 @@ define views_bad_case
   echo "$(1) stops on '$(3)' as expected";
 endef
 
-check-views-bad: $(VIEWS_DIR)/MANIFEST.txt
+check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@sed -f tests/cases/views_bad_liberty_pin.sed $(VIEWS_DIR)/capstan_dru_slow.lib > $(VIEWS_BAD_DIR)/capstan_dru_slow.lib
 	@sed -f tests/cases/views_bad_lef_size.sed $(VIEWS_DIR)/capstan_dru.lef > $(VIEWS_BAD_DIR)/capstan_dru.lef
 	@sed -f tests/cases/views_bad_sdc_helper.sed $(VIEWS_DIR)/capstan_dru_func.sdc > $(VIEWS_BAD_DIR)/capstan_dru_func.sdc
 	@$(call views_bad_case,views_bad_liberty_pin,$(call load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_BAD_DIR)/capstan_dru_slow.lib),not a pin of the Liberty view)
 	@$(call views_bad_case,views_bad_lef_size,$(call load_gds,capstan_dru,$(VIEWS_BAD_DIR)/capstan_dru.lef),the LEF size is)
-	@$(call views_bad_case,views_bad_sdc_helper,$(call load_netlist,capstan_dru,$(VIEWS_BAD_DIR)/capstan_dru_func.sdc),calls at_mean_arrival)
+	@$(call views_bad_case,views_bad_sdc_helper,$(call load_netlist,capstan_dru,func,$(VIEWS_BAD_DIR)/capstan_dru_func.sdc),calls at_mean_arrival)
 	@$(call views_bad_case,pin_order_bad_inner_pin,python3 scripts/pin_order.py tests/cases/pin_order_bad_inner_pin.def \
 	  $(VIEWS_BAD_DIR)/pins.txt case,does not lie on exactly one edge)
