@@ -298,8 +298,12 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
 - The constraints read without the sign-off installation. They are written from the final design with the clocks
   propagated and every port budget tied to a named register clock pin by ``-reference_pin``. Their header states
   each clock's mean arrival at the three corners and the reference pins. In the views run, OpenSTA timed each
-  level's netlist and parasitics by these constraints alone to within 0.3 ps of the slack measured with the
-  project's constraints.
+  level's netlist and parasitics by these constraints alone, in both modes, to within 0.3 ps of the slack measured
+  with the project's constraints.
+- In shift mode OpenSTA passes no clock edge through a clock gate (``ICGx*``) whose scan enable is held at 1, and
+  leaves every register behind it untimed. The views run timed the netlists with copies of the kit's sequential
+  Liberty files that drop the condition on the gate's clock arc. With the kit's own files the top's shift setup
+  slack read +382.7 ps instead of +260.4 ps.
 - ASAP7's extraction rules have one corner, so one SPEF of each level serves SS, TT and FF.
 - The netlists leave out fill, decap and tap cells, which have no timing view and no signal pin. The GDS holds them.
 - The integrator load in the views run read the technology and cell LEFs, the top's abstract, the cell and top

@@ -1,0 +1,134 @@
+Hand-off views
+==============
+
+We built the hand-off views of both levels with ``make views`` on a copy of the current build: the top's second
+pass layout (commit ``e1632bf``) and the bank's signed-off layout. make ran no layout stage. It merged both GDS
+files again, because the merge script had changed since they were written, and the new files differ from the old
+ones only in bytes that are now zero, the time stamps. The two calls below took 225 s on four threads, of which
+about one minute was the top's GDS merge and 20 to 35 s each session of the router on the top.
+
+The first call stopped at the top's typical view: the view script ended its non-slow sessions with ``return``,
+which the router refuses outside a procedure. The abstract is now written inside a condition, and the second call
+finished. A third call rebuilt nothing.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top (``capstan_dru``)
+     - Bank (``dru_bank``)
+   * - GDS
+     - 141,143,114 bytes
+     - 26,644,980
+   * - LEF abstract
+     - 459,801
+     - 139,220
+   * - Liberty at SS, TT and FF
+     - 7,818,342, 7,815,489 and 7,840,124
+     - 2,407,660, 2,497,283 and 2,594,618
+   * - netlist, without fill, decap and tap cells
+     - 9,660,633
+     - 1,980,446
+   * - SPEF, one corner of extraction rules
+     - 144,631,996
+     - 27,775,212
+   * - SDC, functional and shift mode
+     - 1,281,554 and 1,281,722
+     - 370,495 and 370,513
+   * - port budgets, functional and shift mode
+     -
+     - 4,816 and 4,824
+   * - pin order
+     - 120,377
+     - 38,251
+
+The bank's LEF and Liberty are the views that its finish flow already wrote, one corner a session. The top's
+abstract is the router's own, with two changes made by the view script. The router blocks every layer in use, M8 and
+M9 included, and gives only the M9 straps as supply pins. The script drops the M8 and M9 blockages, adds the 30 M8
+straps of each net to the supply pins, and marks ``clk`` and ``ring_clk`` as clock pins.
+
+The constraints are the timer's own record of the project's SDC, read with the tree built at all three corners, so
+that the helper's reference pins appear by name. The writer named the slow library in every driving cell and
+repeated the SRAM derates once for each corner. The script removes both, and puts a header over the result:
+
+::
+
+    # clk: period 833.0 ps, mean arrival at the registers 403.7 ps (SS), 302.8 ps (TT), 246.9 ps (FF)
+    #   reference pin u_egress.g_store[6].entry_data[64]$_DFF_P_/CLK
+    # ring_clk: period 10000.0 ps, mean arrival at the registers 292.6 ps (SS), 221.7 ps (TT), 182.4 ps (FF)
+    #   reference pin u_ring.cfg_live[61]$_DFFE_PP_/CLK
+
+Integrator load
+---------------
+
+``make check-views`` loads the views as a chip would, with open tools only:
+
+::
+
+    LEF macro capstan_dru: class BLOCK, 299.520 by 323.460 um, 2891 pins
+    supply pin VDD on M8 M9
+    Liberty cell capstan_dru_slow/capstan_dru: 2889 pins
+    netlist capstan_dru: 2889 port bits
+    path in_valid: slack 615.99 ps
+    LOAD ABSTRACT PASS capstan_dru
+    build/views/capstan_dru.gds: 290 cells, 48 layers, top cells capstan_dru
+    extent (0.000, 0.000) to (299.520, 323.460) um
+    dru_bank: 4 instances in the GDS, 4 in the netlist
+    fakeram7_64x256: 2 instances of an empty cell (abstract only)
+    LOAD GDS PASS capstan_dru
+
+OpenROAD read the technology and cell LEFs, the top's abstract, the SS Liberty and a wrapper that holds the top's
+netlist as one instance, and linked it. KLayout opened each GDS. OpenSTA timed each level's netlist and SPEF at SS
+by its hand-off constraints alone, and compared the slack with the writer's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup, writer
+     - Setup, OpenSTA
+     - Hold, writer
+     - Hold, OpenSTA
+   * - top, functional
+     - +23.2 ps
+     - +23.1 ps
+     - +21.9 ps
+     - +21.9 ps
+   * - top, shift
+     - +260.4 ps
+     - +260.4 ps (+382.7 ps with the kit's own libraries)
+     - +21.9 ps
+     - +21.9 ps
+   * - bank, functional
+     - +38.4 ps
+     - +38.7 ps
+     - +30.4 ps
+     - +30.4 ps
+   * - bank, shift
+     - +636.3 ps
+     - +636.3 ps
+     - +30.4 ps
+     - +30.4 ps
+
+The top's shift mode first read +382.7 ps in OpenSTA. With the scan enable held at 1, OpenSTA passes no clock edge
+through a clock gate, so the registers behind the gates went untimed. The check now reads the flat timing's
+copies of the sequential libraries, which drop that condition, and the figures agree. The integration notes warn of
+it.
+
+``make check-views-bad`` spoils a Liberty pin, the LEF size and the constraints (a call of the helper), and gives
+the pin order a DEF with a pin off every edge. Each step stops with its own message.
+
+Not checked
+-----------
+
+- Only the SS timing views were loaded as an integrator would. The TT and FF views were written, one corner a
+  session, and not read again.
+- No chip was placed or routed with the abstract, so pin access from outside the outline and the M8 and M9 tracks
+  between the straps are untried.
+- The timing views were not compared with flat timing across the block's edge, and the bank's budgets SDC was not
+  timed on its own.
+- The abstracts carry no antenna data, and the SRAM cells in both GDS files are empty. DRC and LVS were not run on
+  the merged GDS files of this run. They passed on the same merge in the clean checkout run of commit ``2a6f036``.
