@@ -1,7 +1,3 @@
-# The constraints of one mode as the final layout is timed, written out with
-# every port budget resolved, so that they read without the helper that
-# places the budgets. The level's script sets macro_views for all three
-# corners and may set budget_modes.
 set mode $::env(VIEW_MODE)
 set corners {slow typical fast}
 set view_dir [file join $build_dir views]
@@ -134,8 +130,9 @@ puts $channel [join [concat $header {""} $body] \n]
 close $channel
 
 # PORT BUDGETS
-# One line for each budget and its ports, a bus written whole where all its
-# bits share the same budgets.
+# Written for the modes that the level names in budget_modes. One line for
+# each budget and its ports, a bus written whole where all its bits share
+# the same budgets.
 if {![info exists budget_modes] || $mode ni $budget_modes} {
   return
 }
