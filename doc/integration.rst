@@ -36,7 +36,7 @@ Every signal pin lies on the outline, and all pins of one interface share one ed
      - 515
      - 121.5 to 183.8 um
    * - south
-     - ``clk``, ``ring_clk``, resets, ring, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, at the south channel
+     - ``clk``, ``ring_clk``, resets, ring, test controls and scan ports, at the south channel
      - M5, M7
      - 130
      - 145.7 to 154.0 um
@@ -47,9 +47,9 @@ Every signal pin lies on the outline, and all pins of one interface share one ed
      - 140.0 to 210.6 um
 
 Pin counts and spans are from the views run. The pin order of each level is in ``doc/pins_capstan_dru.txt`` and
-``doc/pins_dru_bank.txt``: every pin by edge, in order along the edge, with its layer, its direction and the
-offset of its centre in um from the west end (north and south edges) or the south end (east and west edges). Both
-files are written from the final DEF by ``make views`` and must not be edited. Offsets are in the block's own
+``doc/pins_dru_bank.txt``. They list every pin by edge, in order along the edge, with its layer, its direction and
+the offset of its centre in um from the west end (north and south edges) or the south end (east and west edges).
+Both files are written from the final DEF by ``make views`` and must not be edited. Offsets are in the block's own
 frame. A cluster placed mirrored keeps the order of its pins, counted from the other end.
 
 The bank's pins all lie on its south edge, on M3 and M5. The top places ``u_bank0`` and ``u_bank1`` as drawn and
@@ -86,15 +86,15 @@ ends in straps on M8 and M9, which carry power only and are the block's supply p
      - 1.6 um
      - 10.8 um
      - 30, 30
-     - as in the abstract
+     - ``VSS`` at y = 4.27 um, ``VDD`` at y = 7.47 um
 
 The package bumps of the cluster land on the M9 straps. We have no bump map, so sign-off fed the top at every M9
 strap and each bank at its M6 straps, which the top's M7 straps join along their whole length.
 
 The limit is 3% static drop per rail from the block's supply pins, with each SRAM drawing 3 mW. It is shared out as
-2% in the top and 1% in each bank, because the drops add. The chip must hold the supply at the M9 straps: the drop
-in the package, the bumps and the chip's own grid is outside the block's 3%. Where the bumps reach only some points
-of a strap, the drop along M9 between them comes out of what the top leaves of its 2%.
+2% in the top and 1% in each bank, because the drops add. The chip must hold the supply at the M9 straps, because
+the drop in the package, the bumps and the chip's own grid is outside the block's 3%. Where the bumps reach only
+some points of a strap, the drop along M9 between them comes out of what the top leaves of its 2%.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +111,9 @@ of a strap, the drop along M9 between them comes out of what the top leaves of i
      - 1%
      - ``VDD`` 0.33%
      - bank sign-off
-   * - power at TT on the sustained workload, top
-     -
-     - 172.3 mW
-     - top sign-off, second pass
 
-The drop along M9 between bumps was not measured. At the current figures it must stay within 0.55% on ``VSS``.
+The drop along M9 between bumps was not measured. At the current figures it must stay within 0.55% on ``VSS``. The
+block drew 172.3 mW at TT on the sustained workload (top sign-off, second pass).
 
 Clocks
 ------
@@ -158,9 +155,10 @@ hung on the top's tree as sinks with their own insertion delay.
      - 182.4 ps
      - 158.7 to 197.9 ps
 
-At every corner the earliest ``clk`` pin is a bank's clock pin, with the bank's own insertion added. The latest is
-a flow-table SRAM's clock pin at SS and an ingress register at TT and FF. The timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-on both clock pins, so that the chip's tree builder can balance the block against its own registers.
+At every corner the earliest ``clk`` pin is a bank's clock pin, with the bank's own insertion added. The latest is a
+flow-table SRAM's clock pin at SS and an ingress register at TT and FF. The timing views carry the insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins, so that the chip's tree builder can
+balance the block against its own registers.
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. An input with a
 budget of 330 ps must be stable 330 ps after the clock edge reaches the block's registers on average, that is
@@ -181,7 +179,7 @@ five ``ring_clk`` cycles, before ``rst_n`` is released. Otherwise the core can c
 the core leaves reset, ``in_ready`` and ``disp_open`` stay low until the configuration has been copied from the
 ring side, several ``ring_clk`` cycles later.
 
-A reset of one domain alone is allowed at any time:
+Either domain can be reset alone, also in mid-traffic:
 
 - A core reset alone clears every flow, block, counter and credit and the core's copy of the configuration, and
   leaves the ring registers as they are. The ring side sends the configuration again, and ``in_ready`` and
@@ -197,8 +195,8 @@ Scan and test ports
 -------------------
 
 Modes are functional and shift. In shift mode ``clk`` and ``ring_clk`` both run at 10 ns, and ``scan_en`` and
-``test_mode`` are held at 1. In functional operation the chip must hold both at 0: ``test_mode`` holds the reset
-synchronizers inactive, and ``scan_en`` opens every clock gate.
+``test_mode`` are held at 1. In functional operation the chip must hold both at 0, because ``test_mode`` holds the
+reset synchronizers inactive, and ``scan_en`` selects every flop's scan input and opens every clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -323,12 +321,12 @@ Known limits
   independent one, so a stall will need both halves of a header's ways full, and those rates will change with it.
   Until then the top misses its sustained-rate goals with 64 active flows.
 - The SRAMs (``fakeram7_64x256`` and ``fakeram7_256x32``) have a typical timing view only, used at every corner
-  with a 10% derate, and no layout: their cells are empty in both GDS files, and the chip must take their layout
-  from the memory supplier. Every figure that rests on them is an estimate: setup and hold on SRAM paths at SS and
-  FF, the clock arrival at their pins, their 3 mW each in the IR drop, and the power.
+  with a 10% derate, and no layout. Their cells are empty in both GDS files, and the chip must take their layout
+  from the memory supplier. Every figure that rests on them is an estimate, namely setup and hold on SRAM paths at
+  SS and FF, the clock arrival at their pins, their 3 mW each in the IR drop, and the power.
 - The timing views leave out the path exceptions that name ``-through`` or ``-to`` points, so a model can be
-  tighter than the block on such paths. The crossings between ``clk`` and ``ring_clk`` and the reset inputs are
-  bounded inside the block and need no exception at the chip.
+  tighter than the block on such paths. The crossings between ``clk`` and ``ring_clk`` lie inside the block, and
+  each reset input has a setup check against its own clock and no hold check.
 - The abstracts carry no antenna data. Nets that the chip routes to the block's pins are not checked for antenna
   effects inside the block.
-- The top is not signed off: it stays open on its rate goals alone (see the README's status).
+- The top is not signed off. It stays open on its rate goals alone (see the README's status).

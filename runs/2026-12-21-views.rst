@@ -1,13 +1,13 @@
 Hand-off views
 ==============
 
-We built the hand-off views of both levels with ``make views`` on a copy of the current build: the top's second
-pass layout (commit ``e1632bf``) and the bank's signed-off layout. make ran no layout stage. It merged both GDS
-files again, because the merge script had changed since they were written, and the new files differ from the old
+We built the hand-off views of both levels with ``make views`` on a copy of the current build, which holds the top's
+second pass layout (commit ``e1632bf``) and the bank's signed-off layout. make ran no layout stage. It merged both
+GDS files again, because the merge script had changed since they were written, and the new files differ from the old
 ones only in bytes that are now zero, the time stamps. The two calls below took 225 s on four threads, of which
 about one minute was the top's GDS merge and 20 to 35 s each session of the router on the top.
 
-The first call stopped at the top's typical view: the view script ended its non-slow sessions with ``return``,
+The first call stopped at the top's typical view. The view script ended its non-slow sessions with ``return``,
 which the router refuses outside a procedure. The abstract is now written inside a condition, and the second call
 finished. A third call rebuilt nothing.
 
