@@ -305,8 +305,8 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
 - ASAP7's extraction rules have one corner, so one SPEF of each level serves SS, TT and FF.
 - The netlists leave out fill, decap and tap cells, which have no timing view and no signal pin. The GDS holds them.
 - The integrator load in the views run read the technology and cell LEFs, the top's abstract, the cell and top
-  Liberty at SS and a wrapper of the top's netlist in OpenROAD, and found the 2,889 signal pins equal in LEF,
-  Liberty and netlist, with ``VDD`` and ``VSS`` on M8 and M9. KLayout opened the GDS with one top cell of the
+  Liberty of each corner and a wrapper of the top's netlist in OpenROAD, and found the 2,889 signal pins equal in
+  LEF, Liberty and netlist, with ``VDD`` and ``VSS`` on M8 and M9. KLayout opened the GDS with one top cell of the
   outline's size, holding 4 banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32``.
 
 Known limits

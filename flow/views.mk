@@ -76,13 +76,20 @@ views: $(VIEWS_DIR)/MANIFEST.txt
 	done
 
 # INTEGRATOR LOAD
-# The top's abstract, slow timing view and netlist are loaded as a chip
+# The top's abstract, each timing view and its netlist are loaded as a chip
 # would load them, each level's netlist is timed by its hand-off constraints
 # of each mode alone, and each GDS is opened and compared with its abstract
 # and netlist.
 VIEWS_LOAD_DIR = $(BUILD)/views_load
 VIEWS_THREADS ?= 4
-VIEW_CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+VIEW_TAG_slow = SS
+VIEW_TAG_typical = TT
+VIEW_TAG_fast = FF
+
+# $(call view_cell_liberty,TAG): the kit's cell libraries at one corner, each cell group once
+view_cell_liberty = $(foreach vt,RVT LVT SLVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(file)))
 VIEW_SRAM_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 # OpenSTA passes no clock edge through a clock gate whose scan enable is
 # held at 1, so the netlists are timed with the flat timing's copies of the
@@ -93,9 +100,10 @@ VIEW_LIBERTY_dru_bank = $(call cell_liberty,SS) $(PLATFORM_DIR)/lib/NLDM/fakeram
 VIEW_BLOCKS_capstan_dru = dru_bank fakeram7_64x256 fakeram7_256x32
 VIEW_BLOCKS_dru_bank = fakeram7_64x256
 
-# $(call load_abstract,LEF,LIBERTY)
+# $(call load_abstract,LEF,LIBERTY,CORNER)
 load_abstract = PLATFORM_DIR=$(PLATFORM_DIR) LOAD_DESIGN=capstan_dru LOAD_LEF=$(1) LOAD_LIBERTY=$(2) \
-  LOAD_NETLIST=$(VIEWS_DIR)/capstan_dru.v LOAD_CELL_LIBERTY="$(VIEW_CELL_LIBERTY)" LOAD_DIR=$(VIEWS_LOAD_DIR) \
+  LOAD_NETLIST=$(VIEWS_DIR)/capstan_dru.v LOAD_CELL_LIBERTY="$(call view_cell_liberty,$(VIEW_TAG_$(3)))" \
+  LOAD_DIR=$(VIEWS_LOAD_DIR) \
   openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/load_abstract.tcl
 
 # $(call load_netlist,LEVEL,MODE,SDC)
@@ -117,7 +125,8 @@ endef
 check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
 	@mkdir -p $(VIEWS_LOAD_DIR)
 	@status=0; \
-	$(call load_step,abstract,$(call load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_DIR)/capstan_dru_slow.lib)) \
+	$(foreach corner,$(VIEW_CORNERS),$(call load_step,abstract_$(corner),$(call \
+	  load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_DIR)/capstan_dru_$(corner).lib,$(corner)))) \
 	$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(call load_step,netlist_$(level)_$(mode),$(call \
 	  load_netlist,$(level),$(mode),$(VIEWS_DIR)/$(level)_$(mode).sdc)))) \
 	$(foreach level,$(VIEW_LEVELS),$(call load_step,gds_$(level),$(call load_gds,$(level),$(VIEWS_DIR)/$(level).lef))) \
@@ -140,7 +149,7 @@ check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
 	@sed -f tests/cases/views_bad_liberty_pin.sed $(VIEWS_DIR)/capstan_dru_slow.lib > $(VIEWS_BAD_DIR)/capstan_dru_slow.lib
 	@sed -f tests/cases/views_bad_lef_size.sed $(VIEWS_DIR)/capstan_dru.lef > $(VIEWS_BAD_DIR)/capstan_dru.lef
 	@sed -f tests/cases/views_bad_sdc_helper.sed $(VIEWS_DIR)/capstan_dru_func.sdc > $(VIEWS_BAD_DIR)/capstan_dru_func.sdc
-	@$(call views_bad_case,views_bad_liberty_pin,$(call load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_BAD_DIR)/capstan_dru_slow.lib),not a pin of the Liberty view)
+	@$(call views_bad_case,views_bad_liberty_pin,$(call load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_BAD_DIR)/capstan_dru_slow.lib,slow),not a pin of the Liberty view)
 	@$(call views_bad_case,views_bad_lef_size,$(call load_gds,capstan_dru,$(VIEWS_BAD_DIR)/capstan_dru.lef),the LEF size is)
 	@$(call views_bad_case,views_bad_sdc_helper,$(call load_netlist,capstan_dru,func,$(VIEWS_BAD_DIR)/capstan_dru_func.sdc),calls at_mean_arrival)
 	@$(call views_bad_case,pin_order_bad_inner_pin,python3 scripts/pin_order.py tests/cases/pin_order_bad_inner_pin.def \

@@ -80,8 +80,8 @@ Integrator load
     fakeram7_64x256: 2 instances of an empty cell (abstract only)
     LOAD GDS PASS capstan_dru
 
-OpenROAD read the technology and cell LEFs, the top's abstract, the SS Liberty and a wrapper that holds the top's
-netlist as one instance, and linked it. KLayout opened each GDS. OpenSTA timed each level's netlist and SPEF at SS
+OpenROAD read the technology and cell LEFs, the top's abstract, the cell and top Liberty of one corner and a
+wrapper that holds the top's netlist as one instance, and linked it, once for each of SS, TT and FF. KLayout opened each GDS. OpenSTA timed each level's netlist and SPEF at SS
 by its hand-off constraints alone, and compared the slack with the writer's:
 
 .. list-table::
@@ -124,8 +124,6 @@ the pin order a DEF with a pin off every edge. Each step stops with its own mess
 Not checked
 -----------
 
-- Only the SS timing views were loaded as an integrator would. The TT and FF views were written, one corner a
-  session, and not read again.
 - No chip was placed or routed with the abstract, so pin access from outside the outline and the M8 and M9 tracks
   between the straps are untried.
 - The timing views were not compared with flat timing across the block's edge, and the bank's budgets SDC was not
