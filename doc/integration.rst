@@ -315,11 +315,12 @@ Known limits
 - One flow leaves at most one header in 12 cycles, because its next header becomes a candidate only after the
   previous release has promoted it. The full rate of one header in two cycles needs at least six flows with
   headers ready (specification, section Single-flow rate).
-- A header whose flow-table set is full waits in the commit stage and holds all ingress behind it. The stall rates
-  for a fixed set of flows and with flow turnover are in the specification (section Flow lookup and commit). The
-  flow table is changing to a skewed four-way organization, with SRAM A indexed by one hash and SRAM B by an
-  independent one, so a stall will need both halves of a header's ways full, and those rates will change with it.
-  Until then the top misses its sustained-rate goals with 64 active flows.
+- A header whose flow-table set is full waits in the commit stage and holds all ingress behind it. The flow table
+  is now a skewed four-way table, with SRAM A indexed by one hash of the key and SRAM B by an independent one, so a
+  header stalls only when both of its rows are full. Its stall rates for fixed flows and with flow turnover are
+  given in the specification (section Flow table capacity). The layouts of the views run were built from the RTL
+  before that change, with one index, and missed the sustained-rate goals with 64 active flows. The views will be
+  rebuilt from the new layouts.
 - The SRAMs (``fakeram7_64x256`` and ``fakeram7_256x32``) have a typical timing view only, used at every corner
   with a 10% derate, and no layout. Their cells are empty in both GDS files, and the chip must take their layout
   from the memory supplier. Every figure that rests on them is an estimate, namely setup and hold on SRAM paths at

@@ -10,7 +10,7 @@ foreach corner $corners {
   read_spef -corner $corner [stage_file final spef]
 }
 
-# With the tree marked as built, the helper puts each budget on the
+# With the tree marked as built, the constraints put each budget on the
 # register nearest the mean clock arrival at all three corners.
 set ::clock_tree_built 1
 read_constraints $sdc_file

@@ -148,9 +148,9 @@ check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@sed -f tests/cases/views_bad_liberty_pin.sed $(VIEWS_DIR)/capstan_dru_slow.lib > $(VIEWS_BAD_DIR)/capstan_dru_slow.lib
 	@sed -f tests/cases/views_bad_lef_size.sed $(VIEWS_DIR)/capstan_dru.lef > $(VIEWS_BAD_DIR)/capstan_dru.lef
-	@sed -f tests/cases/views_bad_sdc_helper.sed $(VIEWS_DIR)/capstan_dru_func.sdc > $(VIEWS_BAD_DIR)/capstan_dru_func.sdc
+	@sed -f tests/cases/views_bad_sdc_arrival.sed $(VIEWS_DIR)/capstan_dru_func.sdc > $(VIEWS_BAD_DIR)/capstan_dru_func.sdc
 	@$(call views_bad_case,views_bad_liberty_pin,$(call load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_BAD_DIR)/capstan_dru_slow.lib,slow),not a pin of the Liberty view)
 	@$(call views_bad_case,views_bad_lef_size,$(call load_gds,capstan_dru,$(VIEWS_BAD_DIR)/capstan_dru.lef),the LEF size is)
-	@$(call views_bad_case,views_bad_sdc_helper,$(call load_netlist,capstan_dru,func,$(VIEWS_BAD_DIR)/capstan_dru_func.sdc),calls at_mean_arrival)
+	@$(call views_bad_case,views_bad_sdc_arrival,$(call load_netlist,capstan_dru,func,$(VIEWS_BAD_DIR)/capstan_dru_func.sdc),calls at_mean_arrival)
 	@$(call views_bad_case,pin_order_bad_inner_pin,python3 scripts/pin_order.py tests/cases/pin_order_bad_inner_pin.def \
 	  $(VIEWS_BAD_DIR)/pins.txt case,does not lie on exactly one edge)

@@ -51,8 +51,9 @@ M9 included, and gives only the M9 straps as supply pins. The script drops the M
 straps of each net to the supply pins, and marks ``clk`` and ``ring_clk`` as clock pins.
 
 The constraints are the timer's own record of the project's SDC, read with the tree built at all three corners, so
-that the helper's reference pins appear by name. The writer named the slow library in every driving cell and
-repeated the SRAM derates once for each corner. The script removes both, and puts a header over the result:
+that the reference pins chosen by the sign-off installation's arrival procedure appear by name. The writer named the
+slow library in every driving cell and repeated the SRAM derates once for each corner. The script removes both, and
+puts a header over the result:
 
 ::
 
@@ -80,9 +81,10 @@ Integrator load
     fakeram7_64x256: 2 instances of an empty cell (abstract only)
     LOAD GDS PASS capstan_dru
 
-OpenROAD read the technology and cell LEFs, the top's abstract, the cell and top Liberty of one corner and a
-wrapper that holds the top's netlist as one instance, and linked it, once for each of SS, TT and FF. KLayout opened each GDS. OpenSTA timed each level's netlist and SPEF at SS
-by its hand-off constraints alone, and compared the slack with the writer's:
+OpenROAD read the technology and cell LEFs, the top's abstract, the cell and top Liberty of one corner and a wrapper
+that holds the top's netlist as one instance, and linked it, once for each of SS, TT and FF. KLayout opened each
+GDS. OpenSTA timed each level's netlist and SPEF at SS by its hand-off constraints alone, and compared the slack
+with the writer's:
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +120,8 @@ through a clock gate, so the registers behind the gates went untimed. The check 
 copies of the sequential libraries, which drop that condition, and the figures agree. The integration notes warn of
 it.
 
-``make check-views-bad`` spoils a Liberty pin, the LEF size and the constraints (a call of the helper), and gives
-the pin order a DEF with a pin off every edge. Each step stops with its own message.
+``make check-views-bad`` spoils a Liberty pin, the LEF size and the constraints (a call of the arrival procedure),
+and gives the pin order a DEF with a pin off every edge. Each step stops with its own message.
 
 Not checked
 -----------

@@ -12,7 +12,8 @@ foreach path [concat $netlist $spef $sdc $clock_report $liberty] {
   }
 }
 
-# The constraints must stand alone: nothing sourced, no helper called.
+# The constraints must stand alone, with nothing sourced and no arrival
+# procedure called.
 set channel [open $sdc]
 set text [read $channel]
 close $channel
