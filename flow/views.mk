@@ -114,7 +114,7 @@ load_netlist = LOAD_DESIGN=$(1) LOAD_NETLIST=$(VIEWS_DIR)/$(1).v LOAD_SPEF=$(VIE
 # $(call load_gds,LEVEL,LEF)
 load_gds = $(PYTHON_EXE) scripts/load_gds.py $(VIEWS_DIR)/$(1).gds $(2) $(VIEWS_DIR)/$(1).v $(VIEW_BLOCKS_$(1))
 
-# $(call load_step,NAME,COMMAND,VERDICT): one step with its log, which sets status on a failure
+# $(call load_step,NAME,COMMAND): one step with its log, which sets status on a failure
 define load_step
   log=$(VIEWS_LOAD_DIR)/$(1).log; code=0; \
   ($(2)) > $$log 2>&1 || code=$$?; \
