@@ -73,7 +73,8 @@ flat-timing: $(CLOCK_GATE_LIBERTY)
 	exit $$status
 
 # Each case must stop the run with its own message: a bank netlist whose module is not dru_bank, a missing
-# parasitics file, and a setup uncertainty that leaves no room in the cycle.
+# parasitics file, a setup uncertainty that leaves no room in the cycle, and constraints that place no port
+# budget at the top's mean arrival.
 FLAT_BAD_OUT = $(LAYOUT_CHECKS_OUT)/flat_bad
 
 # $(call flat_bad_case,NAME,OVERRIDES,MESSAGE)
@@ -92,6 +93,7 @@ flat-timing-bad: $(CLOCK_GATE_LIBERTY)
 	@$(call flat_bad_case,flat_bad_bank_module,FLAT_BANK_NETLIST=tests/cases/flat_bad_bank_module.v,does not link)
 	@$(call flat_bad_case,flat_bad_missing_spef,FLAT_BANK_SPEF_slow=$(FLAT_BAD_OUT)/missing.spef,is missing or empty)
 	@$(call flat_bad_case,flat_bad_uncertainty,FLAT_SDC_func=tests/cases/flat_bad_uncertainty.sdc,^setup_wns_ps -)
+	@$(call flat_bad_case,flat_bad_no_reference,FLAT_SDC_func=tests/cases/flat_bad_no_reference.sdc,placed no port budget)
 
 # TARGETS
 # The routed database of each level with its extracted parasitics, and the bank's slow view for the top.
