@@ -17,6 +17,10 @@ FINISH_TREE_OPTIONS ?= -max_skew 20 -max_slew 50
 # buffers at global route, so those cures are turned off in every stage.
 FINISH_SETTINGS ?= set_signoff_parts -noise_cures 0
 
+# laypnr's hold repair also pads ends that already meet its margin, unless
+# -hold_missed_only is given. The top's ECO stage passes it on.
+FINISH_HOLD_OPTIONS ?= -hold_missed_only
+
 # $(call run_finish,LEVEL,SCRIPT,FOLDER[,ENVIRONMENT[,LOG]]): run flow/LEVEL/SCRIPT.tcl with its log in
 # the stage's build folder
 define run_finish
@@ -24,7 +28,8 @@ define run_finish
 	@echo "layout $(1) $(2)$(if $(4), $(4))"
 	@start=$$(date +%s); status=0; log=$(BUILD)/$(1)/$(3)/$(or $(5),$(1)).log; \
 	BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(FINISH_THREADS) \
-	CLOCK_TREE_OPTIONS="$(FINISH_TREE_OPTIONS)" TOOL_SETTINGS="$(FINISH_SETTINGS)" $(LAYOUT_ENV_$(1)) $(4) \
+	CLOCK_TREE_OPTIONS="$(FINISH_TREE_OPTIONS)" TOOL_SETTINGS="$(FINISH_SETTINGS)" \
+	HOLD_REPAIR_OPTIONS="$(FINISH_HOLD_OPTIONS)" $(LAYOUT_ENV_$(1)) $(4) \
 	$(FINISH_TOOL) -no_init -no_splash -threads $(FINISH_THREADS) -exit flow/$(1)/$(2).tcl \
 	  > $$log 2>&1 || status=$$?; \
 	echo "$(1) $(2)$(if $(4), $(4)) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/stage_times.txt; \
