@@ -18,3 +18,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-20,second-pass-top-eco,capstan_dru,routing,24.4,0.0,7.4,,0,12315.9,78357,
 2026-12-20,second-pass-top-signoff,capstan_dru,sign-off,19.5,0.0,7.3,,0,12315.9,78357,
 2026-12-20,second-pass-clean-signoff,capstan_dru,sign-off,19.5,0.0,7.3,,0,12315.9,78357,
+2026-12-21,eco-hold-top-eco,capstan_dru,routing,24.7,0.0,9.1,,0,12217.4,76999,
