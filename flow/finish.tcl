@@ -151,10 +151,17 @@ proc buffer_logic_ports {buffer_master} {
 # 30 ps at the fast corner, where two or three buffers would be needed.
 set delay_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# Only ends under the margin are repaired, and only up to it. The tool's own
+# option that stops it padding every other end comes from its make include:
+# without it, two misses of 1.3 ps took 1,396 delay cells in the top's ECO.
 proc repair_hold {{margin 3}} {
   global delay_cells
+  set options {}
+  if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+    set options $::env(HOLD_REPAIR_OPTIONS)
+  }
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+  repair_timing -hold -hold_margin $margin {*}$options -max_buffer_percent 40
   set_dont_use $delay_cells
 }
 

@@ -76,17 +76,11 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
 
-# Only ends under the hold margin are repaired, and only up to it. Extraction
-# here reads hold up to 8.7 ps better than sign-off's at ends within 20 ps of
-# a miss, so 9 ps keeps every end above zero there. The router's own option
-# that stops it padding ends above the margin comes from its make include.
-# Without it, two misses of 1.3 ps took 1,396 delay cells.
+# Extraction here reads hold up to 8.7 ps better than sign-off's at ends
+# within 20 ps of a miss, so ends are repaired to 9 ps.
 set hold_margin 9
-set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 if {[worst_slack -min -corner fast] < $hold_margin || [worst_slack -min -corner slow] < $hold_margin} {
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_options -max_buffer_percent 40
-  set_dont_use $delay_cells
+  repair_hold $hold_margin
 }
 
 if {[worst_slack -max -corner slow] < 0} {
