@@ -18,7 +18,7 @@ FINISH_TREE_OPTIONS ?= -max_skew 20 -max_slew 50
 FINISH_SETTINGS ?= set_signoff_parts -noise_cures 0
 
 # laypnr's hold repair also pads ends that already meet its margin, unless
-# -hold_missed_only is given. The top's ECO stage passes it on.
+# -hold_missed_only is given. Every hold repair of the flow passes it on.
 FINISH_HOLD_OPTIONS ?= -hold_missed_only
 
 # $(call run_finish,LEVEL,SCRIPT,FOLDER[,ENVIRONMENT[,LOG]]): run flow/LEVEL/SCRIPT.tcl with its log in
