@@ -30,12 +30,10 @@ $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
-# The pipeline model runs a second time with one set that three flows share, so that a full set is reached.
+# The pipeline model runs a second time with one way a row, so that three flows fill a set.
 $(MODEL_BUILD)/dru_commit_pipe_full_set.m: $(MODEL_SOURCE)/dru_commit_pipe.m | $(MODEL_BUILD)
-	sed -e 's/^  SET_COUNT: 2;/  SET_COUNT: 1;/' \
-	    -e 's/^  MEMBER_COUNT: 2;/  MEMBER_COUNT: 3;/' \
-	    -e 's/^  BLOCK_COUNT: 3;/  BLOCK_COUNT: 4;/' $< > $@.tmp
-	test "$$(diff $< $@.tmp | grep -c '^>')" = 3
+	sed -e 's/^  WAY_COUNT: 2;/  WAY_COUNT: 1;/' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 1
 	mv $@.tmp $@
 
 # MODEL CHECK
@@ -67,8 +65,8 @@ mutant_error_no_promotion := ^[[:space:]]*deadlock
 
 mutant_source_valid_at_compare := dru_commit_pipe
 mutant_edit_valid_at_compare := \
-  -e 's/key_match(compare.row\[w\], compare.flow);/key_match(compare.row[w], compare.flow) \& flow_valid[compare.flow.set][w];/' \
-  -e 's/commit.match\[w\] & flow_valid\[commit.flow.set\]\[w\] then/commit.match[w] then/'
+  -e 's/key_match(compare.row\[x\]\[w\], compare.flow);/key_match(compare.row[x][w], compare.flow) \& flow_valid[x][row_index(compare.flow, x)][w];/' \
+  -e 's/hit_way = WAY_COUNT & commit.match\[x\]\[w\] & flow_valid\[x\]\[row_index(commit.flow, x)\]\[w\] then/hit_way = WAY_COUNT \& commit.match[x][w] then/'
 mutant_lines_valid_at_compare := 2
 mutant_error_valid_at_compare := Assertion failed: .*hit on a tail that is not live
 
@@ -77,14 +75,27 @@ mutant_edit_no_bypass := -e 's/  if compare.valid & last_valid then/  if false t
 mutant_error_no_bypass := Assertion failed: .*commit sees a stale flow row
 
 mutant_source_no_reread := dru_commit_pipe
-mutant_edit_no_reread := -e '/^  if read.valid then$$/{n;s/read.row := sram\[read.flow.set\];/read.row := read.row;/}'
+mutant_edit_no_reread := -e '/^  if read.valid then$$/{n;s/read_rows(read);/read.row := read.row;/}'
 mutant_error_no_reread := Assertion failed: .*commit sees a stale flow row
 
 mutant_source_compare_not_held := dru_commit_pipe
 mutant_edit_compare_not_held := -e 's/  if compare.valid & !commit.valid then/  if compare.valid then/'
 mutant_error_compare_not_held := Assertion failed: .*header commits before an older one
 
-MODEL_MUTANTS := no_retire no_promotion valid_at_compare no_bypass no_reread compare_not_held
+mutant_source_bypass_any_sram := dru_commit_pipe
+mutant_edit_bypass_any_sram := -e 's/      if last_sram = x & last_index = row_index(compare.flow, x) then/      if last_index = row_index(compare.flow, x) then/'
+mutant_error_bypass_any_sram := Assertion failed: .*commit sees a stale flow row
+
+mutant_source_row_a_first := dru_commit_pipe
+mutant_edit_row_a_first := -e 's/    if valid_count(commit.flow, 0) <= valid_count(commit.flow, 1) then/    if valid_count(commit.flow, 0) < WAY_COUNT then/'
+mutant_error_row_a_first := Assertion failed: .*a miss takes the emptier row
+
+mutant_source_hit_in_a_only := dru_commit_pipe
+mutant_edit_hit_in_a_only := -e 's/        if hit_way = WAY_COUNT & commit.match/        if hit_way = WAY_COUNT \& x = 0 \& commit.match/'
+mutant_error_hit_in_a_only := invariant "a flow has at most one way" failed
+
+MODEL_MUTANTS := no_retire no_promotion valid_at_compare no_bypass no_reread compare_not_held bypass_any_sram \
+  row_a_first hit_in_a_only
 
 $(MODEL_BUILD)/mutant_%.m: $(MODEL_SOURCE)/dru_messages.m $(MODEL_SOURCE)/dru_commit_pipe.m | $(MODEL_BUILD)
 	sed $(mutant_edit_$*) $(MODEL_SOURCE)/$(mutant_source_$*).m > $@.tmp
