@@ -204,7 +204,8 @@ Model checking
 --------------
 
 The ordering protocol and the commit pipeline are model-checked in Murphi (``make model``, outside CI), at the
-smallest sizes at which requests collide. Neither model found a fault in this specification.
+smallest sizes at which requests collide. Neither model found a fault in this specification. The states below are
+from ``make model`` at commit ``78068b7`` on 4 threads, where the pipeline runs took 122 s and 46 s.
 
 .. list-table::
    :header-rows: 1
@@ -219,26 +220,84 @@ smallest sizes at which requests collide. Neither model found a fault in this sp
      - cycle timing (pipes are in-order queues), engine select, staging and crossbar (a return is one event),
        candidate pointer and round-robin order, egress buffer, resets and stale returns
    * - Commit pipeline, cycle by cycle
-     - 2 sets of 2 ways, 2 flows a set, 3 blocks; and 1 set of 2 ways with 3 flows (full set)
-     - 2,195,898 and 194,689
-     - the banks (any busy head may be granted in any A cycle), the content of a way whose valid bit is clear, the
-       second flow SRAM, engine select and second beat (one ready input), the descriptor SRAM; arrivals may come
-       every cycle, faster than the real rate
+     - both flow SRAMs with 2 rows of 2 ways, 3 flows, 3 blocks; and the same with 1 way a row (full set)
+     - 1,909,796 and 861,068
+     - the banks (any busy head may be granted in any A cycle), the content of a way whose valid bit is clear,
+       flows that share only row B, a full set of four ways, engine select and second beat (one ready input),
+       the descriptor SRAM; arrivals may come every cycle, faster than the real rate
 
 The message model checks ownership (a free block is referenced nowhere, a block has at most one predecessor,
 ``is_tail`` marks exactly the tails of valid ways), data (the header read out at release is the one committed to the
 block), per-flow order at the grant, and deadlock (every block comes back). Any message that a state does not expect
-is an error. The pipeline model checks that every commit sees the current row of its set (R1) and that no header
-commits before an older one (R3). Each model was seen to fail on an injected bug (``make model-mutant``): no
-retirement, no promotion, hit decided on the valid bits of the compare cycle, no bypass, no re-read, and a compare
-stage that overwrites a waiting commit. The re-read matters only when the last commit was to another set, so tests of
-it need two sets at least.
+is an error. The pipeline model checks that every commit sees the current rows of its flow in both SRAMs (R1), that
+no header commits before an older one (R3), that a flow is valid in at most one of its candidate ways and only in
+its own rows, that a miss takes the emptier row (row A on a tie), and deadlock. Each model was seen to fail on an
+injected bug (``make model-mutant``):
 
-Each counterexample is a directed test of the testbench. Runs ``r1`` and ``r3`` race grants against same-flow
-headers in every stage and hold a failed commit under each cause. Run ``orders`` covers the bypass (two headers of
-a new flow committed two cycles apart), the re-read (three headers over two sets with credits placed so that the
-commits fall at t + 6, t + 8 and t + 10), 260 retirements of one key, egress order when a flow's next header
-commits in the next bank one cycle after the grant, and a flow that holds all 256 blocks.
+- no retirement (message model)
+- no promotion (message model)
+- hit decided on the valid bits of the compare cycle
+- no bypass
+- no re-read
+- a compare stage that overwrites a waiting commit
+- a bypass that compares only the row index and ignores the SRAM
+- misses that fill row A first
+- a hit search confined to SRAM A
+
+The pipeline model's flows are chosen by their rows. Flows 0 and 1 hash to row 0 of both SRAMs, and flow 2 to row 0
+of SRAM A and row 1 of SRAM B. A miss goes to row B only when row A holds more valid ways. With three flows, a tie
+of one valid way in each row therefore needs two flows that share both rows, and a flow that shares only its row B
+with another enters SRAM B only if the third flow shares its row A. Both cases together need four flows, which were
+too many. A run with four (two at rows A 0 and B 0, one at A 0 and B 1, one at A 1 and B 0) gave 9,488,035 states in
+about 700 s, and its liveness proof was still running when it was stopped at 15 minutes. We kept the tie and left
+out flows that share only row B. The bypass, the retirement and the hit are the same logic for both SRAMs, and flows
+0 and 1 put each of them through SRAM B.
+
+A full set of four ways needs five flows. A run with five flows on one row per SRAM and 4 blocks had explored 13.9
+million states after 876 s without finishing, so the full-set run keeps the three flows and takes one way a row. It
+reaches a full set of two ways, and the liveness check shows that the pipeline still drains from it once a grant
+frees one of them.
+
+The counts that choose the row are taken from the valid bits after the grant of the A cycle, as the hit is. The
+bypass keeps one written row with its SRAM and row index, and a way that a grant retires afterwards is a don't-care
+in that row as in the SRAM. With four flows, limiting arrivals to one header in two cycles added a state bit and
+gave over 16 million states against 9.5 million, so arrivals stay free and a header is offered only when the west
+registers can take it.
+
+Each counterexample of the first six mutants is a directed test of the testbench. Runs ``r1`` and ``r3`` race grants
+against same-flow headers in every stage and hold a failed commit under each cause. Run ``orders`` covers the bypass
+(two headers of a new flow committed two cycles apart), the re-read (three headers over two sets with credits placed
+so that the commits fall at t + 6, t + 8 and t + 10), 260 retirements of one key, egress order when a flow's next
+header commits in the next bank one cycle after the grant, and a flow that holds all 256 blocks.
+
+The last three mutants and a re-read across SRAMs give the cases below, which directed tests must hit. Flows P and Q
+hash to the same row r of SRAM A, and Q to row r of SRAM B as well. Cycle t is the first beat of P's first header,
+in a B cycle, and every header is uncontended unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Headers
+     - Must happen
+   * - Bypass keyed by SRAM
+     - P at t, Q at t + 2, P at t + 4
+     - P misses into way 0 at t + 4, Q into way 2 at t + 6 because row A holds P. P's second header hits way 0
+       at t + 8. A bypass on the row index alone would put Q's row in place of P's SRAM A row, and P would
+       miss and take a second way.
+   * - Re-read across SRAMs
+     - P at t, Q at t + 2, P at t + 4, P's first commit held one commit cycle
+     - P commits into way 0 at t + 6. Its second header is read at t + 5, before that commit, and reads again at
+       t + 7 while Q holds the compare stage. Q's commit into way 2 at t + 8 leaves a bypass of SRAM B only, so
+       P's second header finds way 0 through the re-read alone and hits it at t + 10.
+   * - Emptier row
+     - P at t, Q at t + 2
+     - P misses into way 0 at t + 4. Q misses into way 2 at t + 6, since its row A holds one valid way and its row
+       B none. Filling row A first would put Q in way 1.
+   * - Hit in SRAM B
+     - P at t, Q at t + 2, Q at t + 4
+     - Q misses into way 2 at t + 6, and its second header hits way 2 at t + 8 and links behind Q's first block.
+       A search of SRAM A alone would miss and give Q a second way.
 
 Pipeline
 --------
