@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join $flow_dir capstan_dru settings.tcl]
 source [file join $flow_dir finish.tcl]
+source [file join $flow_dir common scan.tcl]
+source [file join $flow_dir common scan_order.tcl]
 
 # The banks are timed by their routed views at each corner.
 set sram_libs [list $platform_dir/lib/NLDM/fakeram7_64x256.lib $platform_dir/lib/NLDM/fakeram7_256x32.lib]
@@ -23,6 +25,14 @@ set sram_clocks [detach_macro_clocks {fakeram7_64x256 clk fakeram7_256x32 clk}]
 clock_tree_synthesis {*}[clock_tree_options] -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 hang_macro_clocks $sram_clocks
+
+# SCAN ORDER
+# The chains were stitched by place before the tree existed, and most scan
+# neighbours then hung on different branches of it, where the 5 % clock
+# derate alone parts them by 20 to 30 ps. They are ordered again by clock
+# leaf ahead of every repair, so that few shift paths need a hold cell.
+order_chains_by_clock_leaf $scan_chains $max_chain_length $asynchronous_inputs \
+  [report_file cts scan_chains.txt]
 detailed_placement
 
 # TIMING REPAIR
@@ -30,9 +40,8 @@ read_constraints_after_tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 
-# Most scan neighbours hang on different branches of the deep tree, where
-# the 5 % clock derate alone parts them by 20 to 30 ps. The hold margin is
-# kept small, so that only the ends that fail get a delay cell.
+# The hold margin is kept small, so that only the ends that fail get a
+# delay cell.
 repair_hold
 detailed_placement
 check_placement
