@@ -135,3 +135,20 @@ check-flow-bad: $(BUILD)/dru_bank/place/dru_bank.odb
 	  grep -q "$$expected" $$log || { echo "$$case did not stop on '$$expected'"; tail -5 $$log; exit 1; }; \
 	  echo "$$case stops on '$$expected' as expected"; \
 	done
+
+# SHIFT PATH CELLS
+# Buffers, inverters and delay cells between scan neighbours at one stage of
+# each level, against the level's whole cell count.
+SHIFT_STAGE ?= final
+
+# $(call shift_cells,LEVEL)
+define shift_cells
+	SHIFT_LEVEL=$(1) SHIFT_STAGE=$(SHIFT_STAGE) $(call run_layout_script,$(1),flow/shift_cells.tcl) \
+	  > $(BUILD)/$(1)/$(SHIFT_STAGE)/shift_cells.log 2>&1 || { tail -5 $(BUILD)/$(1)/$(SHIFT_STAGE)/shift_cells.log; exit 1; }
+	@echo "$(1) $(SHIFT_STAGE):"; cat $(BUILD)/$(1)/$(SHIFT_STAGE)/shift_cells.rpt
+endef
+
+.PHONY: shift-cells
+shift-cells: $(BUILD)/dru_bank/$(SHIFT_STAGE)/dru_bank.odb $(BUILD)/capstan_dru/$(SHIFT_STAGE)/capstan_dru.odb
+	$(call shift_cells,dru_bank)
+	$(call shift_cells,capstan_dru)
