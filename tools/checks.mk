@@ -82,14 +82,15 @@ x-after-reset-bad: checks-tools
 	done
 
 # SCAN SHIFT
-# The netlists are taken from the last layout stage that wrote one. Chains 5 of the bank, and 20 and 21 + 6b + 5
-# of the top, are the ring_clk chains of the interface specification.
+# The netlists are taken from the last layout stage that wrote one ahead of fill, whose cells have no model. The
+# clock tree stage orders the chains again, so its netlist and the later ones hold the chains as built. Chains 5 of
+# the bank, and 20 and 21 + 6b + 5 of the top, are the ring_clk chains of the interface specification.
 SCAN_MAX_FLOPS ?= 1000
 SCAN_BANK_RING_CHAINS = 5
 SCAN_TOP_RING_CHAINS = 20,26,32,38,44
 
 checks_reverse = $(if $(1),$(call checks_reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
-SCAN_STAGES ?= $(call checks_reverse,$(or $(LAYOUT_STAGES),stitch detail))
+SCAN_STAGES ?= $(call checks_reverse,$(or $(LAYOUT_STAGES),stitch detail cts route eco))
 scan_netlist = $(firstword $(foreach stage,$(SCAN_STAGES),$(wildcard $(CHECKS_BUILD)/$(1)/$(stage)/$(1).v)))
 SCAN_BANK_NETLIST ?= $(call scan_netlist,dru_bank)
 SCAN_TOP_NETLIST ?= $(call scan_netlist,capstan_dru)
