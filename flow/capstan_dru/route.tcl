@@ -36,6 +36,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_hold
+
+# Hold cells on the input port paths take setup slack that the repair above
+# never sees, and detailed routing took up to 18 ps more. Setup is repaired
+# again to 20 ps on global routes.
+repair_timing -setup -setup_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route congestion_repaired.rpt] -allow_congestion
 check_overflow [report_file route congestion_repaired.rpt]
