@@ -38,8 +38,8 @@ FINAL_INPUT_capstan_dru = eco
 $(BUILD)/capstan_dru/eco/capstan_dru.odb: $(call content,flow/capstan_dru/eco.tcl $(BUILD)/capstan_dru/route/capstan_dru.odb)
 	$(call run_finish,capstan_dru,eco,eco)
 
-# The top's clock tree stage also orders the scan chains again.
-$(eval $(call finish_stages,dru_bank,,,$(BANK_MACRO_LEFS)))
+# Both clock tree stages also read the script that orders the scan chains again.
+$(eval $(call finish_stages,dru_bank,flow/common/scan_order.tcl,,$(BANK_MACRO_LEFS)))
 $(eval $(call finish_stages,capstan_dru,$(BANK_VIEWS) flow/common/scan_order.tcl,$(BANK_GDS),$(TOP_MACRO_LEFS)))
 
 # PARTITION VIEWS

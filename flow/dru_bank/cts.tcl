@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join $flow_dir dru_bank settings.tcl]
 source [file join $flow_dir finish.tcl]
+source [file join $flow_dir common scan.tcl]
+source [file join $flow_dir common scan_order.tcl]
 
 set macro_views [dict create slow $macro_libs fast $macro_libs]
 open_finish_stage detail {slow fast} $macro_views 0
@@ -16,6 +18,12 @@ set sram_clocks [detach_macro_clocks {fakeram7_64x256 clk}]
 clock_tree_synthesis {*}[clock_tree_options]
 
 hang_macro_clocks $sram_clocks
+
+# SCAN ORDER
+# As at the top, the chains are ordered again by clock leaf ahead of every
+# repair, so that few shift paths need a hold cell.
+order_chains_by_clock_leaf $scan_chains $max_chain_length $asynchronous_inputs \
+  [report_file cts scan_chains.txt]
 detailed_placement
 
 # TIMING REPAIR
