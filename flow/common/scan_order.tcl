@@ -168,12 +168,7 @@ proc order_by_place {flops x y} {
   return $order
 }
 
-# Flops of one leaf stay together. The leaves are cut into slabs by the x of
-# their centroids, as many slabs as chains and of about equal length, and
-# each slab is walked as a U through the leaves' centroids: north along its
-# west half and south along its east half, so that both ends of a chain lie
-# at the south edge, as the stitch left them.
-proc order_by_clock_leaf {flops count} {
+proc leaves_by_x {flops} {
   set groups {}
   foreach inst $flops {
     dict lappend groups [clock_leaf $inst] $inst
@@ -183,30 +178,42 @@ proc order_by_clock_leaf {flops count} {
     lassign [centroid $members] x y
     lappend leaves [list $leaf $x $y $members]
   }
-  set leaves [lsort -real -index 1 $leaves]
+  return [lsort -real -index 1 $leaves]
+}
 
-  set slabs {}
-  set slab {}
-  set total [llength $flops]
-  set taken 0
-  foreach entry $leaves {
-    set size [llength [lindex $entry 3]]
-    set target [expr {double([llength $slabs] + 1) * $total / $count}]
-    if {[llength $slab] > 0 && [llength $slabs] < $count - 1
-        && abs($taken + $size - $target) > abs($taken - $target)} {
-      lappend slabs $slab
-      set slab {}
+# Flops of one leaf stay together. The leaves, taken by the x of their
+# centroids, are cut into as many slabs as chains, of about equal length. A
+# cut falls between two leaves where one such gap lies within a tenth of a
+# slab of the even share, and inside a leaf otherwise, which happens only
+# with the few large leaves of a clock that has no tree yet. Each slab is
+# walked as a U through the centroids of its leaves: north along its west
+# half and south along its east half, so that both ends of a chain lie at
+# the south edge, as the stitch left them.
+proc order_by_clock_leaf {flops count} {
+  set sequence {}
+  set boundaries {}
+  foreach entry [leaves_by_x $flops] {
+    lappend sequence {*}[lindex $entry 3]
+    lappend boundaries [llength $sequence]
+  }
+  set share [expr {double([llength $sequence]) / $count}]
+  set cuts {0}
+  for {set k 1} {$k < $count} {incr k} {
+    set target [expr {$k * $share}]
+    set nearest [lindex $boundaries 0]
+    foreach boundary $boundaries {
+      if {abs($boundary - $target) < abs($nearest - $target)} {
+        set nearest $boundary
+      }
     }
-    lappend slab $entry
-    incr taken $size
+    set cut [expr {abs($nearest - $target) <= $share / 10 ? $nearest : round($target)}]
+    lappend cuts [expr {max($cut, [lindex $cuts end] + 1)}]
   }
-  lappend slabs $slab
-  if {[llength $slabs] != $count} {
-    error "[llength $leaves] clock leaves give [llength $slabs] slabs for $count chains"
-  }
+  lappend cuts [llength $sequence]
 
   set chains {}
-  foreach slab $slabs {
+  for {set k 0} {$k < $count} {incr k} {
+    set slab [leaves_by_x [lrange $sequence [lindex $cuts $k] [expr {[lindex $cuts [expr {$k + 1}]] - 1}]]]
     set half [expr {([llength $slab] + 1) / 2}]
     set west [lsort -real -index 2 [lrange $slab 0 [expr {$half - 1}]]]
     set east [lsort -real -decreasing -index 2 [lrange $slab $half end]]
