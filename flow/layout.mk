@@ -127,7 +127,8 @@ check-flow-bad: $(BUILD)/dru_bank/place/dru_bank.odb
 	    *endpoint*) expected="check_setup is not clean" ;; \
 	    *macro*) expected="illegal macro placement" ;; \
 	    *supply*) expected="supply pins are not connected" ;; \
-	    *scan*) expected="branches or stops" ;; \
+	    *scan_chain*) expected="branches or stops" ;; \
+	    *scan_pin*) expected="ordering the chains moved" ;; \
 	    *) echo "$$case has no expected fault"; exit 1 ;; \
 	  esac; \
 	  if ($(call run_layout_script,dru_bank,$$case)) > $$log 2>&1; then \

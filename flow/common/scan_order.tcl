@@ -63,31 +63,40 @@ proc trace_chain {bit} {
   }
 }
 
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    incr count [$iterm isInputSignal]
+  }
+  return $count
+}
+
 # The net on the chain's first SI pin, the cell that takes the last QN
 # towards the scan output, and the inverters behind that cell. All stay with
-# the chain's ports when the flops between them are ordered again.
+# the chain's ports when the flops between them are ordered again. The tail
+# cell is the first one, going back from the port, whose input net has other
+# loads or is the last QN, so that moving its input moves no functional
+# load: repair may have put a buffer on the last QN that drives logic too.
 proc chain_ends {bit flops} {
   set head [[[lindex $flops 0] findITerm SI] getNet]
   set last_qn [[[lindex $flops end] findITerm QN] getNet]
   set net [[[ord::get_db_block] findBTerm "scan_out\[$bit\]"] getNet]
   set inversions 0
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [string match *dbBTerm $driver]} {
+    if {[load_count $net] != 1 || $driver eq "NULL" || [string match *dbBTerm $driver]
+        || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set cell [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} {
-      break
-    }
-    set input [lindex [input_iterms $cell] 0]
-    if {[$input getNet] eq $last_qn} {
+    set input [[lindex [input_iterms $cell] 0] getNet]
+    if {$input eq $last_qn || [load_count $input] != 1} {
       return [list $head $cell $inversions]
     }
     incr inversions [regexp {^(INV|CKINV)} [[$cell getMaster] getName]]
-    set net [$input getNet]
+    set net $input
   }
-  error "no cell takes the last flop of chain $bit to scan_out\[$bit\]"
+  error "no cell of its own takes the last flop of chain $bit to scan_out\[$bit\]"
 }
 
 # Cells between a QN and an SI pin that drive nothing else.
@@ -323,17 +332,41 @@ proc same_leaf_links {chain} {
   return $count
 }
 
+# Every input pin but the scan flops' SI, with its net, leaving out the
+# cells named.
+proc functional_inputs {skip} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $skip [$inst getName]]} {
+      continue
+    }
+    set scan [string match SDFH* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || ($scan && $pin eq "SI")} {
+        continue
+      }
+      set net [$iterm getNet]
+      dict set pins "[$inst getName]/$pin" [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $pins
+}
+
 # Orders the chains of every clock again once the tree is built: flops of one
 # clock leaf follow each other, and leaves follow each other by place. The
 # chains keep their ports and their count, and the report takes the form of
-# the stitch's.
+# the stitch's. Only SI pins and the tail cells' inputs may move, and the
+# stage stops if any other input pin is found on another net afterwards.
 proc order_chains_by_clock_leaf {chains max_length asynchronous_inputs report} {
   set domains {}
   foreach inst [scan_flops] {
     dict set domains [$inst getName] [clock_port $inst]
   }
 
-  set channel [open $report w]
+  # TRACE AND ORDER
+  set plans {}
+  set skip {}
   foreach entry $chains {
     lassign $entry clock count first_bit
     set flops {}
@@ -345,6 +378,7 @@ proc order_chains_by_clock_leaf {chains max_length asynchronous_inputs report} {
       lappend flops {*}$traced
       lappend ends [chain_ends $bit $traced]
       incr links_before [same_leaf_links $traced]
+      dict set skip [[lindex $ends end 1] getName] 1
     }
     foreach inst $flops {
       if {[dict get $domains [$inst getName]] ne $clock} {
@@ -356,18 +390,38 @@ proc order_chains_by_clock_leaf {chains max_length asynchronous_inputs report} {
       error "$count chains of $clock hold [llength $flops] of its $clocked scan flops"
     }
     set idle [shift_only_repeaters $flops]
-
+    foreach name $idle {
+      dict set skip $name 1
+    }
     set ordered {}
     foreach chain [order_by_clock_leaf $flops $count] {
       lappend ordered [move_synchronizer_from_end $chain $domains $asynchronous_inputs]
     }
+    lappend plans [list $clock $first_bit $ordered $ends $idle $links_before [llength $flops]]
+  }
+
+  # RELINK
+  set before [functional_inputs $skip]
+  set removed {}
+  foreach plan $plans {
+    lassign $plan clock first_bit ordered ends idle
     foreach chain $ordered chain_end $ends {
       relink_chain $chain {*}$chain_end
     }
-    set removed [remove_idle_repeaters $idle]
+    lappend removed [remove_idle_repeaters $idle]
+  }
+  set after [functional_inputs $skip]
+  dict for {pin net} $before {
+    if {![dict exists $after $pin] || [dict get $after $pin] ne $net} {
+      error "ordering the chains moved $pin off net $net"
+    }
+  }
 
-    # Every chain is traced again once all of them are linked, since a flop
-    # that moved keeps its old successor until that chain is linked too.
+  # Every chain is traced again once all of them are linked, since a flop
+  # that moved keeps its old successor until that chain is linked too.
+  set channel [open $report w]
+  foreach plan $plans count $removed {
+    lassign $plan clock first_bit ordered ends idle links_before flops
     set links_after 0
     set bit $first_bit
     foreach chain $ordered {
@@ -386,9 +440,8 @@ proc order_chains_by_clock_leaf {chains max_length asynchronous_inputs report} {
       }
       incr bit
     }
-    set links [expr {[llength $flops] - $count}]
     puts [format "Chains of %s: %d flops, links within one clock leaf %d of %d before and %d after, %d repeaters removed" \
-      $clock [llength $flops] $links_before $links $links_after $removed]
+      $clock $flops $links_before [expr {$flops - [llength $ordered]}] $links_after $count]
   }
   close $channel
 }
