@@ -9,7 +9,7 @@ SIM_RTL = rtl/dru_pkg.sv $(filter-out rtl/dru_pkg.sv,$(sort $(wildcard rtl/*.sv)
 SIM_MODELS = sim/fakeram7_64x256.v sim/fakeram7_256x32.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_BENCH = model/dru_ref_pkg.sv tb/dru_tb_pkg.sv tb/capstan_dru_tb.sv
-SIM_RUNS = workload latency r1 r2 r3 r4 r5 backpressure select config errors orders
+SIM_RUNS = workload latency r1 r2 r3 r4 r5 backpressure select config errors orders turnover skew_full
 
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-TIMESCALEMOD
