@@ -1,0 +1,1 @@
+s/^    \.GENERATOR (HASH_B)$/    .GENERATOR (HASH_A)/
