@@ -21,7 +21,7 @@ define sim_judge
   else echo "FAIL $(2) (exit $$code, see $(1))"; status=1; fi
 endef
 
-.PHONY: bench bench-poppy release-latency
+.PHONY: bench bench-bad bench-poppy release-latency
 
 $(SIM_OUT)/bench/Vcapstan_dru_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tools/sim.mk
 	@mkdir -p $(SIM_OUT)
@@ -38,6 +38,29 @@ bench: $(SIM_OUT)/bench/Vcapstan_dru_tb
 	  grep '^FIGURE' $$log | grep -v '^FIGURE cycles' || true; \
 	done; \
 	exit $$status
+
+# Each case bench_bad_RUN.MODULE.WHAT.sed edits a copy of rtl/MODULE.sv. Run RUN of the bench built on that copy
+# must then fail on a check of the bench itself (an ERROR line), not only on an assertion of the RTL.
+BENCH_BAD_CASES ?= $(wildcard tests/cases/bench_bad_*.sed)
+
+bench-bad:
+	@test -n "$(BENCH_BAD_CASES)" || { echo "FAIL: no bench_bad cases in tests/cases"; exit 1; }
+	@for case in $(BENCH_BAD_CASES); do \
+	  name=$$(basename $$case .sed); run=$$(echo $${name#bench_bad_} | cut -d . -f 1); \
+	  module=$$(echo $$name | cut -d . -f 2); copy=$(SIM_OUT)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy/rtl; cp rtl/*.sv $$copy/rtl/; \
+	  sed -f $$case rtl/$$module.sv > $$copy/rtl/$$module.sv; \
+	  if cmp -s rtl/$$module.sv $$copy/rtl/$$module.sv; then echo "FAIL $$case changes nothing"; exit 1; fi; \
+	  files="$$copy/rtl/dru_pkg.sv $$(ls $$copy/rtl/*.sv | grep -v /dru_pkg.sv)"; \
+	  verilator $(VERILATOR_FLAGS) --top-module capstan_dru_tb -Mdir $$copy/bench $$files $(SIM_MODELS) \
+	    $(SIM_BENCH) > $$copy/build.log 2>&1 || { echo "FAIL $$case does not build (see $$copy/build.log)"; exit 1; }; \
+	  log=$$copy/$$run.log; code=0; \
+	  $$copy/bench/Vcapstan_dru_tb +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_CLOCK_NS) > $$log 2>&1 || code=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^%' $$log | tail -n 1 || true); \
+	  if [ "$$code" -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "FAIL $$case passed run $$run"; exit 1; fi; \
+	  if ! grep -q '^ERROR edge' $$log; then echo "FAIL $$case was not caught by the bench (see $$log)"; exit 1; fi; \
+	  echo "$$case is refused by run $$run as expected:"; grep -m 3 '^ERROR edge' $$log; \
+	done
 
 $(SIM_OUT)/bench.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tools/sim.mk
 	@mkdir -p $(SIM_OUT)
