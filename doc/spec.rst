@@ -355,11 +355,13 @@ in that row as in the SRAM. With four flows, limiting arrivals to one header in 
 gave over 16 million states against 9.5 million, so arrivals stay free and a header is offered only when the west
 registers can take it.
 
-Each counterexample of the first six mutants is a directed test of the testbench. Runs ``r1`` and ``r3`` race grants
-against same-flow headers in every stage and hold a failed commit under each cause. Run ``orders`` covers the bypass
-(two headers of a new flow committed two cycles apart), the re-read (three headers over two sets with credits placed
-so that the commits fall at t + 6, t + 8 and t + 10), 260 retirements of one key, egress order when a flow's next
-header commits in the next bank one cycle after the grant, and a flow that holds all 256 blocks.
+Each counterexample of the first six mutants is a directed test of the testbench. Runs ``r1`` and ``r3`` race
+grants against same-flow headers in every stage and every way, and hold a failed commit under each cause. Run ``orders`` covers the bypass
+(two headers of a new flow committed two cycles apart), the bypass by SRAM (a commit to one SRAM at the row that the
+next header's flow has in the other SRAM, with that header two cycles behind and later), the re-read (three headers
+of two flows in different rows, with credits placed so that the commits fall at t + 6, t + 8 and t + 10), 260
+retirements of one key, egress order when a flow's next header commits in the next bank one cycle after the grant,
+and a flow that holds all 256 blocks.
 
 The last three mutants and a re-read across SRAMs give the cases below, which directed tests must hit. Flows P and Q
 hash to the same row r of SRAM A, and Q to row r of SRAM B as well. Cycle t is the first beat of P's first header,
@@ -389,6 +391,13 @@ in a B cycle, and every header is uncontended unless stated.
      - P at t, Q at t + 2, Q at t + 4
      - Q misses into way 2 at t + 6, and its second header hits way 2 at t + 8 and links behind Q's first block.
        A search of SRAM A alone would miss and give Q a second way.
+
+Run ``skew_full`` fills the four ways of a key with two flows that share only its row A and two that share only
+its row B, and in half of its cases one holder shares both rows. The key's header must hold ingress until one of
+the four is granted in cycle g, and commit in g + 1. ``FULL_SET_WAITS`` must grow by the commit cycles it lost, and
+the key must take the freed way. Run ``turnover`` gives each flow one to four headers before a new random key takes
+its place, so flows retire and start all through the run. It reports its rates and fails only on a functional
+error.
 
 Pipeline
 --------
