@@ -170,7 +170,10 @@ in ``tools/excerpts/``. The new stage found 42 ends under the margin, and its lo
     Nets routed again: 75
     Nets in router markers after the ECO: 0
     PASS  electrical   13 of 13 items passed, 781 s
+    PASS  parasitics   3 of 3 items passed, 784 s
     PASS  slack        36 of 36 items passed, 787 s
+    PASS  clocks       16 of 16 items passed, 5530 s
+    figures: period_ns=0.833 setup_slack_ns=0.020292 hold_slack_ns=0.005719
 
 The worst hold end at sign-off's FF is now ``in_data[505]`` into ``u_ingress.g_slot[3].g_half[1].half_data[505]``
 at +5.7 ps. It is the end where the stage read 6.6 ps better than sign-off, and it stayed above the margin.
@@ -178,7 +181,9 @@ at +5.7 ps. It is the end where the stage read 6.6 ps better than sign-off, and 
 Flat timing
 -----------
 
-``make flat-timing`` on the new layout passes at the slow corner and fails at the fast one, in both modes:
+``make flat-timing`` on the new layout, with the top's netlist and SPEF from our sign-off run above and the bank's
+from its last whole run, passes at the slow corner and fails at the fast one, in both modes (``runs/excerpts/``
+holds these and the sign-off lines):
 
 ::
 
@@ -205,7 +210,8 @@ Not checked
 
 - The whole sign-off was not run on the new layout. DRC, LVS, power, IR drop, the gate-level runs and the
   equivalence check were not repeated, and the GDS was not merged again.
-- The timing audit (constraints and exceptions) was not run.
+- Sign-off's sdc, constrained and exceptions checks were not run on the new layout. The constraints did not
+  change.
 - The stage still loads the slow and fast corners only. Sign-off's TT hold passed without a repair of its own.
 - The 9 ps margin rests on this one layout. A layout whose extraction differs more from sign-off's needs the
   comparison repeated.
