@@ -3,9 +3,10 @@ Capstan-DRU design review
 
 The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the
 plan. A second review of the plan, by reading alone, added cases C1 to C4. Rows D1 onwards were found while we
-wrote the specification and the RTL. Each row gives the failing case, its severity, the fix or the reason for none,
-and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless another
-test is named.
+wrote the specification and the RTL, and in the first layouts and runs. Rows S1 and S2 come from the review of the
+skewed flow table, which read only the requirements and the changed plan. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Test names are runs of the top-level
+testbench (``+test=NAME``) unless another test is named.
 
 .. list-table::
    :header-rows: 1
@@ -114,13 +115,13 @@ test is named.
    * - D4
      - With 64 or more active flows hashed into 64 sets of four ways, a fifth active flow in one set is likely (about
        one chance in five for 64 random keys that stay active), and its header holds all ingress until a flow of
-       that set retires. The workload misses the rate: 3.04 cycles per header with 256 random flows, and 5.36 with
+       that set retires. The workload missed the rate: 3.04 cycles per header with 256 random flows, and 5.36 with
        64 flows kept active, of which five share one set.
      - high
-     - Not fixed. The requirements fix the table (64 sets, four ways, a full set stalls ingress). Indexing the two
-       flow SRAMs by two different hashes (a skewed four-way table) would make a stall need both halves full, but it
-       changes the architecture and needs its own review. Listed as open.
-     - run ``workload`` (``full_set_wait_cycles``, ``most_flows_in_one_set``)
+     - Skewed four-way table: SRAM A indexed by hash A and SRAM B by an independent hash B, a miss into the emptier
+       of the key's two rows, a set being the key's four candidate ways (specification, Flow table capacity). It
+       keeps the requirements' resources and stall rule. The architecture change had its own review (S1, S2).
+     - run ``workload`` (``full_set_wait_cycles`` 0, 2.0000 cycles per header in); commit pipeline model
    * - D5
      - The stretched core reset (8 cycles, 6.7 ns) is shorter than one ring cycle, so a reset-status level sent to the
        ring side can be missed, and the core never gets its configuration back.
@@ -159,5 +160,20 @@ test is named.
      - The top grows from about 47,000 cells at synthesis to about 72,500 after the clock tree, mostly hold cells on
        scan paths whose neighbours hang on different branches of a nine-level tree.
      - medium
-     - Not fixed. Ordering each chain by clock leaf after the tree is built would remove most of them.
-     - top clock tree run
+     - Chains are ordered again after the tree is built, by clock leaf and then by place, before any hold repair.
+       Hold repair also stopped padding ends that already met its margin, which had added most of the rest.
+     - scan order run record (shift-path hold cells), floorplan check, scan shift simulation
+   * - S1
+     - With flow turnover (every header a new flow held about 128 cycles) the skewed table still stalls on about
+       one insertion in a thousand, and the rate is about 2.02 cycles per header against 2.0.
+     - low
+     - None in the table, since a full set must stall ingress. The specification derives the stall rate for fixed
+       flows and with turnover, and the rate goal is measured with a fixed group of 64 flows.
+     - run ``turnover`` (its own figures; a miss is listed in ``signoff/pending``)
+   * - S2
+     - With two indices "64 sets" no longer names disjoint sets: five flows with hash A = 7 and hash B = 1 to 5 do
+       not stall, and two keys' sets can share two ways.
+     - low
+     - The specification and the interface specification define a key's set as its four candidate ways, so "a
+       full set stalls ingress" keeps its meaning.
+     - run ``skew_full`` (four holders that share only row A or only row B with the key)
