@@ -73,7 +73,9 @@
       "+test=select",
       "+test=config",
       "+test=errors",
-      "+test=orders"
+      "+test=orders",
+      "+test=turnover",
+      "+test=skew_full"
     ],
     "timescale": "1ns/1ps"
   },
