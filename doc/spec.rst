@@ -636,8 +636,9 @@ Modes are ``func`` and ``shift``. In shift mode ``clk`` and ``ring_clk`` both ru
 has one). Chains do not mix clock domains and hold at most about 1,000 flops. Each bank has five ``clk`` chains and
 one ``ring_clk`` chain, about 900 and 50 flops. The top has about 18,100 ``clk`` flops in twenty chains and about
 370 ``ring_clk`` flops in one chain of its own, and brings out the banks' chains, 45 in all. No chain ends on the
-first stage of a synchronizer. Chains are stitched by location, and each chain of odd length ends in an inverter, so
-that no chain inverts from end to end (``SDFHx1`` has only an inverted output).
+first stage of a synchronizer. Chains are stitched by location after placement and ordered again once the clock tree
+is built, so that the flops of one clock leaf follow each other and the leaves follow each other by place. Each chain
+of odd length ends in an inverter, so that no chain inverts from end to end (``SDFHx1`` has only an inverted output).
 
 Clock gates (``ICGx*``, behind ``dru_clock_gate``) have their test pin on ``scan_en``. They gate the bank's staging
 entries and egress register, the top's egress and dispatch data registers and the ingress header store.

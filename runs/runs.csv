@@ -19,3 +19,12 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-20,second-pass-top-signoff,capstan_dru,sign-off,19.5,0.0,7.3,,0,12315.9,78357,
 2026-12-20,second-pass-clean-signoff,capstan_dru,sign-off,19.5,0.0,7.3,,0,12315.9,78357,
 2026-12-21,eco-hold-top-eco,capstan_dru,routing,24.7,0.0,9.1,,0,12217.4,76999,
+2026-12-21,scan-order-top-first,capstan_dru,routing,-0.7,-0.9,2.9,,,11348.3,65687,
+2026-12-21,scan-order-top-first-signoff,capstan_dru,sign-off,-5.4,-47.2,7.2,,,11348.3,65687,
+2026-12-21,scan-order-top-alone,capstan_dru,routing,24.8,0.0,5.6,0,0,11327.7,65271,
+2026-12-21,scan-order-top-alone-signoff,capstan_dru,sign-off,16.5,0.0,5.8,,,11327.7,65271,
+2026-12-21,scan-order-bank,dru_bank,routing,44.9,0.0,10.8,0,0,2648.6,13854,
+2026-12-21,scan-order-bank-signoff,dru_bank,sign-off,46.2,0.0,12.0,,,2648.6,13854,
+2026-12-21,scan-order-top-tail-fault,capstan_dru,routing,35.2,0.0,0.6,1,0,11244.4,64310,
+2026-12-21,scan-order-top-new-bank,capstan_dru,routing,29.5,0.0,8.6,2,0,11267.2,64735,
+2026-12-21,scan-order-top-new-bank-signoff,capstan_dru,sign-off,24.3,0.0,5.6,,,11267.2,64735,
