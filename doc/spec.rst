@@ -359,7 +359,8 @@ Each counterexample of the first six mutants is a directed test of the testbench
 grants against same-flow headers in every stage and every way, and hold a failed commit under each cause. Run ``orders`` covers the bypass
 (two headers of a new flow committed two cycles apart), the bypass by SRAM (a commit to one SRAM at the row that the
 next header's flow has in the other SRAM, with that header two cycles behind and later), the re-read (three headers
-of two flows in different rows, with credits placed so that the commits fall at t + 6, t + 8 and t + 10), 260
+of two flows, in different rows or sharing row A, with credits placed so that the commits fall at t + 6, t + 8 and
+t + 10), 260
 retirements of one key, egress order when a flow's next header commits in the next bank one cycle after the grant,
 and a flow that holds all 256 blocks.
 
@@ -392,12 +393,16 @@ in a B cycle, and every header is uncontended unless stated.
      - Q misses into way 2 at t + 6, and its second header hits way 2 at t + 8 and links behind Q's first block.
        A search of SRAM A alone would miss and give Q a second way.
 
-Run ``skew_full`` fills the four ways of a key with two flows that share only its row A and two that share only
-its row B, and in half of its cases one holder shares both rows. The key's header must hold ingress until one of
-the four is granted in cycle g, and commit in g + 1. ``FULL_SET_WAITS`` must grow by the commit cycles it lost, and
-the key must take the freed way. Run ``turnover`` gives each flow one to four headers before a new random key takes
-its place, so flows retire and start all through the run. It reports its rates and fails only on a functional
-error.
+Run ``orders`` sends the headers of the first, second and fourth case at these cycles, with the repeated flow's
+first header held, so that a header that missed its way would leave ahead of it. The emptier-row case shows only
+through a full set, and run ``skew_full`` reaches it when its fill flows are committed back to back.
+
+Run ``skew_full`` fills the four ways of a key with two flows that share only its row A and two that share only its
+row B, and in half of its cases one holder shares both rows. The fill flows commit one at a time or back to back.
+The key's header must hold ingress until one of the four is granted in cycle g, and commit in g + 1.
+``FULL_SET_WAITS`` must grow by the commit cycles it lost, and the key must take the freed way. Run ``turnover``
+gives each flow one to four headers before a new random key takes its place, so flows retire and start all through
+the run. It reports its rates and fails only on a functional error.
 
 Pipeline
 --------
