@@ -806,12 +806,12 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``403b3a5``, the last one to change ``rtl/`` or ``sim/``. Both levels were laid out,
-routed and signed off from that RTL, and the first full pass called for no RTL change: its misses are in the layout
-and in the flow table's capacity, not in the logic.
+The RTL was frozen at commit ``403b3a5`` after the first full pass. From there an RTL change needs a reason from a
+sign-off report, a review or a failing test, given in its commit message.
 
-From here on an RTL change needs a reason from a sign-off report, a review or a failing test, given in its commit
-message. A change is then made as an ECO where the design review asks for one. The one open item that would change
-the RTL is design review D4 (a full flow-table set stalls ingress, so the sustained-rate goals are missed with 64
-active flows). Its fix changes the flow table's organization, which the requirements fix, and needs its own review
-before any RTL is written.
+One change has been made since. The sustained workload missed the rate (5.36 cycles per header, 24 active flows)
+because five of its 64 flows shared one set of the single-index table (design review D4). The flow table became the
+skewed four-way table of section Flow table capacity, in commits ``49e93e7`` and ``1459d6e``, after its own review
+(design review S1 and S2) and after the commit-pipeline model had been brought to it. Only the flow hash, the flow
+table, the commit stage's descriptor fields and the wiring between them changed. Both levels were laid out again from
+that RTL.
