@@ -29,9 +29,9 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-21,scan-order-top-new-bank,capstan_dru,routing,29.5,0.0,8.6,2,0,11267.2,64735,
 2026-12-21,scan-order-top-new-bank-signoff,capstan_dru,sign-off,24.3,0.0,5.6,,,11267.2,64735,
 2026-12-21,skewed-flow-table-synthesis,capstan_dru,synthesis,,,,,,,46772,
-2026-12-21,closure-top-new-rtl,capstan_dru,routing,47.7,0.0,6.8,,0,11818.5,71851,
-2026-12-21,closure-top-unpadded-hold,capstan_dru,routing,32.1,0.0,8.9,,0,11618.2,69282,
-2026-12-21,closure-bank-scan-order,dru_bank,routing,43.8,0.0,8.9,,0,2606.6,13282,
-2026-12-21,closure-top-scan-order,capstan_dru,routing,45.0,0.0,9.0,,0,11101.1,62359,
+2026-12-21,closure-top-new-rtl,capstan_dru,routing,47.7,0.0,6.8,,,11818.5,71851,
+2026-12-21,closure-top-unpadded-hold,capstan_dru,routing,32.1,0.0,8.9,,,11618.2,69282,
+2026-12-21,closure-bank-scan-order,dru_bank,routing,43.8,0.0,8.9,0,0,2606.6,13282,
+2026-12-21,closure-top-scan-order,capstan_dru,routing,45.0,0.0,9.0,2,0,11101.1,62359,
 2026-12-21,closure-bank-scan-order-slack,dru_bank,sign-off,51.6,0.0,8.3,,,2606.6,13282,
 2026-12-21,closure-top-scan-order-slack,capstan_dru,sign-off,51.7,0.0,7.3,,,11101.1,62359,
