@@ -1,12 +1,14 @@
 Capstan-DRU design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the
-plan. A second review of the plan, by reading alone, added cases C1 to C4. Rows D1 onwards were found while we
-wrote the specification and the RTL, and in the first layouts and runs. Rows S1 and S2 come from the review of the
-skewed flow table, which read only the requirements and the changed plan. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it. Test names are runs of the top-level
-testbench (``+test=NAME``) unless another test is named.
+Each row below is a case in which the design fails or could fail, with its severity, the fix or the reason for
+none, and the test or run that exercises it. Test names are runs of the top-level testbench (``+test=NAME``) unless
+another test is named.
+
+Rows R1 to R7 come from an independent review of the plan before design work, which read only the requirements and the
+plan. A second review of the plan, by reading alone, added cases C1 to C4. Rows D1 onwards were found while we wrote
+the specification and the RTL, and in the first layouts and runs. Rows S1 and S2 come from the review of the skewed
+flow table, which read only the requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -16,33 +18,34 @@ testbench (``+test=NAME``) unless another test is named.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - A grant retires a single-block flow while a header of that flow is in key compare. The header commits as a hit
        behind the released block, its link is never acted on and the new block leaks. Repeated, every block is lost.
      - high
      - Hit or miss is decided in the commit cycle against the valid bits after any grant. A retired way makes the
        header a new flow with ``head`` = 1.
-     - commit pipeline model (grant in every stage of a same-flow header); run ``r1``
+     - commit pipeline model (grant in every stage of a same-flow header) and run ``r1``
    * - R2
      - Grants in consecutive cycles to two banks make their egress beats meet in the merge, or two grants to one bank
        meet in its egress register.
      - high
-     - At most one grant in two cycles; grants only in read cycles.
-     - run ``r2`` (egress burst with ingress idle); assertion in the egress merge that one bank drives a beat at most
+     - At most one grant in two cycles, and grants only in read cycles.
+     - run ``r2`` (egress burst with ingress idle), and an assertion in the egress merge that one bank drives a
+       beat at most
    * - R3
      - A commit that fails for lack of a credit is replayed behind a younger header of the same flow, which then
        leaves first. A full set or no free block does the same.
      - high
      - A failed commit holds the commit stage and every younger header waits. A waiting header reads its row again.
-     - commit pipeline model; run ``r3`` (back-to-back headers of one flow under each cause)
+     - commit pipeline model, and run ``r3`` (back-to-back headers of one flow under each cause)
    * - R4
      - A core reset alone clears the credits while engines keep their buffers, and a header held across the reset
        returns to a block given to a new header.
      - high
      - ``disp_open`` from a register, low in reset and until the configuration is copied. Engines drop held headers
        and forget credits when it falls. Returns for blocks not waiting are discarded and counted.
-     - run ``r4`` (reset in mid-traffic, stale return, transfer in the first allowed cycle); run ``errors``
+     - run ``r4`` (reset in mid-traffic, stale return, transfer in the first allowed cycle) and run ``errors``
    * - R5
      - A one-cycle reset pulse reaches the banks a cycle after the top, which grants a candidate the bank still
        offers from before the reset. Ring nodes leave reset on different edges and treat one word differently.
@@ -59,7 +62,7 @@ testbench (``+test=NAME``) unless another test is named.
    * - R7
      - The top needs more cells than the 20,000 estimate (header store, 512-bit pipelines, egress buffer).
      - medium
-     - The plan carries about 25,000 for the top; the locked ceiling of 40,000 is unchanged. The first synthesis
+     - The plan carries about 25,000 for the top, and the locked ceiling of 40,000 is unchanged. The first synthesis
        gave 48,319 cells at the top (19,033 flops, 7,219 of them in the egress buffer and stages), over every
        estimate and under the 60,000 that sign-off allows a synthesized netlist. Still open.
      - first synthesis run record
@@ -77,7 +80,7 @@ testbench (``+test=NAME``) unless another test is named.
      - high
      - Reset assertion is synchronized too. Port registers clear on a clock edge, one pipeline stage before the
        logic behind them. No output depends on a reset input without a register.
-     - reset runs ``r4`` and ``r5`` with the edge numbers of the specification; the top's timing has no path from
+     - reset runs ``r4`` and ``r5`` with the edge numbers of the specification, and the top's timing has no path from
        ``rst_n`` to an output
    * - C3
      - A core reset between the two beats of a header misframes ingress (the second beat is taken as a first) and
@@ -99,7 +102,7 @@ testbench (``+test=NAME``) unless another test is named.
      - high
      - A phase bit splits cycles into read and commit cycles. A header that reaches the hash stage in a commit cycle
        waits one cycle.
-     - commit pipeline model; runs ``workload`` and ``latency``
+     - commit pipeline model, and runs ``workload`` and ``latency``
    * - D2
      - An egress buffer of eight beats with room reserved at the descriptor read holds up the release arbiter at full
        rate, since the reservation lives twelve cycles.
@@ -121,14 +124,14 @@ testbench (``+test=NAME``) unless another test is named.
      - Skewed four-way table: SRAM A indexed by hash A and SRAM B by an independent hash B, a miss into the emptier
        of the key's two rows, a set being the key's four candidate ways (specification, Flow table capacity). It
        keeps the requirements' resources and stall rule. The architecture change had its own review (S1, S2).
-     - run ``workload`` (``full_set_wait_cycles`` 0, 2.0000 cycles per header in); commit pipeline model
+     - run ``workload`` (``full_set_wait_cycles`` 0, 2.0000 cycles per header in) and the commit pipeline model
    * - D5
      - The stretched core reset (8 cycles, 6.7 ns) is shorter than one ring cycle, so a reset-status level sent to the
        ring side can be missed, and the core never gets its configuration back.
      - high
      - The status copy carries the core's ``cfg_valid``. Any copy that shows it clear starts a transfer. The core's
        handshake flops have no reset, so a core reset never cuts a handshake.
-     - run ``r5``; the ring node's own tests of each reset alone at every handshake state
+     - run ``r5``, and the ring node's own tests of each reset alone at every handshake state
    * - D6
      - The bank's estimate of 19,000 cells is far above what its function needs (11,383 at the largest staging).
      - low
@@ -147,8 +150,8 @@ testbench (``+test=NAME``) unless another test is named.
      - The top holds about 18,100 ``clk`` flops, so twelve chains would hold 1,508 flops each, over the limit of
        about 1,000.
      - medium
-     - Twenty ``clk`` chains at the top; the scan ports grow from 37 to 45.
-     - floorplan check of the placed top; scan shift simulation
+     - Twenty ``clk`` chains at the top. The scan ports grow from 37 to 45.
+     - floorplan check of the placed top, and the scan shift simulation
    * - D9
      - The first top layout had a band of 80 um. About 2,400 nets cross the band's middle (the west banks' egress
        beats and the crossbar's beats for them), and detailed routing did not converge. The east banks' pins sat off
@@ -157,8 +160,8 @@ testbench (``+test=NAME``) unless another test is named.
      - The band is at least 99.9 um tall (die about 300 by 323 um, aspect 1.08) and the channel 10.08 um.
      - top routing run
    * - D10
-     - The top grows from about 47,000 cells at synthesis to about 72,500 after the clock tree, mostly hold cells on
-       scan paths whose neighbours hang on different branches of a nine-level tree.
+     - In the first routes the top grows from about 47,000 cells at synthesis to about 72,500 after the clock tree,
+       mostly hold cells on scan paths whose neighbours hang on different branches of a nine-level tree.
      - medium
      - Chains are ordered again after the tree is built, by clock leaf and then by place, before any hold repair.
        Hold repair also stopped padding ends that already met its margin, which had added most of the rest.
@@ -169,7 +172,7 @@ testbench (``+test=NAME``) unless another test is named.
      - low
      - None in the table, since a full set must stall ingress. The specification derives the stall rate for fixed
        flows and with turnover, and the rate goal is measured with a fixed group of 64 flows.
-     - run ``turnover`` (its own figures; a miss is listed in ``signoff/pending``)
+     - run ``turnover``, which reports its own figures (a miss is listed in ``signoff/pending``)
    * - S2
      - With two indices "64 sets" no longer names disjoint sets: five flows with hash A = 7 and hash B = 1 to 5 do
        not stall, and two keys' sets can share two ways.

@@ -2,13 +2,13 @@ Capstan-DRU integration notes
 =============================
 
 Capstan-DRU (``capstan_dru``) is the dispatch and reorder unit of one engine cluster, a hard block of 299.52 by
-323.46 um in ASAP7 with a core clock of 833 ps. The chip places eight of them, one for each 400GbE port. These
-notes are for the chip team. They give what the chip must provide at the block's edges, its supplies and clocks,
-and the views that we hand over. Ports, registers and the protocol on each edge are given in the interface
+323.46 um in ASAP7 with a core clock of 833 ps. The chip places eight of them, one for each 400GbE port, and these
+notes are written for the chip team. Ports, registers and the protocol on each edge are given in the interface
 specification, and the pipeline, clocking and reset in the specification.
 
 Figures of the views run come from ``make views`` on the current layouts (the top's second pass and the bank's
-signed-off layout), as recorded in the views run record of 2026-12-21. They will be refreshed from the final run.
+signed-off layout), as recorded in the run record Hand-off views of 2026-12-21. They will be refreshed from the final
+run.
 
 Outline and pins
 ----------------
@@ -240,7 +240,7 @@ Routing layers
      - blocked
    * - M8, M9
      - supply straps only
-     - free between the straps: 6.0 um and 1.6 um gaps alternate in each 10.8 um pitch
+     - free between the straps, where gaps of 6.0 um and 1.6 um alternate in each 10.8 um pitch
 
 Chip wires over the block on M8 and M9 run beside the block's straps. No crosstalk or coupling between such wires and
 the block was analysed.
@@ -330,4 +330,4 @@ Known limits
   each reset input has a setup check against its own clock and no hold check.
 - The abstracts carry no antenna data. Nets that the chip routes to the block's pins are not checked for antenna
   effects inside the block.
-- The top is not signed off. It stays open on its rate goals alone (see the README's status).
+- The top is not signed off. It stays open on its rate goals alone (see the project overview, section Status).

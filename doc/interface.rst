@@ -1,9 +1,11 @@
 Capstan-DRU interface specification
 ===================================
 
-This document gives every port and register of ``capstan_dru`` and ``dru_bank``, and the outcome wherever two
-requests meet on one address or resource in one cycle. Cycle numbers refer to the pipeline tables of the
-specification. A transfer on a valid/ready port happens at the rising ``clk`` edge at which both are high.
+``capstan_dru`` takes headers on its west edge, dispatches them to the engines and takes them back on its north
+edge, and sends them out on its east edge. Clocks, resets, the configuration ring and test ports are on its south
+edge. Each ``dru_bank`` has all its ports on the edge that faces the top's logic. Where two requests meet on one
+address or resource in one cycle, the outcome is given under Collisions. Cycle numbers refer to the pipeline tables
+of the specification. A transfer on a valid/ready port happens at the rising ``clk`` edge at which both are high.
 
 Top level ports
 ---------------
@@ -42,7 +44,7 @@ Every budget counts from the mean clock arrival at the port registers.
      - 1
      - west
      - 330 ps
-     - ingress beat accepted; from a register
+     - ingress beat accepted, from a register
    * - ``in_last``
      - in
      - 1
@@ -78,13 +80,13 @@ Every budget counts from the mean clock arrival at the port registers.
      - 1
      - north
      - 460 ps
-     - dispatch open: engines may announce credits; from a register
+     - dispatch open (engines may announce credits), from a register
    * - ``disp_valid``
      - out
      - 1
      - north
      - 460 ps
-     - dispatch beat valid; from a register
+     - dispatch beat valid, from a register
    * - ``disp_last``
      - out
      - 1
@@ -114,7 +116,7 @@ Every budget counts from the mean clock arrival at the port registers.
      - 16
      - north
      - 460 ps
-     - one-cycle pulse per engine: one buffer free
+     - one-cycle pulse per engine for each free buffer
    * - ``retN_valid`` (N = 0..3)
      - in
      - 1
@@ -126,7 +128,7 @@ Every budget counts from the mean clock arrival at the port registers.
      - 1
      - north
      - 460 ps
-     - return beat accepted; from a register
+     - return beat accepted, from a register
    * - ``retN_last``
      - in
      - 1
@@ -150,7 +152,7 @@ Every budget counts from the mean clock arrival at the port registers.
      - 1
      - east
      - 330 ps
-     - egress beat valid; from a register
+     - egress beat valid, from a register
    * - ``out_ready``
      - in
      - 1
@@ -235,8 +237,8 @@ Handshake rules
 
 - ``in_ready``, ``retN_ready``, ``out_valid``, ``disp_valid``, ``disp_open`` and ``ring_out_valid`` come from
   registers. No ready depends on a valid of the same cycle.
-- A header is two beats in and out, and four beats on a return port. Beats of a header are contiguous on their
-  port; idle cycles between them are allowed on ingress and return ports.
+- A header is two beats in and out, and four beats on a return port. No beat of another header comes between the
+  beats of a header on one port. Idle cycles between them are allowed on ingress and return ports.
 - ``disp_credit[e]`` must be pulsed only while ``disp_open`` is high, once per free buffer. An engine holds at most
   15 credits.
 - An engine returns a header no earlier than the cycle after its last dispatch beat.
@@ -247,22 +249,23 @@ Flows and ingress stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Headers with equal ``in_key`` belong to one flow while the flow holds a header inside the DRU, and leave east in the
-order they arrived. A flow ends when its last header is granted for release; a later header with the same key starts
+order they arrived. A flow ends when its last header is granted for release. A later header with the same key starts
 a new flow.
 
-A key's set is its four candidate ways in the flow table: two in SRAM A at row hash A of the key and two in SRAM B
-at row hash B (the specification gives both hashes). A header whose key starts a new flow while all four candidate
-ways hold other flows cannot be taken, and ingress stalls: ``in_ready`` falls once the headers behind it fill the
-ingress stages, and no younger header is dispatched. The header commits, and ingress moves again, once one of the
-four flows ends; the specification gives the cycle. Two keys share a candidate way only through a common row, so
+A key's set is its four candidate ways in the flow table: two in SRAM A at row hash A of the key and two in SRAM B at
+row hash B (the specification gives both hashes). A header whose key starts a new flow while all four candidate ways
+hold other flows cannot be taken, and ingress stalls. ``in_ready`` falls once the headers behind it fill the ingress
+stages, and no younger header is dispatched. The header commits, and ingress moves again, once one of the four flows
+ends, in the cycle that the specification gives. Two keys share a candidate way only through a common row, so
 five flows stall one another only if each key's two rows are held by the other four.
 
 Bank ports
 ----------
 
-All bank ports lie on the edge that faces the top's logic. Every bank output is zero while its valid is low. A command issued by the commit stage in cycle c (a
-commit or a grant) is on the bank's port in c + 1, in the bank's command register in c + 2, and has taken effect at
-the end of c + 2. A bank output registered at the end of cycle k is on the port in k + 1.
+All bank ports lie on the edge that faces the top's logic. Every bank output is zero while its valid is low. A command
+issued by the commit stage in cycle c (a commit or a grant) is on the bank's port in c + 1, in the bank's command
+register in c + 2, and has taken effect at the end of c + 2. A bank output registered at the end of cycle k is on the
+port in k + 1.
 
 .. list-table::
    :header-rows: 1
@@ -278,11 +281,11 @@ the end of c + 2. A bank output registered at the end of cycle k is on the port 
    * - ``rst_n``, ``ring_rst_n``
      - in
      - 1
-     - synchronous resets, active low, already synchronized and pipelined by the top; the bank registers each once
+     - synchronous resets, active low, already synchronized and pipelined by the top and registered once in the bank
    * - ``wr_valid``, ``wr_last``
      - in
      - 1
-     - return beat to the bank; ``wr_last`` on the fourth
+     - return beat to the bank, with ``wr_last`` on the fourth
    * - ``wr_slot``
      - in
      - 6
@@ -294,8 +297,9 @@ the end of c + 2. A bank output registered at the end of cycle k is on the port 
    * - ``wr_credit``
      - out
      - 1
-     - one-cycle pulse: one write staging entry freed, or one beat discarded (on the port in r + 4); one credit a
-       cycle at most, a second one in the same cycle follows in the next; the top starts with ``STAGE_BEATS``
+     - one-cycle pulse for each write staging entry freed or beat discarded, on the port in r + 4. At most one
+       credit is sent a cycle, and a second one in the same cycle follows in the next. The top starts with
+       ``STAGE_BEATS`` credits
    * - ``cmd_alloc_valid``, ``cmd_alloc_slot[5:0]``, ``cmd_alloc_head``, ``cmd_alloc_engine[3:0]``,
        ``cmd_alloc_cost[7:0]``
      - in
@@ -308,7 +312,7 @@ the end of c + 2. A bank output registered at the end of cycle k is on the port 
    * - ``cmd_rel_valid``, ``cmd_rel_slot[5:0]``
      - in
      - 7
-     - release a slot: read it out to ``eg_*``
+     - release a slot and read it out to ``eg_*``
    * - ``cmd_prom_valid``, ``cmd_prom_slot[5:0]``
      - in
      - 7
@@ -320,8 +324,8 @@ the end of c + 2. A bank output registered at the end of cycle k is on the port 
    * - ``cand_credit``
      - in
      - 1
-     - one-cycle pulse: one candidate queue place freed, on the port in the cycle of the descriptor read (g - 2) and
-       counted at the end of that cycle; the bank starts with ``CAND_DEPTH``
+     - one-cycle pulse for each candidate queue place freed, on the port in the cycle of the descriptor read (g - 2)
+       and counted at the end of that cycle. The bank starts with ``CAND_DEPTH`` credits
    * - ``prom_valid``, ``prom_block[7:0]``
      - out
      - 9
@@ -333,7 +337,7 @@ the end of c + 2. A bank output registered at the end of cycle k is on the port 
    * - ``eg_valid``, ``eg_last``
      - out
      - 1
-     - egress beat; all ``eg_*`` are zero when ``eg_valid`` is low
+     - egress beat, with every ``eg_*`` zero while ``eg_valid`` is low
    * - ``eg_data``
      - out
      - 512
@@ -359,7 +363,7 @@ The ring runs on ``ring_clk`` through five nodes in the order top (hop 0), ``u_b
 ``ring_out_*`` five cycles after it entered ``ring_in_*``.
 
 A frame is two words in consecutive cycles with ``ring_in_valid`` high. A valid word that follows a cycle without a
-valid word is a header; the next word, if valid in the next cycle, is its data word. A header without a data word is
+valid word is a header. The next word, if valid in the next cycle, is its data word. A header without a data word is
 passed on and not acted upon.
 
 .. list-table::
@@ -466,7 +470,7 @@ Each row names two requests that meet on one address or resource in one cycle, a
    * - A staging write against an egress read of one SRAM
      - The egress read goes first. The staged beat waits and drains in a later cycle.
    * - A dispatch and a decrement on one engine counter
-     - Both apply in the same cycle: the counter becomes the sum clamped to 0 and 1023.
+     - Both apply in the same cycle, and the counter becomes the sum clamped to 0 and 1023.
    * - Several decrements on one counter
      - Up to four banks can report in one cycle. All apply together.
    * - A ring write against core use of that register

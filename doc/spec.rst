@@ -12,8 +12,7 @@ The design has two levels. ``capstan_dru`` is the top. ``dru_bank`` is the reord
 and placed four times: ``u_bank0`` (north-west), ``u_bank1`` (north-east), ``u_bank2`` (south-west) and ``u_bank3``
 (south-east). Block number ``b[7:0]`` lives in bank ``b[7:6]`` at slot ``b[5:0]``.
 
-Ports, registers and the outcome of every collision are given in the interface specification. This document gives
-the operation, the pipeline cycle by cycle, the clocking and reset, the floorplan and the budgets.
+Ports, registers and the outcome of every collision are given in the interface specification.
 
 Main sizes
 ----------
@@ -36,18 +35,20 @@ Main sizes
        128 headers in flight at full rate with room for engine latencies up to about 400 cycles
    * - Flow table
      - two SRAMs of 64 rows, 2 ways a row, 4 candidate ways a key
-     - two ``fakeram7_64x256``; a way holds a 104-bit key and an 8-bit tail block (112 bits), two ways a row; each
-       SRAM has its own hash, so a group of 64 random flows stalls about once in a thousand (see Flow table capacity)
+     - two ``fakeram7_64x256``. A way holds a 104-bit key and an 8-bit tail block (112 bits), and a row holds two
+       ways. Each SRAM has its own hash, so a group of 64 random flows stalls about once in a thousand (see Flow
+       table capacity)
    * - Engine counters
      - 16 of 10 bits
-     - cost is at most 255; 10 bits hold four full-cost headers per engine before saturation
+     - cost is at most 255, and 10 bits hold four full-cost headers per engine before saturation
    * - Engine credits
      - 16 of 4 bits
      - an engine may announce up to 15 buffers
    * - Write staging
      - ``STAGE_BEATS`` = 7 beats of 256 bits
-     - one beat a cycle into a bank needs the credit loop of 5 cycles covered, so 6 would do; the accepted range is
-       4 to 7, and 7 brings the bank nearest its estimate of 19,000 cells (first synthesis: 11,383 cells at 7)
+     - one beat a cycle into a bank needs the credit loop of 5 cycles covered, which 6 beats would do. The accepted
+       range is 4 to 7, and 7 brings the bank nearest its estimate of 19,000 cells (11,383 cells at 7 in the first
+       synthesis)
    * - Candidate queue
      - ``CAND_DEPTH`` = 4 per bank
      - covers the credit loop of 4 cycles at one candidate a cycle
@@ -87,11 +88,11 @@ The flow table is skewed. Each flow SRAM row holds two ways, and each SRAM has i
    * - A
      - ``u_flow_lo``
      - 0 and 1
-     - hash A of the key: CRC-6, generator x^6 + x + 1
+     - hash A of the key, CRC-6 with generator x^6 + x + 1
    * - B
      - ``u_flow_hi``
      - 2 and 3
-     - hash B of the key: CRC-6, generator x^6 + x^5 + x^2 + x + 1
+     - hash B of the key, CRC-6 with generator x^6 + x^5 + x^2 + x + 1
 
 Both hashes have initial value 0, take key bit 103 first and have no final inversion. Way ``w`` of a row occupies bits
 ``[112*(w%2) +: 112]``, with the key in the upper 104 bits and the tail block in the lower 8. Valid bits are flops,
@@ -99,7 +100,7 @@ one for each way of each row of each SRAM (256 in all).
 
 A key's set is its four candidate ways: ways 0 and 1 of its row A in SRAM A, and ways 2 and 3 of its row B in SRAM
 B. Two keys that share row A but not row B share two candidate ways, and only keys that share both rows share all
-four. A full set therefore means what it meant with one index: four valid candidate ways, none holding the key.
+four. A full set therefore still means four valid candidate ways, none holding the key, as it did with one index.
 
 The two generators are distinct primitive polynomials, and neither is the other's reciprocal. Both hashes are
 linear, so by the Chinese remainder theorem the pair of rows is the key's remainder modulo the product of the two
@@ -126,45 +127,58 @@ Filling the emptier row matters. Filling SRAM A first would leave every row B em
 and stalls about ten times as often (see Flow table capacity).
 
 The valid bits used are those after any grant in the same cycle, so a flow retired by a grant is never hit (design
-review R1). The descriptor SRAM (``fakeram7_256x32``) takes N's flow entry in the commit cycle: bits [5:0] the row within the
-way's SRAM, [7:6] the way (bit 7 is the SRAM, 1 for B), [8] written since reset, the rest zero.
+review R1). The descriptor SRAM (``fakeram7_256x32``) takes N's flow entry in the commit cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [5:0]
+     - row within the way's SRAM
+   * - [7:6]
+     - way (bit 7 is the SRAM, 1 for B)
+   * - [8]
+     - written since reset
+   * - [31:9]
+     - zero
 
 A header commits only when it hits or finds a free way, a block is free, some engine is eligible, and its second
-beat was transferred before the commit cycle. Otherwise it holds the commit stage, every younger header waits behind it, and ingress fills and
-then holds. No header ever commits before an older one (design review R3).
+beat was transferred before the commit cycle. Otherwise it holds the commit stage, every younger header waits behind
+it, and ingress fills and then holds. No header ever commits before an older one (design review R3).
 
 Block allocation
 ~~~~~~~~~~~~~~~~
 
 The free list is a 256-bit bitmap. The next block is the lowest free slot of the first bank, in the order 0, 1, 2,
 3, after the bank of the previous allocation that has a free slot. After reset the previous allocation counts as
-bank 3, so the first block is block 0. The rotation spreads blocks over the banks, so
-each bank takes about a quarter of the return beats. A block is free after reset. It leaves the free list at its
+bank 3, so the first block is block 0. The rotation spreads blocks over the banks, and each bank takes about a
+quarter of the return beats. A block is free after reset. It leaves the free list at its
 commit and returns in the cycle after its second egress beat has left its bank.
 
 Cost and engine select
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The predicted cost of a header is ``min(255, base[class] + ((slope[class] * length) >> 8))``, with 8-bit base and
-slope per class from the configuration registers as they stand in the cycle of the header's first beat. Each engine has a 10-bit counter of predicted outstanding work.
-An engine is eligible when it is enabled in ``ENGINE_ENABLE`` and has at least one credit. The select picks the
-eligible engine with the smallest counter, the lowest index on a tie. At commit the winner's counter gains the
-cost (saturating at 1023) and the winner loses one credit. When the owning bank reports the last return beat of a
-header, the engine's counter loses that header's cost (saturating at 0). All changes to one counter in one cycle are
-applied together: ``new = clamp(old + gain - sum of losses, 0, 1023)``.
+slope per class from the configuration registers as they stand in the cycle of the header's first beat. Each engine
+has a 10-bit counter of predicted outstanding work. An engine is eligible when it is enabled in ``ENGINE_ENABLE`` and
+has at least one credit. The select picks the eligible engine with the smallest counter, the lowest index on a tie. At
+commit the winner's counter gains the cost (saturating at 1023) and the winner loses one credit. When the owning bank
+reports the last return beat of a header, the engine's counter loses that header's cost (saturating at 0). All changes
+to one counter in one cycle are applied together, as ``new = clamp(old + gain - sum of losses, 0, 1023)``.
 
-The select takes two cycles: four minima of four engines in the compare cycle and the minimum of those four in the
-commit cycle, with the counter update. Commits are at least two cycles apart, so the next select always sees the
-previous winner's update. The select runs every cycle pair whether or not a header waits, from the counters and
+The select takes two cycles. It finds four minima of four engines in the compare cycle and the minimum of those four
+in the commit cycle, with the counter update. Commits are at least two cycles apart, so the next select always sees
+the previous winner's update. The select runs every cycle pair whether or not a header waits, from the counters and
 credits of its first cycle.
 
 Dispatch
 ~~~~~~~~
 
-A committed header is sent as two beats on ``disp_*`` in the two cycles after its commit, with ``disp_engine``
-and ``disp_block`` on both beats and ``disp_last`` on the second. The dispatch bus has no ready: the engine has a
-buffer for the header because it had a credit. ``disp_credit[e]`` is a one-cycle pulse that gives engine ``e`` one
-credit.
+A committed header is sent as two beats on ``disp_*`` in the two cycles after its commit, with ``disp_engine`` and
+``disp_block`` on both beats and ``disp_last`` on the second. The dispatch bus has no ready, because an engine that is
+sent a header had a credit and therefore has a buffer for it. ``disp_credit[e]`` is a one-cycle pulse that gives
+engine ``e`` one credit.
 
 Returns
 ~~~~~~~
@@ -178,7 +192,7 @@ for one bank, the bank's arbiter takes them round-robin, starting after the port
 reset). The release arbiter likewise serves bank 0 first after reset.
 
 In the bank, a return is accepted or discarded at its first beat, in the write register cycle, from the block's
-``busy`` and ``returned`` bits: it is accepted if the block is allocated and no return has yet started for it. The
+``busy`` and ``returned`` bits. It is accepted if the block is allocated and no return has yet started for it. The
 other beats follow that decision. A first beat in the cycle in which the alloc of its block takes effect is
 discarded. A discarded return is read whole and counted once in the bank's ``STALE_RETURNS`` register. The bank
 counts the beats of a return itself, so ``wr_last`` must come exactly on the fourth beat. Beat ``k`` of an
@@ -198,7 +212,7 @@ cost in flops. ``done`` sets when the last beat of the block's return has been w
   slot 63.
 - The top queues candidates per bank. When the egress buffer has room for two more beats, its release arbiter takes
   the queues round-robin, reserves the room, reads the block's descriptor and grants the block two cycles later.
-- At the grant, if ``is_tail[B]`` is set, the flow's valid bit clears and ``is_tail[B]`` clears: the flow is retired
+- At the grant, if ``is_tail[B]`` is set, the flow's valid bit and ``is_tail[B]`` clear, and the flow is retired
   in the same cycle. A header of that flow that looked the entry up earlier finds the bit clear at its commit and
   becomes a new flow.
 - The bank of B gets ``release(B)``. It reads the header out of its four SRAMs. If B has a successor N, the bank sends
@@ -213,29 +227,49 @@ Headers leave east in grant order, because every bank takes seven cycles from gr
 is first in, first out. After a flow is retired, its next header starts a new chain with no link to the old one, and
 only this order keeps the two chains in sequence.
 
-The command pipes from the commit stage to each bank have a fixed latency and never stall: a command issued in
+The command pipes from the commit stage to each bank have a fixed latency and never stall. A command issued in
 cycle c is on the bank's port in c + 1, in the bank's command register in c + 2, and has taken effect at the end of
-c + 2. So a
-link reaches the bank before the release of the same block, and an alloc before any promotion of that block.
+c + 2. A link therefore reaches the bank before the release of the same block, and an alloc before any promotion of
+that block.
 
 Egress
 ~~~~~~
 
 Each bank's egress register drives ``eg_*`` low when idle, so the top merges the four banks by AND-OR. Two top egress
 stages run along the band to the egress buffer at the east edge, whose head drives ``out_*``. Egress beat 0 is SRAM 0
-in bits [255:0] and SRAM 1 in [511:256]; beat 1 is SRAM 2 and SRAM 3. ``out_valid`` comes from a register.
-``out_ready`` can fall in any cycle: every beat in flight has a reserved place in the buffer.
+in bits [255:0] and SRAM 1 in [511:256], and beat 1 is SRAM 2 and SRAM 3. ``out_valid`` comes from a register.
+``out_ready`` can fall in any cycle, because every beat in flight has a reserved place in the buffer.
 
 Single-flow rate
 ~~~~~~~~~~~~~~~~
 
 Headers of one flow leave one at a time, because the next header of a flow becomes a candidate only after the
-previous one's release has promoted it. From one grant to the next of the same flow takes 12 cycles at best (grant
-g, release in the bank at g + 2, promotion on the bank port at g + 3, on the successor's bank port at g + 5,
-``head`` set at the end of g + 6, candidate on the bank port at g + 8, descriptor read at g + 10, grant at g + 12).
+previous one's release has promoted it. From one grant to the next of the same flow takes 12 cycles at best.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - g
+     - grant
+   * - g + 2
+     - release in the bank
+   * - g + 3
+     - promotion on the bank port
+   * - g + 5
+     - promotion on the successor's bank port
+   * - g + 6
+     - ``head`` set at the end of the cycle
+   * - g + 8
+     - candidate on the bank port
+   * - g + 10
+     - descriptor read
+   * - g + 12
+     - grant
+
 One flow therefore leaves at most one header in 12 cycles, a sixth of the port rate, and the full rate needs at
-least six flows with headers ready. The sustained workload keeps at least 64
-flows active.
+least six flows with headers ready. The sustained workload keeps at least 64 flows active.
 
 Flow table capacity
 ~~~~~~~~~~~~~~~~~~~
@@ -243,7 +277,7 @@ Flow table capacity
 The requirements describe a four-way table of 64 sets with one index, and a full set stalls ingress. We keep its
 resources (two ``fakeram7_64x256`` of key and tail, valid bits in flops, four ways, 64 rows) and its stall rule, but
 index the two SRAMs with independent hashes. With one index, a group of 64 random flows puts five flows on one set
-about one time in five: the flows per set are close to Poisson with mean 1, so a set holds five or more with
+about one time in five. The flows per set are close to Poisson with mean 1, so a set holds five or more with
 probability 1 - e^-1 (1 + 1 + 1/2 + 1/6 + 1/24) = 0.0037, and some set of the 64 does with probability 0.21. The
 first sustained workload hit such a case (five of its 64 flows on set 30, 5.36 cycles a header). With the skewed table
 a key stalls only when both of its rows are full, and the choice of the emptier row keeps the two SRAMs evenly loaded.
@@ -311,11 +345,11 @@ from ``make model`` at commit ``78068b7`` on 4 threads, where the pipeline runs 
      - cycle timing (pipes are in-order queues), engine select, staging and crossbar (a return is one event),
        candidate pointer and round-robin order, egress buffer, resets and stale returns
    * - Commit pipeline, cycle by cycle
-     - both flow SRAMs with 2 rows of 2 ways, 3 flows, 3 blocks; and the same with 1 way a row (full set)
+     - both flow SRAMs with 2 rows of 2 ways, 3 flows, 3 blocks, and the same with 1 way a row (full set)
      - 1,909,796 and 861,068
      - the banks (any busy head may be granted in any A cycle), the content of a way whose valid bit is clear,
        flows that share only row B, a full set of four ways, engine select and second beat (one ready input),
-       the descriptor SRAM; arrivals may come every cycle, faster than the real rate
+       the descriptor SRAM, and arrivals may come every cycle, faster than the real rate
 
 The message model checks ownership (a free block is referenced nowhere, a block has at most one predecessor,
 ``is_tail`` marks exactly the tails of valid ways), data (the header read out at release is the one committed to the
@@ -355,14 +389,18 @@ in that row as in the SRAM. With four flows, limiting arrivals to one header in 
 gave over 16 million states against 9.5 million, so arrivals stay free and a header is offered only when the west
 registers can take it.
 
-Each counterexample of the first six mutants is a directed test of the testbench. Runs ``r1`` and ``r3`` race
-grants against same-flow headers in every stage and every way, and hold a failed commit under each cause. Run ``orders`` covers the bypass
-(two headers of a new flow committed two cycles apart), the bypass by SRAM (a commit to one SRAM at the row that the
-next header's flow has in the other SRAM, with that header two cycles behind and later), the re-read (three headers
-of two flows, in different rows or sharing row A, with credits placed so that the commits fall at t + 6, t + 8 and
-t + 10), 260
-retirements of one key, egress order when a flow's next header commits in the next bank one cycle after the grant,
-and a flow that holds all 256 blocks.
+Each counterexample of the first six mutants is a directed test of the testbench. Runs ``r1`` and ``r3`` race grants
+against same-flow headers in every stage and every way, and hold a failed commit under each cause. Run ``orders``
+sends the following cases:
+
+- the bypass (two headers of a new flow committed two cycles apart)
+- the bypass by SRAM (a commit to one SRAM at the row that the next header's flow has in the other SRAM, with that
+  header two cycles behind and later)
+- the re-read (three headers of two flows, in different rows or sharing row A, with credits placed so that the
+  commits fall at t + 6, t + 8 and t + 10)
+- 260 retirements of one key
+- egress order when a flow's next header commits in the next bank one cycle after the grant
+- a flow that holds all 256 blocks
 
 The last three mutants and a re-read across SRAMs give the cases below, which directed tests must hit. Flows P and Q
 hash to the same row r of SRAM A, and Q to row r of SRAM B as well. Cycle t is the first beat of P's first header,
@@ -444,13 +482,13 @@ Cycle 0 is the transfer of the first ingress beat. With no contention and the se
      - first dispatch beat on ``disp_*``, second in cycle 6
 
 When cycle 1 is a B cycle, the header waits one cycle in the west input registers and every later cycle moves by
-one: the first dispatch beat is then on ``disp_*`` in cycle 6. The uncontended latency is 5 or 6 cycles against the
+one, so the first dispatch beat is on ``disp_*`` in cycle 6. The uncontended latency is 5 or 6 cycles against the
 budget of 9.
 
 While the read stage holds a header, the flow SRAM addresses of an A cycle are that header's rows, and the header in
-the west input registers waits. The compare and commit cycles of a header use one stage register. A header enters it at the end of a B cycle in
-which it is empty or its header commits. While it waits, it repeats the compare in every A cycle, with the bypass and
-the valid bits after that cycle's grant.
+the west input registers waits. The compare and commit cycles of a header use one stage register. A header enters it
+at the end of a B cycle in which it is empty or its header commits. While it waits, it repeats the compare in every A
+cycle, with the bypass and the valid bits after that cycle's grant.
 
 A row read before the last write to the same row of the same SRAM would be stale. Only the header ahead can write
 between a header's read and its commit, because a header that cannot move on from the read stage reads again in the
@@ -471,11 +509,11 @@ Cycle r is the transfer of a return beat on ``retN_*``. With no contention:
    * - r
      - port register (the port's two-beat buffer)
    * - r + 1
-     - crossbar: the bank's arbiter picks the beat, which is registered beside the bank
+     - the crossbar's arbiter for the bank picks the beat, which is registered beside the bank
    * - r + 2
      - ``wr_*`` at the bank, into its write register
    * - r + 3
-     - write register into the staging; for the last beat of an accepted return, ``done_valid`` is registered
+     - write register into the staging, and ``done_valid`` registered for the last beat of an accepted return
    * - r + 4
      - ``done_*`` at the bank port, registered in the top
    * - r + 5
@@ -505,21 +543,21 @@ Cycle g is the release grant. It is an A cycle, and the descriptor was read in c
    * - Cycle
      - Work
    * - g - 3
-     - release arbiter picks a bank, pops its queue, reserves two egress places; request registered
+     - release arbiter picks a bank, pops its queue and reserves two egress places, request registered
    * - g - 2
-     - descriptor read; ``cand_credit`` to the bank
+     - descriptor read, ``cand_credit`` to the bank
    * - g
      - grant in the commit stage, flow retirement
    * - g + 1
      - command register in the top, beside the bank
    * - g + 2
-     - bank command register; SRAM 0 and 1 read; the successor looked up
+     - bank command register, SRAM 0 and 1 read, successor looked up
    * - g + 3
-     - SRAM 0 and 1 data into the bank egress register; SRAM 2 and 3 read; ``prom_*`` at the bank port
+     - SRAM 0 and 1 data into the bank egress register, SRAM 2 and 3 read, ``prom_*`` at the bank port
    * - g + 4
-     - beat 0 on ``eg_*``, into top egress stage 1; beat 1 into the bank egress register
+     - beat 0 on ``eg_*`` and into top egress stage 1, beat 1 into the bank egress register
    * - g + 5
-     - beat 0 in top egress stage 2; beat 1 on ``eg_*``; the block is freed at the end of the cycle
+     - beat 0 in top egress stage 2, beat 1 on ``eg_*``, block freed at the end of the cycle
    * - g + 6
      - beat 0 into the egress buffer head
    * - g + 7
@@ -532,8 +570,8 @@ Collisions in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A grant and a commit never fall in one cycle, since grants are in A cycles and commits in B cycles. A grant in the A
-cycle before a commit is seen by that commit. In the bank, an egress read and a staging drain may want the same SRAM
-in one cycle: the read goes first and the staged beat waits. The staging drains its oldest beat, one a cycle.
+cycle before a commit is seen by that commit. When an egress read and a staging drain in the bank want the
+same SRAM in one cycle, the read goes first and the staged beat waits. The staging drains its oldest beat, one a cycle.
 
 Clocks and reset
 ----------------
@@ -551,8 +589,8 @@ Each level has one ``clk`` tree. The banks hang on the top's tree as sinks with 
 SRAMs' clock pins hang on the register tree, each behind a copy of the leaf buffer nearest to it. We hold the
 spread of ``clk`` over all registers of a level to 10% of the period (83.3 ps) and its insertion delay to half the
 period (416.5 ps). The 5% early and late derates turn a tenth of the tree's unshared delay into skew, which at half
-the period stays within 5% of the period, the bound that sign-off puts on port registers. The top's tree is built of LVT buffers, which brought
-its latest register from 489 to 412 ps.
+the period stays within 5% of the period, the bound that sign-off puts on port registers. The top's tree is built
+of LVT buffers, which brought its latest register from 489 to 412 ps (second pass record).
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -572,11 +610,11 @@ agreeing that nothing is due.
   synchronized signal, so a core reset never cuts a handshake. A request that arrives during a core reset is
   acknowledged without a copy and is sent again, because the next status copy shows ``cfg_valid`` clear.
 - The stretched core reset (8 cycles, 6.7 ns) is shorter than a ring cycle, so the ring side cannot be relied on to
-  see a reset-status level fall. Carrying ``cfg_valid`` in the status copy avoids a third crossing. After a core
-  reset alone the copy lands at most 16 ring cycles after E0, or after ``rst_n`` rises for a reset longer than
-  that, and can land as early as one ring cycle after ``rst_n`` rises. The testbench measured 5.5 to 11.4 ring
-  cycles after E0 over 600 short resets. After power-up it lands 6 ring cycles later. A second copy of the same
-  values can follow a core reset.
+  see a reset-status level fall. Carrying ``cfg_valid`` in the status copy avoids a third crossing. After a core reset
+  alone the copy lands at most 16 ring cycles after E0, or after ``rst_n`` rises for a reset longer than that, and can
+  land as early as one ring cycle after ``rst_n`` rises. The testbench measured 5.5 to 11.4 ring cycles after E0 over
+  600 short resets (second pass record). After power-up it lands 6 ring cycles later. A second copy of the same values
+  can follow a core reset.
 - A read of a configuration register returns the ring-side value, which can be ahead of the core's copy until the
   transfer lands. After a core reset the core's copy is zero until the transfer lands.
 - The first status copy after a ring reset is discarded, so status registers read 0 for about the first 16 ring
@@ -587,8 +625,8 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. The top synchronizes each with a two-flop synchronizer in its
 own clock, for assertion and release alike, so every register, the port registers included, changes only on a clock
-edge. In shift mode ``test_mode`` holds both synchronizer outputs inactive. Only the synchronizer outputs are forced;
-the stretcher and pipeline flops are ordinary scan flops.
+edge. In shift mode ``test_mode`` holds both synchronizer outputs inactive. Only the synchronizer outputs are forced.
+The stretcher and pipeline flops are ordinary scan flops.
 
 Core reset, counting from the first ``clk`` edge E0 at which the synchronizer samples ``rst_n`` low:
 
@@ -596,8 +634,8 @@ Core reset, counting from the first ``clk`` edge E0 at which the synchronizer sa
 - E2: the port registers (``in_ready``, ``retN_ready``, ``disp_valid``, ``disp_open``, ``out_valid``) clear. The
   stretcher holds the synchronized reset for at least 8 cycles, so a pulse of one cycle resets everything.
 - E4: every other ``clk`` register of the top and the four banks is in reset, through a pipeline of the same depth to
-  each of the five instances (two stages: one in the top, one at the bank's port; the top's own copy has the same
-  two). All five leave reset on the same edge (design review R5).
+  each of the five instances. The pipeline has two stages, one in the top and one at the bank's port, and the top's
+  own copy has the same two. All five leave reset on the same edge (design review R5).
 
 Transfers accepted up to E2 go into logic that is still running and are then discarded by its reset. No port accepts
 a transfer while the logic behind it is in reset. The first cycle after reset ends (the first cycle whose registers
@@ -651,14 +689,15 @@ entries and egress register, the top's egress and dispatch data registers and th
 Floorplan
 ---------
 
-The die is 299.52 by 323.46 um (aspect 1.08). Its width is two banks and the channel. Its height is two banks and a
-band of 99.9 um, which the wires across the band's middle set: about 2,400 nets cross it, most of them the west
-banks' egress beats and the crossbar's beats for them, and detailed routing did not converge on a band of 80 um.
-
 The banks sit in the four corners of a near-square die, flush with its edges. A channel of 10.08 um separates the two
 north banks, and another the two south banks. Between the pairs runs a band of top logic from the west edge to the
 east edge. ``u_bank0`` and ``u_bank1`` are placed R0 and ``u_bank2`` and ``u_bank3`` MX, so every bank's pin edge
 faces the band.
+
+The die is 299.52 by 323.46 um (aspect 1.08). Its width is two banks and the channel. Its height is two banks and a
+band of 99.9 um, which is set by the wires across the band's middle. About 2,400 nets cross it, most of them the
+west banks' egress beats and the crossbar's beats for them, and detailed routing did not converge on a band of
+80 um.
 
 - West third of the band: ingress, hash, the two flow SRAMs, commit stage, cost and engine select, dispatch.
 - Centre: return crossbar, descriptor SRAM, release arbiter.
@@ -668,26 +707,26 @@ faces the band.
 - ``in_*`` on the west edge within the band and ``out_*`` on the east edge within the band, on M4 and M6. Ring, test,
   clock and reset pins on the south edge at the south channel.
 
-The bank is 144.72 by 111.78 um, sized for 54% utilization with its SRAMs (54.4% after placement, 56.3% after
-routing). Its four SRAMs stand in two columns at
-its left and right sides, against the far edge, with their pins facing the logic between them. Its pins are on M5
+The bank is 144.72 by 111.78 um, sized for 54% utilization with its SRAMs (54.4% after the first placement, 56.3%
+after routing in the bank's sign-off). Its four SRAMs stand in two columns at its left and right sides, against the
+far edge, with their pins facing the logic between them. Its pins are on M5
 and M3 along the edge that faces the band, with ``clk`` in the middle. The bank routes signals to M6 and has its grid
-on M1, M2, M5 and M6, with supply pins on M6. The top routes signals to M7 and adds M7, M8 and M9 straps; M8 and M9
+on M1, M2, M5 and M6, with supply pins on M6. The top routes signals to M7 and adds M7, M8 and M9 straps. M8 and M9
 carry power only, and the top's supply pins are its M9 straps.
 
 Power feed points
 -----------------
 
-Static IR drop is judged at each level against its share of the 3% per rail: 1% in the bank and 2% in the top, with
-each SRAM drawing 3 mW. Each level is fed at its own supply pins, the sign-off default. The bank's supply pins are its
-M6 straps, which the top's grid joins from M7 along their whole length, so feeding them all is what the top gives
-it. The top's supply pins are its M9 straps, which the package bumps of the cluster land on. We have no bump map, so
-the top is fed over all its M9 straps. That leaves out the drop in M9 between bumps, which the top's 2% must also
-cover and which is not measured here.
+Static IR drop is judged at each level against its share of the 3% per rail, which is 1% in the bank and 2% in the
+top, with each SRAM drawing 3 mW. Each level is fed at its own supply pins, the sign-off default. The bank's supply
+pins are its M6 straps, which the top's grid joins from M7 along their whole length, so feeding them all is what the
+top gives it. The top's supply pins are its M9 straps, which the package bumps of the cluster land on. We have no bump
+map, so the top is fed over all its M9 straps. That leaves out the drop in M9 between bumps, which the top's 2% must
+also cover and which is not measured here.
 
 Sign-off draws each bank's current at one node of the bank's supply pins, so the drop seen at the banks is set by
 the top's grid above them. With M8 and M9 straps 1.6 um wide at a pitch of 21.6 um the worst drop was 2.03% (VSS at
-``u_bank0``). At 10.8 um it is 1.39% on VDD and 1.45% on VSS.
+``u_bank0``, first top sign-off). At 10.8 um it is 1.39% on VDD and 1.45% on VSS (top sign-off, second pass).
 
 Partition budgets
 -----------------
@@ -734,7 +773,7 @@ level meets hold on its own.
      - in, out
      - 40% of the clock
      - 60% less 25 ps
-     - top scan ports, no register; test controls are constant in each mode
+     - top scan ports with no register, and test controls that are constant in each mode
 
 The hand-off views give these budgets as SDC, one file for each mode, written from the final bank. There each
 budget names as its reference the bank register whose clock arrives nearest the mean at all three corners.
@@ -756,8 +795,7 @@ budget names as its reference the bank register whose clock arrives nearest the 
      - views run
 
 The floorplan is 299.52 by 323.46 um, with 144.72 by 111.78 um banks in the corners and a band of 99.9 um between
-them. The
-figures below are at the slow corner with 5% derate.
+them. The figures below are at the slow corner with 5% derate.
 
 - The top registers return beats (r + 1), commands (c + 1) and its reset stage beside each bank. Such a register
   reaches the pin in about 110 ps: 65 ps clock to output, one buffer of 35 ps and 40 um of wire. The 330 ps leave
@@ -787,8 +825,8 @@ Budgets
    * - Item
      - Budget
    * - Cells
-     - bank 19,000 (set by ``STAGE_BEATS`` after the first synthesis); top 20,000 in the requirements, about
-       25,000 by our count of its registers
+     - bank 19,000 (set by ``STAGE_BEATS`` after the first synthesis), and top 20,000 in the requirements and
+       about 25,000 by our count of its registers
    * - SRAMs
      - 16 ``fakeram7_64x256`` in the banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32`` in the top
    * - Timing

@@ -36,21 +36,42 @@ Results
      - +37.4 ps
      - 0
 
-Both levels meet the goal. The bank's outline is sized by query from its netlist: the cell area with every flop
-counted as ``SDFHx1`` (2,388.7 um2) plus the four SRAMs (6,224.4 um2) and the taps, over 0.54, at an aspect of 1.3.
+Both levels meet the goal. The bank's outline is sized by a query of its netlist. The cell area with every flop
+counted as ``SDFHx1`` (2,388.7 um2), plus the four SRAMs (6,224.4 um2) and the taps, is divided by 0.54, and the
+outline has an aspect of 1.3.
 The top's band is 79.92 um tall, the larger of a square die and a band utilization of 55%.
 
 Worst paths
 -----------
 
-- Top, +37.4 ps: ``u_bank2/done_engine`` to ``u_select.slot_loss_q``, 487 ps of logic and 98 ps of buffers over
-  131 um. The done report is decoded before the first top register.
-- Top, +52 to +60 ps: the engine counter update and the select's first half (``u_select.counter`` and
-  ``group_key_q``), about 590 ps of logic each.
-- Top, +56 ps: ``u_commit.free_map`` to ``next_block``, the 256-bit free-block search, with a fan-out wire 108 um
-  long for a 40 um distance.
-- Top, +63 ps: ``ret2_valid`` into ``u_xbar.head_*``, 128 ps of logic after 185 to 217 um of wire from the pins.
-- Bank, +94 ps: ``u_store.eg_data`` to the ``eg_data`` pins.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slack
+     - Path
+     - Delay
+   * - top
+     - +37.4 ps
+     - ``u_bank2/done_engine`` to ``u_select.slot_loss_q``. The done report is decoded before the first top
+       register.
+     - 487 ps of logic and 98 ps of buffers over 131 um
+   * - top
+     - +52 to +60 ps
+     - the engine counter update and the select's first half (``u_select.counter`` and ``group_key_q``)
+     - about 590 ps of logic each
+   * - top
+     - +56 ps
+     - ``u_commit.free_map`` to ``next_block``, the 256-bit free-block search
+     - a fan-out wire 108 um long for a 40 um distance
+   * - top
+     - +63 ps
+     - ``ret2_valid`` into ``u_xbar.head_*``
+     - 128 ps of logic after 185 to 217 um of wire from the pins
+   * - bank
+     - +94 ps
+     - ``u_store.eg_data`` to the ``eg_data`` pins
+     -
 
 A first global route of the placed top, outside the flow, gave -76.8 ps, led by the slope times length product in
 ``u_cost``. Hold is not repaired before the clock tree (-9 ps at both levels).

@@ -120,8 +120,8 @@ Given clock and trade-off
 -------------------------
 
 At a given clock, synthesis relaxes the whole clock once one path misses by far. The first runs of the top,
-on earlier states of its RTL, came out 600 to 750 ps late that way, where trading period against area with
-833 ps as the least period worth reaching met it. The script now trades. On the final RTL both meet the
+on earlier states of its RTL, came out 600 to 750 ps late that way. Trading period against area, with 833 ps
+as the least period worth reaching, met it instead. The script now trades. On the final RTL both meet the
 clock by the synthesis estimate, and the trade gives fewer cells at nearly the same area:
 
 .. list-table::

@@ -2,7 +2,7 @@ Flat timing across both levels
 ==============================
 
 We timed the routed top with the four routed banks flat, from the final netlists and extracted parasitics that
-sign-off wrote in its whole runs of both levels (``make flat-timing``; one session for each mode and corner, each
+sign-off wrote in its whole runs of both levels (``make flat-timing``, one session for each mode and corner, each
 bank's SPEF read with its instance path). The top's SDC sets the port budgets.
 
 .. list-table::
@@ -45,4 +45,4 @@ The port budgets count from the mean clock arrival at the registers. In a flat s
 banks' 17,772 registers, whose clock arrives about 43 ps earlier than the top's own at the slow corner (448 against
 491 ps), so input delays are referred to an earlier edge than in the top's own sign-off, which passes hold. These
 port registers also sit 86 ps later than the flat mean. A few delay cells on those inputs, or a top tree balanced to
-the banks' insertion, would close it; neither was done in this run.
+the banks' insertion, would close it. Neither was done in this run.

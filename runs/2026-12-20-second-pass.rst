@@ -17,7 +17,7 @@ Causes and fixes
   mend.
 - Clock insertion. The tree of RVT buffers reached the latest register after 489 ps. Built of LVT buffers
   (``BUFx4f`` to ``BUFx24``, root ``BUFx24``), it reaches it after 412 ps on extracted wires, against the bound of
-  416.5 ps (half the period), with a skew of 16 ps. At placement the estimate fell from 500 to 410 ps; an SLVT
+  416.5 ps (half the period), with a skew of 16 ps. At placement the estimate fell from 500 to 410 ps. An SLVT
   tree came out at 432 ps, so LVT was kept.
 - VSS drop. Sign-off feeds the bank's whole current at one node of its pins, so the drop at the banks is set by
   the top's grid above them. The M8 and M9 straps are now at 10.8 um instead of 21.6 um.
@@ -60,7 +60,7 @@ Flow figures
      - 0
 
 The routed layout missed hold by 1.3 ps at two ingress registers fed from ``in_data[457]``. The ECO stage's hold
-repair on extracted wires mended them, but it also padded endpoints that met narrowly: it inserted 1,396 delay
+repair on extracted wires mended them, but it also padded endpoints that met narrowly. It inserted 1,396 delay
 cells and resized 465, for 0.8% more cell area, and routed 3,615 nets again without a marker.
 
 Sign-off
@@ -118,12 +118,25 @@ items. DRC was not run again in this pass.
 Flat timing
 -----------
 
-``make flat-timing`` on both levels' sign-off netlists and parasitics passes in both modes at both corners: setup
-+39.5 ps and hold +11.3 ps at the slow corner, setup +180.4 ps and hold +2.1 ps at the fast one, in the functional
-mode. Every path across a bank's edge meets setup and hold by 71 ps or more at the slow corner. The banks'
-registers are still clocked before the top's (375 against 411 ps at the slow corner, 43 ps apart in the first
-pass), so the flat mean arrival still lies earlier than the top's own. The top's input paths now keep more hold
-margin after the ECO stage's repair, and no longer miss.
+``make flat-timing`` on both levels' sign-off netlists and parasitics passes in both modes at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional mode
+     - Setup
+     - Hold
+   * - slow corner
+     - +39.5 ps
+     - +11.3 ps
+   * - fast corner
+     - +180.4 ps
+     - +2.1 ps
+
+Every path across a bank's edge meets setup and hold by 71 ps or more at the slow corner. The banks' registers are
+still clocked before the top's (375 against 411 ps at the slow corner, 43 ps apart in the first pass), so the flat
+mean arrival still lies earlier than the top's own. The top's input paths now keep more hold margin after the ECO
+stage's repair, and no longer miss.
 
 Surviving mutants
 -----------------
@@ -138,7 +151,7 @@ show:
   in B cycles, and a grant's clear (an A cycle) leaves the block free until its next allocation sets it again, so
   every A-cycle read sees the true value. The RTL's assertion that a hit links behind a tail (read in B cycles)
   fires on this mutant, but the check runs without assertions. A scratch copy of the mutation at the read, not
-  at the register, was what the new run was first seen to catch; the check's own mutation passes every run.
+  at the register, was what the new run was first seen to catch. The check's own mutation passes every run.
 - ``status_take && status_primed`` inverted (``dru_ring_node``). The core then takes three status copies per core
   reset instead of one, all of the same values, and the configuration copy lands within the specified 16 ring
   cycles (6.5 to 12.4 after E0 over 600 short resets, against 5.5 to 11.4 without it).
@@ -160,5 +173,5 @@ and sign-off figure came out as in the runs above, so the build repeats exactly.
     TARGETS PASS dru_bank, TARGETS PASS capstan_dru
 
 The top's DRC and LVS pass there with the mended merge. The top stays open on its rate goals alone. That run
-exited 0, since a level with open items does; ``make signoff`` now reads each level's verdict line and fails
+exited 0, as it does for a level with open items, and ``make signoff`` now reads each level's verdict line and fails
 unless both give SIGNOFF PASS.

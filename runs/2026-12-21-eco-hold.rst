@@ -196,7 +196,7 @@ All its misses are top input paths (``in_data[505]``, ``[380]``, ``[449]``, ``[4
 slots). The flat session counts the port budgets from the mean arrival over the banks' registers too, whose clock
 comes earlier, so its reference edge lies 12.7 ps earlier at FF (223.6 against 236.3 ps) and 13.5 ps earlier at SS.
 Every top input path therefore reads that much tighter than in the top's own sign-off. The second pass's padding
-covered these paths by chance. The stage times the top alone and can't see the flat mean. On the routed layout,
+covered these paths by chance. The stage times the top alone and cannot see the flat mean. On the routed layout,
 a repair session that moved every input delay 11 ps earlier needed 566 delay cells, and 799 for 14 ps. Counting
 the flat session's port budgets from the top's own registers, as the top's sign-off does, would remove the offset
 without cells. Neither was done here, so ``make signoff`` fails its flat timing on this layout until one is chosen.
