@@ -5,8 +5,9 @@ The first full pass missed the sustained rate on run ``workload``: 5.36 cycles p
 flows at the fewest, against 2.0 and 64. Five of the run's 64 flows hashed to set 30 of the single-index table, and
 each time all five held a header the fifth waited in the commit stage with ingress held behind it (design review
 D4). We changed the flow table to the skewed four-way organization of the specification (section Flow table
-capacity): SRAM A indexed by the existing CRC-6, SRAM B by a second CRC-6 with generator x^6 + x^5 + x^2 + x + 1, a
-miss into the emptier of the key's two rows, and a set defined as the key's four candidate ways.
+capacity). SRAM A is indexed by the existing CRC-6 and SRAM B by a second CRC-6 with generator
+x^6 + x^5 + x^2 + x + 1. A miss goes into the emptier of the key's two rows, and a set is defined as the key's four
+candidate ways.
 
 Order of work
 -------------
@@ -99,5 +100,5 @@ Not checked here
 
 - The model leaves out a flow that shares only row B with another (four flows ran past 15 minutes), and its full-set
   run reaches a full set of two ways, not four.
-- The turnover rate is measured for one mix of flow lifetimes (one to four headers, 77 active); the specification's
+- The turnover rate is measured for one mix of flow lifetimes (one to four headers, 77 active). The specification's
   table gives the trend with the number of active flows.
