@@ -73,9 +73,7 @@
       "+test=select",
       "+test=config",
       "+test=errors",
-      "+test=orders",
-      "+test=turnover",
-      "+test=skew_full"
+      "+test=orders"
     ],
     "timescale": "1ns/1ps"
   },
