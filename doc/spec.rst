@@ -440,7 +440,9 @@ row B, and in half of its cases one holder shares both rows. The fill flows comm
 The key's header must hold ingress until one of the four is granted in cycle g, and commit in g + 1.
 ``FULL_SET_WAITS`` must grow by the commit cycles it lost, and the key must take the freed way. Run ``turnover``
 gives each flow one to four headers before a new random key takes its place, so flows retire and start all through
-the run. It reports its rates and fails only on a functional error.
+the run. It reports its rates and fails only on a functional error. Sign-off's bench takes twelve runs at most, so
+run ``r3`` also sends the cases of ``skew_full`` after its own, and ``turnover`` runs in the project's bench target
+alone.
 
 Pipeline
 --------

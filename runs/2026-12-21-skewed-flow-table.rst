@@ -91,6 +91,11 @@ flows (2.12 at 80 active). It stands in ``signoff/pending`` under a project key 
 review S1). Run ``skew_full`` fills a key's four candidate ways with flows that share only its row A or only its row
 B, and checks that the key's header holds ingress until one of them is granted in cycle g and commits in g + 1.
 
+Sign-off's design check allows twelve bench runs, and the first clean sign-off of the skewed RTL failed it with
+fourteen (``fail bench/runs: 14 runs (at most 12)``). Run ``r3``, the full-set run of design review R3, now sends
+the cases of ``skew_full`` after its own, and ``turnover`` runs only in ``make bench``, with the same simulator and
+seed and the same figures. Both pass there (commit ``41730f8``).
+
 Each new check was seen to fail on a bad RTL copy in the bench-bad cases: a bypass keyed by the row index alone, the
 emptier-row rule turned round, a retirement that ignores the SRAM, a single index for both SRAMs and a full-set
 counter that does not count.
