@@ -6,9 +6,11 @@ Capstan-DRU (``capstan_dru``) is the dispatch and reorder unit of one engine clu
 notes are written for the chip team. Ports, registers and the protocol on each edge are given in the interface
 specification, and the pipeline, clocking and reset in the specification.
 
-Figures of the views run come from ``make views`` on the current layouts (the top's second pass and the bank's
-signed-off layout), as recorded in the run record Hand-off views of 2026-12-21. They will be refreshed from the final
-run.
+Figures of the views run come from ``make views`` on the closure layouts of commit ``fc749cd`` (skewed flow
+table, scan chains ordered by clock leaf, hold repair only where an end misses its margin), as recorded in the run
+record Hand-off views of 2026-12-21. The bank's IR drop and power are from the bank sign-off of the clean checkout
+of ``fc749cd``, which passed. The top's IR drop and power are still those of its second pass sign-off, because the
+top's sign-off of the same clean checkout had not reached them when these notes were written.
 
 Outline and pins
 ----------------
@@ -34,7 +36,7 @@ Every signal pin lies on the outline, and all pins of one interface share one ed
      - egress (``out_*``), within the band
      - M4, M6
      - 515
-     - 121.5 to 183.8 um
+     - 123.7 to 186.3 um
    * - south
      - ``clk``, ``ring_clk``, resets, ring, test controls and scan ports, at the south channel
      - M5, M7
@@ -44,13 +46,13 @@ Every signal pin lies on the outline, and all pins of one interface share one ed
      - ingress (``in_*``), within the band
      - M4, M6
      - 633
-     - 140.0 to 210.6 um
+     - 143.9 to 210.6 um
 
-Pin counts and spans are from the views run. The pin order of each level is in ``doc/pins_capstan_dru.txt`` and
-``doc/pins_dru_bank.txt``. They list every pin by edge, in order along the edge, with its layer, its direction and
-the offset of its centre in um from the west end (north and south edges) or the south end (east and west edges).
-Both files are written from the final DEF by ``make views`` and must not be edited. Offsets are in the block's own
-frame. A cluster placed mirrored keeps the order of its pins, counted from the other end.
+Pin counts, spans and strap positions are from the views run of the closure layouts. The pin order of each level is in
+``doc/pins_capstan_dru.txt`` and ``doc/pins_dru_bank.txt``. They list every pin by edge, in order along the edge, with
+its layer, its direction and the offset of its centre in um from the west end (north and south edges) or the south end
+(east and west edges). Both files are written from the final DEF by ``make views`` and must not be edited. Offsets are
+in the block's own frame. A cluster placed mirrored keeps the order of its pins, counted from the other end.
 
 The bank's pins all lie on its south edge, on M3 and M5. The top places ``u_bank0`` and ``u_bank1`` as drawn and
 ``u_bank2`` and ``u_bank3`` mirrored about the x axis, so that every bank's pin edge faces the band. The chip
@@ -106,14 +108,15 @@ some points of a strap, the drop along M9 between them comes out of what the top
    * - top, fed at every M9 strap
      - 2%
      - ``VDD`` 1.387%, ``VSS`` 1.445%
-     - top sign-off, second pass
+     - top sign-off, second pass (the closure layout is being re-run)
    * - bank, fed at every M6 strap
      - 1%
-     - ``VDD`` 0.33%
-     - bank sign-off
+     - ``VDD`` 0.464%, ``VSS`` 0.438%
+     - bank sign-off of the clean checkout of ``fc749cd``
 
-The drop along M9 between bumps was not measured. At the current figures it must stay within 0.55% on ``VSS``. The
-block drew 172.3 mW at TT on the sustained workload (top sign-off, second pass).
+The drop along M9 between bumps was not measured. At the top's second pass figures it must stay within 0.55% on
+``VSS``. The block drew 172.3 mW at TT on the sustained workload (top sign-off, second pass). One bank drew 33.8 mW at
+TT on its own workload, 25.7 mW of it in the SRAMs (bank sign-off of the clean checkout of ``fc749cd``).
 
 Clocks
 ------
@@ -132,33 +135,35 @@ hung on the top's tree as sinks with their own insertion delay.
      - Earliest and latest clock pin, banks' registers and SRAMs included
    * - ``clk``
      - SS
-     - 403.7 ps
-     - 275.0 to 445.5 ps
+     - 403.6 ps
+     - 261.3 to 448.4 ps
    * - ``clk``
      - TT
-     - 302.8 ps
-     - 209.7 to 336.1 ps
+     - 302.1 ps
+     - 196.0 to 333.8 ps
    * - ``clk``
      - FF
-     - 246.9 ps
-     - 172.6 to 278.7 ps
+     - 245.9 ps
+     - 159.9 to 275.1 ps
    * - ``ring_clk``
      - SS
-     - 292.6 ps
-     - 259.3 to 314.5 ps
+     - 250.6 ps
+     - 223.3 to 271.2 ps
    * - ``ring_clk``
      - TT
-     - 221.7 ps
-     - 194.8 to 239.1 ps
+     - 186.8 ps
+     - 164.8 to 202.4 ps
    * - ``ring_clk``
      - FF
-     - 182.4 ps
-     - 158.7 to 197.9 ps
+     - 151.6 ps
+     - 132.1 to 164.4 ps
 
-At every corner the earliest ``clk`` pin is a bank's clock pin, with the bank's own insertion added. The latest is a
-flow-table SRAM's clock pin at SS and an ingress register at TT and FF. The timing views carry the insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins, so that the chip's tree builder can
-balance the block against its own registers.
+The ranges are for the rising edge. At every corner the earliest ``clk`` pin is the clock pin of flow-table SRAM A
+(``u_flow_table.u_flow_lo``). The latest is the descriptor SRAM's clock pin at SS and an ingress register at TT and
+FF. For ``ring_clk`` the earliest pin is a bank's clock pin, with the bank's own insertion added, and the latest a
+configuration register of the ring node. The timing views carry the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on both clock pins, so that the chip's tree builder can balance the block against its
+own registers.
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. An input with a
 budget of 330 ps must be stable 330 ps after the clock edge reaches the block's registers on average, that is
@@ -208,22 +213,24 @@ reset synchronizers inactive, and ``scan_en`` selects every flop's scan input an
    * - 0 to 19
      - the top's own
      - ``clk``
-     - about 18,100 in all, at most about 1,000 a chain
+     - 18,113 in all, 881 to 934 a chain
    * - 20
      - the top's ring node
      - ``ring_clk``
-     - about 370
+     - 368
    * - 21 + 6b + i, i = 0 to 4
      - chain i of bank b
      - ``clk``
-     - about 900 each
+     - 882 to 894 each
    * - 21 + 6b + 5
      - the ring chain of bank b
      - ``ring_clk``
-     - about 50
+     - 48
 
-The 45 chains hold 36,432 scan flops, all traced by the scan shift simulation of the top's clean checkout run
-(second pass). No chain inverts from end to end. Every scan port is on the south edge, with no register between the
+The 45 chains hold 36,445 scan flops (18,481 in the top and 4,491 in each bank). The counts are from the chain
+reports of the closure layouts, whose chains are ordered by clock leaf. No chain inverts from end to end. The scan
+shift simulation traced every chain of the earlier layouts (top's clean checkout run, second pass) and was not run
+on the closure layouts for these notes. Every scan port is on the south edge, with no register between the
 port and its chain, so the chip's test logic should sit near the south channel.
 
 Routing layers
@@ -261,31 +268,31 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
      - Size
    * - ``capstan_dru.gds``
      - the top with the banks' layout inside
-     - 141.1 MB
+     - 130.9 MB
    * - ``capstan_dru.lef``
      - outline, pins with layer and place, obstructions on M1 to M7, the M8 and M9 straps as supply pins
      - 460 kB
    * - ``capstan_dru_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views at SS (0.63 V, 100 C), TT and FF, each written with that corner alone
-     - 7.8 MB each
+     - 7.7 to 7.8 MB
    * - ``capstan_dru.v``
      - the top's final netlist, the banks as instances of ``dru_bank``
-     - 9.7 MB
+     - 8.4 MB
    * - ``capstan_dru.spef``
      - the top's extracted parasitics
-     - 144.6 MB
+     - 138.6 MB
    * - ``capstan_dru_func.sdc``, ``_shift.sdc``
      - the top's constraints of each mode, with the budgets resolved
      - 1.3 MB each
    * - ``dru_bank.gds``, ``dru_bank.lef``, ``dru_bank_*.lib``
      - the bank's layout, abstract and timing views at SS, TT and FF
-     - 26.6 MB, 139 kB, 2.4 to 2.6 MB
+     - 25.5 MB, 139 kB, 2.4 to 2.6 MB
    * - ``dru_bank.v``, ``dru_bank.spef``
      - the bank's final netlist and parasitics
-     - 2.0 MB, 27.8 MB
+     - 1.8 MB, 27.0 MB
    * - ``dru_bank_func.sdc``, ``_shift.sdc``
      - the bank's constraints of each mode, with the budgets resolved
-     - 370 kB each
+     - 373 kB each
    * - ``dru_bank_budgets_func.sdc``, ``_shift.sdc``
      - the port budgets that the top gives each bank port group
      - 5 kB each
@@ -295,19 +302,21 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
 
 - The constraints read without the sign-off installation. They are written from the final design with the clocks
   propagated and every port budget tied to a named register clock pin by ``-reference_pin``. Their header states
-  each clock's mean arrival at the three corners and the reference pins. In the views run, OpenSTA timed each
-  level's netlist and parasitics by these constraints alone, in both modes, to within 0.3 ps of the slack measured
-  with the project's constraints.
+  each clock's mean arrival at the three corners and the reference pins. In the views run of the closure layouts,
+  OpenSTA timed each level's netlist and parasitics by these constraints alone, in both modes. Its setup and hold
+  slack at SS agreed within 0.2 ps with the slack that the router's timer measured with the project's constraints
+  when it wrote the views, except for the top's functional setup slack (see Known limits).
 - In shift mode OpenSTA passes no clock edge through a clock gate (``ICGx*``) whose scan enable is held at 1, and
   leaves every register behind it untimed. The views run timed the netlists with copies of the kit's sequential
   Liberty files that drop the condition on the gate's clock arc. With the kit's own files the top's shift setup
-  slack read +382.7 ps instead of +260.4 ps.
+  slack read +421.1 ps instead of +282.5 ps.
 - ASAP7's extraction rules have one corner, so one SPEF of each level serves SS, TT and FF.
 - The netlists leave out fill, decap and tap cells, which have no timing view and no signal pin. The GDS holds them.
-- The integrator load in the views run read the technology and cell LEFs, the top's abstract, the cell and top
-  Liberty of each corner and a wrapper of the top's netlist in OpenROAD, and found the 2,889 signal pins equal in
-  LEF, Liberty and netlist, with ``VDD`` and ``VSS`` on M8 and M9. KLayout opened the GDS with one top cell of the
-  outline's size, holding 4 banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32``.
+- The integrator load in the views run of the closure layouts read the technology and cell LEFs, the top's abstract, the
+  cell and top Liberty of each corner and a wrapper of the top's netlist in OpenROAD, and found the 2,889 signal pins
+  equal in LEF, Liberty and netlist, with ``VDD`` and ``VSS`` on M8 and M9. KLayout opened the GDS with one top cell of
+  the outline's size, holding 4 banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32``, and the bank's GDS with 4
+  ``fakeram7_64x256``.
 
 Known limits
 ------------
@@ -316,18 +325,27 @@ Known limits
   previous release has promoted it. The full rate of one header in two cycles needs at least six flows with
   headers ready (specification, section Single-flow rate).
 - A header whose flow-table set is full waits in the commit stage and holds all ingress behind it. The flow table
-  is now a skewed four-way table, with SRAM A indexed by one hash of the key and SRAM B by an independent one, so a
+  is a skewed four-way table, with SRAM A indexed by one hash of the key and SRAM B by an independent one, so a
   header stalls only when both of its rows are full. Its stall rates for fixed flows and with flow turnover are
-  given in the specification (section Flow table capacity). The layouts of the views run were built from the RTL
-  before that change, with one index, and missed the sustained-rate goals with 64 active flows. The views will be
-  rebuilt from the new layouts.
+  given in the specification (section Flow table capacity). In the testbench, a fixed group of 64 flows (run
+  ``workload``) gave 2.0000 cycles per header in and out. Where flows keep starting and retiring (run
+  ``turnover``, 77 flows active on average) it gave 2.0522 cycles per header in and 2.0481 out, just short of the
+  full rate. Traffic that starts new flows at a high rate should be budgeted at that figure.
 - The SRAMs (``fakeram7_64x256`` and ``fakeram7_256x32``) have a typical timing view only, used at every corner
   with a 10% derate, and no layout. Their cells are empty in both GDS files, and the chip must take their layout
-  from the memory supplier. Every figure that rests on them is an estimate, namely setup and hold on SRAM paths at
-  SS and FF, the clock arrival at their pins, their 3 mW each in the IR drop, and the power.
+  from the memory supplier. Every figure that rests on them is an estimate. These are setup and hold on SRAM paths
+  at SS and FF, the clock arrival at their pins (the earliest ``clk`` pin at every corner and the latest at SS), their
+  3 mW each in the IR drop, and the power, of which the SRAMs make 25.7 mW of a bank's 33.8 mW.
 - The timing views leave out the path exceptions that name ``-through`` or ``-to`` points, so a model can be
   tighter than the block on such paths. The crossings between ``clk`` and ``ring_clk`` lie inside the block, and
   each reset input has a setup check against its own clock and no hold check.
 - The abstracts carry no antenna data. Nets that the chip routes to the block's pins are not checked for antenna
   effects inside the block.
-- The top is not signed off. It stays open on its rate goals alone (see the project overview, section Status).
+- In the views run of the closure layouts, OpenSTA read the top's functional setup slack as +47.7 ps from the hand-off
+  views, against +45.0 ps from the router's timer, which is outside the check's tolerance of 1 ps, so
+  ``make check-views`` fails. On the router's worst path (``u_select.slot_hit_q[36]`` to ``u_select.counter[58]``)
+  OpenSTA reads +65.5 ps, and the whole gap lies in cell delays of the data path, with the clock arrivals equal. The
+  cause was not found, and only that path was compared. Until it is found, timing of the block from these views can be
+  optimistic by 20 ps or more on a path.
+- The top is not signed off on the closure layouts. Its sign-off from the clean checkout of ``fc749cd`` was still
+  running when these notes were written, and the bank's passed. The turnover rate above stands as an open item.

@@ -132,3 +132,127 @@ Not checked
   timed on its own.
 - The abstracts carry no antenna data, and the SRAM cells in both GDS files are empty. DRC and LVS were not run on
   the merged GDS files of this run. They passed on the same merge in the clean checkout run of commit ``2a6f036``.
+
+Closure layouts
+---------------
+
+``make views`` then rebuilt every view from the closure layouts of commit ``fc749cd``, which hold the skewed flow
+table, scan chains ordered by clock leaf and a hold repair that pads only ends under their margin. The top's pin
+order file in ``doc/`` was rewritten, because the west and east pins moved with the new netlist. The bank's was
+unchanged.
+
+.. list-table:: Views of the closure layouts, from the manifest (bytes)
+   :header-rows: 1
+
+   * - View
+     - Top (``capstan_dru``)
+     - Bank (``dru_bank``)
+   * - GDS
+     - 130,918,542
+     - 25,493,830
+   * - LEF abstract
+     - 459,820
+     - 139,220
+   * - Liberty at SS, TT and FF
+     - 7,734,332, 7,805,308 and 7,820,010
+     - 2,410,295, 2,495,694 and 2,599,773
+   * - netlist, without fill, decap and tap cells
+     - 8,392,011
+     - 1,802,562
+   * - SPEF
+     - 138,645,908
+     - 26,987,395
+   * - SDC, functional and shift mode
+     - 1,287,418 and 1,287,586
+     - 373,456 and 373,474
+   * - port budgets, functional and shift mode
+     -
+     - 4,780 and 4,788
+   * - pin order
+     - 120,377
+     - 38,251
+
+``make check-views`` ran on these views as built, with three threads on three cores, and took 4 min 18 s. It fails. The
+abstract loads at all three corners, KLayout opens both GDS files (283 cells in the top's, 166 in the bank's), and the
+netlists of the bank in both modes and of the top in shift mode pass. The top's functional netlist misses the tolerance
+of 1 ps against the writer's setup slack:
+
+::
+
+    LEF macro capstan_dru: class BLOCK, 299.520 by 323.460 um, 2891 pins
+    Liberty cell capstan_dru_slow/capstan_dru: 2889 pins
+    path in_valid: slack 611.19 ps
+    LOAD ABSTRACT PASS capstan_dru
+    FAIL setup_wns_slow_ps: 47.7 here, 45.0 when written
+    PASS hold_wns_slow_ps: 26.5 here, 26.4 when written
+    LOAD NETLIST FAIL capstan_dru
+    extent (0.000, 0.000) to (299.520, 323.460) um
+    fakeram7_256x32: 1 instances in the GDS, 1 in the netlist
+    LOAD GDS PASS capstan_dru
+
+.. list-table:: Slack at SS, writer and OpenSTA
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup, writer
+     - Setup, OpenSTA
+     - Hold, writer
+     - Hold, OpenSTA
+   * - top, functional
+     - +45.0 ps
+     - +47.7 ps (fails)
+     - +26.4 ps
+     - +26.5 ps
+   * - top, shift
+     - +282.3 ps
+     - +282.5 ps (+421.1 ps with the kit's own libraries)
+     - +26.4 ps
+     - +26.5 ps
+   * - bank, functional
+     - +43.8 ps
+     - +43.9 ps
+     - +34.9 ps
+     - +34.9 ps
+   * - bank, shift
+     - +631.8 ps
+     - +631.8 ps
+     - +34.9 ps
+     - +34.9 ps
+
+To find the gap we timed the writer's worst path (``u_select.slot_hit_q[36]`` to ``u_select.counter[58]``) in
+OpenSTA on the same views. OpenSTA reads +65.5 ps there against the writer's +45.0 ps. Both clock arrivals, the
+reconvergence credit and the setup time agree, and the 20.6 ps lie in three cells, each with the same input slew
+and load in both reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Input slew, load
+     - Delay, writer
+     - Delay, OpenSTA
+   * - ``_073284_`` (``OA331x1_ASAP7_75t_L``)
+     - 113 ps, 2.1 fF
+     - 82.6 ps
+     - 70.8 ps
+   * - ``_073314_`` (``AO221x1_ASAP7_75t_SL``)
+     - 92 ps, 2.7 fF
+     - 55.6 ps
+     - 52.4 ps
+   * - ``_073400_`` (``OA331x1_ASAP7_75t_L``)
+     - 20 ps, 2.1 fF
+     - 58.2 ps
+     - 53.6 ps
+
+The cause was not found, and the check was left as it is. The shift figure with the kit's own libraries came from a
+separate OpenSTA session on the same inputs. The integration notes take their figures from this run and state the
+gap as a known limit.
+
+Not checked in this run:
+
+- ``make check-views-bad`` was not run on these views.
+- The scan shift simulation was not run on the closure layouts' chains. The chain counts come from the chain
+  reports of the layouts.
+- Paths other than the writer's worst were not compared between the two timers.
+- DRC, LVS and IR drop of the top's merged GDS wait for the top's sign-off of the clean checkout of ``fc749cd``,
+  which was still running. The bank's sign-off of that checkout passed.
