@@ -10,7 +10,7 @@ Figures of the views run come from ``make views`` on the closure layouts of comm
 table, scan chains ordered by clock leaf, hold repair only where an end misses its margin), as recorded in the run
 record Hand-off views of 2026-12-21. The bank's IR drop and power are from the bank sign-off of the clean checkout
 of ``fc749cd``, which passed. The top's IR drop and power are still those of its second pass sign-off, because the
-top's sign-off of the same clean checkout had not reached them when these notes were written.
+top's sign-off of that clean checkout was stopped before they were measured. They are being re-run.
 
 Outline and pins
 ----------------
@@ -347,5 +347,6 @@ Known limits
   OpenSTA reads +65.5 ps, and the whole gap lies in cell delays of the data path, with the clock arrivals equal. The
   cause was not found, and only that path was compared. Until it is found, timing of the block from these views can be
   optimistic by 20 ps or more on a path.
-- The top is not signed off on the closure layouts. Its sign-off from the clean checkout of ``fc749cd`` was still
-  running when these notes were written, and the bank's passed. The turnover rate above stands as an open item.
+- The top is not signed off on the closure layouts. The bank's sign-off of the clean checkout of ``fc749cd``
+  passed. The top's sign-off of that checkout was stopped before it finished, with LVS passed and DRC, IR drop,
+  power and timing not measured, and is being re-run. The turnover rate above stands as an open item.

@@ -254,5 +254,6 @@ Not checked in this run:
 - The scan shift simulation was not run on the closure layouts' chains. The chain counts come from the chain
   reports of the layouts.
 - Paths other than the writer's worst were not compared between the two timers.
-- DRC, LVS and IR drop of the top's merged GDS wait for the top's sign-off of the clean checkout of ``fc749cd``,
-  which was still running. The bank's sign-off of that checkout passed.
+- DRC and IR drop of the top's closure layout were not measured. The top's sign-off of the clean checkout of
+  ``fc749cd`` passed LVS and was stopped before DRC, IR drop, power and timing had finished. The bank's sign-off of
+  that checkout passed.
