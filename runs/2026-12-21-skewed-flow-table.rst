@@ -96,9 +96,32 @@ fourteen (``fail bench/runs: 14 runs (at most 12)``). Run ``r3``, the full-set r
 the cases of ``skew_full`` after its own, and ``turnover`` runs only in ``make bench``, with the same simulator and
 seed and the same figures. Both pass there (commit ``41730f8``).
 
-Each new check was seen to fail on a bad RTL copy in the bench-bad cases: a bypass keyed by the row index alone, the
-emptier-row rule turned round, a retirement that ignores the SRAM, a single index for both SRAMs and a full-set
-counter that does not count.
+Each new check was seen to fail on a bad RTL copy (``make bench-bad``, the edits in ``tests/cases/bench_bad_*``,
+applied to copies in the build folder, with any RTL assertion that would fire first removed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Refused by
+   * - misses fill row A first
+     - ``skew_full``, ingress and a commit while the four ways were held
+   * - retired row compared with row A only
+     - ``skew_full``, a ready key that did not commit
+   * - ``FULL_SET_WAITS`` counted in both phases
+     - ``skew_full``, grew by 114 for 57 cycles lost
+   * - commit not merged into the next header's valid bits
+     - ``skew_full``, back-to-back fill
+   * - bypass matched on the row index alone (two forms)
+     - ``orders``, the bypass-by-SRAM cases
+   * - hits searched in SRAM A only
+     - ``orders``, the bypass-by-SRAM case
+   * - one hash for both SRAMs
+     - ``turnover``, the stall prediction
+
+These edits were run on the bench before its last two changes (report text, and ``r3`` sending the ``skew_full``
+cases), and were not run again after them. No RTL edit was found that the re-read cases catch: this RTL reads a
+header first when it enters the read stage, and two edits that drop the re-read passed ``orders``.
 
 Not checked here
 ----------------
