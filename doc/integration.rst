@@ -9,8 +9,8 @@ specification, and the pipeline, clocking and reset in the specification.
 Figures of the views run come from ``make views`` on the closure layouts of commit ``fc749cd`` (skewed flow
 table, scan chains ordered by clock leaf, hold repair only where an end misses its margin), as recorded in the run
 record Hand-off views of 2026-12-21. The bank's IR drop and power are from the bank sign-off of the clean checkout
-of ``fc749cd``, which passed. The top's IR drop and power are still those of its second pass sign-off, because the
-top's sign-off of that clean checkout was stopped before they were measured. They are being re-run.
+of ``fc749cd``, which passed, and the top's IR drop from the top sign-off of the clean checkout of ``41730f8``, which
+holds the same layouts. The top's power is still that of its second pass sign-off.
 
 Outline and pins
 ----------------
@@ -107,15 +107,14 @@ some points of a strap, the drop along M9 between them comes out of what the top
      - Run
    * - top, fed at every M9 strap
      - 2%
-     - ``VDD`` 1.387%, ``VSS`` 1.445%
-     - top sign-off, second pass (the closure layout is being re-run)
+     - ``VDD`` 1.48%, ``VSS`` 1.55%
+     - top sign-off of the clean checkout of ``41730f8``
    * - bank, fed at every M6 strap
      - 1%
      - ``VDD`` 0.464%, ``VSS`` 0.438%
      - bank sign-off of the clean checkout of ``fc749cd``
 
-The drop along M9 between bumps was not measured. At the top's second pass figures it must stay within 0.55% on
-``VSS``. The block drew 172.3 mW at TT on the sustained workload (top sign-off, second pass). One bank drew 33.8 mW at
+The drop along M9 between bumps was not measured. At these figures it must stay within 0.45% on ``VSS``. The block drew 172.3 mW at TT on the sustained workload (top sign-off, second pass). One bank drew 33.8 mW at
 TT on its own workload, 25.7 mW of it in the SRAMs (bank sign-off of the clean checkout of ``fc749cd``).
 
 Clocks
@@ -347,6 +346,5 @@ Known limits
   OpenSTA reads +65.5 ps, and the whole gap lies in cell delays of the data path, with the clock arrivals equal. The
   cause was not found, and only that path was compared. Until it is found, timing of the block from these views can be
   optimistic by 20 ps or more on a path.
-- The top is not signed off on the closure layouts. The bank's sign-off of the clean checkout of ``fc749cd``
-  passed. The top's sign-off of that checkout was stopped before it finished, with LVS passed and DRC, IR drop,
-  power and timing not measured, and is being re-run. The turnover rate above stands as an open item.
+- The bank's sign-off of the clean checkouts of ``fc749cd`` and ``41730f8`` passed. The top's sign-off state is
+  given in the project overview, section Status. The turnover rate above stands as an open item.
