@@ -10,7 +10,7 @@ Figures of the views run come from ``make views`` on the closure layouts of comm
 table, scan chains ordered by clock leaf, hold repair only where an end misses its margin), as recorded in the run
 record Hand-off views of 2026-12-21. The bank's IR drop and power are from the bank sign-off of the clean checkout
 of ``fc749cd``, which passed, and the top's IR drop from the top sign-off of the clean checkout of ``41730f8``, which
-holds the same layouts. The top's power is still that of its second pass sign-off.
+holds the same layouts and passed, as do the top's power and timing figures.
 
 Outline and pins
 ----------------
@@ -114,7 +114,7 @@ some points of a strap, the drop along M9 between them comes out of what the top
      - ``VDD`` 0.464%, ``VSS`` 0.438%
      - bank sign-off of the clean checkout of ``fc749cd``
 
-The drop along M9 between bumps was not measured. At these figures it must stay within 0.45% on ``VSS``. The block drew 172.3 mW at TT on the sustained workload (top sign-off, second pass). One bank drew 33.8 mW at
+The drop along M9 between bumps was not measured. At these figures it must stay within 0.45% on ``VSS``. The block drew 196.3 mW at TT on the sustained workload (top sign-off of the clean checkout of ``41730f8``). One bank drew 33.8 mW at
 TT on its own workload, 25.7 mW of it in the SRAMs (bank sign-off of the clean checkout of ``fc749cd``).
 
 Clocks

@@ -80,9 +80,23 @@ changed, and ran both sign-offs and the project scripts.
 
 - ``dru_bank``: SIGNOFF PASS, 28 checks passed. Setup +51.6 ps, hold +8.3 ps, IR drop VDD 0.464% and VSS
   0.438%, 33.8 mW on the workload at TT, outline 16,177 um2 against the goal of 16,200.
-- ``capstan_dru``: 23 checks passed when this record was written, among them DRC, LVS, IR drop (VDD 1.48%, VSS
-  1.55% against 2%), slack (setup +51.7 ps and hold +7.3 ps, the same layout's slack check), gate-level runs,
-  equivalence, crossings, coverage and mutants. The timing audit was still running after 80 minutes.
+- ``capstan_dru``: SIGNOFF PASS, 29 checks passed, the rate goals (2.0000 cycles per header in and out, 64 active
+  flows) and the outline goal (96,883 um2 against 97,000) among them. Setup +51.7 ps and hold +7.3 ps, IR drop VDD
+  1.48% and VSS 1.55% against 2%, 196.3 mW on the workload at TT with the four banks. The timing audit took 92
+  minutes of the run's 104.
+- Project scripts: scan shift through all 45 chains (36,445 flops), the four-state run after reset on the RTL and
+  the netlist, flat timing and the layout targets passed. Flat timing, func: setup +50.7 ps and hold +27.6 ps at
+  SS, setup +170.2 ps and hold +7.3 ps at FF. Shift: setup +272.4 and +493.0 ps, hold +27.6 and +7.3 ps. Top clock
+  insertion 414.1 ps against 416.5, skew 18.5 ps, SLVT 5.0% of cells at the top and 0.5% in the bank, bank
+  utilization 55.26% routed.
+
+::
+
+    SIGNOFF PASS dru_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS capstan_dru: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FLAT TIMING PASS func fast
+    TARGETS PASS capstan_dru
+
 - Mutants at the top: the same two survivors as in the second pass (``is_tail[116]`` in the register's next state,
   and ``status_fresh``), with the reasoning of the second pass record. No new test was written for them.
 
@@ -91,8 +105,7 @@ The excerpts are in ``runs/excerpts/2026-12-21-*-signoff-clean.txt``.
 Not checked
 -----------
 
-- The top's sign-off verdict, flat timing, scan shift, the four-state run and the layout target check of this run
-  are given in the project overview once the run ends. The targets and scan shift passed on the same layouts in
-  the stopped start of ``41730f8``: both levels' targets (top insertion 414.1 ps against 416.5, skew 18.5 ps, SLVT
-  5.0%, bank utilization 55.26%), and the scan shift through all 45 chains (36,445 flops).
 - The ECO margin of 9 ps rests on one comparison between the stage's extraction and sign-off's.
+- Sign-off's bench takes twelve runs, so ``turnover`` runs only in ``make bench`` and ``skew_full``'s cases inside
+  ``r3``.
+- The SRAMs' timing and power views are typical only, so their paths, the IR drop and the power are estimates.

@@ -35,3 +35,5 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-21,closure-top-scan-order,capstan_dru,routing,45.0,0.0,9.0,2,0,11101.1,62359,
 2026-12-21,closure-bank-scan-order-slack,dru_bank,sign-off,51.6,0.0,8.3,,,2606.6,13282,
 2026-12-21,closure-top-scan-order-slack,capstan_dru,sign-off,51.7,0.0,7.3,,,11101.1,62359,
+2026-12-21,closure-clean-signoff,dru_bank,sign-off,51.6,0.0,8.3,0,0,2606.6,13282,
+2026-12-21,closure-clean-signoff,capstan_dru,sign-off,51.7,0.0,7.3,2,0,11105.0,62359,

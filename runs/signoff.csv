@@ -1,14 +1,15 @@
 name,figure,value
-capstan_dru,bench_active_flows,24
-capstan_dru,bench_cycles,37885
-capstan_dru,bench_full_set_wait_cycles,10990
-capstan_dru,bench_in_cycles_per_header,5.3577
+capstan_dru,bench_active_flows,64
+capstan_dru,bench_cycles,17093
+capstan_dru,bench_full_set_wait_cycles,0
+capstan_dru,bench_full_sets_at_fill,0
+capstan_dru,bench_in_cycles_per_header,2
 capstan_dru,bench_ingress_to_dispatch_cycles,6
-capstan_dru,bench_most_flows_in_one_set,5
-capstan_dru,bench_out_cycles_per_header,5.3649
-capstan_dru,bench_workload_from_ns,2778
-capstan_dru,bench_workload_to_ns,29555
-capstan_dru,cell_area_um2,12319.9
+capstan_dru,bench_most_flows_in_one_row,5
+capstan_dru,bench_out_cycles_per_header,2
+capstan_dru,bench_workload_from_ns,2738
+capstan_dru,bench_workload_to_ns,12734
+capstan_dru,cell_area_um2,11105.1
 capstan_dru,core_area_um2,29875.3
 capstan_dru,die_area_um2,96882.7
 capstan_dru,excepted_endpoints,732
@@ -16,30 +17,31 @@ capstan_dru,exceptions,12
 capstan_dru,hold_slack_ns,0.00731
 capstan_dru,max_delays_ns,0.833
 capstan_dru,period_ns,0.833
-capstan_dru,power_mw,172.3
-capstan_dru,setup_slack_ns,0.019495
-capstan_dru,synth_cells,46924
-capstan_dru,timed_endpoints,79806
-capstan_dru,wire_length_um,1.11797e+06
-dru_bank,bench_active_flows,24
-dru_bank,bench_cycles,37885
-dru_bank,bench_full_set_wait_cycles,10990
-dru_bank,bench_in_cycles_per_header,5.3577
+capstan_dru,power_mw,196.291
+capstan_dru,setup_slack_ns,0.051697
+capstan_dru,synth_cells,47044
+capstan_dru,timed_endpoints,79858
+capstan_dru,wire_length_um,1.11109e+06
+dru_bank,bench_active_flows,64
+dru_bank,bench_cycles,17093
+dru_bank,bench_full_set_wait_cycles,0
+dru_bank,bench_full_sets_at_fill,0
+dru_bank,bench_in_cycles_per_header,2
 dru_bank,bench_ingress_to_dispatch_cycles,6
-dru_bank,bench_most_flows_in_one_set,5
-dru_bank,bench_out_cycles_per_header,5.3649
-dru_bank,bench_workload_from_ns,2778
-dru_bank,bench_workload_to_ns,29555
-dru_bank,cell_area_um2,2770.01
+dru_bank,bench_most_flows_in_one_row,5
+dru_bank,bench_out_cycles_per_header,2
+dru_bank,bench_workload_from_ns,2738
+dru_bank,bench_workload_to_ns,12734
+dru_bank,cell_area_um2,2606.63
 dru_bank,core_area_um2,16050.6
 dru_bank,die_area_um2,16176.8
 dru_bank,excepted_endpoints,72
 dru_bank,exceptions,6
-dru_bank,hold_slack_ns,0.011409
+dru_bank,hold_slack_ns,0.008274
 dru_bank,max_delays_ns,0.833
 dru_bank,period_ns,0.833
-dru_bank,power_mw,31.5997
-dru_bank,setup_slack_ns,0.039551
+dru_bank,power_mw,33.8
+dru_bank,setup_slack_ns,0.051611
 dru_bank,synth_cells,11379
 dru_bank,timed_endpoints,21226
-dru_bank,wire_length_um,183264
+dru_bank,wire_length_um,181864
