@@ -228,8 +228,7 @@ reset synchronizers inactive, and ``scan_en`` selects every flop's scan input an
 
 The 45 chains hold 36,445 scan flops (18,481 in the top and 4,491 in each bank). The counts are from the chain
 reports of the closure layouts, whose chains are ordered by clock leaf. No chain inverts from end to end. The scan
-shift simulation traced every chain of the earlier layouts (top's clean checkout run, second pass) and was not run
-on the closure layouts for these notes. Every scan port is on the south edge, with no register between the
+shift simulation traced and shifted every chain of the closure layouts in the clean checkout run of ``41730f8``. Every scan port is on the south edge, with no register between the
 port and its chain, so the chip's test logic should sit near the south channel.
 
 Routing layers
