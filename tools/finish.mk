@@ -17,6 +17,13 @@ FINISH_TREE_OPTIONS ?= -max_skew 20 -max_slew 50
 # buffers at global route, so those cures are turned off in every stage.
 FINISH_SETTINGS ?= set_signoff_parts -noise_cures 0
 
+# laypnr times the inputs of a gate that carry one net as switching
+# together, which sign-off's timer and the integrator's do not: on the top's
+# worst path that added 20.4 ps in three cells with tied inputs. The view
+# sessions time them one by one, so that the views and the slack they record
+# agree with those timers. The layout stages keep the tool's default.
+VIEW_SETTINGS ?= $(FINISH_SETTINGS); set_joint_inputs 0
+
 # laypnr's hold repair also pads ends that already meet its margin, unless
 # -hold_missed_only is given. Every hold repair of the flow passes it on.
 FINISH_HOLD_OPTIONS ?= -hold_missed_only
@@ -28,7 +35,7 @@ define run_finish
 	@echo "layout $(1) $(2)$(if $(4), $(4))"
 	@start=$$(date +%s); status=0; log=$(BUILD)/$(1)/$(3)/$(or $(5),$(1)).log; \
 	BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(FINISH_THREADS) \
-	CLOCK_TREE_OPTIONS="$(FINISH_TREE_OPTIONS)" TOOL_SETTINGS="$(FINISH_SETTINGS)" \
+	CLOCK_TREE_OPTIONS="$(FINISH_TREE_OPTIONS)" TOOL_SETTINGS="$(if $(filter views,$(3)),$(VIEW_SETTINGS),$(FINISH_SETTINGS))" \
 	HOLD_REPAIR_OPTIONS="$(FINISH_HOLD_OPTIONS)" $(LAYOUT_ENV_$(1)) $(4) \
 	$(FINISH_TOOL) -no_init -no_splash -threads $(FINISH_THREADS) -exit flow/$(1)/$(2).tcl \
 	  > $$log 2>&1 || status=$$?; \
