@@ -44,8 +44,10 @@ $(eval $(call finish_stages,capstan_dru,$(BANK_VIEWS) flow/common/scan_order.tcl
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session that loads that corner
-# alone. The slow session also writes the abstract.
-$(BANK_VIEW_DIR)/dru_bank_%.lib: $(call content,flow/dru_bank/views.tcl flow/finish.tcl $(BUILD)/dru_bank/final/dru_bank.odb)
+# alone. The slow session also writes the abstract. The view sessions take
+# their timer settings from the tool's make include, so it is an input too.
+$(BANK_VIEW_DIR)/dru_bank_%.lib: $(call content,flow/dru_bank/views.tcl flow/finish.tcl tools/finish.mk \
+  $(BUILD)/dru_bank/final/dru_bank.odb)
 	$(call run_finish,dru_bank,views,views,VIEW_CORNER=$*,$*)
 $(BANK_VIEW_DIR)/dru_bank.lef: $(BANK_VIEW_DIR)/dru_bank_slow.lib ;
 

@@ -13,7 +13,7 @@ VIEW_MODES = func shift
 TOP_VIEW_DIR = $(BUILD)/capstan_dru/views
 
 # Top timing views, one corner a session, and the abstract from the slow one
-$(TOP_VIEW_DIR)/capstan_dru_%.lib: $(call content,flow/capstan_dru/views.tcl flow/finish.tcl \
+$(TOP_VIEW_DIR)/capstan_dru_%.lib: $(call content,flow/capstan_dru/views.tcl flow/finish.tcl tools/finish.mk \
   $(BUILD)/capstan_dru/final/capstan_dru.odb $(BANK_VIEW_DIR)/dru_bank_%.lib)
 	$(call run_finish,capstan_dru,views,views,VIEW_CORNER=$*,$*)
 $(TOP_VIEW_DIR)/capstan_dru.lef: $(TOP_VIEW_DIR)/capstan_dru_slow.lib ;
@@ -22,7 +22,7 @@ $(TOP_VIEW_DIR)/capstan_dru.lef: $(TOP_VIEW_DIR)/capstan_dru_slow.lib ;
 # also writes the netlist, and the bank's sessions its budgets.
 # $(call handoff_rule,LEVEL,MODE,EXTRA_INPUTS)
 define handoff_rule
-$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(call content,flow/$(1)/handoff.tcl flow/handoff.tcl flow/finish.tcl \
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(call content,flow/$(1)/handoff.tcl flow/handoff.tcl flow/finish.tcl tools/finish.mk \
   constraints/$(1)_common.sdc constraints/$(1)_$(2).sdc $(BUILD)/$(1)/final/$(1).odb $(3))
 	$$(call run_finish,$(1),handoff,views,VIEW_MODE=$(2) SDC=constraints/$(1)_$(2).sdc,handoff_$(2))
 endef
