@@ -5,6 +5,7 @@ file mkdir $view_dir
 
 # TIMING AT EVERY CORNER
 read_db [stage_file final odb]
+apply_tool_settings
 read_corner_liberty $corners $macro_views
 foreach corner $corners {
   read_spef -corner $corner [stage_file final spef]
