@@ -118,11 +118,57 @@ load_gds = $(PYTHON_EXE) scripts/load_gds.py $(VIEWS_DIR)/$(1).gds $(2) $(VIEWS_
 define load_step
   log=$(VIEWS_LOAD_DIR)/$(1).log; code=0; \
   ($(2)) > $$log 2>&1 || code=$$?; \
-  grep -h -E '^(FAIL|PASS) |^LOAD |^LEF macro|^supply pin|^path |^Liberty cell|^netlist |instances|^extent | cells, ' $$log || true; \
+  grep -h -E '^(FAIL|PASS) |^LOAD |^LEF macro|^supply pin|^path |^Liberty cell|^netlist |instances|^extent | cells, |^CORRELATION |^largest ' $$log || true; \
   if [ $$code -ne 0 ]; then grep -h -m 3 '^Error' $$log || tail -n 3 $$log; echo "see $$log"; status=1; fi;
 endef
 
-check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
+# CORRELATION
+# The ten worst setup ends at SS and hold ends at FF of each level and mode,
+# timed by the router on the final database as the layout stages time them,
+# again with the view sessions' settings, and by OpenSTA on the views.
+CORRELATION_DIR = $(VIEWS_LOAD_DIR)/correlation
+CORRELATION_SIGNOFF_DIR ?= $(BUILD)/signoff
+CORRELATION_SIDE_slow = max
+CORRELATION_SIDE_fast = min
+VIEW_LIBERTY_capstan_dru_slow = $(VIEW_LIBERTY_capstan_dru)
+VIEW_LIBERTY_capstan_dru_fast = $(call cell_liberty,FF) $(VIEW_SRAM_LIBERTY) $(VIEWS_DIR)/dru_bank_fast.lib
+VIEW_LIBERTY_dru_bank_slow = $(VIEW_LIBERTY_dru_bank)
+VIEW_LIBERTY_dru_bank_fast = $(call cell_liberty,FF) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+CORRELATION_INPUTS_capstan_dru = $(BANK_VIEWS)
+CORRELATION_INPUTS_dru_bank =
+
+# $(call correlation_sta,LEVEL,CORNER,SDC,ENDS,OUT): OpenSTA on the views
+correlation_sta = LOAD_DESIGN=$(1) LOAD_NETLIST=$(VIEWS_DIR)/$(1).v LOAD_SPEF=$(VIEWS_DIR)/$(1).spef LOAD_SDC=$(3) \
+  LOAD_LIBERTY="$(VIEW_LIBERTY_$(1)_$(2))" CORRELATION_SIDE=$(CORRELATION_SIDE_$(2)) CORRELATION_ENDS=$(4) \
+  CORRELATION_OUT=$(5) sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/correlation_sta.tcl \
+  > $(5:.txt=.log) 2>&1 || { tail -n 5 $(5:.txt=.log); rm -f $(5); exit 1; }
+
+# $(call correlation_rules,LEVEL,MODE,CORNER)
+define correlation_rules
+$(CORRELATION_DIR)/$(1)_$(2)_$(3).router.txt: $(call content,flow/correlation.tcl flow/$(1)/correlation.tcl \
+  scripts/correlation_ends.tcl tools/finish.mk constraints/$(1)_$(2).sdc $(BUILD)/$(1)/final/$(1).odb \
+  $(CORRELATION_INPUTS_$(1)))
+	$$(call run_finish,$(1),correlation,correlation,CORRELATION_CORNER=$(3) SDC=constraints/$(1)_$(2).sdc \
+	  CORRELATION_OUT=$$@,$(2)_$(3))
+$(CORRELATION_DIR)/$(1)_$(2)_$(3).views.txt: $(CORRELATION_DIR)/$(1)_$(2)_$(3).router.txt
+	$$(call run_finish,$(1),correlation,views,CORRELATION_CORNER=$(3) SDC=constraints/$(1)_$(2).sdc \
+	  CORRELATION_OUT=$$@ CORRELATION_ENDS=$$<,correlation_$(2)_$(3))
+$(CORRELATION_DIR)/$(1)_$(2)_$(3).sta.txt: $(CORRELATION_DIR)/$(1)_$(2)_$(3).router.txt $(VIEWS_DIR)/MANIFEST.txt \
+  scripts/correlation_sta.tcl scripts/correlation_ends.tcl $(CLOCK_GATE_LIBERTY)
+	$$(call correlation_sta,$(1),$(3),$(VIEWS_DIR)/$(1)_$(2).sdc,$$<,$$@)
+CORRELATION_FILES += $(foreach timer,router views sta,$(CORRELATION_DIR)/$(1)_$(2)_$(3).$(timer).txt)
+endef
+
+CORRELATION_FILES =
+$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,\
+  $(eval $(call correlation_rules,$(level),$(mode),$(corner))))))
+
+.PHONY: views-correlation
+views-correlation: $(CORRELATION_FILES)
+	python3 scripts/correlation_table.py $(CORRELATION_DIR) $(CORRELATION_SIGNOFF_DIR) \
+	  $(CORRELATION_DIR)/correlation.txt $(CORRELATION_DIR)/correlation.rst
+
+check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES)
 	@mkdir -p $(VIEWS_LOAD_DIR)
 	@status=0; \
 	$(foreach corner,$(VIEW_CORNERS),$(call load_step,abstract_$(corner),$(call \
@@ -130,6 +176,8 @@ check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
 	$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(call load_step,netlist_$(level)_$(mode),$(call \
 	  load_netlist,$(level),$(mode),$(VIEWS_DIR)/$(level)_$(mode).sdc)))) \
 	$(foreach level,$(VIEW_LEVELS),$(call load_step,gds_$(level),$(call load_gds,$(level),$(VIEWS_DIR)/$(level).lef))) \
+	$(call load_step,correlation,python3 scripts/correlation_table.py $(CORRELATION_DIR) $(CORRELATION_SIGNOFF_DIR) \
+	  $(CORRELATION_DIR)/correlation.txt $(CORRELATION_DIR)/correlation.rst) \
 	exit $$status
 
 # Each case spoils one view, or gives the pin order a pin off every edge,
@@ -144,7 +192,7 @@ define views_bad_case
   echo "$(1) stops on '$(3)' as expected";
 endef
 
-check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
+check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES)
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@sed -f tests/cases/views_bad_liberty_pin.sed $(VIEWS_DIR)/capstan_dru_slow.lib > $(VIEWS_BAD_DIR)/capstan_dru_slow.lib
 	@sed -f tests/cases/views_bad_lef_size.sed $(VIEWS_DIR)/capstan_dru.lef > $(VIEWS_BAD_DIR)/capstan_dru.lef
@@ -152,5 +200,10 @@ check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
 	@$(call views_bad_case,views_bad_liberty_pin,$(call load_abstract,$(VIEWS_DIR)/capstan_dru.lef,$(VIEWS_BAD_DIR)/capstan_dru_slow.lib,slow),not a pin of the Liberty view)
 	@$(call views_bad_case,views_bad_lef_size,$(call load_gds,capstan_dru,$(VIEWS_BAD_DIR)/capstan_dru.lef),the LEF size is)
 	@$(call views_bad_case,views_bad_sdc_arrival,$(call load_netlist,capstan_dru,func,$(VIEWS_BAD_DIR)/capstan_dru_func.sdc),calls at_mean_arrival)
+	@sed -f tests/cases/correlation_bad_uncertainty.sed $(VIEWS_DIR)/dru_bank_func.sdc > $(VIEWS_BAD_DIR)/dru_bank_func.sdc
+	@rm -rf $(VIEWS_BAD_DIR)/correlation && cp -r $(CORRELATION_DIR) $(VIEWS_BAD_DIR)/correlation
+	@$(call correlation_sta,dru_bank,slow,$(VIEWS_BAD_DIR)/dru_bank_func.sdc,$(CORRELATION_DIR)/dru_bank_func_slow.router.txt,$(VIEWS_BAD_DIR)/correlation/dru_bank_func_slow.sta.txt)
+	@$(call views_bad_case,correlation_bad_uncertainty,python3 scripts/correlation_table.py $(VIEWS_BAD_DIR)/correlation \
+	  $(CORRELATION_SIGNOFF_DIR) $(VIEWS_BAD_DIR)/correlation.txt $(VIEWS_BAD_DIR)/correlation.rst,in the router with inputs one by one)
 	@$(call views_bad_case,pin_order_bad_inner_pin,python3 scripts/pin_order.py tests/cases/pin_order_bad_inner_pin.def \
 	  $(VIEWS_BAD_DIR)/pins.txt case,does not lie on exactly one edge)
