@@ -119,12 +119,11 @@ def main():
     for level, mode, check, tag, router, views, sta, signoff in summary:
         rst += [f"   * - {level}, {mode}, {check} at {tag}", f"     - {router:+.1f}", f"     - {views:+.1f}",
                 f"     - {sta:+.1f}", f"     - {signoff:+.1f}"]
-    rst += ["", ".. list-table:: The router's ten worst ends of each level, mode and check (ps)", "   :header-rows: 1", "",
-            "   * - Level, mode, check", "     - End", "     - Router", "     - One by one", "     - OpenSTA",
-            "     - Gap", "     - Cause"]
+    rst += ["", ".. csv-table:: The router's ten worst ends of each level, mode and check (ps)",
+            '   :header: "Level, mode, check", "End", "Router", "One by one", "OpenSTA", "Gap", "Cause"', ""]
     for level, mode, check, end, router, views, sta, gap, cause in rst_rows:
-        rst += [f"   * - {level}, {mode}, {check}", f"     - ``{end}``", f"     - {router:+.1f}", f"     - {views:+.1f}",
-                f"     - {sta:+.1f}", f"     - {gap:+.1f}", f"     - {cause}"]
+        rst.append(f'   "{level}, {mode}, {check}", "``{end}``", {router:+.1f}, {views:+.1f}, {sta:+.1f}, {gap:+.1f}, '
+                   f'"{cause}"')
     with open(out_rst, "w") as handle:
         handle.write("\n".join(rst) + "\n")
 
