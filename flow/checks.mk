@@ -157,3 +157,80 @@ check-targets-bad: $(CLOCK_GATE_LIBERTY)
 	$(call targets_level,capstan_dru) \
 	$(foreach case,$(TARGETS_BAD_CASES),$(call targets_bad_case,$(case),$(basename $(notdir $(case))),$(call \
 	  case_level,$(basename $(notdir $(case)))),$(call case_rule,$(basename $(notdir $(case))))))
+
+# PORT BUDGETS
+# The bank alone under the budgets SDC of each mode from its hand-off views, against flat timing of both levels
+# through the same pins of every bank instance. Each session reports setup and hold, so that the slow corner
+# gives setup and the fast one hold, and each corner also shows the other check.
+BUDGET_VIEWS ?= $(BUILD)/views
+BUDGET_BANK_NETLIST ?= $(BUDGET_VIEWS)/dru_bank.v
+BUDGET_BANK_SPEF ?= $(BUDGET_VIEWS)/dru_bank.spef
+BUDGET_SDC_func ?= $(BUDGET_VIEWS)/dru_bank_budgets_func.sdc
+BUDGET_SDC_shift ?= $(BUDGET_VIEWS)/dru_bank_budgets_shift.sdc
+BUDGET_OUT ?= $(LAYOUT_CHECKS_OUT)/budgets
+BUDGET_MODES = func shift
+BUDGET_CORNERS = slow fast
+BUDGET_CPUS ?= 6-7
+BUDGET_THREADS ?= 2
+# A gap above 1 ps is a real difference in timing, since both sides round nothing coarser than 0.01 ps and the
+# budgets are written to 0.001 ps. It is far below any step in which a budget would be set.
+BUDGET_TOLERANCE_PS = 1
+
+# $(call budget_session,SIDE,MODE,CORNER,SDC,RESULT): one session of flow/budget_timing.tcl with its log
+define budget_session
+  BUDGET_SIDE=$(1) BUDGET_MODE=$(2) BUDGET_CORNER=$(3) BUDGET_SDC=$(4) BUDGET_RESULT=$(5) \
+  BUDGET_LIBERTY="$(TIMING_LIBERTY_$(3))" \
+  BUDGET_BANK_NETLIST=$(if $(filter flat,$(1)),$(FLAT_BANK_NETLIST),$(BUDGET_BANK_NETLIST)) \
+  BUDGET_BANK_SPEF=$(if $(filter flat,$(1)),$(FLAT_BANK_SPEF_$(3)),$(BUDGET_BANK_SPEF)) \
+  BUDGET_TOP_NETLIST=$(FLAT_TOP_NETLIST) BUDGET_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
+  taskset -c $(BUDGET_CPUS) sta -no_init -no_splash -threads $(BUDGET_THREADS) -exit flow/budget_timing.tcl \
+    > $(basename $(5)).log 2>&1 \
+  && grep -q '^BUDGET TIMING DONE' $(basename $(5)).log \
+  || { grep -h -m 3 '^Error' $(basename $(5)).log || tail -n 5 $(basename $(5)).log; \
+       echo "$(1) $(2) $(3) did not finish, see $(basename $(5)).log"; rm -f $(5); false; }
+endef
+
+# $(call budget_compare,BANK,FLAT,LOG): the table of one mode and corner, which sets status on a fault
+define budget_compare
+  tclsh flow/compare_budgets.tcl $(BUDGET_TOLERANCE_PS) $(1) $(2) > $(3) 2>&1 || status=1; cat $(3);
+endef
+
+.PHONY: check-budgets check-budgets-bad
+
+check-budgets: $(CLOCK_GATE_LIBERTY)
+	@mkdir -p $(BUDGET_OUT)
+	@status=0; \
+	$(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),\
+	  { $(call budget_session,bank,$(mode),$(corner),$(BUDGET_SDC_$(mode)),$(BUDGET_OUT)/bank_$(mode)_$(corner).txt); } \
+	    || status=1; \
+	  { $(call budget_session,flat,$(mode),$(corner),$(FLAT_SDC_$(mode)),$(BUDGET_OUT)/flat_$(mode)_$(corner).txt); } \
+	    || status=1; \
+	  $(call budget_compare,$(BUDGET_OUT)/bank_$(mode)_$(corner).txt,$(BUDGET_OUT)/flat_$(mode)_$(corner).txt,\
+	    $(BUDGET_OUT)/$(mode)_$(corner).rpt))) \
+	exit $$status
+
+# The bad case cuts the latest arrival of the line that holds the command inputs from 330 to 30 ps, which also
+# holds the return beats and rst_n. The bank alone then sees 300 ps more setup slack on those inputs than flat
+# timing, and the comparison must name the commands group. It reuses the functional flat timing at the slow
+# corner from check-budgets where that has run.
+BUDGET_BAD_OUT = $(BUDGET_OUT)/bad
+
+$(BUDGET_OUT)/flat_func_slow.txt: | $(CLOCK_GATE_LIBERTY)
+	@mkdir -p $(@D)
+	@$(call budget_session,flat,func,slow,$(FLAT_SDC_func),$@)
+
+check-budgets-bad: $(BUDGET_OUT)/flat_func_slow.txt $(CLOCK_GATE_LIBERTY)
+	@mkdir -p $(BUDGET_BAD_OUT)
+	@test -s $(BUDGET_SDC_func) || { echo "$(BUDGET_SDC_func) is missing or empty"; exit 1; }
+	@sed -f tests/cases/budgets_bad_command_delay.sed $(BUDGET_SDC_func) > $(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc
+	@! cmp -s $(BUDGET_SDC_func) $(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc \
+	  || { echo "FAIL budgets_bad_command_delay changed nothing"; exit 1; }
+	@$(call budget_session,bank,func,slow,$(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc,$(BUDGET_BAD_OUT)/bank_func_slow.txt)
+	@log=$(BUDGET_BAD_OUT)/func_slow.rpt; \
+	if tclsh flow/compare_budgets.tcl $(BUDGET_TOLERANCE_PS) $(BUDGET_BAD_OUT)/bank_func_slow.txt \
+	    $(BUDGET_OUT)/flat_func_slow.txt > $$log 2>&1; then \
+	  echo "FAIL budgets_bad_command_delay passed the budget check"; exit 1; \
+	fi; \
+	grep -h '^FAULT commands input setup:' $$log \
+	  || { echo "FAIL budgets_bad_command_delay did not fault the commands group"; tail -n 5 $$log; exit 1; }; \
+	echo "budgets_bad_command_delay fails the budget check as expected"
