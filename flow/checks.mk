@@ -209,11 +209,12 @@ check-budgets: $(CLOCK_GATE_LIBERTY)
 	    $(BUDGET_OUT)/$(mode)_$(corner).rpt))) \
 	exit $$status
 
-# The bad case cuts the latest arrival of the line that holds the command inputs from 330 to 30 ps, which also
-# holds the return beats and rst_n. The bank alone then sees 300 ps more setup slack on those inputs than flat
-# timing, and the comparison must name the commands group. It reuses the functional flat timing at the slow
-# corner from check-budgets where that has run.
+# The bad case moves the latest arrival of cand_credit, a group of its own that passes unedited, from 500 to
+# 100 ps. The bank alone then sees 400 ps more setup slack than before, and the comparison must fault the
+# candidates group on the edited budgets and not on the unedited ones. Both reuse the functional flat timing at
+# the slow corner from check-budgets where that has run.
 BUDGET_BAD_OUT = $(BUDGET_OUT)/bad
+BUDGET_BAD_FAULT = ^FAULT candidates input setup:
 
 $(BUDGET_OUT)/flat_func_slow.txt: | $(CLOCK_GATE_LIBERTY)
 	@mkdir -p $(@D)
@@ -222,15 +223,20 @@ $(BUDGET_OUT)/flat_func_slow.txt: | $(CLOCK_GATE_LIBERTY)
 check-budgets-bad: $(BUDGET_OUT)/flat_func_slow.txt $(CLOCK_GATE_LIBERTY)
 	@mkdir -p $(BUDGET_BAD_OUT)
 	@test -s $(BUDGET_SDC_func) || { echo "$(BUDGET_SDC_func) is missing or empty"; exit 1; }
-	@sed -f tests/cases/budgets_bad_command_delay.sed $(BUDGET_SDC_func) > $(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc
+	@sed -f tests/cases/budgets_bad_credit_delay.sed $(BUDGET_SDC_func) > $(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc
 	@! cmp -s $(BUDGET_SDC_func) $(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc \
-	  || { echo "FAIL budgets_bad_command_delay changed nothing"; exit 1; }
+	  || { echo "FAIL budgets_bad_credit_delay changed nothing"; exit 1; }
+	@$(call budget_session,bank,func,slow,$(BUDGET_SDC_func),$(BUDGET_BAD_OUT)/good_func_slow.txt)
 	@$(call budget_session,bank,func,slow,$(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc,$(BUDGET_BAD_OUT)/bank_func_slow.txt)
-	@log=$(BUDGET_BAD_OUT)/func_slow.rpt; \
+	@good=$(BUDGET_BAD_OUT)/good_func_slow.rpt; bad=$(BUDGET_BAD_OUT)/func_slow.rpt; \
+	tclsh flow/compare_budgets.tcl $(BUDGET_TOLERANCE_PS) $(BUDGET_BAD_OUT)/good_func_slow.txt \
+	  $(BUDGET_OUT)/flat_func_slow.txt > $$good 2>&1 || true; \
+	grep -q '^BUDGETS \(PASS\|FAIL\) func slow' $$good || { echo "FAIL no verdict in $$good"; exit 1; }; \
+	! grep -q "$(BUDGET_BAD_FAULT)" $$good || { echo "FAIL candidates faults unedited, see $$good"; exit 1; }; \
 	if tclsh flow/compare_budgets.tcl $(BUDGET_TOLERANCE_PS) $(BUDGET_BAD_OUT)/bank_func_slow.txt \
-	    $(BUDGET_OUT)/flat_func_slow.txt > $$log 2>&1; then \
-	  echo "FAIL budgets_bad_command_delay passed the budget check"; exit 1; \
+	    $(BUDGET_OUT)/flat_func_slow.txt > $$bad 2>&1; then \
+	  echo "FAIL budgets_bad_credit_delay passed the budget check"; exit 1; \
 	fi; \
-	grep -h '^FAULT commands input setup:' $$log \
-	  || { echo "FAIL budgets_bad_command_delay did not fault the commands group"; tail -n 5 $$log; exit 1; }; \
-	echo "budgets_bad_command_delay fails the budget check as expected"
+	grep -h "$(BUDGET_BAD_FAULT)" $$bad \
+	  || { echo "FAIL budgets_bad_credit_delay did not fault the candidates group"; tail -n 5 $$bad; exit 1; }; \
+	echo "budgets_bad_credit_delay fails the budget check as expected"
