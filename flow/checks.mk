@@ -172,8 +172,11 @@ BUDGET_MODES = func shift
 BUDGET_CORNERS = slow fast
 BUDGET_CPUS ?= 6-7
 BUDGET_THREADS ?= 2
-# A gap above 1 ps is a real difference in timing, since both sides round nothing coarser than 0.01 ps and the
-# budgets are written to 0.001 ps. It is far below any step in which a budget would be set.
+# Both sides run in the same timer on the same libraries and the same bank connectivity, the slacks are written to
+# 0.01 ps and the budgets to 0.001 ps, so a gap above a few hundredths of a picosecond is a real difference in
+# timing. 1 ps leaves room for the order of the timer's own arithmetic and is far below the tens of picoseconds
+# in which a budget is set. A difference between the hand-off SPEF and sign-off's extraction is counted in the
+# gap, not tolerated.
 BUDGET_TOLERANCE_PS = 1
 
 # $(call budget_session,SIDE,MODE,CORNER,SDC,RESULT): one session of flow/budget_timing.tcl with its log
