@@ -18,6 +18,7 @@ final netlists and sign-off extractions of both levels that the project's flat t
 session took about 30 s and each flat session about 4.8 minutes, of which 1.7 minutes went to reading the top's
 constraints. The check failed in every mode and corner. Ten rows in six port groups are kinder in the budgets than
 in flat timing, seven of them at SS and three at FF, and seven stay kinder under the bank's full constraints.
+A second run of the committed target wrote byte-identical result files, also in 22 minutes.
 ``make check-budgets-bad`` took 54 s and failed its bad case as intended.
 
 The check
