@@ -163,6 +163,7 @@ check-targets-bad: $(CLOCK_GATE_LIBERTY)
 # through the same pins of every bank instance. Each session reports setup and hold, so that the slow corner
 # gives setup and the fast one hold, and each corner also shows the other check.
 BUDGET_VIEWS ?= $(BUILD)/views
+BUDGET_RAW_DIR ?= $(BUILD)/dru_bank/views
 BUDGET_BANK_NETLIST ?= $(BUDGET_VIEWS)/dru_bank.v
 BUDGET_BANK_SPEF ?= $(BUDGET_VIEWS)/dru_bank.spef
 BUDGET_SDC_func ?= $(BUDGET_VIEWS)/dru_bank_budgets_func.sdc
@@ -170,7 +171,7 @@ BUDGET_SDC_shift ?= $(BUDGET_VIEWS)/dru_bank_budgets_shift.sdc
 BUDGET_OUT ?= $(LAYOUT_CHECKS_OUT)/budgets
 BUDGET_MODES = func shift
 BUDGET_CORNERS = slow fast
-BUDGET_CPUS ?= 6-7
+BUDGET_CPUS ?= 0-14
 BUDGET_THREADS ?= 2
 # Both sides run in the same timer on the same libraries and the same bank connectivity, the slacks are written to
 # 0.01 ps and the budgets to 0.001 ps, so a gap above a few hundredths of a picosecond is a real difference in
@@ -178,6 +179,10 @@ BUDGET_THREADS ?= 2
 # in which a budget is set. A difference between the hand-off SPEF and sign-off's extraction is counted in the
 # gap, not tolerated.
 BUDGET_TOLERANCE_PS = 1
+# Budgets that the top exceeds are widened to what it takes plus this margin. The bank alone is timed on the
+# hand-off SPEF and flat timing on sign-off's extraction, whose port group slacks differed by -1.7 to +3.1 ps on
+# the bank alone (budgets record), so 5 ps keeps a widened budget stricter than flat timing.
+BUDGET_MARGIN_PS = 5
 
 # $(call budget_session,SIDE,MODE,CORNER,SDC,RESULT): one session of flow/budget_timing.tcl with its log
 define budget_session
@@ -193,6 +198,28 @@ define budget_session
        echo "$(1) $(2) $(3) did not finish, see $(basename $(5)).log"; rm -f $(5); false; }
 endef
 
+BUDGET_SCRIPTS = flow/budget_timing.tcl flow/dru_bank/port_groups.tcl
+
+# Flat timing on sign-off's netlists and extraction, the bank alone under the budgets that its own constraints
+# give (raw) and under the hand-off budgets.
+# $(call budget_rules,MODE,CORNER)
+define budget_rules
+$(BUDGET_OUT)/flat_$(1)_$(2).txt: $(call content,$(BUDGET_SCRIPTS) $(FLAT_SDC_$(1)) $(FLAT_TOP_NETLIST) \
+  $(FLAT_TOP_SPEF_$(2)) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF_$(2))) | $(CLOCK_GATE_LIBERTY)
+	@mkdir -p $$(@D)
+	@$$(call budget_session,flat,$(1),$(2),$(FLAT_SDC_$(1)),$$@)
+$(BUDGET_OUT)/raw_$(1)_$(2).txt: $(call content,$(BUDGET_SCRIPTS) $(BUDGET_RAW_DIR)/dru_bank_budgets_$(1).sdc \
+  $(BUDGET_BANK_NETLIST) $(BUDGET_BANK_SPEF)) | $(CLOCK_GATE_LIBERTY)
+	@mkdir -p $$(@D)
+	@$$(call budget_session,bank,$(1),$(2),$(BUDGET_RAW_DIR)/dru_bank_budgets_$(1).sdc,$$@)
+$(BUDGET_OUT)/bank_$(1)_$(2).txt: $(call content,$(BUDGET_SCRIPTS) $(BUDGET_SDC_$(1)) $(BUDGET_BANK_NETLIST) \
+  $(BUDGET_BANK_SPEF)) | $(CLOCK_GATE_LIBERTY)
+	@mkdir -p $$(@D)
+	@$$(call budget_session,bank,$(1),$(2),$(BUDGET_SDC_$(1)),$$@)
+endef
+
+$(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),$(eval $(call budget_rules,$(mode),$(corner)))))
+
 # $(call budget_compare,BANK,FLAT,LOG): the table of one mode and corner, which sets status on a fault
 define budget_compare
   tclsh flow/compare_budgets.tcl $(BUDGET_TOLERANCE_PS) $(1) $(2) > $(3) 2>&1 || status=1; cat $(3);
@@ -200,39 +227,28 @@ endef
 
 .PHONY: check-budgets check-budgets-bad
 
-check-budgets: $(CLOCK_GATE_LIBERTY)
-	@mkdir -p $(BUDGET_OUT)
+check-budgets: $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),\
+  $(BUDGET_OUT)/bank_$(mode)_$(corner).txt $(BUDGET_OUT)/flat_$(mode)_$(corner).txt))
 	@status=0; \
 	$(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),\
-	  { $(call budget_session,bank,$(mode),$(corner),$(BUDGET_SDC_$(mode)),$(BUDGET_OUT)/bank_$(mode)_$(corner).txt); } \
-	    || status=1; \
-	  { $(call budget_session,flat,$(mode),$(corner),$(FLAT_SDC_$(mode)),$(BUDGET_OUT)/flat_$(mode)_$(corner).txt); } \
-	    || status=1; \
 	  $(call budget_compare,$(BUDGET_OUT)/bank_$(mode)_$(corner).txt,$(BUDGET_OUT)/flat_$(mode)_$(corner).txt,\
 	    $(BUDGET_OUT)/$(mode)_$(corner).rpt))) \
 	exit $$status
 
 # The bad case moves the latest arrival of cand_credit, a group of its own that passes unedited, from 500 to
 # 100 ps. The bank alone then sees 400 ps more setup slack than before, and the comparison must fault the
-# candidates group on the edited budgets and not on the unedited ones. Both reuse the functional flat timing at
-# the slow corner from check-budgets where that has run.
+# candidates group on the edited budgets and not on the unedited ones.
 BUDGET_BAD_OUT = $(BUDGET_OUT)/bad
 BUDGET_BAD_FAULT = ^FAULT candidates input setup:
 
-$(BUDGET_OUT)/flat_func_slow.txt: | $(CLOCK_GATE_LIBERTY)
-	@mkdir -p $(@D)
-	@$(call budget_session,flat,func,slow,$(FLAT_SDC_func),$@)
-
-check-budgets-bad: $(BUDGET_OUT)/flat_func_slow.txt $(CLOCK_GATE_LIBERTY)
+check-budgets-bad: $(BUDGET_OUT)/flat_func_slow.txt $(BUDGET_OUT)/bank_func_slow.txt $(CLOCK_GATE_LIBERTY)
 	@mkdir -p $(BUDGET_BAD_OUT)
-	@test -s $(BUDGET_SDC_func) || { echo "$(BUDGET_SDC_func) is missing or empty"; exit 1; }
 	@sed -f tests/cases/budgets_bad_credit_delay.sed $(BUDGET_SDC_func) > $(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc
 	@! cmp -s $(BUDGET_SDC_func) $(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc \
 	  || { echo "FAIL budgets_bad_credit_delay changed nothing"; exit 1; }
-	@$(call budget_session,bank,func,slow,$(BUDGET_SDC_func),$(BUDGET_BAD_OUT)/good_func_slow.txt)
 	@$(call budget_session,bank,func,slow,$(BUDGET_BAD_OUT)/dru_bank_budgets_func.sdc,$(BUDGET_BAD_OUT)/bank_func_slow.txt)
 	@good=$(BUDGET_BAD_OUT)/good_func_slow.rpt; bad=$(BUDGET_BAD_OUT)/func_slow.rpt; \
-	tclsh flow/compare_budgets.tcl $(BUDGET_TOLERANCE_PS) $(BUDGET_BAD_OUT)/good_func_slow.txt \
+	tclsh flow/compare_budgets.tcl $(BUDGET_TOLERANCE_PS) $(BUDGET_OUT)/bank_func_slow.txt \
 	  $(BUDGET_OUT)/flat_func_slow.txt > $$good 2>&1 || true; \
 	grep -q '^BUDGETS \(PASS\|FAIL\) func slow' $$good || { echo "FAIL no verdict in $$good"; exit 1; }; \
 	! grep -q "$(BUDGET_BAD_FAULT)" $$good || { echo "FAIL candidates faults unedited, see $$good"; exit 1; }; \

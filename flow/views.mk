@@ -59,7 +59,18 @@ $(foreach level,$(VIEW_LEVELS),\
   $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,$(BUILD)/$(level)/views/$(level)_$(corner).lib,$(level)_$(corner).lib))) \
   $(foreach mode,$(VIEW_MODES),$(eval $(call view_copy,$(BUILD)/$(level)/views/$(level)_$(mode).sdc,$(level)_$(mode).sdc))) \
   $(eval VIEW_FILES += $(VIEWS_DIR)/$(level)_pins.txt))
-$(foreach mode,$(VIEW_MODES),$(eval $(call view_copy,$(BANK_VIEW_DIR)/dru_bank_budgets_$(mode).sdc,dru_bank_budgets_$(mode).sdc)))
+# The bank's budgets as its own constraints give them, widened where flat timing of the signed-off layouts shows
+# the top taking more, so the views follow make signoff.
+define widened_budgets_rule
+$(VIEWS_DIR)/dru_bank_budgets_$(1).sdc: $(BANK_VIEW_DIR)/dru_bank_budgets_$(1).sdc flow/widen_budgets.tcl \
+  flow/dru_bank/port_groups.tcl $(foreach corner,$(BUDGET_CORNERS),$(BUDGET_OUT)/raw_$(1)_$(corner).txt \
+  $(BUDGET_OUT)/flat_$(1)_$(corner).txt)
+	@mkdir -p $$(@D)
+	tclsh flow/widen_budgets.tcl $(BUDGET_MARGIN_PS) $$< $$@ $(foreach corner,$(BUDGET_CORNERS),\
+	  $(BUDGET_OUT)/raw_$(1)_$(corner).txt $(BUDGET_OUT)/flat_$(1)_$(corner).txt)
+VIEW_FILES += $(VIEWS_DIR)/dru_bank_budgets_$(1).sdc
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call widened_budgets_rule,$(mode))))
 
 $(VIEWS_DIR)/MANIFEST.txt: $(VIEW_FILES)
 	@for path in $(sort $(VIEW_FILES)); do \
@@ -79,7 +90,7 @@ views: $(VIEWS_DIR)/MANIFEST.txt
 # The top's abstract, each timing view and its netlist are loaded as a chip
 # would load them, each level's netlist is timed by its hand-off constraints
 # of each mode alone, and each GDS is opened and compared with its abstract
-# and netlist.
+# and netlist. The bank's budgets are checked against flat timing too.
 VIEWS_LOAD_DIR = $(BUILD)/views_load
 VIEWS_THREADS ?= 4
 VIEW_TAG_slow = SS
@@ -168,7 +179,7 @@ views-correlation: $(CORRELATION_FILES)
 	python3 scripts/correlation_table.py $(CORRELATION_DIR) $(CORRELATION_SIGNOFF_DIR) \
 	  $(CORRELATION_DIR)/correlation.txt $(CORRELATION_DIR)/correlation.rst
 
-check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES)
+check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES) check-budgets
 	@mkdir -p $(VIEWS_LOAD_DIR)
 	@status=0; \
 	$(foreach corner,$(VIEW_CORNERS),$(call load_step,abstract_$(corner),$(call \
@@ -192,7 +203,7 @@ define views_bad_case
   echo "$(1) stops on '$(3)' as expected";
 endef
 
-check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES)
+check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES) check-budgets-bad
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@sed -f tests/cases/views_bad_liberty_pin.sed $(VIEWS_DIR)/capstan_dru_slow.lib > $(VIEWS_BAD_DIR)/capstan_dru_slow.lib
 	@sed -f tests/cases/views_bad_lef_size.sed $(VIEWS_DIR)/capstan_dru.lef > $(VIEWS_BAD_DIR)/capstan_dru.lef

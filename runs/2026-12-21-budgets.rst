@@ -306,6 +306,55 @@ No constraint or layout was changed. The project's flat timing passes, so none o
 release. They show that the budgets SDC does not describe what the top does at its pins, so a bank re-closed to it
 could miss in place.
 
+Fix: budgets from the signed-off layouts
+----------------------------------------
+
+The budgets file is a hand-off view, so we fixed the view rather than the layouts. ``make views`` now writes the
+bank's budgets as its own constraints give them (the raw file above), times the bank alone under that raw file and
+flat timing of both levels on sign-off's netlists and extraction, at both corners, and widens every row whose
+budget leaves the bank more slack than flat timing shows, less a margin of 5 ps. A setup budget grows and a hold
+budget falls by the shortfall, rounded up to 0.1 ps, and the file's header lists each change. The margin covers the
+difference between the hand-off SPEF and sign-off's extraction on the bank alone (-1.7 to +3.1 ps on the port
+groups). The budgets file therefore follows ``make signoff``. ``make check-views`` runs ``make check-budgets`` on
+the widened files, and ``make check-views-bad`` runs its bad case.
+
+On the clean build of ``41730f8`` the functional file changed as follows (the shift file the same, except that the
+scan outputs keep their budgets):
+
+::
+
+    #   commands input setup: 330.000 to 431.800 ps
+    #   return_beats input setup: 330.000 to 495.300 ps
+    #   promotions_done output hold: 0.000 to -25.200 ps
+    #   egress output hold: 0.000 to -21.500 ps
+    #   return_beats output hold: 0.000 to -3.100 ps
+    #   promotions_done output setup: 500.000 to 640.200 ps
+    #   egress output setup: 500.000 to 533.000 ps
+    #   return_beats output setup: 500.000 to 520.600 ps
+    #   ring output setup: 5000.000 to 5315.600 ps
+    #   test output setup: 333.200 to 377.300 ps
+    #   test output setup: 4000.000 to 4044.100 ps
+
+``make check-budgets`` then passed in every mode and corner, each widened row 5.0 to 5.1 ps stricter than flat
+timing, for example at SS in functional mode:
+
+::
+
+    group            dir    check  budget_ps    flat_ps worst_at    gap_ps  verdict
+    return_beats     in     setup     140.81     145.81 u_bank2      -5.00  ok
+    commands         in     setup     211.98     216.98 u_bank1      -5.00  ok
+    promotions_done  out    setup      52.31      57.40 u_bank3      -5.09  ok
+    egress           out    setup     100.49     105.54 u_bank2      -5.05  ok
+    ring             out    setup    4553.15    4558.16 u_bank3      -5.01  ok
+    test             out    setup     243.47     248.54 u_bank0      -5.07  ok
+    BUDGETS PASS func slow
+
+The widened budgets describe the top as it was built. The bank was closed to its own constraints, whose budgets
+are unchanged, and it meets the widened ones only by the slack that flat timing already shows (57.4 ps on the
+promotions at SS, the least). A bank closed again to these files keeps that split. The scan output budget on
+``ring_clk`` (``scan_out[5]``) is widened with the rest of its group, although the group's worst path is on
+``clk``.
+
 Bad case
 --------
 
