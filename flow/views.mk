@@ -154,3 +154,61 @@ check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY)
 	@$(call views_bad_case,views_bad_sdc_arrival,$(call load_netlist,capstan_dru,func,$(VIEWS_BAD_DIR)/capstan_dru_func.sdc),calls at_mean_arrival)
 	@$(call views_bad_case,pin_order_bad_inner_pin,python3 scripts/pin_order.py tests/cases/pin_order_bad_inner_pin.def \
 	  $(VIEWS_BAD_DIR)/pins.txt case,does not lie on exactly one edge)
+
+# ACCESS FROM A PARENT
+# The top's abstract is placed in a parent outline and a sample of its pins
+# and both supply pins are routed from the parent's edges. The router's own
+# DRC must be clean and every sampled pin reached.
+ACCESS_LEF ?= $(VIEWS_DIR)/capstan_dru.lef
+ACCESS_DIR = $(BUILD)/access
+ACCESS_PER_GROUP ?= 8
+ACCESS_OVERHEAD ?= 8
+ACCESS_THREADS ?= 2
+ACCESS_CPUS ?= 0-1
+
+# $(call access_run,LEF,FOLDER)
+access_run = mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) ACCESS_LEF=$(1) ACCESS_DIR=$(2) \
+  ACCESS_PER_GROUP=$(ACCESS_PER_GROUP) ACCESS_OVERHEAD=$(ACCESS_OVERHEAD) ACCESS_THREADS=$(ACCESS_THREADS) \
+  taskset -c $(ACCESS_CPUS) openroad -no_init -no_splash -threads $(ACCESS_THREADS) -exit scripts/access_route.tcl \
+  && taskset -c $(ACCESS_CPUS) openroad -python -no_init -no_splash scripts/access_connect.py \
+  $(2)/access_parent.odb $(2)/access_nets.txt
+
+.PHONY: check-access check-access-bad access-picture
+
+check-access:
+	@mkdir -p $(ACCESS_DIR)
+	@rm -f $(ACCESS_DIR)/access_parent.odb
+	@($(call access_run,$(ACCESS_LEF),$(ACCESS_DIR))) > $(ACCESS_DIR)/access.log 2>&1 \
+	  || { grep -h '^FAIL\|^Error' $(ACCESS_DIR)/access.log | head -n 20; echo "see $(ACCESS_DIR)/access.log"; exit 1; }
+	@grep -h -E '^(parent|corner|SAMPLE|SUPPLY|ROUTING|DRC|UNROUTED|ANTENNA|RUN|ACCESS|CONNECT) ' $(ACCESS_DIR)/access.log
+
+# Each case spoils the abstract and the check must stop with its own
+# message: a north pin moved under an M8 strap, and M8 and M9 blocked over
+# the die, as the router's abstract has them before the view script frees
+# them.
+ACCESS_BAD_DIR = $(ACCESS_DIR)/bad
+
+# $(call access_bad_case,NAME,MESSAGE)
+define access_bad_case
+  mkdir -p $(ACCESS_BAD_DIR)/$(1); \
+  sed -f tests/cases/$(1).sed $(ACCESS_LEF) > $(ACCESS_BAD_DIR)/$(1)/capstan_dru.lef; \
+  ! cmp -s $(ACCESS_LEF) $(ACCESS_BAD_DIR)/$(1)/capstan_dru.lef || { echo "FAIL $(1) left the abstract as it was"; exit 1; }; \
+  log=$(ACCESS_BAD_DIR)/$(1).log; \
+  if ($(call access_run,$(ACCESS_BAD_DIR)/$(1)/capstan_dru.lef,$(ACCESS_BAD_DIR)/$(1))) > $$log 2>&1; then \
+    echo "FAIL $(1) passed"; exit 1; \
+  fi; \
+  grep -q "$(2)" $$log || { echo "FAIL $(1) did not stop on '$(2)'"; tail -n 5 $$log; exit 1; }; \
+  echo "$(1) stops on '$(2)' as expected";
+endef
+
+check-access-bad:
+	@$(call access_bad_case,access_bad_pin_under_strap,does not lie on exactly one edge)
+	@$(call access_bad_case,access_bad_upper_blocked,routes from the side ports crosses the top)
+
+# Picture of the routed parent, from the check's DEF
+ACCESS_PICTURE ?= doc/pictures/access_parent.png
+
+access-picture:
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ACCESS_DIR)/access_parent.def PICTURE_LEFS=$(ACCESS_LEF) \
+	  PICTURE_HEATMAP=0 PICTURE_WIDTH=1000 PICTURE_PNG=$(ACCESS_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(ACCESS_CPUS) openroad -no_init -no_splash -exit scripts/pictures.tcl > $(ACCESS_DIR)/picture.log 2>&1
