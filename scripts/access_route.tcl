@@ -385,7 +385,12 @@ proc count_markers {path} {
   set channel [open $path]
   set text [read $channel]
   close $channel
-  return [regexp -all -line {^\s*violation type:} $text]
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    fault "the DRC report $path holds lines that were not read as markers"
+    return -1
+  }
+  return $count
 }
 set router_markers [count_markers $drc_file]
 set check_file [file join $work_dir access_check.drc]
