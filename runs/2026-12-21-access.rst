@@ -86,7 +86,7 @@ Results
 
 ::
 
-    ROUTING 290.6 s
+    ROUTING 290.1 s
     DRC router 0 check_drc 0
     UNROUTED 0
     ANTENNA 0
@@ -117,13 +117,15 @@ Results
    * - routes of the second north sample that cross the top on M8 or M9
      - 3 of 8
    * - run time (make, wall clock)
-     - 4 min 55 s, of which 291 s routing
+     - 4 min 55 s, of which 290 s routing
 
-The markers of the middle iterations were six Min Step faults on M8 at the north edge, where three routes of the
-second north sample come down onto their pins. Iteration three cleared them. The routes from the facing edges use
-the pin's layer and the one above it (M4 with M5, M6 with M7, M7 with M8, M5 with M6). The connectivity check reads
-the routed database, joins every wire, via and pin shape that touch on one layer, and requires both terminals of
-each net in one group with no stray shape.
+The run of commit ``4a19ab5`` gave the same markers, nets and layers, with 290.6 s of routing. The markers of the
+middle iterations were six Min Step faults on M8 at the north edge, where three routes of the second north sample
+come down onto their pins, and iteration three cleared them. The router wrote no report of the first iteration's 14.
+Of the 63 routes from the facing edges, 62 use the pin's layer and the one above it (M4 with M5, M6 with M7, M7 with
+M8, M5 with M6), and ``ret0_data[151]`` uses M6 to M8. The connectivity check reads the routed database, joins every
+wire, via and pin shape that touch on one layer, and requires both terminals of each net in one group with no stray
+shape.
 
 ``make access-picture`` draws the routed parent from the check's DEF into ``doc/pictures/access_parent.png``, which
 holds the run of ``7a759c5``. The supply nets are hidden there, and the top's own strap pins show.
