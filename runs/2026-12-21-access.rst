@@ -158,7 +158,7 @@ M8, and the check stops before routing on ``does not lie on exactly one edge``. 
 whole outline, as the router's abstract has them before the view script frees them. All 71 nets were then routed
 and connected with no marker, but none of the eight routes from the side ports crossed the top, and the check
 stopped on ``none of the 8 routes from the side ports crosses the top on M8 or M9``. The two cases took 4 min 9 s
-(run of commit ``4a19ab5``).
+on commit ``4a19ab5`` and 3 min 47 s on ``7a759c5``, with the same messages.
 
 Not checked
 -----------
