@@ -300,10 +300,9 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
 
 - The constraints read without the sign-off installation. They are written from the final design with the clocks
   propagated and every port budget tied to a named register clock pin by ``-reference_pin``. Their header states
-  each clock's mean arrival at the three corners and the reference pins. In the views run of the closure layouts,
-  OpenSTA timed each level's netlist and parasitics by these constraints alone, in both modes. Its setup and hold
-  slack at SS agreed within 0.2 ps with the slack that the router's timer measured with the project's constraints
-  when it wrote the views, except for the top's functional setup slack (see Known limits).
+  each clock's mean arrival at the three corners and the reference pins. ``make check-views`` times each level's
+  netlist and parasitics by these constraints alone in OpenSTA, in both modes, and compares the slack with the
+  router's on the final database (section Timing from the views).
 - In shift mode OpenSTA passes no clock edge through a clock gate (``ICGx*``) whose scan enable is held at 1, and
   leaves every register behind it untimed. The views run timed the netlists with copies of the kit's sequential
   Liberty files that drop the condition on the gate's clock arc. With the kit's own files the top's shift setup
@@ -315,6 +314,80 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
   equal in LEF, Liberty and netlist, with ``VDD`` and ``VSS`` on M8 and M9. KLayout opened the GDS with one top cell of
   the outline's size, holding 4 banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32``, and the bank's GDS with 4
   ``fakeram7_64x256``.
+
+Timing from the views
+---------------------
+
+The views are timed as sign-off times the block. Each timing view and the slack recorded with the constraints
+come from a session of the router that loads one corner and times each input of a gate alone. The router's layout
+stages read a gate whose inputs carry one net as switching together, and add a delay to such an arc, which
+OpenSTA and sign-off's timer do not. That was the cause of release 1.0's failed view check (run record Hand-off
+views: correlation with the final databases).
+
+``make check-views`` times the ten worst setup ends at SS and the ten worst hold ends at FF of each level and mode
+in the router on the final database, as the layout stages time them and as the view sessions do, and in OpenSTA
+on the views. Where the router times inputs one by one, it agrees with OpenSTA within 1 ps on every end whose path
+runs between registers. The worst slacks, from the views run of the release layouts, are:
+
+.. list-table:: Worst slack (ps)
+   :header-rows: 1
+
+   * - Level, mode, check
+     - Router, layout setting
+     - OpenSTA on the views
+     - Sign-off
+   * - top, functional, setup at SS
+     - +45.0
+     - +47.7
+     - +51.7
+   * - top, functional, hold at FF
+     - +9.1
+     - +9.1
+     - +7.3
+   * - top, shift, setup at SS
+     - +283.2
+     - +282.5
+     - +268.7
+   * - bank, functional, setup at SS
+     - +43.8
+     - +44.0
+     - +51.6
+   * - bank, functional, hold at FF
+     - +8.9
+     - +8.8
+     - +8.3
+
+Sign-off extracts the layout again with its own rules, which moves its figures by a few ps from both timers.
+
+We suggest these guard bands for timing the block from its views with OpenSTA or another timer that reads each
+input alone, each taken from the largest gap that we found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Setup
+     - Hold
+     - Basis
+   * - Paths inside the block (netlist, SPEF and constraints)
+     - 21 ps
+     - 2 ps
+     - setup: the router's reading of gates with tied inputs, 20.5 ps on the engine select's paths; hold: sign-off
+       read the top's worst hold end at FF 1.8 ps below OpenSTA on the views
+   * - Arcs of the timing views at the block's pins
+     - 8 ps
+     - 14 ps at SS, 7 ps at FF
+     - the largest fall of a setup or hold constraint table of the top's views when tied inputs are read one by one
+       (7.3, 13.6 and 6.7 ps); no delay table changed
+   * - A port budget checked by the block's constraints in another timer
+     - 25 ps
+     - not measured
+     - OpenSTA counts a budget from the late clock arrival at its reference pin and the router from the early one
+       with reconvergence credit, 24.9 ps apart on the bank's outputs
+
+With these margins, a timer that reads tied inputs as switching together, or counts a budget from the reference
+pin's early arrival, will not find a miss that OpenSTA hides on the paths we compared. The router's reading is the
+more pessimistic one for setup, and sign-off and the views agree with OpenSTA, so the block passes without them.
 
 Known limits
 ------------
@@ -339,11 +412,7 @@ Known limits
   each reset input has a setup check against its own clock and no hold check.
 - The abstracts carry no antenna data. Nets that the chip routes to the block's pins are not checked for antenna
   effects inside the block.
-- In the views run of the closure layouts, OpenSTA read the top's functional setup slack as +47.7 ps from the hand-off
-  views, against +45.0 ps from the router's timer, which is outside the check's tolerance of 1 ps, so
-  ``make check-views`` fails. On the router's worst path (``u_select.slot_hit_q[36]`` to ``u_select.counter[58]``)
-  OpenSTA reads +65.5 ps, and the whole gap lies in cell delays of the data path, with the clock arrivals equal. The
-  cause was not found, and only that path was compared. Until it is found, timing of the block from these views can be
-  optimistic by 20 ps or more on a path.
+- Only the ten worst setup and hold ends of each level and mode were compared between the timers, at SS and FF.
+  The typical corner was not compared.
 - The bank's sign-off of the clean checkouts of ``fc749cd`` and ``41730f8`` passed. The top's sign-off state is
   given in the project overview, section Status. The turnover rate above stands as an open item.
