@@ -26,6 +26,7 @@ $(STAMP_DIR)/%.sha256: %
 -include flow/finish.mk
 -include flow/checks.mk
 -include flow/views.mk
+-include formal/formal.mk
 
 # SIGN-OFF
 # CI holds both levels to the locked limits, the design description, the bench, its coverage and its mutants,
