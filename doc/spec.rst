@@ -617,6 +617,10 @@ agreeing that nothing is due.
   land as early as one ring cycle after ``rst_n`` rises. The testbench measured 5.5 to 11.4 ring cycles after E0 over
   600 short resets (second pass record). After power-up it lands 6 ring cycles later. A second copy of the same values
   can follow a core reset.
+- A second copy is started by a status copy that the core loaded before the first copy landed, so it reaches the core
+  within eight ring cycles of the first. A core reset that comes later, with no configuration write or ring reset in
+  between, finds no transfer under way. Its copy has to wait until a status copy loaded in the reset has crossed to
+  the ring side and the request that it starts has crossed back, which takes at least three ring cycles from E0.
 - A read of a configuration register returns the ring-side value, which can be ahead of the core's copy until the
   transfer lands. After a core reset the core's copy is zero until the transfer lands.
 - The first status copy after a ring reset is discarded, so status registers read 0 for about the first 16 ring

@@ -1,0 +1,1 @@
+s/^        status_fresh <= status_take && status_primed;$/        status_fresh <= !(status_take \&\& status_primed);/
