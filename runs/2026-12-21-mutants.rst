@@ -1,7 +1,7 @@
 Surviving mutants of the top
 ============================
 
-Sign-off's mutant check of the top left two survivors in the clean-checkout run of ``41730f8``:
+Sign-off's mutant check of the top left two survivors in its last clean-checkout run:
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,32 @@ which the proof then refuses. A bad case that reads the flag in the B cycle befo
 but its counterexample needs block 116 allocated, some 200 commits deep, and PDR had not found it when we stopped it
 after 6 minutes.
 
-Sign-off's check will still list 27 as a survivor, because its own proof of the whole top does not finish. The bars
+Sign-off's check still lists 27 as a survivor, because its own proof of the whole top does not finish. The bars
 allow it.
+
+Sign-off
+--------
+
+``signoff run signoff/capstan_dru.toml --only bench,mutants -j 3`` on commit ``77309ae`` (three cores) passed both
+checks, the bench in 82 s and the mutants in 571 s. Mutant 90 is now caught by run ``r5`` with the three errors above,
+and 27 stays the only survivor::
+
+    PASS  bench        16 of 16 items passed, 82 s
+    PASS  mutants      2 of 2 items passed, 571 s
+            note: survivor 27 (all): rtl/dru_commit.sv:218: u_commit.is_tail[116] inverted in 'is_tail & ~tail_clear', in the logic of u_commit.is_tail (Yosys's $and, pin A, bit 116 of 256)
+
+.. list-table:: Verdicts in sign-off's mutants table of the top (same draw)
+   :header-rows: 1
+
+   * - Draw
+     - Clean-checkout run
+     - Run of ``77309ae``
+   * - all
+     - 29 caught, 1 equivalent, 1 set aside, 1 survivor (27)
+     - 29 caught, 1 equivalent, 1 set aside, 1 survivor (27)
+   * - control
+     - 19 caught, 1 survivor (90)
+     - 20 caught
 
 Not checked
 -----------
@@ -119,7 +143,7 @@ Not checked
   makes a header leave twice), and the Murphi message model checks that a free block is referenced nowhere.
 - The eight-ring-cycle bound on a second copy is derived from the handshake, not proved. The scratch bench never saw a
   second copy from the real node.
-- The new pulses in ``r5`` ran only in Verilator at seed 1. The four-state runs (``make bench-poppy``) and sign-off's
-  gate-level runs of the netlists were not run here.
+- The new pulses in ``r5`` ran only in Verilator, at seeds 1 to 5, which gave the figures above at every seed. The
+  four-state runs (``make bench-poppy``) and sign-off's gate-level runs of the netlists were not run here.
 - At 110 cycles the mutant's copy lands 2 cycles inside the bound. The catch rests on the 116 and 122 cycle pulses,
   and the gaps are tied to the 833 ps clock, so another period would need other gaps.
