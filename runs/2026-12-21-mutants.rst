@@ -79,7 +79,8 @@ once per allocation (specification, Ordering and release), so no request reads t
 
 No run can catch this, so we proved it. ``formal/commit_tail_miter.sv`` holds the commit stage and its copy with the
 mutation side by side, with the same inputs, and asserts that every output is equal in every cycle. Release requests
-are masked to follow the rule above for block 116, and every other block may be requested in any cycle. Both copies
+come in A cycles, as the release arbiter registers them, and are masked to follow the rule above for block 116. Every
+other block may be requested in any A cycle. Both copies
 start from zeros, as in sign-off's own proofs, and every input is free, resets included. The descriptor SRAM is cut
 out, and both copies read the same free data from it. The equalities of the other registers and the phase rule of the
 watched bit are asserted too, which makes the property inductive. ``make prove-mutants`` runs it with SymbiYosys
@@ -109,8 +110,8 @@ which the proof then refuses. A bad case that reads the flag in the B cycle befo
 but its counterexample needs block 116 allocated, some 200 commits deep, and PDR had not found it when we stopped it
 after 6 minutes.
 
-Sign-off's check still lists 27 as a survivor, because its own proof of the whole top does not finish. The bars
-allow it.
+Sign-off's check still lists 27 as a survivor, because its own proof of the whole top does not finish within its
+time limit. The bars allow it.
 
 Sign-off
 --------
@@ -139,7 +140,8 @@ and 27 stays the only survivor::
 Not checked
 -----------
 
-- The release rule is assumed, not proved at the top. Every bench run checks it at the ports (a block released twice
+- The proof covers the commit stage alone, from a start of zeros, with the descriptor SRAM's data left free. The
+  release rule is assumed, not proved at the top. Every bench run checks it at the ports (a block released twice
   makes a header leave twice), and the Murphi message model checks that a free block is referenced nowhere.
 - The eight-ring-cycle bound on a second copy is derived from the handshake, not proved. The scratch bench never saw a
   second copy from the real node.
