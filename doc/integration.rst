@@ -247,8 +247,20 @@ Routing layers
      - supply straps only
      - free between the straps, where gaps of 6.0 um and 1.6 um alternate in each 10.8 um pitch
 
-Chip wires over the block on M8 and M9 run beside the block's straps. No crosstalk or coupling between such wires and
+The kit keeps a wire 1.0 um from a wire 1.0 um wide or wider over a parallel run of 1.8 um or more, and the straps
+are 1.6 um wide. A long chip wire on M8 or M9 over the block can therefore use only the inner 4.0 um of each 6.0 um
+gap, and none of the 1.6 um gap between a ``VSS`` and a ``VDD`` strap. A global router that does not count the
+straps' pins against its capacity will send wires into those gaps. No crosstalk or coupling between chip wires and
 the block was analysed.
+
+``make check-access`` places the abstract in a parent outline 25.92 um larger on every side and routes, with
+OpenROAD, from the parent's edges to 71 pins chosen from every edge and pin layer (the pins nearest the corners and
+the ends of each row among them, and north pins under the M9 straps) and from parent straps to every M8 and M9 supply
+strap. Eight of the north nets start level with the M8 gaps on the parent's side edges, so that their routes can
+cross the block on M8 and M9. In the run of the release views every net routed, the router's DRC found no fault, and
+no pin was left open. Three of those eight routes crossed the block on M8 or M9 and five came down onto their pin with
+a via from M8. The check used the router's own rules from the technology LEF, not a DRC deck on a GDS (run record
+Access to the top's abstract).
 
 Views
 -----
@@ -292,7 +304,7 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
      - the bank's constraints of each mode, with the budgets resolved
      - 373 kB each
    * - ``dru_bank_budgets_func.sdc``, ``_shift.sdc``
-     - the port budgets that the top gives each bank port group
+     - the port budgets that the top gives each bank port group, widened to what the top takes (below)
      - 5 kB each
    * - ``capstan_dru_pins.txt``, ``dru_bank_pins.txt``
      - pin order, as in ``doc/``
@@ -307,6 +319,14 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
   leaves every register behind it untimed. The views run timed the netlists with copies of the kit's sequential
   Liberty files that drop the condition on the gate's clock arc. With the kit's own files the top's shift setup
   slack read +421.1 ps instead of +282.5 ps.
+- The bank's budgets start from the bank's own constraints (330 ps for return beats, commands and the reset,
+  500 ps for the other clocked groups, half a ``ring_clk`` period on the ring) and are widened where flat timing of
+  the signed-off layouts shows the top taking more, to what it takes at the worst bank and corner plus 5 ps. Each
+  file's header lists the budgets it widened. In the release, return beats and commands take up to 490 ps and
+  427 ps of the cycle on their way in, against 330 ps, and the top needs 135 ps more than the 500 ps output budget
+  on promotions and done reports and 28 ps more on egress. ``make check-budgets`` times the bank alone under each file and compares each port
+  group with flat timing through the same pins of all four banks (run record Bank port budgets against flat
+  timing).
 - ASAP7's extraction rules have one corner, so one SPEF of each level serves SS, TT and FF.
 - The netlists leave out fill, decap and tap cells, which have no timing view and no signal pin. The GDS holds them.
 - The integrator load in the views run of the closure layouts read the technology and cell LEFs, the top's abstract, the
@@ -412,6 +432,7 @@ Known limits
   each reset input has a setup check against its own clock and no hold check.
 - The abstracts carry no antenna data. Nets that the chip routes to the block's pins are not checked for antenna
   effects inside the block.
+- Pin access was routed for 71 of the 2,889 signal pins only, with the router's rules and not a DRC deck.
 - Only the ten worst setup and hold ends of each level and mode were compared between the timers, at SS and FF.
   The typical corner was not compared.
 - The bank's sign-off of the clean checkouts of ``fc749cd`` and ``41730f8`` passed. The top's sign-off state is

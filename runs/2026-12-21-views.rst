@@ -1,6 +1,29 @@
 Hand-off views
 ==============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 keeps the layouts of release 1.0 and changes the hand-off. The sections after this one describe the
+views of release 1.0 as they were first built and checked.
+
+- The view sessions time each input of a gate alone, as OpenSTA and sign-off's timer do, where the router's layout
+  stages read inputs that carry one net as switching together. That was the cause of release 1.0's failed view check
+  (run record Hand-off views: correlation with the final databases). The bank's timing views changed with it, and
+  the top's synthesis, floorplan and tree stage, which read them, wrote the same databases as before.
+- ``make check-views`` now also compares the router and OpenSTA on the ten worst setup and hold ends of each level
+  and mode, runs the budget check (run record Bank port budgets against flat timing) and routes the top's abstract
+  from a parent outline (run record Access to the top's abstract). ``make check-views-bad`` runs the bad case of each.
+- The bank's budgets files are widened to what the top takes, from flat timing of the signed-off layouts.
+
+The correlation table below comes from the views of the release layouts in the main build, with sign-off's figures
+of the clean checkout run of ``41730f8``. The gap is OpenSTA's slack less the router's as the layout stages time it.
+
+.. include:: excerpts/2026-12-21-correlation.rst
+
+Release 1.0
+-----------
+
 We built the hand-off views of both levels with ``make views`` on a copy of the current build, which holds the top's
 second pass layout (commit ``e1632bf``) and the bank's signed-off layout. make ran no layout stage. It merged both
 GDS files again, because the merge script had changed since they were written, and the new files differ from the old
@@ -12,7 +35,7 @@ which the router refuses outside a procedure. The abstract is now written inside
 finished. A third call rebuilt nothing.
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +86,7 @@ puts a header over the result:
     #   reference pin u_ring.cfg_live[61]$_DFFE_PP_/CLK
 
 Integrator load
----------------
+~~~~~~~~~~~~~~~
 
 ``make check-views`` loads the views as a chip would, with open tools only:
 
@@ -124,17 +147,18 @@ it.
 and gives the pin order a DEF with a pin off every edge. Each step stops with its own message.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - No chip was placed or routed with the abstract, so pin access from outside the outline and the M8 and M9 tracks
-  between the straps are untried.
+  between the straps are untried. (Release 1.0.1 routes a parent to a sample of the pins.)
 - The timing views were not compared with flat timing across the block's edge, and the bank's budgets SDC was not
-  timed on its own.
+  timed on its own. (Release 1.0.1 times the budgets SDC against flat timing. The timing views are still not
+  compared with flat timing.)
 - The abstracts carry no antenna data, and the SRAM cells in both GDS files are empty. DRC and LVS were not run on
   the merged GDS files of this run. They passed on the same merge in the clean checkout run of commit ``2a6f036``.
 
 Closure layouts
----------------
+~~~~~~~~~~~~~~~
 
 ``make views`` then rebuilt every view from the closure layouts of commit ``fc749cd``, which hold the skewed flow
 table, scan chains ordered by clock leaf and a hold repair that pads only ends under their margin. The top's pin
