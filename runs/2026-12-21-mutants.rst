@@ -145,8 +145,11 @@ Not checked
   makes a header leave twice), and the Murphi message model checks that a free block is referenced nowhere.
 - The eight-ring-cycle bound on a second copy is derived from the handshake, not proved. The scratch bench never saw a
   second copy from the real node.
-- Sign-off's gate-level runs of the netlists were not run here. The new pulses in ``r5`` ran in Verilator at seeds 1
-  to 5, which gave the figures above at every seed, and in the four-state simulator at seed 1. There all 14 runs pass
-  on the RTL, and ``r5`` on the mutant's copy fails with the same three errors.
+- Sign-off's gate-level check was not run. We rebuilt its bench of the clean-checkout netlists (synthesized and
+  final, from the same RTL) with the new testbench, and ``r5`` passes on both from three random starts and from all
+  ones, with the figures above. The other runs did not change and were not repeated on the netlists.
+- The new pulses in ``r5`` ran in Verilator at seeds 1 to 5, which gave the figures above at every seed, and in the
+  four-state simulator at seed 1. There all 14 runs pass on the RTL, and ``r5`` on the mutant's copy fails with the
+  same three errors.
 - At 110 cycles the mutant's copy lands 2 cycles inside the bound. The catch rests on the 116 and 122 cycle pulses,
   and the gaps are tied to the 833 ps clock, so another period would need other gaps.
