@@ -15,15 +15,16 @@ TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fak
   $(BANK_VIEW_DIR)/dru_bank.lef
 
 # STAGES AFTER PLACEMENT
-# Clock tree, routing and the final database each read the stage before. The
-# final DEF is streamed to GDS with the cells' and blocks' own layouts.
+# Clock tree, routing and the final database each read the stage before and
+# the extra inputs given, the bank's views among them at the top. The final
+# DEF is streamed to GDS with the cells' and blocks' own layouts.
 # $(call finish_stages,LEVEL,EXTRA_INPUTS,BLOCK_GDS,MACRO_LEFS)
 define finish_stages
 $(BUILD)/$(1)/cts/$(1).odb: $(call content,flow/$(1)/cts.tcl flow/finish.tcl $(BUILD)/$(1)/detail/$(1).odb $(2))
 	$$(call run_finish,$(1),cts,cts)
-$(BUILD)/$(1)/route/$(1).odb: $(call content,flow/$(1)/route.tcl $(BUILD)/$(1)/cts/$(1).odb)
+$(BUILD)/$(1)/route/$(1).odb: $(call content,flow/$(1)/route.tcl $(BUILD)/$(1)/cts/$(1).odb $(2))
 	$$(call run_finish,$(1),route,route)
-$(BUILD)/$(1)/final/$(1).odb: $(call content,flow/$(1)/finish.tcl $(BUILD)/$(1)/$(FINAL_INPUT_$(1))/$(1).odb)
+$(BUILD)/$(1)/final/$(1).odb: $(call content,flow/$(1)/finish.tcl $(BUILD)/$(1)/$(FINAL_INPUT_$(1))/$(1).odb $(2))
 	$$(call run_finish,$(1),finish,final)
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/$(1).odb ;
 $(BUILD)/$(1)/final/$(1).gds: $(call content,$(BUILD)/$(1)/final/$(1).def flow/merge_gds.py $(3))
@@ -35,7 +36,8 @@ endef
 FINAL_INPUT_dru_bank = route
 FINAL_INPUT_capstan_dru = eco
 
-$(BUILD)/capstan_dru/eco/capstan_dru.odb: $(call content,flow/capstan_dru/eco.tcl $(BUILD)/capstan_dru/route/capstan_dru.odb)
+$(BUILD)/capstan_dru/eco/capstan_dru.odb: $(call content,flow/capstan_dru/eco.tcl $(BUILD)/capstan_dru/route/capstan_dru.odb \
+  $(BANK_VIEWS))
 	$(call run_finish,capstan_dru,eco,eco)
 
 # Both clock tree stages also read the script that orders the scan chains again.

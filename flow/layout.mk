@@ -17,26 +17,28 @@ LAYOUT_COMMON = flow/common/flow.tcl flow/common/scan.tcl
 # Each stage reads the database of the one before and writes its own
 # database, DEF and netlist, so make restarts from the first stage that
 # changed. A change of settings or of the common scripts restarts from the
-# floorplan.
+# floorplan. Every stage of the top also lists the bank's slow timing view,
+# which each of them reads.
 define layout_stages
 $(BUILD)/$(1)/floorplan/$(1).odb: $(call content,flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) $(2))
 	$$(call run_layout,$(1),floorplan)
-$(BUILD)/$(1)/scan/$(1).odb: $(call content,flow/$(1)/scan.tcl $(BUILD)/$(1)/floorplan/$(1).odb)
+$(BUILD)/$(1)/scan/$(1).odb: $(call content,flow/$(1)/scan.tcl $(BUILD)/$(1)/floorplan/$(1).odb $(3))
 	$$(call run_layout,$(1),scan)
-$(BUILD)/$(1)/taps/$(1).odb: $(call content,flow/$(1)/taps.tcl $(BUILD)/$(1)/scan/$(1).odb)
+$(BUILD)/$(1)/taps/$(1).odb: $(call content,flow/$(1)/taps.tcl $(BUILD)/$(1)/scan/$(1).odb $(3))
 	$$(call run_layout,$(1),taps)
-$(BUILD)/$(1)/grid/$(1).odb: $(call content,flow/$(1)/grid.tcl $(BUILD)/$(1)/taps/$(1).odb)
+$(BUILD)/$(1)/grid/$(1).odb: $(call content,flow/$(1)/grid.tcl $(BUILD)/$(1)/taps/$(1).odb $(3))
 	$$(call run_layout,$(1),grid)
-$(BUILD)/$(1)/place/$(1).odb: $(call content,flow/$(1)/place.tcl $(BUILD)/$(1)/grid/$(1).odb)
+$(BUILD)/$(1)/place/$(1).odb: $(call content,flow/$(1)/place.tcl $(BUILD)/$(1)/grid/$(1).odb $(3))
 	$$(call run_layout,$(1),place)
-$(BUILD)/$(1)/stitch/$(1).odb: $(call content,flow/$(1)/stitch.tcl $(BUILD)/$(1)/place/$(1).odb)
+$(BUILD)/$(1)/stitch/$(1).odb: $(call content,flow/$(1)/stitch.tcl $(BUILD)/$(1)/place/$(1).odb $(3))
 	$$(call run_layout,$(1),stitch)
-$(BUILD)/$(1)/detail/$(1).odb: $(call content,flow/$(1)/detail.tcl $(BUILD)/$(1)/stitch/$(1).odb)
+$(BUILD)/$(1)/detail/$(1).odb: $(call content,flow/$(1)/detail.tcl $(BUILD)/$(1)/stitch/$(1).odb $(3))
 	$$(call run_layout,$(1),detail)
 endef
 
 $(eval $(call layout_stages,dru_bank,$(BANK_NETLIST) $(BANK_SDC) constraints/dru_bank_common.sdc))
-$(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/views/dru_bank_slow.lib))
+$(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/views/dru_bank_slow.lib,\
+  $(BUILD)/dru_bank/views/dru_bank_slow.lib))
 
 # The early constraint check takes the bank's placed DEF.
 BANK_EARLY_INPUT = $(BUILD)/dru_bank/place/dru_bank.def
