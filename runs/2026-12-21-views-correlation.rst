@@ -74,8 +74,9 @@ What each comparison showed:
   listed alike in both.
 - Parasitics. Both read the same SPEF, which the router's extraction wrote on the final database and ``make views``
   copies unchanged. It holds grounded capacitance only, with no coupling capacitors, as full RC trees
-  (``_044637_``, the net that ``_073284_`` drives, has six nodes and seven resistors). Both reduce each tree to the
-  same pi model and effective load.
+  (``_044637_``, the net that ``_073284_`` drives, has six nodes and seven resistors). OpenSTA's default delay calculator
+  (``dmp_ceff_elmore``) and the router's own reduce each tree to the same pi model and effective load, as the
+  ``report_dcalc`` lines above show. No session sets a delay calculator of its own.
 - Constraints. The writer read the project's functional constraints without ``test_controls_free``, so scan enable
   and test mode are held at 0 by case analysis, and the written constraints carry both ``set_case_analysis`` lines.
   The view script removed only the ``-library`` option of ``set_driving_cell`` and the SRAM derates that the writer
@@ -97,27 +98,35 @@ which is the more pessimistic reading for setup. The setting lives in the tool's
 now lists as an input.
 
 The bank's timing views changed with it. In its SS view 36 setup and 26 hold constraint tables and the minimum
-period of ``clk`` fell, by up to 9.6 ps, 14.8 ps and 9.6 ps, and no delay table changed. The top's synthesis, floorplan and tree stage read these views and
-ran again, and each wrote the same database as before, so the routed top is unchanged. Sign-off of the top reads the
-bank's views, and its figures come from the clean run of this release.
+period of ``clk`` fell, by up to 9.6 ps, 14.8 ps and 9.6 ps, and no delay table changed. The bank's layout does not
+read its own views and stayed as it was. The top's stages read them. In the main build the top's synthesis,
+floorplan and tree stage ran again and wrote the same databases as before, but the placement stages read the bank's
+slow view without listing it, so make left the old placement in place. The clean checkout run of the release placed
+and routed the top again with the new views, and the top's layout changed (run record Release 1.0.1). The top's
+stages now list every bank view that they read.
 
 .. list-table:: Before and after
    :header-rows: 1
 
    * - Item
      - Release 1.0
-     - Now
+     - Fix, on release 1.0's layouts
+     - Release 1.0.1, clean checkout run
    * - Top functional setup at SS recorded by the writer
      - +45.0 ps
      - +47.6 ps
+     - +51.9 ps
    * - The same read by OpenSTA from the views
      - +47.7 ps
      - +47.7 ps
+     - +52.0 ps
    * - Worst path of release 1.0, router and OpenSTA
      - +45.0 and +65.5 ps
      - +65.5 and +65.5 ps with the views' setting
+     - not in the new layout
    * - ``make check-views``
      - fails on the top's functional setup
+     - passes, correlation included
      - passes, correlation included
 
 Correlation check
@@ -128,25 +137,29 @@ and mode in three ways: the router on the final database as the layout stages ti
 sessions' setting, and OpenSTA on the views. Each session loads one corner. The router's sessions read the project's
 constraints of the mode as the writer does, and OpenSTA reads the hand-off constraints alone. The check fails where
 the router with the view setting and OpenSTA differ by more than 1 ps on an end whose worst path runs between
-registers, or where their worst such ends differ. It passed on the release layouts.
+registers, or where their worst such ends differ. It passed on release 1.0's layouts in the main build and in the
+clean checkout run of release 1.0.1.
 
 Two causes remain in the table, and each end is marked with its own:
 
-- Joint inputs. The top's functional setup ends in the engine select read up to 20.5 ps worse in the router with its
-  default, on paths with three to five cells whose inputs are tied. All other ends of the table are within 1.0 ps.
+- Joint inputs. The top's functional setup ends in the engine select read worse in the router with its default, on
+  paths with three to six cells whose inputs are tied: up to 20.5 ps on release 1.0's layouts and up to 7.4 ps on
+  release 1.0.1's (``u_select.group_key_q[6]`` to ``[8]``). All other ends of the table are within 1.0 ps.
 - Port budgets. On the bank's output ports OpenSTA reads 24.7 to 24.9 ps more slack than the router, whatever the
   setting. Both count the budget from the same reference pin (``u_stage.g_entry[4].data[113]`` in the hand-off
-  constraints), but the router takes that pin's early clock arrival with the early derate (185.5 ps after the edge
-  at SS) and credits 9.4 ps of reconvergence, where OpenSTA takes its late arrival (221.4 ps) with no credit. On
-  ``eg_data[510]`` that gives +49.6 ps in the router and +76.0 ps in OpenSTA from the same constraints. On
+  constraints), but the router takes that pin's early clock arrival with the early derate and credits
+  reconvergence, where OpenSTA takes its late arrival (221.4 ps after the edge at SS) with no credit. On
+  ``eg_data[510]`` the check reads +51.2 ps in the router and +76.0 ps in OpenSTA from the same constraints. On
   ``u_order.credits[2]``, whose worst path starts at ``cand_credit``, the same effect makes OpenSTA 1.6 ps
   stricter. Sign-off times with OpenSTA, so its reading of the budgets is OpenSTA's. Port ends are listed with
   their gap and are not held to the tolerance.
 
-Sign-off's figures extract the layout again with its own rules, so they differ from both timers by a few ps
-(top functional setup +51.7 ps, top shift setup +268.7 ps against OpenSTA's +282.5 ps on the views). The project
-does not reproduce them. The table below was written by the check from the release layouts in the main build, with
-sign-off's figures from the clean checkout run of ``41730f8``.
+Sign-off's figures extract the layout again with its own rules, so they differ from both timers by a few ps. In
+the clean checkout run of release 1.0.1 sign-off read the top's functional setup as +54.8 ps and its shift setup
+as +294.9 ps, where OpenSTA read +52.0 ps and +303.5 ps on the views (+51.7, +268.7 and +282.5 ps on release 1.0's
+layouts). The project does not reproduce them. The table below was written by the check in the clean checkout run of
+commit ``e644505`` from that run's layouts, with sign-off's figures from the same run. Commit ``7999ff4`` holds the
+same table of release 1.0's layouts.
 
 .. include:: excerpts/2026-12-21-correlation.rst
 

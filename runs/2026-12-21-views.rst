@@ -4,22 +4,34 @@ Hand-off views
 Release 1.0.1
 -------------
 
-Release 1.0.1 keeps the layouts of release 1.0 and changes the hand-off. The sections after this one describe the
-views of release 1.0 as they were first built and checked.
+Release 1.0.1 changes the hand-off of release 1.0. The bank keeps its layout, and the top was placed and routed
+again because it reads the bank's timing views, which changed (run record Release 1.0.1). The sections after this
+one describe the views of release 1.0 as they were first built and checked.
 
 - The view sessions time each input of a gate alone, as OpenSTA and sign-off's timer do, where the router's layout
   stages read inputs that carry one net as switching together. That was the cause of release 1.0's failed view check
-  (run record Hand-off views: correlation with the final databases). The bank's timing views changed with it, and
-  the top's synthesis, floorplan and tree stage, which read them, wrote the same databases as before.
+  (run record Hand-off views: correlation with the final databases).
 - ``make check-views`` now also compares the router and OpenSTA on the ten worst setup and hold ends of each level
   and mode, runs the budget check (run record Bank port budgets against flat timing) and routes the top's abstract
   from a parent outline (run record Access to the top's abstract). ``make check-views-bad`` runs the bad case of each.
-- The bank's budgets files are widened to what the top takes, from flat timing of the signed-off layouts.
+- The bank's budgets files are widened to what the top takes, from flat timing of the layouts that they are written
+  from.
 
-The correlation table below comes from the views of the release layouts in the main build, with sign-off's figures
-of the clean checkout run of ``41730f8``. The gap is OpenSTA's slack less the router's as the layout stages time it.
+In the clean checkout run of commit ``e644505``, ``make check-views`` passed in 661 s and ``make check-views-bad``
+saw each of its eight bad cases fail. The writer recorded +51.9 ps as the top's functional setup slack at SS, and
+OpenSTA read +52.0 ps from the views. The table below was written by that run's correlation check from that run's
+layouts, with sign-off's figures from the same run. The gap is OpenSTA's slack less the router's as the layout stages
+time it.
 
 .. include:: excerpts/2026-12-21-correlation.rst
+
+Left open in release 1.0.1:
+
+- Only the ten worst setup and hold ends of each level and mode were compared, at SS and FF. The typical corner was
+  not compared.
+- The typical views were not compared with views written with the router's layout setting.
+- Pin access was routed to 71 of the 2,889 signal pins, with the router's rules from the technology LEF.
+- The abstracts carry no antenna data.
 
 Release 1.0
 -----------
