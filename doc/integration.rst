@@ -6,11 +6,13 @@ Capstan-DRU (``capstan_dru``) is the dispatch and reorder unit of one engine clu
 notes are written for the chip team. Ports, registers and the protocol on each edge are given in the interface
 specification, and the pipeline, clocking and reset in the specification.
 
-Figures of the views run come from ``make views`` on the closure layouts of commit ``fc749cd`` (skewed flow
-table, scan chains ordered by clock leaf, hold repair only where an end misses its margin), as recorded in the run
-record Hand-off views of 2026-12-21. The bank's IR drop and power are from the bank sign-off of the clean checkout
-of ``fc749cd``, which passed, and the top's IR drop from the top sign-off of the clean checkout of ``41730f8``, which
-holds the same layouts and passed, as do the top's power and timing figures.
+These notes describe release 1.0.1. Its figures come from the clean checkout run of commit ``e644505`` (run record
+Release 1.0.1), in which ``make signoff`` gave SIGNOFF PASS at both levels and ``make views`` and
+``make check-views`` wrote and checked the views, unless a figure names another run. Release 1.0.1 keeps the RTL,
+the floorplan, the pins, the power grid and the bank's layout of release 1.0. The top reads the bank's timing views,
+which changed when the view sessions began to time each input of a gate alone, so its cells were placed and routed
+again. The hand-off gained a correlation of the timers (section Timing from the views), budgets files widened to
+flat timing, and a check of pin access from outside.
 
 Outline and pins
 ----------------
@@ -48,7 +50,8 @@ Every signal pin lies on the outline, and all pins of one interface share one ed
      - 633
      - 143.9 to 210.6 um
 
-Pin counts, spans and strap positions are from the views run of the closure layouts. The pin order of each level is in
+Pin counts, spans and strap positions are from the views run of release 1.0. Release 1.0.1 wrote the same pin
+order files and the same grid. The pin order of each level is in
 ``doc/pins_capstan_dru.txt`` and ``doc/pins_dru_bank.txt``. They list every pin by edge, in order along the edge, with
 its layer, its direction and the offset of its centre in um from the west end (north and south edges) or the south end
 (east and west edges). Both files are written from the final DEF by ``make views`` and must not be edited. Offsets are
@@ -107,15 +110,16 @@ some points of a strap, the drop along M9 between them comes out of what the top
      - Run
    * - top, fed at every M9 strap
      - 2%
-     - ``VDD`` 1.48%, ``VSS`` 1.55%
-     - top sign-off of the clean checkout of ``41730f8``
+     - ``VDD`` 1.484%, ``VSS`` 1.546%
+     - top sign-off of the release 1.0.1 run
    * - bank, fed at every M6 strap
      - 1%
      - ``VDD`` 0.464%, ``VSS`` 0.438%
-     - bank sign-off of the clean checkout of ``fc749cd``
+     - bank sign-off of the release 1.0.1 run
 
-The drop along M9 between bumps was not measured. At these figures it must stay within 0.45% on ``VSS``. The block drew 196.3 mW at TT on the sustained workload (top sign-off of the clean checkout of ``41730f8``). One bank drew 33.8 mW at
-TT on its own workload, 25.7 mW of it in the SRAMs (bank sign-off of the clean checkout of ``fc749cd``).
+The drop along M9 between bumps was not measured. At these figures it must stay within 0.45% on ``VSS``. The block drew 198.5 mW at TT on the sustained workload (top sign-off of the release 1.0.1 run). One bank drew
+33.8 mW at TT on its own workload, 25.7 mW of it in the SRAMs (bank sign-off of the clean checkout of ``fc749cd``,
+whose bank layout release 1.0.1 keeps, and 33.8 mW again in the release 1.0.1 run).
 
 Clocks
 ------
@@ -125,7 +129,7 @@ other, and every crossing between them is inside the block. Both enter on M5 at 
 149.724 um, ``ring_clk`` at 145.740 um). The block holds its own clock trees, built from those pins, with the banks
 hung on the top's tree as sinks with their own insertion delay.
 
-.. list-table:: Insertion delay, views run
+.. list-table:: Insertion delay
    :header-rows: 1
 
    * - Clock
@@ -134,30 +138,32 @@ hung on the top's tree as sinks with their own insertion delay.
      - Earliest and latest clock pin, banks' registers and SRAMs included
    * - ``clk``
      - SS
-     - 403.6 ps
+     - 385.0 ps
      - 261.3 to 448.4 ps
    * - ``clk``
      - TT
-     - 302.1 ps
+     - 280.8 ps
      - 196.0 to 333.8 ps
    * - ``clk``
      - FF
-     - 245.9 ps
+     - 223.2 ps
      - 159.9 to 275.1 ps
    * - ``ring_clk``
      - SS
-     - 250.6 ps
+     - 251.1 ps
      - 223.3 to 271.2 ps
    * - ``ring_clk``
      - TT
-     - 186.8 ps
+     - 187.6 ps
      - 164.8 to 202.4 ps
    * - ``ring_clk``
      - FF
-     - 151.6 ps
+     - 152.6 ps
      - 132.1 to 164.4 ps
 
-The ranges are for the rising edge. At every corner the earliest ``clk`` pin is the clock pin of flow-table SRAM A
+The mean arrivals are those that the release 1.0.1 constraints state in their header. The ranges are for the
+rising edge and come from the views run of release 1.0. They were not measured again on release 1.0.1's layout,
+whose mean ``clk`` arrival is 18.6 ps earlier at SS. At every corner the earliest ``clk`` pin is the clock pin of flow-table SRAM A
 (``u_flow_table.u_flow_lo``). The latest is the descriptor SRAM's clock pin at SS and an ingress register at TT and
 FF. For ``ring_clk`` the earliest pin is a bank's clock pin, with the bank's own insertion added, and the latest a
 configuration register of the ring node. The timing views carry the insertion as ``min_clock_tree_path`` and
@@ -212,7 +218,7 @@ reset synchronizers inactive, and ``scan_en`` selects every flop's scan input an
    * - 0 to 19
      - the top's own
      - ``clk``
-     - 18,113 in all, 881 to 934 a chain
+     - 18,113 in all, 876 to 933 a chain
    * - 20
      - the top's ring node
      - ``ring_clk``
@@ -227,8 +233,8 @@ reset synchronizers inactive, and ``scan_en`` selects every flop's scan input an
      - 48
 
 The 45 chains hold 36,445 scan flops (18,481 in the top and 4,491 in each bank). The counts are from the chain
-reports of the closure layouts, whose chains are ordered by clock leaf. No chain inverts from end to end. The scan
-shift simulation traced and shifted every chain of the closure layouts in the clean checkout run of ``41730f8``. Every scan port is on the south edge, with no register between the
+reports of the release 1.0.1 run, whose chains are ordered by clock leaf. No chain inverts from end to end. The scan
+shift simulation traced and shifted every chain in that run. Every scan port is on the south edge, with no register between the
 port and its chain, so the chip's test logic should sit near the south channel.
 
 Routing layers
@@ -257,7 +263,7 @@ the block was analysed.
 OpenROAD, from the parent's edges to 71 pins chosen from every edge and pin layer (the pins nearest the corners and
 the ends of each row among them, and north pins under the M9 straps) and from parent straps to every M8 and M9 supply
 strap. Eight of the north nets start level with the M8 gaps on the parent's side edges, so that their routes can
-cross the block on M8 and M9. In the run of the release views every net routed, the router's DRC found no fault, and
+cross the block on M8 and M9. In the release 1.0.1 run every net routed, the router's DRC found no fault, and
 no pin was left open. Three of those eight routes crossed the block on M8 or M9 and five came down onto their pin with
 a via from M8. The check used the router's own rules from the technology LEF, not a DRC deck on a GDS (run record
 Access to the top's abstract).
@@ -270,7 +276,7 @@ sizes and checksums, and rewrites the two pin order files in ``doc/``. It runs o
 changed. ``make check-views`` then loads the top's views as a chip would and checks each GDS, and
 ``make check-views-bad`` shows each of those steps failing on a spoiled view.
 
-.. list-table:: Views of the views run
+.. list-table:: Views of the release 1.0.1 run
    :header-rows: 1
 
    * - File
@@ -278,19 +284,19 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
      - Size
    * - ``capstan_dru.gds``
      - the top with the banks' layout inside
-     - 130.9 MB
+     - 130.4 MB
    * - ``capstan_dru.lef``
      - outline, pins with layer and place, obstructions on M1 to M7, the M8 and M9 straps as supply pins
      - 460 kB
    * - ``capstan_dru_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views at SS (0.63 V, 100 C), TT and FF, each written with that corner alone
-     - 7.7 to 7.8 MB
+     - 7.8 to 7.9 MB
    * - ``capstan_dru.v``
      - the top's final netlist, the banks as instances of ``dru_bank``
-     - 8.4 MB
+     - 8.3 MB
    * - ``capstan_dru.spef``
      - the top's extracted parasitics
-     - 138.6 MB
+     - 137.8 MB
    * - ``capstan_dru_func.sdc``, ``_shift.sdc``
      - the top's constraints of each mode, with the budgets resolved
      - 1.3 MB each
@@ -305,7 +311,7 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
      - 373 kB each
    * - ``dru_bank_budgets_func.sdc``, ``_shift.sdc``
      - the port budgets that the top gives each bank port group, widened to what the top takes (below)
-     - 5 kB each
+     - 7 kB each
    * - ``capstan_dru_pins.txt``, ``dru_bank_pins.txt``
      - pin order, as in ``doc/``
      - 120 kB, 38 kB
@@ -317,19 +323,21 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
   router's on the final database (section Timing from the views).
 - In shift mode OpenSTA passes no clock edge through a clock gate (``ICGx*``) whose scan enable is held at 1, and
   leaves every register behind it untimed. The views run timed the netlists with copies of the kit's sequential
-  Liberty files that drop the condition on the gate's clock arc. With the kit's own files the top's shift setup
-  slack read +421.1 ps instead of +282.5 ps.
+  Liberty files that drop the condition on the gate's clock arc. In the views run of release 1.0, with the kit's
+  own files, the top's shift setup slack read +421.1 ps instead of +282.5 ps.
 - The bank's budgets start from the bank's own constraints (330 ps for return beats, commands and the reset,
   500 ps for the other clocked groups, half a ``ring_clk`` period on the ring) and are widened where flat timing of
   the signed-off layouts shows the top taking more, to what it takes at the worst bank and corner plus 5 ps. Each
-  file's header lists the budgets it widened. In the release, return beats and commands take up to 490 ps and
-  427 ps of the cycle on their way in, against 330 ps, and the top needs 135 ps more than the 500 ps output budget
-  on promotions and done reports and 28 ps more on egress. ``make check-budgets`` times the bank alone under each file and compares each port
-  group with flat timing through the same pins of all four banks (run record Bank port budgets against flat
-  timing).
+  file's header lists the budgets it widened. In release 1.0.1, return beats and commands take up to 507.9 ps and
+  367.8 ps of the cycle on their way in, against 330 ps. The top needs 133.6 ps more than the 500 ps output budget
+  on promotions and done reports and 28.8 ps more on the return credit. On the hold side it needs the promotion and
+  done outputs to stay 40.5 ps and the egress outputs 16.2 ps after the clock edge at the reference pin, where the
+  bank's constraints ask for none. ``make check-budgets`` times the bank alone under each file
+  and compares each port group with flat timing through the same pins of all four banks (run record Bank port
+  budgets against flat timing). It passed in the release 1.0.1 run.
 - ASAP7's extraction rules have one corner, so one SPEF of each level serves SS, TT and FF.
 - The netlists leave out fill, decap and tap cells, which have no timing view and no signal pin. The GDS holds them.
-- The integrator load in the views run of the closure layouts read the technology and cell LEFs, the top's abstract, the
+- The integrator load in the release 1.0.1 run read the technology and cell LEFs, the top's abstract, the
   cell and top Liberty of each corner and a wrapper of the top's netlist in OpenROAD, and found the 2,889 signal pins
   equal in LEF, Liberty and netlist, with ``VDD`` and ``VSS`` on M8 and M9. KLayout opened the GDS with one top cell of
   the outline's size, holding 4 banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32``, and the bank's GDS with 4
@@ -347,40 +355,50 @@ views: correlation with the final databases).
 ``make check-views`` times the ten worst setup ends at SS and the ten worst hold ends at FF of each level and mode
 in the router on the final database, as the layout stages time them and as the view sessions do, and in OpenSTA
 on the views. Where the router times inputs one by one, it agrees with OpenSTA within 1 ps on every end whose path
-runs between registers. The worst slacks, from the views run of the release layouts, are:
+runs between registers. The full table is in the run record Hand-off views (section Release 1.0.1). The worst
+slacks of the release 1.0.1 run are:
 
-.. list-table:: Worst slack (ps)
+.. list-table:: Worst slack (ps), release 1.0.1 run
    :header-rows: 1
 
    * - Level, mode, check
      - Router, layout setting
+     - Router, inputs one by one
      - OpenSTA on the views
      - Sign-off
    * - top, functional, setup at SS
-     - +45.0
-     - +47.7
-     - +51.7
+     - +50.9
+     - +51.9
+     - +52.0
+     - +54.8
    * - top, functional, hold at FF
-     - +9.1
-     - +9.1
-     - +7.3
+     - +8.7
+     - +8.7
+     - +7.8
+     - +8.0
    * - top, shift, setup at SS
-     - +283.2
-     - +282.5
-     - +268.7
+     - +303.3
+     - +303.3
+     - +303.5
+     - +294.9
    * - bank, functional, setup at SS
+     - +43.8
      - +43.8
      - +44.0
      - +51.6
    * - bank, functional, hold at FF
      - +8.9
+     - +8.9
      - +8.8
      - +8.3
 
-Sign-off extracts the layout again with its own rules, which moves its figures by a few ps from both timers.
+Sign-off extracts the layout again with its own rules, which moves its figures by a few ps from both timers. Its
+worst ends are not always the timers' worst ends. The top's shift setup end in all four is the first stage of the
+core reset synchronizer, fed from ``rst_n``, whose budget counts from the reference pin.
 
 We suggest these guard bands for timing the block from its views with OpenSTA or another timer that reads each
-input alone, each taken from the largest gap that we found:
+input alone. Each comes from the largest gap in the table of the release 1.0.1 run, where OpenSTA on the views read
+more slack than the router or sign-off on the same end or level:
 
 .. list-table::
    :header-rows: 1
@@ -389,25 +407,29 @@ input alone, each taken from the largest gap that we found:
      - Setup
      - Hold
      - Basis
-   * - Paths inside the block (netlist, SPEF and constraints)
-     - 21 ps
-     - 2 ps
-     - setup: the router's reading of gates with tied inputs, 20.5 ps on the engine select's paths; hold: sign-off
-       read the top's worst hold end at FF 1.8 ps below OpenSTA on the views
-   * - Arcs of the timing views at the block's pins
+   * - Paths between registers inside the block (netlist, SPEF and constraints)
      - 8 ps
-     - 14 ps at SS, 7 ps at FF
-     - the largest fall of a setup or hold constraint table of the top's views when tied inputs are read one by one
-       (7.3, 13.6 and 6.7 ps); no delay table changed
-   * - A port budget checked by the block's constraints in another timer
+     - 1 ps
+     - setup: the router's reading of gates with tied inputs, 7.4 ps on ``u_select.group_key_q[6]`` to ``[8]``
+       (20.5 ps on the engine select's paths of release 1.0's layouts); hold: sign-off read the bank's worst hold
+       at FF 0.5 ps below OpenSTA (the top's 1.8 ps below on release 1.0's layouts)
+   * - Port budgets, timed by the block's constraints in another timer
      - 25 ps
-     - not measured
-     - OpenSTA counts a budget from the late clock arrival at its reference pin and the router from the early one
-       with reconvergence credit, 24.9 ps apart on the bank's outputs
+     - 1 ps
+     - setup: OpenSTA counts a budget from the late clock arrival at its reference pin and the router from the
+       early one with reconvergence credit, 24.9 ps apart on the bank's outputs, and sign-off read the top's shift
+       setup from ``rst_n`` 8.6 ps below OpenSTA; hold: the one port end in the table (``in_data[397]``) read
+       0.9 ps less in OpenSTA than in the router and 0.2 ps less than in sign-off
+   * - Arcs of the timing views at the block's pins
+     - 9 ps
+     - 12 ps at SS, 6 ps at FF
+     - the largest fall of a setup or hold constraint table of the top's SS and FF views against views written
+       from the same database with the router's layout setting (8.2, 11.6 and 5.7 ps; 7.3, 13.6 and 6.7 ps on
+       release 1.0's); no delay table changed
 
 With these margins, a timer that reads tied inputs as switching together, or counts a budget from the reference
-pin's early arrival, will not find a miss that OpenSTA hides on the paths we compared. The router's reading is the
-more pessimistic one for setup, and sign-off and the views agree with OpenSTA, so the block passes without them.
+pin's early arrival, will not find a miss that OpenSTA hides on the ends we compared. Sign-off and the views agree
+with OpenSTA's single-input reading, and the block passes sign-off without the margins.
 
 Known limits
 ------------
@@ -435,5 +457,5 @@ Known limits
 - Pin access was routed for 71 of the 2,889 signal pins only, with the router's rules and not a DRC deck.
 - Only the ten worst setup and hold ends of each level and mode were compared between the timers, at SS and FF.
   The typical corner was not compared.
-- The bank's sign-off of the clean checkouts of ``fc749cd`` and ``41730f8`` passed. The top's sign-off state is
-  given in the project overview, section Status. The turnover rate above stands as an open item.
+- Both levels passed sign-off in the release 1.0.1 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels. The
+  turnover rate above stands as the project's open item.
