@@ -43,8 +43,8 @@ Sign-off's lines and key items of ``make signoff`` are in the release 1.0.1 exce
 
 An earlier start of the same run, on commit ``cb1e742``, reached the end of ``make signoff`` with the same verdicts
 and the same sign-off figures of both levels (setup, hold, IR drop, power, cell counts and the clock tree figures
-below), and was cut off by a machine shutdown during ``make check-views``. ``cb1e742`` lacks only ``e644505``, which
-makes the top's placement stages list the bank view that they read. A clean build runs every stage anyway, so that
+below), and was cut off by a machine shutdown during ``make check-views``. Between the two commits only documents and
+``e644505`` changed, which makes the top's stages list the bank views that they read. A clean build runs every stage anyway, so that
 change affects incremental builds only, and the two runs agree.
 
 Layouts
