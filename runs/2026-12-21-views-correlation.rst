@@ -4,7 +4,7 @@ Hand-off views: correlation with the final databases
 In release 1.0 ``make check-views`` failed on one item. OpenSTA read the top's functional setup slack at SS as
 +47.7 ps from the hand-off netlist, SPEF and constraints, against +45.0 ps recorded by the router's timer when it
 wrote them. On the router's worst path (``u_select.slot_hit_q[36]`` to ``u_select.counter[58]``) OpenSTA read
-+65.5 ps, and the 20.6 ps lay in three AO and OA cells at equal slew and load.
++65.5 ps, and most of the 20.5 ps lay in three AO and OA cells at equal slew and load.
 
 We worked that path cell by cell in three sessions on the release layouts: the router as the writer ran it, the
 router with one setting changed, and OpenSTA on the views. The layouts are those of the clean checkout of
@@ -61,7 +61,10 @@ The router's ``report_dcalc`` prints the joint term on its own line ("inputs tha
 values, the pi models and the effective loads are the same in both timers to 0.01 ps and 0.01 fF, and each delay is
 (table value + joint term) times the late derate of 1.05. Setting the router to time tied inputs one by one (its
 ``set_joint_inputs 0``, see the tools README) gave 70.75, 52.40 and 53.57 ps on these arcs and +65.48 ps on the
-path, against OpenSTA's +65.54 ps, and +47.58 ps as the worst setup slack against OpenSTA's +47.7 ps.
+path, against OpenSTA's +65.54 ps, and +47.58 ps as the worst setup slack against OpenSTA's +47.7 ps. The three
+cells account for 19.7 ps of the path's 20.5 ps. The correlation check counts five cells with tied inputs on this
+path, and we did not split the remaining 0.8 ps between the other two and the slews that the joint terms change
+further along.
 
 What each comparison showed:
 
