@@ -52,6 +52,7 @@
       "rtl/dru_return_xbar.sv",
       "rtl/dru_cmd_pipe.sv",
       "rtl/dru_release_arb.sv",
+      "rtl/dru_egress_pair.sv",
       "rtl/dru_egress.sv",
       "rtl/capstan_dru.sv",
       "sim/fakeram7_256x32.v",

@@ -388,6 +388,8 @@ module capstan_dru
   logic [3:0]        eg_valid;
   logic [3:0]        eg_last;
   logic [3:0][511:0] eg_data;
+  logic [1:0]        pair_last;
+  logic [1:0][511:0] pair_data;
   logic              beat_freed;
 
   dru_release_arb u_release (
@@ -403,6 +405,29 @@ module capstan_dru
     .beat_freed    (beat_freed)
   );
 
+  // Each pair of banks on one side merges its beats before they cross the band.
+  dru_egress_pair u_egress_west (
+    .clk        (clk),
+    .rst_n      (rst_top_n),
+    .chip_rst_n (rst_n),
+    .bank_valid ({eg_valid[2], eg_valid[0]}),
+    .bank_last  ({eg_last[2], eg_last[0]}),
+    .bank_data  ({eg_data[2], eg_data[0]}),
+    .pair_last  (pair_last[0]),
+    .pair_data  (pair_data[0])
+  );
+
+  dru_egress_pair u_egress_east (
+    .clk        (clk),
+    .rst_n      (rst_top_n),
+    .chip_rst_n (rst_n),
+    .bank_valid ({eg_valid[3], eg_valid[1]}),
+    .bank_last  ({eg_last[3], eg_last[1]}),
+    .bank_data  ({eg_data[3], eg_data[1]}),
+    .pair_last  (pair_last[1]),
+    .pair_data  (pair_data[1])
+  );
+
   dru_egress u_egress (
     .clk        (clk),
     .rst_n      (rst_top_n),
@@ -410,8 +435,8 @@ module capstan_dru
     .port_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .eg_valid   (eg_valid),
-    .eg_last    (eg_last),
-    .eg_data    (eg_data),
+    .pair_last  (pair_last),
+    .pair_data  (pair_data),
     .out_valid  (out_valid),
     .out_last   (out_last),
     .out_data   (out_data),

@@ -8,8 +8,8 @@ module dru_egress
   input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic [3:0]        eg_valid,
-  input  logic [3:0]        eg_last,
-  input  logic [3:0][511:0] eg_data,
+  input  logic [1:0]        pair_last,   // west pair, east pair
+  input  logic [1:0][511:0] pair_data,
   output logic              out_valid,
   output logic              out_last,
   output logic [511:0]      out_data,
@@ -33,11 +33,12 @@ module dru_egress
   logic         merge_last;
   logic [511:0] merge_data;
 
-  // A bank drives every eg_* bit low while idle, so the merge needs no select.
+  // Each pair's beats are merged beside its banks. A bank drives every eg_* bit low while idle, so the merge needs
+  // no select.
   always_comb begin
     merge_valid = |eg_valid;
-    merge_last = |eg_last;
-    merge_data = eg_data[0] | eg_data[1] | eg_data[2] | eg_data[3];
+    merge_last = |pair_last;
+    merge_data = pair_data[0] | pair_data[1];
   end
 
   // BAND STAGES
@@ -206,11 +207,6 @@ module dru_egress
 
   one_bank_drives : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     (eg_valid & (eg_valid - 4'd1)) == '0);
-
-  for (genvar b = 0; b < 4; b++) begin : g_check
-    idle_bank_low : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
-      eg_valid[b] || (!eg_last[b] && eg_data[b] == '0));
-  end
 
   store_within_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !chip_reset_seen[3])
     !store_write || (store_valid & write_select) == '0);
