@@ -67,6 +67,14 @@ set boxes {}
 if {$level eq "capstan_dru"} {
     set boxes {-blackbox dru_bank}
 }
+
+# Each bank pair's egress merge stays an OR of its own, so that the floorplan can place its cells between the pair's
+# pin edges. The netlist is still written flat, with the merge's cells named under its instance.
+set flat_options {}
+if {$level eq "capstan_dru"} {
+    set_keep_hierarchy -in_place dru_egress_pair
+    set flat_options {-flat -paths}
+}
 read_rtl -top $level {*}$boxes {*}$library_dirs $package $root/rtl/$level.sv
 
 set_thread_count 6
@@ -93,7 +101,7 @@ set_clock_latency 0 [all_clocks]
 synthesize -tradeoff 3 -stages $out/stages
 
 # NETLIST
-write_netlist $out/$level.v
+write_netlist {*}$flat_options $out/$level.v
 write_register_record $out/reports/registers.tsv
 
 # REPORTS
