@@ -82,6 +82,34 @@ check-floorplan-bad: $(BUILD)/dru_bank/$(CHECK_STAGE)/dru_bank.odb
 	  echo "$$case fails rule $$rule as expected"; \
 	done
 
+# BAND CROSSINGS
+# Nets across the middle of the top's band and across each band SRAM's west
+# and east edge, against the free horizontal tracks there, at a saved stage
+# of the top. Each bad case edits the top so that the check must fail.
+CROSSING_STAGE ?= place
+CROSSING_CASES = $(wildcard tests/cases/crossing_bad_*.tcl)
+
+.PHONY: check-crossing check-crossing-bad
+
+check-crossing: $(BUILD)/capstan_dru/$(CROSSING_STAGE)/capstan_dru.odb
+	@mkdir -p $(BUILD)/capstan_dru/$(CROSSING_STAGE)
+	@log=$(BUILD)/capstan_dru/$(CROSSING_STAGE)/crossing.log; status=0; \
+	CROSSING_STAGE=$(CROSSING_STAGE) $(call run_layout_script,capstan_dru,flow/check_crossing.tcl) > $$log 2>&1 || status=$$?; \
+	grep -E "^(cut |PASS crossing|FAIL crossing)" $$log || tail -5 $$log; exit $$status
+
+check-crossing-bad: $(BUILD)/capstan_dru/$(CROSSING_STAGE)/capstan_dru.odb
+	@test -n "$(CROSSING_CASES)" || { echo "no bad crossing cases"; exit 1; }
+	@mkdir -p $(BUILD)/capstan_dru/crossing_bad
+	@for case in $(CROSSING_CASES); do \
+	  log=$(BUILD)/capstan_dru/crossing_bad/$$(basename $$case .tcl).log; \
+	  if (CROSSING_STAGE=$(CROSSING_STAGE) CHECK_EDIT=$$case \
+	      $(call run_layout_script,capstan_dru,flow/check_crossing.tcl)) > $$log 2>&1; then \
+	    echo "$$case passed the crossing check"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL crossing:" $$log || { echo "$$case did not fail the crossing check"; tail -5 $$log; exit 1; }; \
+	  echo "$$case fails as expected: $$(grep -m1 '^FAIL crossing:' $$log)"; \
+	done
+
 # PICTURES
 PICTURE_DIR ?= doc/pictures
 PICTURE_WIDTH ?= 500
