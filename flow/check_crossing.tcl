@@ -425,11 +425,16 @@ foreach {cut x} $cuts {
       set fixed [expr {$fixed + $share * $by_macro}]
     }
   }
-  set ratio [expr {$free > 0 ? double($count) / $free : "inf"}]
-  set need [expr {$slope > 0 ? ($count + $fixed) / $slope : "inf"}]
+  set ratio inf
+  if {$free > 0} {
+    set ratio [format %.3f [expr {double($count) / $free}]]
+  }
+  set need inf
+  if {$slope > 0} {
+    set need [format %.1f [expr {($count + $fixed) / $slope}]]
+  }
   set line [format "cut %s x=%.3f nets %d tracks %s free %d ratio %s need_height_um %s" $cut [um $x] $count \
-    $per_layer $free [expr {$ratio eq "inf" ? $ratio : [format %.3f $ratio]}] \
-    [expr {$need eq "inf" ? $need : [format %.1f $need]}]]
+    $per_layer $free $ratio $need]
   say $line
   foreach detail $details {
     say "  $detail"
