@@ -17,4 +17,4 @@ if {[info exists ::env(CORRELATION_ENDS)]} {
   set given $::env(CORRELATION_ENDS)
 }
 file mkdir [file dirname $::env(CORRELATION_OUT)]
-write_ends $::env(CORRELATION_OUT) $side 10 $given
+write_ends $::env(CORRELATION_OUT) $side 10 $given $::env(CORRELATION_REFERENCE_SDC)

@@ -137,6 +137,11 @@ endef
 # The ten worst setup ends at SS and hold ends at FF of each level and mode,
 # timed by the router on the final database as the layout stages time them,
 # again with the view sessions' settings, and by OpenSTA on the views.
+# At an end whose worst setup path starts or ends at a budgeted port, each
+# session also reads the slack like for like: counted from the late arrival
+# at the hand-off constraints' reference pin, with no reconvergence credit
+# (scripts/correlation_ends.tcl). Port ends are held to the tolerance on
+# that reading.
 CORRELATION_DIR = $(VIEWS_LOAD_DIR)/correlation
 CORRELATION_SIGNOFF_DIR ?= $(BUILD)/signoff
 CORRELATION_SIDE_slow = max
@@ -158,12 +163,12 @@ correlation_sta = LOAD_DESIGN=$(1) LOAD_NETLIST=$(VIEWS_DIR)/$(1).v LOAD_SPEF=$(
 define correlation_rules
 $(CORRELATION_DIR)/$(1)_$(2)_$(3).router.txt: $(call content,flow/correlation.tcl flow/$(1)/correlation.tcl \
   scripts/correlation_ends.tcl tools/finish.mk constraints/$(1)_$(2).sdc $(BUILD)/$(1)/final/$(1).odb \
-  $(CORRELATION_INPUTS_$(1)))
+  $(VIEWS_DIR)/$(1)_$(2).sdc $(CORRELATION_INPUTS_$(1)))
 	$$(call run_finish,$(1),correlation,correlation,CORRELATION_CORNER=$(3) SDC=constraints/$(1)_$(2).sdc \
-	  CORRELATION_OUT=$$@,$(2)_$(3))
+	  CORRELATION_REFERENCE_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc CORRELATION_OUT=$$@,$(2)_$(3))
 $(CORRELATION_DIR)/$(1)_$(2)_$(3).views.txt: $(CORRELATION_DIR)/$(1)_$(2)_$(3).router.txt
 	$$(call run_finish,$(1),correlation,views,CORRELATION_CORNER=$(3) SDC=constraints/$(1)_$(2).sdc \
-	  CORRELATION_OUT=$$@ CORRELATION_ENDS=$$<,correlation_$(2)_$(3))
+	  CORRELATION_REFERENCE_SDC=$(VIEWS_DIR)/$(1)_$(2).sdc CORRELATION_OUT=$$@ CORRELATION_ENDS=$$<,correlation_$(2)_$(3))
 $(CORRELATION_DIR)/$(1)_$(2)_$(3).sta.txt: $(CORRELATION_DIR)/$(1)_$(2)_$(3).router.txt $(VIEWS_DIR)/MANIFEST.txt \
   scripts/correlation_sta.tcl scripts/correlation_ends.tcl $(CLOCK_GATE_LIBERTY)
 	$$(call correlation_sta,$(1),$(3),$(VIEWS_DIR)/$(1)_$(2).sdc,$$<,$$@)

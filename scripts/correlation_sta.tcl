@@ -16,4 +16,4 @@ read_spef $::env(LOAD_SPEF)
 read_sdc $::env(LOAD_SDC)
 
 source [file join [file dirname [info script]] correlation_ends.tcl]
-write_ends $::env(CORRELATION_OUT) $side 10 $::env(CORRELATION_ENDS)
+write_ends $::env(CORRELATION_OUT) $side 10 $::env(CORRELATION_ENDS) $::env(LOAD_SDC)
