@@ -129,7 +129,8 @@ OpenSTA reads +52.0 ps from the views. Every recorded figure agreed within the c
 of this run is in the views record (release 1.0.1 section). Its largest gaps, OpenSTA's slack less the router's as
 the layout stages time it, are +7.4 ps at a register end (``u_select.group_key_q[8]``, top functional setup, joint
 inputs in five cells), -0.9 ps on a hold end (``in_data[397]`` into ``u_ingress``, with the router's setting making no
-difference) and +24.9 ps at a port (``eg_data[441]`` of the bank, port budget reference). On release 1.0's layouts
+difference) and +24.9 ps at a port (``eg_data[441]`` of the bank, port budget reference; +0.1 ps when both timers count the
+budget from the late arrival at the hand-off reference pin, run record Port budgets in the views correlation). On release 1.0's layouts
 the first was +20.5 ps.
 
 To size the guard band at the view arcs, we wrote the top's SS and FF views a second time from this run's final

@@ -149,25 +149,28 @@ Two causes remain in the table, and each end is marked with its own:
   paths with three to six cells whose inputs are tied: up to 20.5 ps on release 1.0's layouts and up to 7.4 ps on
   release 1.0.1's (``u_select.group_key_q[6]`` to ``[8]``). All other ends of the table are within 1.0 ps.
 - Port budgets. On the bank's output ports OpenSTA reads 24.7 to 24.9 ps more slack than the router, whatever the
-  setting. Both count the budget from the same reference pin (``u_stage.g_entry[4].data[113]`` in the hand-off
-  constraints), but the router takes that pin's early clock arrival with the early derate and credits
-  reconvergence, where OpenSTA takes its late arrival (221.4 ps after the edge at SS) with no credit. On
-  ``eg_data[510]`` the check reads +51.2 ps in the router and +76.0 ps in OpenSTA from the same constraints. On
-  ``u_order.credits[2]``, whose worst path starts at ``cand_credit``, the same effect makes OpenSTA 1.6 ps
-  stricter. Sign-off times with OpenSTA, so its reading of the budgets is OpenSTA's. Port ends are listed with
-  their gap and are not held to the tolerance.
+  setting. The router counts the budget from the reference pin's early clock arrival with the early derate and
+  credits reconvergence, where OpenSTA takes its late arrival (221.4 ps after the edge at SS) with no credit; and
+  the router's session, which loads SS alone, names another reference pin (``u_order.cost[412]``) than the hand-off
+  constraints (``u_stage.g_entry[4].data[113]``). The pin choice alone is the -1.6 ps on ``u_order.credits[2]``,
+  whose worst path starts at ``cand_credit``. Sign-off times with OpenSTA, so its reading of the budgets is
+  OpenSTA's. Since the run record Port budgets in the views correlation, each session also reads these ends like
+  for like, from the late arrival at the hand-off reference pin with no credit, and the check holds them to the
+  1 ps tolerance on that reading: they agree within 0.2 ps.
 
 Sign-off's figures extract the layout again with its own rules, so they differ from both timers by a few ps. In
 the clean checkout run of release 1.0.1 sign-off read the top's functional setup as +54.8 ps and its shift setup
 as +294.9 ps, where OpenSTA read +52.0 ps and +303.5 ps on the views (+51.7, +268.7 and +282.5 ps on release 1.0's
-layouts). The project does not reproduce them. The table below was written by the check in the clean checkout run of
-commit ``e644505`` from that run's layouts, with sign-off's figures from the same run. Commit ``7999ff4`` holds the
-same table of release 1.0's layouts.
+layouts). The project does not reproduce them. The table below was written by the check from the layouts of the clean checkout run of
+commit ``e644505``, with sign-off's figures from the same run; its column Like for like was added by the check of
+the run record Port budgets in the views correlation, on a copy of that run's build, and every other figure is
+as that run's check wrote it. Commit ``7999ff4`` holds the same table of release 1.0's layouts.
 
 .. include:: excerpts/2026-12-21-correlation.rst
 
 ``make check-views-bad`` now also times the bank's functional setup by hand-off constraints whose setup uncertainty
-on ``clk`` is 20 ps instead of 25 ps, and the check stops on each register end that OpenSTA then reads 5 ps better.
+on ``clk`` is 20 ps instead of 25 ps, and the check stops on each register end, and on each budgeted port end
+like for like, that OpenSTA then reads 5 ps better.
 
 Not checked
 -----------
