@@ -414,12 +414,14 @@ more slack than the router or sign-off on the same end or level:
        (20.5 ps on the engine select's paths of release 1.0's layouts); hold: sign-off read the bank's worst hold
        at FF 0.5 ps below OpenSTA (the top's 1.8 ps below on release 1.0's layouts)
    * - Port budgets, timed by the block's constraints in another timer
-     - 25 ps
+     - 9 ps
      - 1 ps
-     - setup: OpenSTA counts a budget from the late clock arrival at its reference pin and the router from the
-       early one with reconvergence credit, 24.9 ps apart on the bank's outputs, and sign-off read the top's shift
-       setup from ``rst_n`` 8.6 ps below OpenSTA; hold: the one port end in the table (``in_data[397]``) read
-       0.9 ps less in OpenSTA than in the router and 0.2 ps less than in sign-off
+     - setup: sign-off read the top's shift setup from ``rst_n`` 8.6 ps below OpenSTA; where both timers count a
+       budget from the late arrival at its reference pin with no reconvergence credit, as OpenSTA reads the
+       hand-off constraints, the router and OpenSTA agree within 0.2 ps on every budgeted port end (0.1 ps the most
+       that OpenSTA read over the router; run record Port budgets in the views correlation, on the release 1.0.1
+       clean build of ``e644505``); hold: the one port end in the table (``in_data[397]``) read 0.9 ps less in
+       OpenSTA than in the router and 0.2 ps less than in sign-off
    * - Arcs of the timing views at the block's pins
      - 9 ps
      - 12 ps at SS, 6 ps at FF
@@ -427,8 +429,11 @@ more slack than the router or sign-off on the same end or level:
        from the same database with the router's layout setting (8.2, 11.6 and 5.7 ps; 7.3, 13.6 and 6.7 ps on
        release 1.0's); no delay table changed
 
-With these margins, a timer that reads tied inputs as switching together, or counts a budget from the reference
-pin's early arrival, will not find a miss that OpenSTA hides on the ends we compared. Sign-off and the views agree
+With these margins, a timer that reads tied inputs as switching together will not find a miss that OpenSTA hides
+on the ends we compared. A timer that counts a budget from the reference pin's early arrival with reconvergence
+credit, as the router does, reads the bank's output budgets up to 25 ps tighter than OpenSTA and sign-off (24.9 ps
+on ``eg_data[441]`` in the release 1.0.1 run): that is its way of counting the budget, not a miss that OpenSTA
+hides, and the port budget row above does not cover it. Sign-off and the views agree
 with OpenSTA's single-input reading, and the block passes sign-off without the margins.
 
 Known limits
