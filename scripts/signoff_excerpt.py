@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Write a short excerpt of a sign-off run: its check lines and the key items of its report.
-
-usage: signoff_excerpt.py LOG REPORT OUT --project ROOT --build BUILD
-
-Paths in the excerpt are written relative to the project: a path under the build folder BUILD (the build link
-of the project, or the folder it resolves to, such as /var/cache/...) reads build/..., and a path under the
-project root ROOT reads relative to it. Any absolute path that is left after that (one under /var/, /work/,
-/tmp/, /home/ or /root/) is an error, and so is a report or a line the writer cannot read: the writer then
-exits 1 with a message that names the line, and writes nothing.
-"""
+"""Write a short excerpt of a sign-off run: its check lines and the key items of its report."""
 import argparse
 import json
 import os
