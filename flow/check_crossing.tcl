@@ -3,23 +3,10 @@ set design capstan_dru
 source [file join $flow_dir $design settings.tcl]
 
 # BAND CROSSINGS
-# Counts the top's nets that cross vertical cut lines of the band between the
-# bank pairs, and sets each count against the horizontal tracks that are free
-# at that cut. The cuts are the middle of the die and the west and east edge
-# of each SRAM in the band. Banks, band, SRAMs and tracks are all found in the
-# database.
-#
-# A net crosses a cut when its pins lie on both sides of it. The banks
-# obstruct M1 to M6 over their whole area, so a net's horizontal run happens
-# in the band, and every pin counts with its x: the banks' pins face the
-# band, the north ports come down on M7 over the banks and the south ports
-# come up the channel. A pin on the cut itself is on neither side.
-#
-# The tracks are those of the database's track grids on the horizontal signal
-# layers, across the band's height at the cut, whose wire of the layer's
-# width fits in the band. A track is not free where a wire on it would come
-# closer than the layer's minimum spacing to an obstruction of a macro or of
-# the block, or to a supply wire or via pad on the layer, that spans the cut.
+# Every pin counts with its x, ports included: the banks obstruct M1 to M6,
+# so a net's horizontal run lies in the band. A pin on the cut is on neither
+# side. A track is not free where its wire would come within minimum spacing
+# of a macro obstruction or a supply shape that spans the cut.
 set bank_master dru_bank
 set stage [expr {[info exists ::env(CROSSING_STAGE)] && $::env(CROSSING_STAGE) ne "" ? $::env(CROSSING_STAGE) : "place"}]
 set edit [expr {[info exists ::env(CHECK_EDIT)] ? $::env(CHECK_EDIT) : ""}]
@@ -133,6 +120,14 @@ foreach inst $band_srams {
   say [format "sram %s %s %s x=%.3f to %.3f y=%.3f to %.3f" $name [$inst getName] [[$inst getMaster] getName] \
     [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
   lappend cuts ${name}_west [$box xMin] ${name}_east [$box xMax]
+}
+
+# Further cuts at the x positions (um) given in CROSSING_AT, to look for the
+# lightest crossing.
+if {[info exists ::env(CROSSING_AT)]} {
+  foreach x $::env(CROSSING_AT) {
+    lappend cuts at_$x [expr {round($x * [$block getDbUnitsPerMicron])}]
+  }
 }
 
 # HORIZONTAL SIGNAL LAYERS

@@ -63,10 +63,11 @@ dict for {name place} $bank_places {
 # BAND SRAMS
 # The two flow SRAMs face each other across the key compare in the west
 # third of the band, lo mirrored with its pins east, hi with its pins west.
-# The west tenth of the band stays free for the ingress registers and the
-# header store in front of them. The descriptor SRAM stands at the centre
-# with its pins towards the commit stage. All three are centred between the
-# bank pin edges, which keeps room for the bank pins on both sides.
+# The band's west end stays free for the ingress registers and the header
+# store in front of them. The descriptor SRAM's few nets have hundreds of ps
+# to spare, so it stands in the east third, where fewer nets cross the band
+# than anywhere between the flow SRAMs and the egress pins. All three are
+# centred between the bank pin edges.
 proc find_macro {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -91,7 +92,7 @@ set flow_width [expr {[$flow_master getWidth] / double($dbu)}]
 set flow_height [expr {[$flow_master getHeight] / double($dbu)}]
 set flow_y [expr {floor(($band_middle - $flow_height / 2) / $m4_pitch) * $m4_pitch}]
 set compare_gap 24.0
-set flow_lo_x [expr {floor(0.10 * $width / 0.054) * 0.054}]
+set flow_lo_x [expr {floor($flow_lo_fraction * $width / 0.054) * 0.054}]
 set flow_hi_x [expr {$flow_lo_x + $flow_width + $compare_gap}]
 place_macro -macro_name $flow_lo -location [list $flow_lo_x $flow_y] -orientation MY -exact
 place_macro -macro_name $flow_hi -location [list $flow_hi_x $flow_y] -orientation R0 -exact
@@ -99,7 +100,7 @@ place_macro -macro_name $flow_hi -location [list $flow_hi_x $flow_y] -orientatio
 set descriptor_master [[ord::get_db] findMaster fakeram7_256x32]
 set descriptor_height [expr {[$descriptor_master getHeight] / double($dbu)}]
 set descriptor_y [expr {floor(($band_middle - $descriptor_height / 2) / $m4_pitch) * $m4_pitch}]
-set descriptor_x [expr {floor($width / 2 / 0.054) * 0.054}]
+set descriptor_x [expr {floor($descriptor_fraction * $width / 0.054) * 0.054}]
 place_macro -macro_name $descriptor -location [list $descriptor_x $descriptor_y] -orientation R0 -exact
 
 foreach name [list $flow_lo $flow_hi $descriptor] {

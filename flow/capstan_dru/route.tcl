@@ -12,18 +12,39 @@ set_dont_use $placement_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-# More overflow than the few edges allowed stops the run here.
+# No gcell of the band may be over capacity. A few edges may be over it in
+# the top gcell row over the north banks, which has no horizontal layer: a
+# north pin's route that the global router shifts there by one gcell shows
+# as overflow, while the pin's own M7 track runs straight down.
 proc check_overflow {report} {
   global overflow_allowed
-  set overflow 0
+  set block [ord::get_db_block]
+  set band_top [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dru_bank"} {
+      set band_top [expr {min($band_top, [[$inst getBBox] yMin] / double([$block getDbUnitsPerMicron]))}]
+    }
+  }
+  set band 0
+  set north 0
   if {[file exists $report]} {
     set channel [open $report]
-    set overflow [regexp -all -line {^violation type:} [read $channel]]
+    set text [read $channel]
     close $channel
+    foreach {-> low} [regexp -all -inline {bbox = \([-0-9.]+, ([-0-9.]+)\)} $text] {
+      if {$low >= $band_top} {
+        incr north
+      } else {
+        incr band
+      }
+    }
+    if {$band + $north != [regexp -all -line {^violation type:} $text]} {
+      error "unparsed entries in $report"
+    }
   }
-  puts "Gcell edges over capacity: $overflow"
-  if {$overflow > $overflow_allowed} {
-    error "global routing left $overflow gcell edges over capacity, more than $overflow_allowed"
+  puts "Gcell edges over capacity: $band in the band and south, $north over the north banks"
+  if {$band > 0 || $north > $overflow_allowed} {
+    error "global routing left $band gcell edges over capacity below the north banks and $north over them"
   }
 }
 
@@ -48,6 +69,12 @@ estimate_parasitics -global_routing
 report_finish_timing route/repaired
 check_ready_to_route -20 -5
 write_db [report_file route $design.global.odb]
+
+# A trial of the floorplan may stop here, judged on global routes.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  puts "Stopped after global routing"
+  exit 0
+}
 
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -15,11 +15,17 @@ set macro_libs [list \
 # A multiple of 0.144 um puts the east banks' M3 and M5 pins on the top's
 # tracks; at 10.0 um the router found no access to 1,820 of them.
 set channel_width 10.08
-# About 2,400 nets cross the middle of the band, most of them the west banks'
-# egress beats and the crossbar's beats for them. Detailed routing did not
-# converge on a band of 80 um and did on one of 100 um.
-set band_min_height 99.9
-set band_utilization 0.55             ;# ceiling for the band's cells and SRAMs
+# The band is as tall as a square die allows unless its cells or its wires
+# need more. band_min_height holds the wires' need, from the nets that cross
+# the band's cut lines against their free horizontal tracks.
+set band_min_height 0.0
+# At 0.55 the band's cells and SRAMs asked for 79.4 to 79.9 um. 0.58 is about
+# 64% once routed and brings the band to the square die's 76.14 um.
+set band_utilization 0.58             ;# ceiling for the band's cells and SRAMs
+# The flow SRAMs stand east of the ingress header store, which needs about
+# 2,600 um2 at the band's west end in a 76 um band.
+set flow_lo_fraction 0.13             ;# of the die width, flow_lo's west edge
+set descriptor_fraction 0.875         ;# of the die width, the descriptor's west edge
 set macro_halo 2.0
 set bank_orientations {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX}
 set macro_orientations {R0 MX MY}
@@ -30,10 +36,8 @@ set south_pin_layers {M5 M7}
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-# Global routing may leave this many gcell edges over their capacity. The
-# top gcell row over the north banks has no horizontal layer, and a north
-# pin's route that the global router shifts there by one gcell shows as
-# overflow, while the pin's own M7 track runs straight down.
+# Global routing may leave this many gcell edges over capacity over the north
+# banks, and none in the band.
 set overflow_allowed 10
 
 # CLOCK TREE
