@@ -37,3 +37,13 @@ layout-paths: $(BUILD)/dru_bank/detail/dru_bank.odb $(BUILD)/capstan_dru/detail/
 	  > $(BUILD)/dru_bank/detail/failing_paths.log 2>&1
 	PATHS_LEVEL=capstan_dru $(call run_layout_script,capstan_dru,tools/layout_paths.tcl) \
 	  > $(BUILD)/capstan_dru/detail/failing_paths.log 2>&1
+
+# Routability of a placed stage of the top, judged by the router's own check
+# without timing: make routability ROUTABILITY_STAGE=cts
+ROUTABILITY_STAGE ?= cts
+.PHONY: routability
+routability: $(BUILD)/capstan_dru/$(ROUTABILITY_STAGE)/capstan_dru.odb
+	ROUTABILITY_STAGE=$(ROUTABILITY_STAGE) $(call run_layout_script,capstan_dru,tools/routability.tcl) \
+	  > $(BUILD)/capstan_dru/$(ROUTABILITY_STAGE)/routability.log 2>&1 \
+	  || { tail -5 $(BUILD)/capstan_dru/$(ROUTABILITY_STAGE)/routability.log; exit 1; }
+	@grep -h "GRT-904\|^Routability" $(BUILD)/capstan_dru/$(ROUTABILITY_STAGE)/routability.log
