@@ -85,7 +85,7 @@ What each comparison showed:
   The view script removed only the ``-library`` option of ``set_driving_cell`` and the SRAM derates that the writer
   repeats once for each corner's library. Derates (5% on cells and nets, 10% on the SRAMs), propagated clocks and the
   uncertainty agree. Both clock arrivals on the path and the reconvergence credit (45.66 ps) are equal.
-- Versions. The router is laypnr 0.25.0 (``a6fef608b6be``), OpenSTA is 3.1.0, and sign-off's timer is OpenROAD
+- Versions. The router is the version that ``tools/README.rst`` names, OpenSTA is 3.1.0, and sign-off's timer is OpenROAD
   26Q2.
 
 The writer's session had a second fault. The script that writes the constraints of each mode read the database and
