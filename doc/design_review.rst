@@ -8,7 +8,8 @@ another test is named.
 Rows R1 to R7 come from an independent review of the plan before design work, which read only the requirements and the
 plan. A second review of the plan, by reading alone, added cases C1 to C4. Rows D1 onwards were found while we wrote
 the specification and the RTL, and in the first layouts and runs. Rows S1 and S2 come from the review of the skewed
-flow table, which read only the requirements and the changed plan.
+flow table, which read only the requirements and the changed plan. Rows Q1 to Q4 come from the review of the square
+die of release 1.1, which read the requirements, the changed plan and the released floorplan, egress and crossbar.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,35 @@ flow table, which read only the requirements and the changed plan.
      - The specification and the interface specification define a key's set as its four candidate ways, so "a
        full set stalls ingress" keeps its meaning.
      - run ``skew_full`` (four holders that share only row A or only row B with the key)
+   * - Q1
+     - The floorplan takes the largest of the square die's height, the band's cells and SRAMs at
+       ``band_utilization`` 0.55, and ``band_min_height``. The cells alone then ask for 79.4 to 79.9 um and about
+       90,800 um2, over the 89,800 um2 goal, however low the floor is set.
+     - medium
+     - ``band_utilization`` is 0.58 (about 64% once routed) and the wire floor is gone, so the band is the square
+       die's 76.14 um.
+     - floorplan and placement of the top (band 76.14 um, density and timing at placement), layout target check;
+       run record Square die
+   * - Q2
+     - Release 1.0.1's clean route reports overflow 2 from north pin routes in the top gcell row over the north
+       banks. Read as zero overflow, the global route criterion would reject every height, 99.9 um included.
+     - low
+     - The route stage allows no overflow on the band's gcells and keeps an allowance over the north banks. Each
+       height is confirmed by detailed routing at zero violations.
+     - global route report of each tried height, split into band and north row; run record Square die
+   * - Q3
+     - A faulty arbiter grants bank 0 in cycle g and bank 2 in g + 1. Their beats meet at the west merge in g + 5,
+       and a merged valid bit would hide that two banks drive. The check that an idle bank holds ``eg_*`` low
+       would lose its input per bank.
+     - low
+     - Only ``eg_data`` and ``eg_last`` are merged per pair. The four ``eg_valid`` bits reach ``dru_egress``, and
+       each pair merge checks its two banks' idle outputs.
+     - egress assertions with the bad case of two grants one cycle apart, and the equivalence of the new top with
+       release 1.0.1's (run record Egress merge)
+   * - Q4
+     - With ``flow_lo`` at 0.10 of the width, the west end of a 76 um band leaves 1,998 um2 for the ingress header
+       store and input registers (4,231 flops, about 1,542 um2), and the rest spills next to ``flow_lo``.
+     - low
+     - The flow SRAMs move east, ``flow_lo`` to 0.13 of the width, which leaves about 2,649 um2 with ``flow_hi``
+       still west of the middle.
+     - placement density and the worst ingress and dispatch paths at placement; run record Square die

@@ -61,6 +61,12 @@ Main sizes
    * - Ingress header store
      - ``HDR_SLOTS`` = 4 headers of two beats
      - holds a header from its first beat until its second dispatch beat (at most 8 cycles at full rate)
+   * - Band of top logic
+     - 76.14 um
+     - the largest of three heights. A square die leaves 299.52 - 2 x 111.78 = 75.96 um, rounded up to two rows
+       (76.14 um). The band's cells after scan and its SRAMs (9,758 and 3,463 um2 in the first placement of release
+       1.1) fill it at ``band_utilization`` = 0.58 in 76.10 um, about 64% once routed. The wires need no more, since
+       every cut of the placed band has fewer crossing nets than free tracks (section Floorplan)
 
 Normal operation
 ----------------
@@ -700,14 +706,29 @@ north banks, and another the two south banks. Between the pairs runs a band of t
 east edge. ``u_bank0`` and ``u_bank1`` are placed R0 and ``u_bank2`` and ``u_bank3`` MX, so every bank's pin edge
 faces the band.
 
-The die is 299.52 by 323.46 um (aspect 1.08). Its width is two banks and the channel. Its height is two banks and a
-band of 99.9 um, which is set by the wires across the band's middle. About 2,400 nets cross it, most of them the
-west banks' egress beats and the crossbar's beats for them, and detailed routing did not converge on a band of
-80 um.
+The die is 299.52 by 299.70 um (89,766 um2, aspect 1.00). Its width is two banks and the channel. Its height is two
+banks and a band of 76.14 um, the smallest that a square die allows (section Main sizes). Release 1.0.1 had a band of
+99.9 um (96,882 um2), held there by the wires across its middle rather than by its cells. In its placement 2,019
+nets cross the middle, 1,022 of them the west banks' two 512-bit egress beats, and detailed routing did not converge
+on a band of 80 um.
+Release 1.1 brings the die back to square with three changes:
+
+- Each bank pair merges its egress beats beside its own pin edges (section Egress), so 512 egress data nets of the
+  west pair cross the band instead of 1,024. The merge's OR cells are held within the x span of the pair's
+  ``eg_*`` pins.
+- The descriptor SRAM leaves the middle of the band. Its few nets have hundreds of ps to spare, so it stands in the
+  east third, where fewer nets cross the band than anywhere between the flow SRAMs and the east pins.
+- The flow SRAMs move east (``flow_lo`` at 0.13 of the width), so that the west end of the band still holds the
+  ingress header store and its registers.
+
+With these the worst cut of the placed band is the east edge of ``flow_lo``, where 1,858 nets (430 of them the
+SRAM's own data pins) meet 2,310 free horizontal tracks on M2, M4 and M6. The crossing check (``make
+check-crossing``) counts them, and the run record Square die gives each cut before and after.
 
 - West third of the band: ingress, hash, the two flow SRAMs, commit stage, cost and engine select, dispatch.
-- Centre: return crossbar, descriptor SRAM, release arbiter.
-- East third: egress merge, egress buffer and the east port.
+- Centre: return crossbar, release arbiter.
+- East third: descriptor SRAM, egress buffer and the east port. Each pair's egress merge sits between that pair's
+  pin edges.
 - Dispatch pins on the north edge above ``u_bank0``, return pins above ``u_bank1``, on M7, crossing the north banks,
   which leave M7 free. Their first and last registers sit on the band's north side.
 - ``in_*`` on the west edge within the band and ``out_*`` on the east edge within the band, on M4 and M6. Ring, test,
