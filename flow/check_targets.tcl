@@ -122,6 +122,18 @@ if {$level eq "dru_bank"} {
   }
 }
 
+# DIE
+# Release 1.1 brings the top to a square die of at most 89,800 um2, under the
+# outline limit of 97,000 um2 set at RTL freeze.
+if {$level eq "capstan_dru"} {
+  set die_limit 89800.0
+  set die [$block getDieArea]
+  set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+  judge die [expr {$die_area > 0 && $die_area <= $die_limit}] \
+    [format "%.2f by %.2f um, %.0f um2, limit %.0f um2" [expr {[$die dx] / double($dbu)}] \
+      [expr {[$die dy] / double($dbu)}] $die_area $die_limit]
+}
+
 # CHANNELS
 # Banks side by side are parted by a plain channel, which may be 12 um wide
 # at most. The band of top logic between the bank pairs is reported only.
