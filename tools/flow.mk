@@ -76,3 +76,46 @@ eqcheck-bank: $$(BANK_FLOW_NETLIST) $(BANK_RTL) sim/fakeram7_64x256.v tools/eqch
 # Tool-neutral name for the rest of the build
 .PHONY: prove-bank
 prove-bank: eqcheck-bank
+
+# EQUIVALENCE WITH THE RELEASE
+# The top's synthesized netlist, and its RTL, are proved against the RTL of release 1.0.1, which is taken from
+# git. A case release_bad_MODULE.WHAT.sed edits a copy of rtl/MODULE.sv, which is synthesized and proved in the
+# same way, and both proofs must then find a difference.
+RELEASE_COMMIT ?= e644505
+EQ_RELEASE = $(BUILD)/f1/eqcheck-top-release
+RELEASE_BAD_CASES ?= $(wildcard tests/cases/release_bad_*.sed)
+EQ_RELEASE_INPUTS = $(RTL) sim/fakeram7_256x32.v sim/fakeram7_64x256.v tools/eqcheck/prove_release.sh \
+  tools/eqcheck/capstan_dru_release.yaml.in
+PROVE_RELEASE = LIB_DIR=$(LIB_DIR) EQ_BUDGET_S=$(EQ_BUDGET_S) $(PIN) tools/eqcheck/prove_release.sh
+
+.PHONY: eqcheck-top-release eqcheck-top-release-bad
+eqcheck-top-release: $(TOP_SYNTH) $(EQ_RELEASE_INPUTS)
+	rm -rf $(EQ_RELEASE)
+	mkdir -p $(EQ_RELEASE)/release
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(EQ_RELEASE)/release
+	$(PROVE_RELEASE) $(EQ_RELEASE)/release/rtl rtl $(TOP_SYNTH) $(EQ_RELEASE)
+
+# The synthesis script reads the top from rtl/ whatever the copy holds, so a case cannot edit capstan_dru.sv.
+eqcheck-top-release-bad: $(TOP_SYNTH) $(EQ_RELEASE_INPUTS)
+	@test -n "$(RELEASE_BAD_CASES)" || { echo "FAIL: no release_bad cases in tests/cases"; exit 1; }
+	rm -rf $(EQ_RELEASE)-bad
+	mkdir -p $(EQ_RELEASE)-bad/release
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(EQ_RELEASE)-bad/release
+	@for case in $(RELEASE_BAD_CASES); do \
+	  name=$$(basename $$case .sed); module=$$(echo $${name#release_bad_} | cut -d . -f 1); \
+	  copy=$(EQ_RELEASE)-bad/$$name; mkdir -p $$copy/rtl; cp rtl/*.sv $$copy/rtl/; \
+	  if [ "$$module" = capstan_dru ]; then echo "FAIL $$case edits the top"; exit 1; fi; \
+	  sed -f $$case rtl/$$module.sv > $$copy/rtl/$$module.sv; \
+	  if cmp -s rtl/$$module.sv $$copy/rtl/$$module.sv; then echo "FAIL $$case changes nothing"; exit 1; fi; \
+	  $(PIN) gatesyn tools/synth.tcl capstan_dru $$copy/synth $$copy/rtl > $$copy/synth.log 2>&1 \
+	    || { echo "FAIL $$case does not synthesize (see $$copy/synth.log)"; exit 1; }; \
+	  code=0; $(PROVE_RELEASE) $(EQ_RELEASE)-bad/release/rtl $$copy/rtl $$copy/synth/capstan_dru.v $$copy/proof \
+	    > $$copy/proof.log 2>&1 || code=$$?; \
+	  if [ $$code -ne 1 ]; then cat $$copy/proof.log; echo "FAIL $$case was not refused by both proofs"; exit 1; fi; \
+	  echo "$$case is refused as expected:"; grep "exit\|Verdict" $$copy/proof.log | cut -c1-200; \
+	done
+
+# Tool-neutral names for the rest of the build
+.PHONY: prove-top-release prove-top-release-bad
+prove-top-release: eqcheck-top-release
+prove-top-release-bad: eqcheck-top-release-bad
