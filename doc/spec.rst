@@ -235,8 +235,18 @@ that block.
 Egress
 ~~~~~~
 
-Each bank's egress register drives ``eg_*`` low when idle, so the top merges the four banks by AND-OR. Two top egress
-stages run along the band to the egress buffer at the east edge, whose head drives ``out_*``. Egress beat 0 is SRAM 0
+Each bank's egress register drives ``eg_*`` low when idle, so the top merges the banks by OR and needs no select. The
+merge is done in two steps. Beside each side's pair of banks, ``dru_egress_pair`` ORs ``eg_data`` and ``eg_last`` of
+the north and the south bank (``u_egress_west`` for banks 0 and 2, ``u_egress_east`` for banks 1 and 3), and
+``dru_egress`` ORs the two pair results at the east end. Only one 512-bit beat of each side then crosses the band.
+The merge adds no register, so the latency of section Release to egress is unchanged.
+
+The four ``eg_valid`` bits are not merged in the pairs and reach ``dru_egress`` one per bank. Its check that at most
+one bank drives a beat (``one_bank_drives``) therefore still sees two banks of one pair that drive in the same cycle,
+whose data the pair's OR would otherwise mix without a trace. Each pair checks that an idle bank holds its
+``eg_last`` and ``eg_data`` low (``idle_bank_low``, one for each bank).
+
+Two top egress stages run along the band to the egress buffer at the east edge, whose head drives ``out_*``. Egress beat 0 is SRAM 0
 in bits [255:0] and SRAM 1 in [511:256], and beat 1 is SRAM 2 and SRAM 3. ``out_valid`` comes from a register.
 ``out_ready`` can fall in any cycle, because every beat in flight has a reserved place in the buffer.
 
@@ -853,9 +863,16 @@ RTL freeze
 The RTL was frozen at commit ``403b3a5`` after the first full pass. From there an RTL change needs a reason from a
 sign-off report, a review or a failing test, given in its commit message.
 
-One change has been made since. The sustained workload missed the rate (5.36 cycles per header, 24 active flows)
-because five of its 64 flows shared one set of the single-index table (design review D4). The flow table became the
+Two changes have been made since. The first came when the sustained workload missed the rate (5.36 cycles per
+header, 24 active flows) because five of its 64 flows shared one set of the single-index table (design review D4). The flow table became the
 skewed four-way table of section Flow table capacity, in commits ``49e93e7`` and ``1459d6e``, after its own review
 (design review S1 and S2) and after the commit-pipeline model had been brought to it. Only the flow hash, the flow
 table, the commit stage's descriptor fields and the wiring between them changed. Both levels were laid out again from
 that RTL.
+
+The second comes with release 1.1, which shrinks the die. Release 1.0.1's band is 99.9 um tall because of the
+wires across its middle (section Floorplan). About 2,360 nets cross it (record First routes and sign-off, section
+Top), and 1,024 of them are the egress beats of the two west banks. Each side's pair of banks now merges its beats
+beside the pair (section Egress), so 512 egress nets of the west side cross the band instead of 1,024. The change is
+purely structural and adds no register. The top's synthesized netlist and its RTL were proved equivalent to release
+1.0.1's RTL by the equivalence tool, with the banks and SRAMs compared at their pins (``make prove-top-release``).
