@@ -779,7 +779,7 @@ level meets hold on its own.
      - out
      - 500 ps
      - 308 ps
-     - egress stage 1 in the east third, behind the AND-OR merge of the four banks
+     - egress stage 1 in the east third, behind the pair's OR beside the bank and the OR of the two pairs
    * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
      - in, out
      - 5 ns of ``ring_clk``
@@ -818,8 +818,8 @@ them. The figures below are at the slow corner with 5% derate.
   220 ps for skew between the two levels' clock trees and for repair. The bank registers these ports right behind
   its pins, using about 60 ps of its 478 ps.
 - Every other top register lies within 250 um of the pins. The longest run is from ``eg_data`` of ``u_bank0`` and
-  ``u_bank2`` to egress stage 1, about 170 ps with three repeaters on M5 and M6, plus about 50 ps for the AND-OR
-  merge and 30 ps for setup. That is about 250 ps of the top's 500 ps. The rest covers detours of 2,048 egress wires.
+  ``u_bank2`` to egress stage 1, about 170 ps with three repeaters on M5 and M6, plus about 50 ps for the merge (two
+  OR levels, one beside the pair and one at the east end) and 30 ps for setup. That is about 250 ps of the top's 500 ps. The rest covers detours of 2,048 egress wires.
 - Bank outputs come straight from registers. At the first placement the slowest (``eg_data``) take about 230 ps of
   the bank's 308 ps, because the egress pins sit up to 50 um from their registers.
 - Each ring node passes a word through one register, so the ring takes half a ``ring_clk`` period on each side.
