@@ -21,7 +21,7 @@ define sim_judge
   else echo "FAIL $(2) (exit $$code, see $(1))"; status=1; fi
 endef
 
-.PHONY: bench bench-bad bench-poppy release-latency
+.PHONY: bench bench-bad assert-bad bench-poppy release-latency
 
 $(SIM_OUT)/bench/Vcapstan_dru_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tools/sim.mk
 	@mkdir -p $(SIM_OUT)
@@ -60,6 +60,34 @@ bench-bad:
 	  if [ "$$code" -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "FAIL $$case passed run $$run"; exit 1; fi; \
 	  if ! grep -q '^ERROR edge' $$log; then echo "FAIL $$case was not caught by the bench (see $$log)"; exit 1; fi; \
 	  echo "$$case is refused by run $$run as expected:"; grep -m 3 '^ERROR edge' $$log; \
+	done
+
+# Each case assert_bad_RUN.MODULES.ASSERTION.sed edits a copy of rtl/MODULE.sv for each module of MODULES, which are
+# joined by '+'. Run RUN of the bench built on the copy must then fail on that RTL assertion. The run goes on past
+# the first failed assertion, because a fault can trip checks nearer its cause first.
+ASSERT_BAD_CASES ?= $(wildcard tests/cases/assert_bad_*.sed)
+
+assert-bad:
+	@test -n "$(ASSERT_BAD_CASES)" || { echo "FAIL: no assert_bad cases in tests/cases"; exit 1; }
+	@for case in $(ASSERT_BAD_CASES); do \
+	  name=$$(basename $$case .sed); run=$$(echo $${name#assert_bad_} | cut -d . -f 1); \
+	  modules=$$(echo $$name | cut -d . -f 2 | tr + ' '); assertion=$$(echo $$name | cut -d . -f 3); \
+	  copy=$(SIM_OUT)/$$name; rm -rf $$copy; mkdir -p $$copy/rtl; cp rtl/*.sv $$copy/rtl/; \
+	  for module in $$modules; do \
+	    sed -f $$case rtl/$$module.sv > $$copy/rtl/$$module.sv; \
+	    if cmp -s rtl/$$module.sv $$copy/rtl/$$module.sv; then echo "FAIL $$case changes nothing in $$module"; exit 1; fi; \
+	  done; \
+	  files="$$copy/rtl/dru_pkg.sv $$(ls $$copy/rtl/*.sv | grep -v /dru_pkg.sv)"; \
+	  verilator $(VERILATOR_FLAGS) --top-module capstan_dru_tb -Mdir $$copy/bench $$files $(SIM_MODELS) \
+	    $(SIM_BENCH) > $$copy/build.log 2>&1 || { echo "FAIL $$case does not build (see $$copy/build.log)"; exit 1; }; \
+	  log=$$copy/$$run.log; code=0; \
+	  $$copy/bench/Vcapstan_dru_tb +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_CLOCK_NS) \
+	    +verilator+error+limit+1000000 > $$log 2>&1 || code=$$?; \
+	  if ! grep -q "Assertion failed in .*\.$$assertion:" $$log; then \
+	    echo "FAIL $$case: $$assertion did not fail in run $$run (exit $$code, see $$log)"; exit 1; fi; \
+	  echo "$$case fails $$assertion in run $$run as expected:"; \
+	  grep -m 1 "Assertion failed in .*\.$$assertion:" $$log; \
+	  echo "first failed assertion of the run:"; grep -m 1 'Assertion failed' $$log; \
 	done
 
 $(SIM_OUT)/bench.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tools/sim.mk
