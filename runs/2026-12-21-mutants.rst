@@ -137,6 +137,9 @@ and 27 stays the only survivor::
      - 19 caught, 1 survivor (90)
      - 20 caught
 
+The draw follows the RTL, so numbers move when a module is added. In the run of record Egress pair merge the same
+``is_tail[116]`` edit is survivor 28, and it is still the only one.
+
 Not checked
 -----------
 

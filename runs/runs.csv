@@ -42,3 +42,4 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-21,release-1.0.1-clean-top-route,capstan_dru,routing,50.9,0.0,9.1,2,0,11077.1,61040,
 2026-12-21,release-1.0.1-clean-signoff,dru_bank,sign-off,51.6,0.0,8.3,0,0,2606.6,13282,
 2026-12-21,release-1.0.1-clean-signoff,capstan_dru,sign-off,54.8,0.0,8.0,2,0,11081.1,61040,
+2026-12-21,egress-merge-synthesis,capstan_dru,synthesis,-119.7,-31922.5,,,,46494.3,47824,47720
