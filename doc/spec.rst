@@ -241,8 +241,18 @@ that block.
 Egress
 ~~~~~~
 
-Each bank's egress register drives ``eg_*`` low when idle, so the top merges the four banks by AND-OR. Two top egress
-stages run along the band to the egress buffer at the east edge, whose head drives ``out_*``. Egress beat 0 is SRAM 0
+Each bank's egress register drives ``eg_*`` low when idle, so the top merges the banks by OR and needs no select. The
+merge is done in two steps. Beside each side's pair of banks, ``dru_egress_pair`` ORs ``eg_data`` and ``eg_last`` of
+the north and the south bank (``u_egress_west`` for banks 0 and 2, ``u_egress_east`` for banks 1 and 3), and
+``dru_egress`` ORs the two pair results at the east end. Only one 512-bit beat of each side then crosses the band.
+The merge adds no register, so the latency of section Release to egress is unchanged.
+
+The four ``eg_valid`` bits are not merged in the pairs and reach ``dru_egress`` one per bank. Its check that at most
+one bank drives a beat (``one_bank_drives``) therefore still sees two banks of one pair that drive in the same cycle,
+whose data the pair's OR would otherwise mix without a trace. Each pair checks that an idle bank holds its
+``eg_last`` and ``eg_data`` low (``idle_bank_low``, one for each bank).
+
+Two top egress stages run along the band to the egress buffer at the east edge, whose head drives ``out_*``. Egress beat 0 is SRAM 0
 in bits [255:0] and SRAM 1 in [511:256], and beat 1 is SRAM 2 and SRAM 3. ``out_valid`` comes from a register.
 ``out_ready`` can fall in any cycle, because every beat in flight has a reserved place in the buffer.
 
@@ -790,7 +800,7 @@ level meets hold on its own.
      - out
      - 500 ps
      - 308 ps
-     - egress stage 1 in the east third, behind the AND-OR merge of the four banks
+     - egress stage 1 in the east third, behind the pair's OR beside the bank and the OR of the two pairs
    * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
      - in, out
      - 5 ns of ``ring_clk``
@@ -829,8 +839,8 @@ them. The figures below are at the slow corner with 5% derate.
   220 ps for skew between the two levels' clock trees and for repair. The bank registers these ports right behind
   its pins, using about 60 ps of its 478 ps.
 - Every other top register lies within 250 um of the pins. The longest run is from ``eg_data`` of ``u_bank0`` and
-  ``u_bank2`` to egress stage 1, about 170 ps with three repeaters on M5 and M6, plus about 50 ps for the AND-OR
-  merge and 30 ps for setup. That is about 250 ps of the top's 500 ps. The rest covers detours of 2,048 egress wires.
+  ``u_bank2`` to egress stage 1, about 170 ps with three repeaters on M5 and M6, plus about 50 ps for the merge (two
+  OR levels, one beside the pair and one at the east end) and 30 ps for setup. That is about 250 ps of the top's 500 ps. The rest covers detours of 2,048 egress wires.
 - Bank outputs come straight from registers. At the first placement the slowest (``eg_data``) take about 230 ps of
   the bank's 308 ps, because the egress pins sit up to 50 um from their registers.
 - Each ring node passes a word through one register, so the ring takes half a ``ring_clk`` period on each side.
@@ -874,9 +884,16 @@ RTL freeze
 The RTL was frozen at commit ``403b3a5`` after the first full pass. From there an RTL change needs a reason from a
 sign-off report, a review or a failing test, given in its commit message.
 
-One change has been made since. The sustained workload missed the rate (5.36 cycles per header, 24 active flows)
-because five of its 64 flows shared one set of the single-index table (design review D4). The flow table became the
+Two changes have been made since. The first came when the sustained workload missed the rate (5.36 cycles per
+header, 24 active flows) because five of its 64 flows shared one set of the single-index table (design review D4). The flow table became the
 skewed four-way table of section Flow table capacity, in commits ``49e93e7`` and ``1459d6e``, after its own review
 (design review S1 and S2) and after the commit-pipeline model had been brought to it. Only the flow hash, the flow
 table, the commit stage's descriptor fields and the wiring between them changed. Both levels were laid out again from
 that RTL.
+
+The second comes with release 1.1, which shrinks the die. Release 1.0.1's band is 99.9 um tall because of the
+wires across its middle (section Floorplan). About 2,360 nets cross it (record First routes and sign-off, section
+Top), and 1,024 of them are the egress beats of the two west banks. Each side's pair of banks now merges its beats
+beside the pair (section Egress), so 512 egress nets of the west side cross the band instead of 1,024. The change is
+purely structural and adds no register. The top's synthesized netlist and its RTL were proved equivalent to release
+1.0.1's RTL by the equivalence tool, with the banks and SRAMs compared at their pins (``make prove-top-release``).
