@@ -83,8 +83,9 @@ def main():
         for bterm in net.getBTerms():
             boxes = [box(item.getTechLayer().getName(), item) for bpin in bterm.getBPins() for item in bpin.getBoxes()]
             terminals.append(("parent port " + bterm.getName(), boxes))
-        if len(terminals) != 2:
-            faults.append(f"net {net.getName()} has {len(terminals)} terminals, not 2")
+        expected = 3 if net.getName().startswith("access_over_") else 2
+        if len(terminals) != expected:
+            faults.append(f"net {net.getName()} has {len(terminals)} terminals, not {expected}")
             continue
 
         everything = nodes + [boxes for name, boxes in terminals]
@@ -120,7 +121,7 @@ def main():
         rows.append((net.getName(), pin_layer, " ".join(layers), "yes" if from_above else "no",
                      len(open_terminals)))
 
-    # The routes from the side ports may also go round the top, but with
+    # The routes between the side ports may also go round the top, but with
     # M8 and M9 free over it some of them must cross.
     if overhead and not crossing:
         faults.append(f"none of the {overhead} routes from the side ports crosses the top on M8 or M9")

@@ -260,17 +260,21 @@ foreach name [dict keys $sample] {
   set y1 [expr {$y1 + $margin}]
   set y2 [expr {$y2 + $margin}]
   if {$family eq "overhead"} {
-    # Each port takes the middle of one gap on an M8 track, with the gaps
-    # spread over the height of the top, on the side nearer its pin.
+    # Each net takes the middle of one gap on an M8 track, with the gaps
+    # spread over the height of the top, and has a port on the west and on
+    # the east edge there. On a near-square top a route from one side port
+    # to a north pin went round the top through the margin as readily as
+    # over it, so the second port makes the way over the top the short one.
     set gap [lindex $gaps [expr {int(($overhead_index + 0.5) * [llength $gaps] / double($overhead_count))}]]
     incr overhead_index
     set center [expr {116 + 80 * round(($gap + $margin - 116) / 80.0)}]
     set port_layer [$tech findLayer M8]
-    if {$x1 < $die_width / 2} {
-      set box [list 0 [expr {$center - 20}] 80 [expr {$center + 20}]]
-    } else {
-      set box [list [expr {$die_width - 80}] [expr {$center - 20}] $die_width [expr {$center + 20}]]
-    }
+    set box [list 0 [expr {$center - 20}] 80 [expr {$center + 20}]]
+    set far_bterm [odb::dbBTerm_create $net ${name}_east]
+    $far_bterm setIoType INOUT
+    set far_bpin [odb::dbBPin_create $far_bterm]
+    odb::dbBox_create $far_bpin $port_layer [expr {$die_width - 80}] [expr {$center - 20}] $die_width [expr {$center + 20}]
+    $far_bpin setPlacementStatus FIRM
     set edge overhead
   }
   switch $edge {
