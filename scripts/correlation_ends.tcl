@@ -199,6 +199,33 @@ proc write_ends {path side count given reference_sdc} {
   }
   set worst [lrange [lsort -real -stride 2 -index 1 $slacks] 0 [expr {2 * $count - 1}]]
 
+  # Where port paths fill the worst ends, the next ends whose worst path starts at a register join them, so that
+  # paths between registers are compared too. A path group may hold an end whose worst path lies in another
+  # group, and the ends' own slack is read only after the paths are released, since reading it while they are
+  # held crashed OpenSTA.
+  set candidates {}
+  foreach timing_path [find_timing_paths -path_delay $side -group_path_count [expr {40 * $count}] \
+      -endpoint_path_count 1] {
+    set start [get_full_name [get_property $timing_path startpoint]]
+    if {[llength [get_ports -quiet $start]] == 0} {
+      lappend candidates [get_full_name [get_property $timing_path endpoint]] [get_property $timing_path slack]
+    }
+  }
+  set registers {}
+  foreach {name path_slack} [lsort -real -stride 2 -index 1 $candidates] {
+    if {[dict exists $worst $name] || [dict exists $registers $name]} {
+      continue
+    }
+    set slack [get_property [end_object $name] slack_$side]
+    if {abs($path_slack - $slack) < 0.005} {
+      dict set registers $name $slack
+    }
+    if {[dict size $registers] >= $count} {
+      break
+    }
+  }
+  set worst [concat $worst $registers]
+
   set lines {}
   foreach {name slack} $worst {
     lappend lines [format "own\t%s\t%.2f\t%d\t%s\t%.2f\t%s" $name $slack {*}[path_facts $name $side] \
