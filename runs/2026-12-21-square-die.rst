@@ -131,3 +131,71 @@ The route stage now splits the global router's overflow report into the band (wi
 over the north banks, allows none in the band, and keeps the allowance of 10 edges over the north banks (design
 review Q2). Release 1.0.1's route had 2 edges over the north banks and none in the band. Trial B had 1 over the
 north banks.
+
+Before and after
+----------------
+
+Release 1.0.1's figures are those of its clean checkout run of ``e644505``. Release 1.1's are those of ``make
+signoff`` on trial B's layouts in our build, which the clean checkout run of the release commit repeated (run record
+Release 1.1). Band utilization is the top's standard cell area at sign-off and the band's SRAMs over the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+   * - Die
+     - 299.52 by 323.46 um, 96,883 um2
+     - 299.52 by 299.70 um, 89,766 um2
+   * - Band height
+     - 99.90 um
+     - 76.14 um
+   * - Band utilization, placement estimate and routed
+     - 0.44 and 48.6%
+     - 0.58 and 63.5%
+   * - Nets across the middle and the worst flow SRAM edge (placed)
+     - 2,019 and 2,061
+     - 1,662 and 1,858
+   * - Top cells, synthesis and routed
+     - 47,044 and 61,131
+     - 47,817 and 60,912
+   * - Top wirelength at sign-off
+     - 1,107,000 um
+     - 1,001,200 um
+   * - Top setup and hold (SS, FF)
+     - +54.8 ps and +8.0 ps
+     - +33.6 ps and +2.8 ps
+   * - Top shift setup (SS)
+     - +294.9 ps
+     - +298.0 ps
+   * - Bank setup and hold (SS, FF)
+     - +51.6 ps and +8.3 ps
+     - +51.6 ps and +8.3 ps
+   * - Flat timing, func, setup and hold at SS, at FF
+     - +54.3 and +19.1 ps, +172.6 and +8.3 ps
+     - +33.0 and +9.5 ps, +170.0 and +3.1 ps
+   * - Static IR drop at the top, VDD and VSS
+     - 1.48% and 1.55%
+     - 1.59% and 1.49%
+   * - Power at TT on the workload (four banks included)
+     - 198.5 mW
+     - 197.0 mW
+   * - ``clk`` insertion and skew at the top's registers
+     - 394.6 ps and 17.6 ps
+     - 390.3 ps and 18.9 ps
+   * - SLVT share at the top
+     - 6.5%
+     - 5.5%
+
+The top lost 21 ps of setup. Its worst path at sign-off runs from ``u_cost.hdr_length[7]`` to ``u_cost.rd_upper[11]``
+(cost prediction), and the worst fast hold end is ``in_data[371]`` into the ingress header store, whose registers
+now sit closer to their pins. Both pass, the hold end by less than release 1.0.1's 8.0 ps. The bank's
+figures are those of release 1.0.1 to the last digit, since its layout was not redone.
+
+Not checked
+-----------
+
+- The 99.9 um trial and trial A were not taken past routing, and no other height between 76.14 and 99.9 um was
+  tried, since the first height that the crossing allowed routed clean.
+- The crossing check counts placed pins, not routed wires, and gives no track credit to the channels between banks.

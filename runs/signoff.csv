@@ -9,19 +9,19 @@ capstan_dru,bench_most_flows_in_one_row,5
 capstan_dru,bench_out_cycles_per_header,2
 capstan_dru,bench_workload_from_ns,2738
 capstan_dru,bench_workload_to_ns,12734
-capstan_dru,cell_area_um2,11081.1
-capstan_dru,core_area_um2,29875.3
-capstan_dru,die_area_um2,96882.7
+capstan_dru,cell_area_um2,11014.5
+capstan_dru,core_area_um2,22769.8
+capstan_dru,die_area_um2,89766.1
 capstan_dru,excepted_endpoints,732
 capstan_dru,exceptions,12
-capstan_dru,hold_slack_ns,0.008031
+capstan_dru,hold_slack_ns,0.002779
 capstan_dru,max_delays_ns,0.833
 capstan_dru,period_ns,0.833
-capstan_dru,power_mw,198.51
-capstan_dru,setup_slack_ns,0.054772
-capstan_dru,synth_cells,47044
+capstan_dru,power_mw,196.975
+capstan_dru,setup_slack_ns,0.033559
+capstan_dru,synth_cells,47817
 capstan_dru,timed_endpoints,79858
-capstan_dru,wire_length_um,1.107e+06
+capstan_dru,wire_length_um,1.0012e+06
 dru_bank,bench_active_flows,64
 dru_bank,bench_cycles,17093
 dru_bank,bench_full_set_wait_cycles,0
