@@ -158,8 +158,10 @@ die of release 1.1, which read the requirements, the changed plan and the releas
        beats and the crossbar's beats for them), and detailed routing did not converge. The east banks' pins sat off
        the top's tracks with a 10 um channel.
      - high
-     - The band is at least 99.9 um tall (die about 300 by 323 um, aspect 1.08) and the channel 10.08 um.
-     - top routing run
+     - The band is at least 99.9 um tall (die about 300 by 323 um, aspect 1.08) and the channel 10.08 um. Release
+       1.1 merges each bank pair's egress beats beside the pair and moves the top's SRAMs, and its band of 76.14 um
+       routes (rows Q1 to Q4).
+     - top routing run; run record Square die
    * - D10
      - In the first routes the top grows from about 47,000 cells at synthesis to about 72,500 after the clock tree,
        mostly hold cells on scan paths whose neighbours hang on different branches of a nine-level tree.

@@ -831,8 +831,10 @@ budget names as its reference the bank register whose clock arrives nearest the 
      - ``u_ring.status_copy[9]``
      - views run
 
-The floorplan is 299.52 by 323.46 um, with 144.72 by 111.78 um banks in the corners and a band of 99.9 um between
-them. The figures below are at the slow corner with 5% derate.
+The floorplan is 299.52 by 299.70 um, with 144.72 by 111.78 um banks in the corners and a band of 76.14 um between
+them. The budgets were derived on release 1.0.1's band of 99.9 um, and the flat timing of release 1.1's layouts
+still fits them where the budgets files are widened (integration notes, section Views). The figures below are at
+the slow corner with 5% derate.
 
 - The top registers return beats (r + 1), commands (c + 1) and its reset stage beside each bank. Such a register
   reaches the pin in about 110 ps: 65 ps clock to output, one buffer of 35 ps and 40 um of wire. The 330 ps leave
@@ -840,7 +842,7 @@ them. The figures below are at the slow corner with 5% derate.
   its pins, using about 60 ps of its 478 ps.
 - Every other top register lies within 250 um of the pins. The longest run is from ``eg_data`` of ``u_bank0`` and
   ``u_bank2`` to egress stage 1, about 170 ps with three repeaters on M5 and M6, plus about 50 ps for the merge (two
-  OR levels, one beside the pair and one at the east end) and 30 ps for setup. That is about 250 ps of the top's 500 ps. The rest covers detours of 2,048 egress wires.
+  OR levels, one beside the pair and one at the east end) and 30 ps for setup. That is about 250 ps of the top's 500 ps. The rest covers detours of the 1,024 merged egress wires.
 - Bank outputs come straight from registers. At the first placement the slowest (``eg_data``) take about 230 ps of
   the bank's 308 ps, because the egress pins sit up to 50 um from their registers.
 - Each ring node passes a word through one register, so the ring takes half a ``ring_clk`` period on each side.
