@@ -1,12 +1,12 @@
 Port budgets in the views correlation: like for like at the reference pin
 =========================================================================
 
-The release 1.0.1 review found that ``make check-views`` listed the bank's output ports with a gap of 24.7 to
+In release 1.0.1 ``make check-views`` listed the bank's output ports with a gap of 24.7 to
 24.9 ps (OpenSTA over the router) and did not hold them to the tolerance (run record Hand-off views: correlation
 with the final databases). This run finds what makes the gap, changes the check to compare both timers on the same
 arrival at the reference pin, and gives the guard band that the remaining gap supports. Everything was timed on the
-layouts and views of the release 1.0.1 clean checkout run (commit ``e644505``, ``/var/cache/capstan-clean3``),
-copied to a build folder of its own; no layout, view or constraint was written again.
+layouts and views of the release 1.0.1 clean checkout run (commit ``e644505``), copied to a build folder of its
+own; no layout, view or constraint was written again.
 
 Cause
 -----
