@@ -2,23 +2,24 @@ Capstan-DRU integration notes
 =============================
 
 Capstan-DRU (``capstan_dru``) is the dispatch and reorder unit of one engine cluster, a hard block of 299.52 by
-323.46 um in ASAP7 with a core clock of 833 ps. The chip places eight of them, one for each 400GbE port, and these
+299.70 um in ASAP7 with a core clock of 833 ps. The chip places eight of them, one for each 400GbE port, and these
 notes are written for the chip team. Ports, registers and the protocol on each edge are given in the interface
 specification, and the pipeline, clocking and reset in the specification.
 
-These notes describe release 1.0.1. Its figures come from the clean checkout run of commit ``e644505`` (run record
-Release 1.0.1), in which ``make signoff`` gave SIGNOFF PASS at both levels and ``make views`` and
-``make check-views`` wrote and checked the views, unless a figure names another run. Release 1.0.1 keeps the RTL,
-the floorplan, the pins, the power grid and the bank's layout of release 1.0. The top reads the bank's timing views,
-which changed when the view sessions began to time each input of a gate alone, so its cells were placed and routed
-again. The hand-off gained a correlation of the timers (section Timing from the views), budgets files widened to
-flat timing, and a check of pin access from outside.
+These notes describe release 1.1. Its figures come from the clean checkout run of the release (run record Release
+1.1), in which ``make signoff`` gave SIGNOFF PASS at both levels and ``make views`` and ``make check-views`` wrote and
+checked the views, unless a figure names another run. Release 1.1 brings the outline to a square die of 89,766 um2,
+7.3% less than release 1.0.1's 299.52 by 323.46 um. Its band of top logic is 76.14 um tall instead of 99.9 um, each
+bank pair merges its egress beats beside the pair, and the top's SRAMs stand in new places (run record Square
+die). The pins keep their edges, layers and order. The west and east pins are spread over the shorter band, and
+the north pins keep their places along the edge. The bank is release 1.0.1's, with the same layout, abstract, timing
+views and pins. Its budgets files follow the new top (section Views).
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 299.52 by 323.46 um with its origin at the lower left corner. Four reorder banks
-fill the corners, and a band of top logic 99.9 um high runs between them from the west edge to the east edge.
+The outline is a rectangle of 299.52 by 299.70 um with its origin at the lower left corner. Four reorder banks
+fill the corners, and a band of top logic 76.14 um high runs between them from the west edge to the east edge.
 Every signal pin lies on the outline, and all pins of one interface share one edge.
 
 .. list-table::
@@ -38,7 +39,7 @@ Every signal pin lies on the outline, and all pins of one interface share one ed
      - egress (``out_*``), within the band
      - M4, M6
      - 515
-     - 123.7 to 186.3 um
+     - 112.9 to 176.3 um
    * - south
      - ``clk``, ``ring_clk``, resets, ring, test controls and scan ports, at the south channel
      - M5, M7
@@ -48,10 +49,10 @@ Every signal pin lies on the outline, and all pins of one interface share one ed
      - ingress (``in_*``), within the band
      - M4, M6
      - 633
-     - 143.9 to 210.6 um
+     - 117.8 to 186.9 um
 
-Pin counts, spans and strap positions are from the views run of release 1.0. Release 1.0.1 wrote the same pin
-order files and the same grid. The pin order of each level is in
+Pin counts, spans and strap positions are from the views of release 1.1. The north and south pins and the M9
+straps are where release 1.0.1 had them. The pin order of each level is in
 ``doc/pins_capstan_dru.txt`` and ``doc/pins_dru_bank.txt``. They list every pin by edge, in order along the edge, with
 its layer, its direction and the offset of its centre in um from the west end (north and south edges) or the south end
 (east and west edges). Both files are written from the final DEF by ``make views`` and must not be edited. Offsets are
@@ -90,7 +91,7 @@ ends in straps on M8 and M9, which carry power only and are the block's supply p
      - horizontal
      - 1.6 um
      - 10.8 um
-     - 30, 30
+     - 28, 27
      - ``VSS`` at y = 4.27 um, ``VDD`` at y = 7.47 um
 
 The package bumps of the cluster land on the M9 straps. We have no bump map, so sign-off fed the top at every M9
@@ -110,16 +111,17 @@ some points of a strap, the drop along M9 between them comes out of what the top
      - Run
    * - top, fed at every M9 strap
      - 2%
-     - ``VDD`` 1.484%, ``VSS`` 1.546%
-     - top sign-off of the release 1.0.1 run
+     - ``VDD`` 1.590%, ``VSS`` 1.489%
+     - top sign-off of the release 1.1 run
    * - bank, fed at every M6 strap
      - 1%
      - ``VDD`` 0.464%, ``VSS`` 0.438%
-     - bank sign-off of the release 1.0.1 run
+     - bank sign-off of the release 1.1 run
 
-The drop along M9 between bumps was not measured. At these figures it must stay within 0.45% on ``VSS``. The block drew 198.5 mW at TT on the sustained workload (top sign-off of the release 1.0.1 run). One bank drew
-33.8 mW at TT on its own workload, 25.7 mW of it in the SRAMs (bank sign-off of the clean checkout of ``fc749cd``,
-whose bank layout release 1.0.1 keeps, and 33.8 mW again in the release 1.0.1 run).
+The drop along M9 between bumps was not measured. At these figures it must stay within 0.41% on ``VDD``. The block
+drew 197.0 mW at TT on the sustained workload (top sign-off of the release 1.1 run). One bank drew 33.8 mW at TT on
+its own workload, 25.7 mW of it in the SRAMs (bank sign-off of the clean checkout of ``fc749cd``, whose bank layout
+releases 1.0.1 and 1.1 keep, and 33.8 mW again in the release 1.1 run).
 
 Clocks
 ------
@@ -138,35 +140,36 @@ hung on the top's tree as sinks with their own insertion delay.
      - Earliest and latest clock pin, banks' registers and SRAMs included
    * - ``clk``
      - SS
-     - 385.0 ps
+     - 380.3 ps
      - 261.3 to 448.4 ps
    * - ``clk``
      - TT
-     - 280.8 ps
+     - 281.6 ps
      - 196.0 to 333.8 ps
    * - ``clk``
      - FF
-     - 223.2 ps
+     - 227.0 ps
      - 159.9 to 275.1 ps
    * - ``ring_clk``
      - SS
-     - 251.1 ps
+     - 266.2 ps
      - 223.3 to 271.2 ps
    * - ``ring_clk``
      - TT
-     - 187.6 ps
+     - 201.7 ps
      - 164.8 to 202.4 ps
    * - ``ring_clk``
      - FF
-     - 152.6 ps
+     - 166.3 ps
      - 132.1 to 164.4 ps
 
-The mean arrivals are those that the release 1.0.1 constraints state in their header. The ranges are for the
-rising edge and come from the views run of release 1.0. They were not measured again on release 1.0.1's layout,
-whose mean ``clk`` arrival is 18.6 ps earlier at SS. At every corner the earliest ``clk`` pin is the clock pin of flow-table SRAM A
-(``u_flow_table.u_flow_lo``). The latest is the descriptor SRAM's clock pin at SS and an ingress register at TT and
-FF. For ``ring_clk`` the earliest pin is a bank's clock pin, with the bank's own insertion added, and the latest a
-configuration register of the ring node. The timing views carry the insertion as ``min_clock_tree_path`` and
+The mean arrivals are those that the release 1.1 constraints state in their header. The ranges are for the
+rising edge and come from the views run of release 1.0. They were not measured again on the layouts of release
+1.0.1 or 1.1, whose tree differs (release 1.1's mean ``ring_clk`` arrival at FF lies above release 1.0's latest
+pin), so they are indications only. In release 1.0, at every corner the earliest ``clk`` pin was the clock pin of
+flow-table SRAM A (``u_flow_table.u_flow_lo``), and the latest the descriptor SRAM's clock pin at SS and an ingress
+register at TT and FF. For ``ring_clk`` the earliest pin was a bank's clock pin, with the bank's own insertion
+added, and the latest a configuration register of the ring node. The timing views carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on both clock pins, so that the chip's tree builder can balance the block against its
 own registers.
 
@@ -176,7 +179,9 @@ budget of 330 ps must be stable 330 ps after the clock edge reaches the block's 
 edges, 460 ps on the north edge, half a ``ring_clk`` period (5 ns) on the ring, and 10% of the clock on the scan
 ports. They are given port by port in the interface specification (section Top level ports). The hand-off
 constraints name, for each clock, the register clock pin nearest the mean arrival at all three corners as the
-reference of every budget.
+reference of every budget. A timer then counts the budget from that pin's own arrival, which OpenSTA and sign-off
+take late on a setup check. That arrival need not equal the mean (the bank's reference pin at SS: 221.4 ps late, against
+a mean arrival of 203.5 ps, run record Port budgets in the views correlation).
 
 Resets
 ------
@@ -233,7 +238,7 @@ reset synchronizers inactive, and ``scan_en`` selects every flop's scan input an
      - 48
 
 The 45 chains hold 36,445 scan flops (18,481 in the top and 4,491 in each bank). The counts are from the chain
-reports of the release 1.0.1 run, whose chains are ordered by clock leaf. No chain inverts from end to end. The scan
+reports of the release 1.1 run, whose chains are ordered by clock leaf. No chain inverts from end to end. The scan
 shift simulation traced and shifted every chain in that run. Every scan port is on the south edge, with no register between the
 port and its chain, so the chip's test logic should sit near the south channel.
 
@@ -262,10 +267,11 @@ the block was analysed.
 ``make check-access`` places the abstract in a parent outline 25.92 um larger on every side and routes, with
 OpenROAD, from the parent's edges to 71 pins chosen from every edge and pin layer (the pins nearest the corners and
 the ends of each row among them, and north pins under the M9 straps) and from parent straps to every M8 and M9 supply
-strap. Eight of the north nets start level with the M8 gaps on the parent's side edges, so that their routes can
-cross the block on M8 and M9. In the release 1.0.1 run every net routed, the router's DRC found no fault, and
-no pin was left open. Three of those eight routes crossed the block on M8 or M9 and five came down onto their pin with
-a via from M8. The check used the router's own rules from the technology LEF, not a DRC deck on a GDS (run record
+strap. Eight of the north nets have a port on each side edge of the parent, level with an M8 gap, so that their
+routes cross the block on M8 and M9. On the near-square outline of release 1.1 a single side port let the router
+take all eight round the block through the margin, and the check failed. With ports on both sides every net routed
+in the release 1.1 run, the router's DRC found no fault, no pin was left open, and all eight crossed the block on
+M8 or M9, five of them coming down onto their pin with a via from M8. The check used the router's own rules from the technology LEF, not a DRC deck on a GDS (run record
 Access to the top's abstract).
 
 Views
@@ -276,7 +282,7 @@ sizes and checksums, and rewrites the two pin order files in ``doc/``. It runs o
 changed. ``make check-views`` then loads the top's views as a chip would and checks each GDS, and
 ``make check-views-bad`` shows each of those steps failing on a spoiled view.
 
-.. list-table:: Views of the release 1.0.1 run
+.. list-table:: Views of the release 1.1 run
    :header-rows: 1
 
    * - File
@@ -284,22 +290,22 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
      - Size
    * - ``capstan_dru.gds``
      - the top with the banks' layout inside
-     - 130.4 MB
+     - 128.8 MB
    * - ``capstan_dru.lef``
      - outline, pins with layer and place, obstructions on M1 to M7, the M8 and M9 straps as supply pins
-     - 460 kB
+     - 458 kB
    * - ``capstan_dru_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views at SS (0.63 V, 100 C), TT and FF, each written with that corner alone
      - 7.8 to 7.9 MB
    * - ``capstan_dru.v``
      - the top's final netlist, the banks as instances of ``dru_bank``
-     - 8.3 MB
+     - 8.0 MB
    * - ``capstan_dru.spef``
      - the top's extracted parasitics
-     - 137.8 MB
+     - 132.3 MB
    * - ``capstan_dru_func.sdc``, ``_shift.sdc``
      - the top's constraints of each mode, with the budgets resolved
-     - 1.3 MB each
+     - 1.2 MB each
    * - ``dru_bank.gds``, ``dru_bank.lef``, ``dru_bank_*.lib``
      - the bank's layout, abstract and timing views at SS, TT and FF
      - 25.5 MB, 139 kB, 2.4 to 2.6 MB
@@ -328,16 +334,18 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
 - The bank's budgets start from the bank's own constraints (330 ps for return beats, commands and the reset,
   500 ps for the other clocked groups, half a ``ring_clk`` period on the ring) and are widened where flat timing of
   the signed-off layouts shows the top taking more, to what it takes at the worst bank and corner plus 5 ps. Each
-  file's header lists the budgets it widened. In release 1.0.1, return beats and commands take up to 507.9 ps and
-  367.8 ps of the cycle on their way in, against 330 ps. The top needs 133.6 ps more than the 500 ps output budget
-  on promotions and done reports and 28.8 ps more on the return credit. On the hold side it needs the promotion and
-  done outputs to stay 40.5 ps and the egress outputs 16.2 ps after the clock edge at the reference pin, where the
-  bank's constraints ask for none. ``make check-budgets`` times the bank alone under each file
+  file's header lists the budgets it widened. In release 1.1, return beats and commands take up to 479.0 ps and
+  360.6 ps of the cycle on their way in, against 330 ps. The top needs 131.4 ps more than the 500 ps output budget
+  on promotions and done reports and 46.6 ps more on the return credit. On the hold side it needs the promotion and
+  done outputs to stay 15.6 ps and the egress outputs 18.4 ps after the clock edge at the reference pin, where the
+  bank's constraints ask for none. The bank's layout and views are release 1.0.1's, but its budgets files follow
+  the top: against release 1.0.1's files the return credit output needs 17.8 ps more and the egress output hold
+  2.2 ps more, and every other group less. ``make check-budgets`` times the bank alone under each file
   and compares each port group with flat timing through the same pins of all four banks (run record Bank port
-  budgets against flat timing). It passed in the release 1.0.1 run.
+  budgets against flat timing). It passed in the release 1.1 run.
 - ASAP7's extraction rules have one corner, so one SPEF of each level serves SS, TT and FF.
 - The netlists leave out fill, decap and tap cells, which have no timing view and no signal pin. The GDS holds them.
-- The integrator load in the release 1.0.1 run read the technology and cell LEFs, the top's abstract, the
+- The integrator load in the release 1.1 run read the technology and cell LEFs, the top's abstract, the
   cell and top Liberty of each corner and a wrapper of the top's netlist in OpenROAD, and found the 2,889 signal pins
   equal in LEF, Liberty and netlist, with ``VDD`` and ``VSS`` on M8 and M9. KLayout opened the GDS with one top cell of
   the outline's size, holding 4 banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32``, and the bank's GDS with 4
@@ -355,10 +363,11 @@ views: correlation with the final databases).
 ``make check-views`` times the ten worst setup ends at SS and the ten worst hold ends at FF of each level and mode
 in the router on the final database, as the layout stages time them and as the view sessions do, and in OpenSTA
 on the views. Where the router times inputs one by one, it agrees with OpenSTA within 1 ps on every end whose path
-runs between registers. The full table is in the run record Hand-off views (section Release 1.0.1). The worst
-slacks of the release 1.0.1 run are:
+runs between registers. Where port paths fill a session's ten worst ends, the next ten ends whose worst path starts
+at a register are compared as well. The full table of the release 1.1 run is in the run record Release 1.1. Its
+worst slacks are:
 
-.. list-table:: Worst slack (ps), release 1.0.1 run
+.. list-table:: Worst slack (ps), release 1.1 run
    :header-rows: 1
 
    * - Level, mode, check
@@ -367,20 +376,20 @@ slacks of the release 1.0.1 run are:
      - OpenSTA on the views
      - Sign-off
    * - top, functional, setup at SS
-     - +50.9
-     - +51.9
-     - +52.0
-     - +54.8
+     - +26.7
+     - +27.2
+     - +27.2
+     - +33.6
    * - top, functional, hold at FF
-     - +8.7
-     - +8.7
-     - +7.8
-     - +8.0
+     - +4.6
+     - +4.6
+     - +4.6
+     - +2.8
    * - top, shift, setup at SS
-     - +303.3
-     - +303.3
-     - +303.5
-     - +294.9
+     - +308.8
+     - +308.8
+     - +309.1
+     - +298.0
    * - bank, functional, setup at SS
      - +43.8
      - +43.8
@@ -394,10 +403,11 @@ slacks of the release 1.0.1 run are:
 
 Sign-off extracts the layout again with its own rules, which moves its figures by a few ps from both timers. Its
 worst ends are not always the timers' worst ends. The top's shift setup end in all four is the first stage of the
-core reset synchronizer, fed from ``rst_n``, whose budget counts from the reference pin.
+core reset synchronizer, fed from ``rst_n``, whose budget counts from the reference pin. The top's worst hold end in
+all four is ``in_data[371]`` into the ingress header store.
 
 We suggest these guard bands for timing the block from its views with OpenSTA or another timer that reads each
-input alone. Each comes from the largest gap in the table of the release 1.0.1 run, where OpenSTA on the views read
+input alone. Each comes from the largest gap in the table of the release 1.1 run, where OpenSTA on the views read
 more slack than the router or sign-off on the same end or level:
 
 .. list-table::
@@ -408,31 +418,27 @@ more slack than the router or sign-off on the same end or level:
      - Hold
      - Basis
    * - Paths between registers inside the block (netlist, SPEF and constraints)
-     - 8 ps
+     - 14 ps
      - 1 ps
-     - setup: the router's reading of gates with tied inputs, 7.4 ps on ``u_select.group_key_q[6]`` to ``[8]``
-       (20.5 ps on the engine select's paths of release 1.0's layouts); hold: sign-off read the bank's worst hold
-       at FF 0.5 ps below OpenSTA (the top's 1.8 ps below on release 1.0's layouts)
+     - setup: the router's reading of gates with tied inputs, 14.0 ps on ``u_select.counter[15]`` (7.4 ps in release
+       1.0.1); hold: the router read ``u_xbar.spare_data[999]`` 0.6 ps below OpenSTA
    * - Port budgets, timed by the block's constraints in another timer
-     - 9 ps
-     - 1 ps
-     - setup: sign-off read the top's shift setup from ``rst_n`` 8.6 ps below OpenSTA; where both timers count a
-       budget from the late arrival at its reference pin with no reconvergence credit, as OpenSTA reads the
-       hand-off constraints, the router and OpenSTA agree within 0.2 ps on every budgeted port end (0.1 ps the most
-       that OpenSTA read over the router; run record Port budgets in the views correlation, on the release 1.0.1
-       clean build of ``e644505``); hold: the one port end in the table (``in_data[397]``) read 0.9 ps less in
-       OpenSTA than in the router and 0.2 ps less than in sign-off
+     - 12 ps
+     - 2 ps
+     - setup: sign-off read the top's shift setup from ``rst_n`` 11.1 ps below OpenSTA; where both timers count a
+       budget from the late arrival at its reference pin with no reconvergence credit, the router and OpenSTA agree
+       within 0.2 ps on every budgeted port end; hold: sign-off read ``in_data[371]`` 1.8 ps below OpenSTA
    * - Arcs of the timing views at the block's pins
-     - 9 ps
-     - 12 ps at SS, 6 ps at FF
+     - 8 ps
+     - 13 ps at SS, 7 ps at FF
      - the largest fall of a setup or hold constraint table of the top's SS and FF views against views written
-       from the same database with the router's layout setting (8.2, 11.6 and 5.7 ps; 7.3, 13.6 and 6.7 ps on
-       release 1.0's); no delay table changed
+       from the same database with the router's layout setting (7.8, 12.7 and 6.5 ps; 8.2, 11.6 and 5.7 ps in
+       release 1.0.1); no delay table changed
 
 With these margins, a timer that reads tied inputs as switching together will not find a miss that OpenSTA hides
 on the ends we compared. A timer that counts a budget from the reference pin's early arrival with reconvergence
 credit, as the router does, reads the bank's output budgets up to 25 ps tighter than OpenSTA and sign-off (24.9 ps
-on ``eg_data[441]`` in the release 1.0.1 run): that is its way of counting the budget, not a miss that OpenSTA
+on ``eg_data[441]`` in the release 1.1 run): that is its way of counting the budget, not a miss that OpenSTA
 hides, and the port budget row above does not cover it. Sign-off and the views agree
 with OpenSTA's single-input reading, and the block passes sign-off without the margins.
 
@@ -462,5 +468,5 @@ Known limits
 - Pin access was routed for 71 of the 2,889 signal pins only, with the router's rules and not a DRC deck.
 - Only the ten worst setup and hold ends of each level and mode were compared between the timers, at SS and FF.
   The typical corner was not compared.
-- Both levels passed sign-off in the release 1.0.1 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels. The
+- Both levels passed sign-off in the release 1.1 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels. The
   turnover rate above stands as the project's open item.
