@@ -47,3 +47,6 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-21,square-die-76.14-a,capstan_dru,routing,-100.6,-1046.4,-23.9,2,1068,10938.4,60342,
 2026-12-21,square-die-76.14-b,capstan_dru,routing,26.7,0.0,1.2,1,0,10976.1,60349,
 2026-12-21,square-die-76.14-b-eco,capstan_dru,eco,26.7,0.0,7.6,1,0,11010.5,60821,
+2026-12-21,release-1.1-clean-top-route,capstan_dru,routing,26.7,0.0,7.6,1,0,11010.5,60821,
+2026-12-21,release-1.1-clean-signoff,dru_bank,sign-off,51.6,0.0,8.3,0,0,2606.6,13282,
+2026-12-21,release-1.1-clean-signoff,capstan_dru,sign-off,33.6,0.0,2.8,1,0,11014.0,60821,
