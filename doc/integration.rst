@@ -141,35 +141,37 @@ hung on the top's tree as sinks with their own insertion delay.
    * - ``clk``
      - SS
      - 380.3 ps
-     - 261.3 to 448.4 ps
+     - 294.5 to 423.1 ps
    * - ``clk``
      - TT
      - 281.6 ps
-     - 196.0 to 333.8 ps
+     - 220.2 to 315.9 ps
    * - ``clk``
      - FF
      - 227.0 ps
-     - 159.9 to 275.1 ps
+     - 178.5 to 256.9 ps
    * - ``ring_clk``
      - SS
      - 266.2 ps
-     - 223.3 to 271.2 ps
+     - 271.4 to 287.6 ps
    * - ``ring_clk``
      - TT
      - 201.7 ps
-     - 164.8 to 202.4 ps
+     - 207.3 to 219.8 ps
    * - ``ring_clk``
      - FF
      - 166.3 ps
-     - 132.1 to 164.4 ps
+     - 172.1 to 183.2 ps
 
-The mean arrivals are those that the release 1.1 constraints state in their header. The ranges are for the
-rising edge and come from the views run of release 1.0. They were not measured again on the layouts of release
-1.0.1 or 1.1, whose tree differs (release 1.1's mean ``ring_clk`` arrival at FF lies above release 1.0's latest
-pin), so they are indications only. In release 1.0, at every corner the earliest ``clk`` pin was the clock pin of
-flow-table SRAM A (``u_flow_table.u_flow_lo``), and the latest the descriptor SRAM's clock pin at SS and an ingress
-register at TT and FF. For ``ring_clk`` the earliest pin was a bank's clock pin, with the bank's own insertion
-added, and the latest a configuration register of the ring node. The timing views carry the insertion as ``min_clock_tree_path`` and
+The mean arrivals are those that the release 1.1 constraints state in their header, from the router's timing of the
+top's registers. The ranges are the late arrival of the rising edge at every register and SRAM clock pin of both
+levels (35,904 pins of ``clk``, 560 of ``ring_clk``), timed flat in OpenSTA with sign-off's parasitics of both
+levels and the top's hand-off constraints (``scripts/clock_ranges.tcl`` on the clean checkout run of release 1.1).
+The ``ring_clk`` range lies above its mean. The two come from different timers and extractions, and we did not
+look further. At every corner the earliest ``clk`` pin is the clock pin of an SRAM in ``u_bank1``, with the bank's
+own insertion included. The latest is the clock pin of flow-table SRAM B (``u_flow_table.u_flow_hi``) at SS and an
+ingress register at TT and FF. For ``ring_clk`` the earliest pin is a register of a bank's ring node and the latest
+a reset stage of the top. The timing views carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on both clock pins, so that the chip's tree builder can balance the block against its
 own registers.
 

@@ -141,7 +141,14 @@ Not run or not checked
 ----------------------
 
 - The typical corner and the ends beyond each session's twenty are not compared between the timers.
-- The clock ranges in the integration notes are from release 1.0's views and were not measured again.
+- ``scripts/clock_ranges.tcl`` has no make target and no bad case: it reports figures and judges nothing, and it
+  stops on a missing input or a clock pin without arrival.
+- The clock ranges in the integration notes were measured again on this run's sign-off netlists and parasitics
+  by ``scripts/clock_ranges.tcl`` in OpenSTA, one corner a session (``RANGES_*`` variables name the inputs: both
+  levels' netlists and SPEF of the corner, the cells' Liberty of the corner and the top's hand-off constraints of
+  the functional mode). At SS ``clk`` reaches its 35,904 pins from 294.5 to 423.1 ps and ``ring_clk`` its 560 pins
+  from 271.4 to 287.6 ps. The ``ring_clk`` range lies above the router's mean arrival of 266.2 ps, which we did
+  not look into.
 - Pin access was routed for 71 sampled pins only, with the router's rules.
 
 CI (``.ci/run`` on a clean clone with an empty home folder) passed on commit ``ae591c5`` in 15 minutes 41 seconds,
