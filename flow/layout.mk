@@ -32,7 +32,9 @@ $(BUILD)/$(1)/place/$(1).odb: $(call content,flow/$(1)/place.tcl $(BUILD)/$(1)/g
 	$$(call run_layout,$(1),place)
 $(BUILD)/$(1)/stitch/$(1).odb: $(call content,flow/$(1)/stitch.tcl $(BUILD)/$(1)/place/$(1).odb $(3))
 	$$(call run_layout,$(1),stitch)
-$(BUILD)/$(1)/detail/$(1).odb: $(call content,flow/$(1)/detail.tcl $(BUILD)/$(1)/stitch/$(1).odb $(3))
+$(BUILD)/$(1)/spares/$(1).odb: $(call content,flow/$(1)/spares.tcl flow/common/spares.tcl $(BUILD)/$(1)/stitch/$(1).odb $(3))
+	$$(call run_layout,$(1),spares)
+$(BUILD)/$(1)/detail/$(1).odb: $(call content,flow/$(1)/detail.tcl $(BUILD)/$(1)/spares/$(1).odb $(3))
 	$$(call run_layout,$(1),detail)
 endef
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join $flow_dir capstan_dru settings.tcl]
 
-open_stage stitch
+open_stage spares
 source $platform_dir/setRC.tcl
 set_dont_use $placement_dont_use
 

@@ -65,6 +65,18 @@ set place_density 0.62
 set placement_dont_use {DFF* SDFL* SDFHx2* SDFHx3* SDFHx4* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set max_fanout 32
 
+# SPARES
+# One group of each role per tile of the grid, on the most used flavour
+# other than SLVT. The group's cells and the reach are derived in the
+# specification, section Spare cells.
+set spare_roles {
+  inv0 INVx1 inv1 INVx3 buf0 BUFx2 buf1 BUFx4 nand0 NAND2x1 nor0 NOR2x1 and0 AND2x2 or0 OR2x2
+  tie0 TIELOx1 aoi0 AOI22x1 oai0 OAI22x1 xor0 XOR2x2 xnor0 XNOR2x2 hold0 HB4xp67 reg0 SDFHx1 reg1 SDFHx1
+}
+set spare_pitch 20.0
+set spare_reach 20.0
+set spare_pin_front 3.0
+
 # SCAN
 # Each entry: clock port, number of chains, first scan port bit. Bits 21 to
 # 44 belong to the banks' own chains.

@@ -40,10 +40,11 @@ proc swap_scan_flops {scan_enable} {
   return $swapped
 }
 
+# Spare registers are left off the chains.
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }

@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join $flow_dir common spares.tcl]
+source [file join $flow_dir capstan_dru settings.tcl]
+
+open_stage stitch
+source $platform_dir/setRC.tcl
+
+insert_spare_groups $spare_roles $spare_pitch $macro_halo $spare_pin_front $channel_width clk \
+  [report_file spares groups.txt]
+
+estimate_parasitics -placement
+report_placed_timing spares
+check_supplies global
+check_constraints spares
+report_utilization spares
+
+save_stage spares
