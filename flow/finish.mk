@@ -37,18 +37,21 @@ FINAL_INPUT_dru_bank = route
 FINAL_INPUT_capstan_dru = eco
 
 $(BUILD)/capstan_dru/eco/capstan_dru.odb: $(call content,flow/capstan_dru/eco.tcl $(BUILD)/capstan_dru/route/capstan_dru.odb \
-  $(BANK_VIEWS))
+  $(BANK_VIEWS) flow/capstan_dru/settings.tcl $(LAYOUT_COMMON))
 	$(call run_finish,capstan_dru,eco,eco)
 
-# Both clock tree stages also read the script that orders the scan chains again.
-$(eval $(call finish_stages,dru_bank,flow/common/scan_order.tcl,,$(BANK_MACRO_LEFS)))
-$(eval $(call finish_stages,capstan_dru,$(BANK_VIEWS) flow/common/scan_order.tcl,$(BANK_GDS),$(TOP_MACRO_LEFS)))
+# Both clock tree stages also read the script that orders the scan chains
+# again, and every stage the level's settings and the common scripts.
+$(eval $(call finish_stages,dru_bank,flow/common/scan_order.tcl flow/dru_bank/settings.tcl $(LAYOUT_COMMON),,\
+  $(BANK_MACRO_LEFS)))
+$(eval $(call finish_stages,capstan_dru,$(BANK_VIEWS) flow/common/scan_order.tcl flow/capstan_dru/settings.tcl \
+  $(LAYOUT_COMMON),$(BANK_GDS),$(TOP_MACRO_LEFS)))
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session that loads that corner
 # alone. The slow session also writes the abstract. The view sessions take
 # their timer settings from the tool's make include, so it is an input too.
-$(BANK_VIEW_DIR)/dru_bank_%.lib: $(call content,flow/dru_bank/views.tcl flow/finish.tcl tools/finish.mk \
+$(BANK_VIEW_DIR)/dru_bank_%.lib: $(call content,flow/dru_bank/views.tcl flow/finish.tcl tools/finish.mk flow/dru_bank/settings.tcl \
   $(BUILD)/dru_bank/final/dru_bank.odb)
 	$(call run_finish,dru_bank,views,views,VIEW_CORNER=$*,$*)
 $(BANK_VIEW_DIR)/dru_bank.lef: $(BANK_VIEW_DIR)/dru_bank_slow.lib ;

@@ -16,9 +16,10 @@ LAYOUT_COMMON = flow/common/flow.tcl flow/common/scan.tcl
 # STAGES
 # Each stage reads the database of the one before and writes its own
 # database, DEF and netlist, so make restarts from the first stage that
-# changed. A change of settings or of the common scripts restarts from the
-# floorplan. Every stage of the top also lists the bank's slow timing view,
-# which each of them reads.
+# changed. Every stage reads the level's settings and the common scripts,
+# so a change there restarts from the floorplan even where the floorplan
+# itself comes out the same. Every stage of the top also lists the bank's
+# slow timing view, which each of them reads.
 define layout_stages
 $(BUILD)/$(1)/floorplan/$(1).odb: $(call content,flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) $(2))
 	$$(call run_layout,$(1),floorplan)
@@ -38,9 +39,10 @@ $(BUILD)/$(1)/detail/$(1).odb: $(call content,flow/$(1)/detail.tcl $(BUILD)/$(1)
 	$$(call run_layout,$(1),detail)
 endef
 
-$(eval $(call layout_stages,dru_bank,$(BANK_NETLIST) $(BANK_SDC) constraints/dru_bank_common.sdc))
+$(eval $(call layout_stages,dru_bank,$(BANK_NETLIST) $(BANK_SDC) constraints/dru_bank_common.sdc,\
+  flow/dru_bank/settings.tcl $(LAYOUT_COMMON)))
 $(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/views/dru_bank_slow.lib,\
-  $(BUILD)/dru_bank/views/dru_bank_slow.lib))
+  flow/capstan_dru/settings.tcl $(LAYOUT_COMMON) $(BUILD)/dru_bank/views/dru_bank_slow.lib))
 
 # The early constraint check takes the bank's placed DEF.
 BANK_EARLY_INPUT = $(BUILD)/dru_bank/place/dru_bank.def
