@@ -29,10 +29,11 @@ set placement_dont_use {DFF* SDFL* SDFHx2* SDFHx3* SDFHx4* DHL* DLL* *x1p*_ASAP7
 # SPARES
 # One group of each role per tile of the grid, on the most used flavour
 # other than SLVT. The group's cells and the reach are derived in the
-# specification, section Spare cells.
+# specification, section Spare cells. The registers flank the tie cell in
+# the middle of the group, so that they are as near every cell as the group.
 set spare_roles {
-  inv0 INVx1 inv1 INVx3 buf0 BUFx2 buf1 BUFx4 nand0 NAND2x1 nor0 NOR2x1 and0 AND2x2 or0 OR2x2
-  tie0 TIELOx1 aoi0 AOI22x1 oai0 OAI22x1 xor0 XOR2x2 xnor0 XNOR2x2 hold0 HB4xp67 reg0 SDFHx1 reg1 SDFHx1
+  inv0 INVx1 inv1 INVx3 buf0 BUFx2 buf1 BUFx4 nand0 NAND2x1 nor0 NOR2x1 and0 AND2x2 reg0 SDFHx1
+  tie0 TIELOx1 reg1 SDFHx1 or0 OR2x2 aoi0 AOI22x1 oai0 OAI22x1 xor0 XOR2x2 xnor0 XNOR2x2 hold0 HB4xp67
 }
 set spare_pitch 20.0
 set spare_reach 20.0
