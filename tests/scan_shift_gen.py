@@ -9,6 +9,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-F
 
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
+# Spare registers are placed for metal-only changes and stay off the chains.
+SPARE_PREFIX = "spare_"
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -403,14 +405,19 @@ def trace_chains(design, top, ring_chains, max_length):
     return chains, faults
 
 
-def count_flops(design, module, pattern):
+def count_flops(design, module, pattern, spare=False):
+    """Flops of the pattern below module, either the functional ones or the spare registers alone."""
     count = 0
-    for cell, _, _ in module.instances:
+    for cell, instance, _ in module.instances:
         if cell in design.modules:
-            count += count_flops(design, design.modules[cell], pattern)
-        elif pattern.match(cell):
+            count += count_flops(design, design.modules[cell], pattern, spare)
+        elif pattern.match(cell) and is_spare(instance) == spare:
             count += 1
     return count
+
+
+def is_spare(instance):
+    return instance.lstrip("\\").startswith(SPARE_PREFIX)
 
 
 # TESTBENCH FILES
@@ -476,7 +483,12 @@ def main():
 
     scan_flops = count_flops(design, top, SCAN_FLOP)
     plain_flops = count_flops(design, top, PLAIN_FLOP)
+    spare_flops = count_flops(design, top, SCAN_FLOP, spare=True)
     chained = sum(chain["length"] for chain in chains if chain["inversions"] is not None)
+    for chain in chains:
+        for flop, _ in chain["flops"]:
+            if is_spare(flop.split("/")[-1]):
+                faults.append(f"spare register {flop} is on chain {chain['index']}")
     if not chains:
         faults.append("no scan chain found")
     if chained != scan_flops and all(chain["inversions"] is not None for chain in chains):
@@ -492,7 +504,7 @@ def main():
         lines.append(f"{chain['index']:>5}  {chain['clock'] or 'broken':<10} {chain['length']:>5}  "
                      f"{inversions:>10}  {first} / {last}")
     lines.append(f"{len(chains)} chains, {chained} of {scan_flops} scan flops chained, "
-                 f"{plain_flops} flops without scan")
+                 f"{plain_flops} flops without scan, {spare_flops} spare registers off the chains")
     lines += [f"FAULT {fault}" for fault in faults]
     report = "\n".join(lines) + "\n"
     (out / "chains.rpt").write_text(report)
