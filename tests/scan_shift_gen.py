@@ -484,11 +484,13 @@ def main():
     scan_flops = count_flops(design, top, SCAN_FLOP)
     plain_flops = count_flops(design, top, PLAIN_FLOP)
     spare_flops = count_flops(design, top, SCAN_FLOP, spare=True)
-    chained = sum(chain["length"] for chain in chains if chain["inversions"] is not None)
+    chained = 0
     for chain in chains:
         for flop, _ in chain["flops"]:
             if is_spare(flop.split("/")[-1]):
                 faults.append(f"spare register {flop} is on chain {chain['index']}")
+            elif chain["inversions"] is not None:
+                chained += 1
     if not chains:
         faults.append("no scan chain found")
     if chained != scan_flops and all(chain["inversions"] is not None for chain in chains):

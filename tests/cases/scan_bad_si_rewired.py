@@ -6,6 +6,7 @@ import sys
 source, target = sys.argv[1:3]
 text = open(source).read()
 flops = list(re.finditer(r"\bSDF\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, flags=re.S))
+flops = [flop for flop in flops if not flop.group(1).lstrip("\\").startswith("spare_")]
 if len(flops) < 1001:
     sys.exit(f"{source} holds {len(flops)} scan flops, too few to rewire")
 
