@@ -131,8 +131,10 @@ scan-shift: checks-tools $(CELL_VARIANTS)
 	exit $$status
 
 # The bank netlist with one SI pin rewired must fail the trace, and must fail the shift simulation when the
-# chains are taken from the intact netlist.
+# chains are taken from the intact netlist. The bank netlist with a spare register spliced into a chain must fail
+# the trace, which names the spare.
 SCAN_BAD = $(CHECKS_OUT)/scan_bad/dru_bank.v
+SCAN_SPARE_BAD = $(CHECKS_OUT)/scan_bad/dru_bank_spare_on_chain.v
 
 scan-shift-bad: checks-tools $(CELL_VARIANTS)
 	@test -n "$(SCAN_BANK_NETLIST)" || { echo "FAIL scan-shift-bad: no netlist in $(CHECKS_BUILD)/dru_bank"; exit 1; }
@@ -148,3 +150,10 @@ scan-shift-bad: checks-tools $(CELL_VARIANTS)
 	  echo "FAIL the rewired netlist passed the shift simulation"; exit 1; \
 	fi; \
 	echo "The rewired netlist is refused by the shift simulation as expected"
+	@python3 tests/cases/scan_bad_spare_on_chain.py $(SCAN_BANK_NETLIST) $(SCAN_SPARE_BAD)
+	@status=0; \
+	$(call scan_run,bad_spare,dru_bank,$(SCAN_SPARE_BAD),$(SCAN_SPARE_BAD),$(SCAN_BANK_RING_CHAINS)); \
+	if [ $$trace_code -eq 0 ]; then echo "FAIL the netlist with a spare register on a chain passed the chain trace"; exit 1; fi; \
+	grep -q '^FAULT spare register' $(CHECKS_OUT)/scan_bad_spare/trace.log \
+	  || { echo "FAIL the chain trace did not name the spare register on the chain"; exit 1; }; \
+	echo "The netlist with a spare register on a chain is refused by the chain trace as expected"
