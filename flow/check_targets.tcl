@@ -90,6 +90,12 @@ proc has_signal_pins {master} {
   return 0
 }
 
+# Spare cells are known by name only, so that one with a role the settings
+# do not list is still counted as a spare and reported.
+proc is_spare {inst} {
+  return [regexp {^spare_\d+_\d+_} [$inst getName]]
+}
+
 proc master_area {master} {
   global dbu
   return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -106,10 +112,14 @@ if {$level eq "dru_bank"} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
   set used 0.0
+  set used_by_spares 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [has_signal_pins $master]} {
       set used [expr {$used + [master_area $master]}]
+      if {[is_spare $inst]} {
+        set used_by_spares [expr {$used_by_spares + [master_area $master]}]
+      }
     }
   }
   if {$core_area <= 0} {
@@ -117,8 +127,10 @@ if {$level eq "dru_bank"} {
   } else {
     set utilization [expr {100.0 * $used / $core_area}]
     judge utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-      [format "%.2f%% of a %.1f um2 core (%.1f um2 of cells, taps and SRAMs), target %.0f%% within %.0f points" \
-        $utilization $core_area $used $target_utilization $utilization_tolerance]
+      [format "%.2f%% of a %.1f um2 core (%.1f um2 of cells, taps and SRAMs, spares included), target %.0f%%\
+        within %.0f points" $utilization $core_area $used $target_utilization $utilization_tolerance]
+    note [format "utilization without spares: %.2f%% (%.1f um2, spares %.1f um2)" \
+      [expr {100.0 * ($used - $used_by_spares) / $core_area}] [expr {$used - $used_by_spares}] $used_by_spares]
   }
 }
 
@@ -191,30 +203,41 @@ if {$level eq "capstan_dru"} {
 }
 
 # THRESHOLD VOLTAGE
+# The limit holds for the share with the spares in, since they are part of
+# the routed level. They take the most used flavour other than SLVT, so they
+# can only lower the share.
 set slvt_limit 35.0
 set flavours {R 0 L 0 SL 0}
+set spare_flavours {R 0 L 0 SL 0}
 set unknown {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![has_signal_pins $master]} {
     continue
   }
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
-    dict incr flavours $flavour
-  } else {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
     dict set unknown [$master getName] 1
+  } elseif {[is_spare $inst]} {
+    dict incr spare_flavours $flavour
+  } else {
+    dict incr flavours $flavour
   }
 }
-set cells [expr {[dict get $flavours R] + [dict get $flavours L] + [dict get $flavours SL]}]
+set logic_cells [tcl::mathop::+ {*}[dict values $flavours]]
+set spare_cells [tcl::mathop::+ {*}[dict values $spare_flavours]]
+set cells [expr {$logic_cells + $spare_cells}]
 if {[dict size $unknown] > 0} {
   judge slvt 0 "no threshold voltage for [join [dict keys $unknown] {, }]"
-} elseif {$cells == 0} {
+} elseif {$logic_cells == 0} {
   judge slvt 0 "no standard cells in the database"
 } else {
-  set share [expr {100.0 * [dict get $flavours SL] / $cells}]
+  note [format "slvt without spares: %.1f%% of %d cells (RVT %d, LVT %d, SLVT %d)" \
+    [expr {100.0 * [dict get $flavours SL] / $logic_cells}] $logic_cells {*}[dict values $flavours]]
+  set totals [lmap flavour {R L SL} {expr {[dict get $flavours $flavour] + [dict get $spare_flavours $flavour]}}]
+  set share [expr {100.0 * [lindex $totals 2] / $cells}]
   judge slvt [expr {$share <= $slvt_limit}] \
-    [format "%.1f%% of %d cells (RVT %d, LVT %d, SLVT %d), at most %.0f%%" $share $cells \
-      [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] $slvt_limit]
+    [format "%.1f%% of %d cells with the %d spares in (RVT %d, LVT %d, SLVT %d), at most %.0f%%" $share $cells \
+      $spare_cells {*}$totals $slvt_limit]
 }
 
 # CLOCK TREES

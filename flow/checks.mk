@@ -116,7 +116,7 @@ targets_env = TARGETS_LEVEL=$(1) TARGETS_DB=$(TARGETS_DB_$(1)) TARGETS_PARASITIC
 define targets_level
   log=$(TARGETS_OUT)/$(1).log; code=0; \
   $(call run_check_targets,$(1),) > $$log 2>&1 || code=$$?; \
-  grep -h -E '^(PASS|FAIL|TARGETS|band) |registers, latency' $$log || true; \
+  grep -h -E '^(PASS|FAIL|TARGETS|band) |registers, latency|without spares' $$log || true; \
   if [ $$code -ne 0 ]; then \
     grep -h -m 3 '^Error' $$log || true; echo "see $$log"; status=1; \
   fi;
