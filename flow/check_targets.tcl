@@ -5,6 +5,8 @@ set sdc_file $::env(TARGETS_SDC)
 set liberty_files $::env(TARGETS_LIBERTY)
 set report_file [file normalize $::env(TARGETS_REPORT)]
 set edit_script [expr {[info exists ::env(TARGETS_EDIT)] ? $::env(TARGETS_EDIT) : ""}]
+set settings_file $::env(TARGETS_SETTINGS)
+set spares_reference $::env(TARGETS_SPARES_REFERENCE)
 set_thread_count $::env(TARGETS_THREADS)
 
 set results {}
@@ -27,7 +29,7 @@ proc note {text} {
 }
 
 # INPUTS
-set inputs [list $db_file $sdc_file {*}$liberty_files]
+set inputs [list $db_file $sdc_file $settings_file $spares_reference {*}$liberty_files]
 if {$parasitics ne "estimate"} {
   lappend inputs $parasitics
 }
@@ -40,6 +42,24 @@ note "level $level"
 note "database $db_file"
 note "parasitics $parasitics"
 note "constraints $sdc_file"
+note "settings $settings_file"
+note "spare stage $spares_reference"
+
+# The settings also name the flow's inputs by environment. This check reads
+# none of them, so a stand-in is set where one is missing.
+set settings [interp create]
+$settings eval {
+  foreach name {NETLIST SDC BANK_DIR} {
+    if {![info exists ::env($name)]} {
+      set ::env($name) unused
+    }
+  }
+}
+$settings eval [list set platform_dir $::env(PLATFORM_DIR)]
+$settings eval [list source $settings_file]
+set spare_roles [$settings eval {set spare_roles}]
+set spare_reach [$settings eval {set spare_reach}]
+interp delete $settings
 
 read_db $db_file
 foreach lib $liberty_files {
@@ -288,6 +308,320 @@ foreach clock [all_clocks] {
   judge insertion [expr {$latest <= $insertion_limit}] \
     [format "%s reaches %s after %.1f ps, at most %.1f ps" $name $latest_pin $latest $insertion_limit]
 }
+
+# SPARES
+# Every group holds each role of the settings once, placed FIRM or FIXED,
+# with its inputs on the group's tie net and its registers on leaves of a
+# clock tree. Reach is measured from the centre of every other standard cell
+# with signal pins (logic, clock tree, repair buffers and tie cells, but no
+# fill, decap or tap) to the nearest group centre, which spare_reach bounds.
+# The distance to the nearest spare register is reported only. It can exceed
+# the reach by half a group, since the registers close each group's row.
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+# A leaf net reaches its root through buffers only. Returns the input port at
+# the root, or an empty string.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [set net [[lindex $inputs 0] getNet]] eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Points are {x y name}, sorted by x. The search walks out from x both ways
+# and stops on each side once x alone is as far as the best found.
+proc nearest_point {points x y} {
+  set count [llength $points]
+  set low 0
+  set high $count
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[lindex $points $middle 0] < $x} {
+      set low [expr {$middle + 1}]
+    } else {
+      set high $middle
+    }
+  }
+  set best Inf
+  set nearest ""
+  set left [expr {$low - 1}]
+  set right $low
+  while {$left >= 0 || $right < $count} {
+    if {$right < $count} {
+      lassign [lindex $points $right] px py name
+      if {$px - $x >= $best} {
+        set right $count
+      } else {
+        set distance [expr {$px - $x + abs($py - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $name
+        }
+        incr right
+      }
+    }
+    if {$left >= 0} {
+      lassign [lindex $points $left] px py name
+      if {$x - $px >= $best} {
+        set left -1
+      } else {
+        set distance [expr {$x - $px + abs($py - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $name
+        }
+        incr left -1
+      }
+    }
+  }
+  return [list $best $nearest]
+}
+
+# Cells of the spare stage by name, as {master x y orient} in this database's
+# units, from its DEF or from a spares list in um.
+proc reference_spares {path} {
+  global dbu
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set spares {}
+  if {[file extension $path] ne ".def"} {
+    foreach line [split $text \n] {
+      if {[regexp {^(spare_\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+) (\S+)} $line -> name master x y orient]} {
+        dict set spares $name [list $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient]
+      }
+    }
+    return $spares
+  }
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+    error "$path has no UNITS statement"
+  }
+  set start [string first "\nCOMPONENTS " $text]
+  set end [string first "\nEND COMPONENTS" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "$path has no COMPONENTS section"
+  }
+  set section [string range $text $start $end]
+  foreach {-> name master tail} [regexp -all -inline -- {- (spare_\S+) (\S+)([^;]*);} $section] {
+    if {[regexp {\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $tail -> x y orient]} {
+      dict set spares $name [list $master [expr {round($x * $dbu / double($units))}] \
+        [expr {round($y * $dbu / double($units))}] $orient]
+    } else {
+      dict set spares $name [list $master "" "" unplaced]
+    }
+  }
+  return $spares
+}
+
+set def_orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+set role_cells {}
+foreach {role cell} $spare_roles {
+  dict set role_cells $role $cell
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+# Groups and roles
+set spare_faults {}
+set groups {}
+set role_counts {}
+foreach role [dict keys $role_cells] {
+  dict set role_counts $role 0
+}
+set spares {}
+set cell_area 0.0
+set spare_area 0.0
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[is_spare $inst]} {
+    lappend spares $inst
+    set spare_area [expr {$spare_area + [master_area $master]}]
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {![regexp {^(spare_\d+_\d+)_([a-z]+\d+)$} $name -> group role] || ![dict exists $role_cells $role]} {
+      lappend spare_faults "$name has no role of the settings"
+      continue
+    }
+    dict incr role_counts $role
+    dict set groups $group $role $inst
+    if {![string match "[dict get $role_cells $role]_ASAP7_75t_*" [$master getName]]} {
+      lappend spare_faults "$name is a [$master getName], not a [dict get $role_cells $role]"
+    }
+    continue
+  }
+  if {[$master isBlock] || ![has_signal_pins $master]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  lappend logic [list {*}[box_centre [$inst getBBox]] $name]
+}
+dict for {group members} $groups {
+  foreach role [dict keys $role_cells] {
+    if {![dict exists $members $role]} {
+      lappend spare_faults "$group has no $role"
+    }
+  }
+}
+
+# Placement, ties and clocks
+set registers {}
+set leaf_nets {}
+foreach inst $spares {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM FIXED}} {
+    lappend spare_faults "$name is [$inst getPlacementStatus]"
+  }
+  regexp {^(spare_\d+_\d+)_} $name -> group
+  set tie_net ${group}_tie_net
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {[$iterm isInputSignal] && $pin ne "CLK" && $net_name ne $tie_net} {
+      lappend spare_faults "$name/$pin is on $net_name, not $tie_net"
+    }
+    if {[$iterm isOutputSignal] && [string match tie* [lindex [split $name _] end]] && $net_name ne $tie_net} {
+      lappend spare_faults "$name/$pin drives $net_name, not $tie_net"
+    }
+  }
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
+  if {$net eq "NULL"} {
+    lappend spare_faults "$name has no clock net"
+    continue
+  }
+  set root [clock_root $net]
+  if {$root ni $clock_ports} {
+    lappend spare_faults "$name/CLK is on [$net getName], which no buffer tree links to a clock port"
+    continue
+  }
+  lappend registers [list {*}[box_centre [$inst getBBox]] $name]
+  dict set leaf_nets [$net getName] 1
+  note "spare register $name on [$net getName] from $root"
+}
+
+set spare_count [llength $spares]
+note "spares groups [dict size $groups]"
+note "spares cells $spare_count ([join [lmap {role count} $role_counts {list $role $count}] {, }])"
+note [format "spares area %.1f um2, %.2f%% of %.1f um2 of standard cells (cells with signal pins, spares included,\
+  SRAMs and blocks excluded)" $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}] $cell_area]
+note "spares registers [llength $registers] on [dict size $leaf_nets] clock leaf nets"
+foreach fault [lrange $spare_faults 0 19] {
+  note "spare fault: $fault"
+}
+if {$spare_count == 0} {
+  judge spares 0 "no spare cells in the database"
+} else {
+  judge spares [expr {[llength $spare_faults] == 0}] [format "%d groups of %d roles, %d cells, %d registers on\
+    clock leaves, %d faults of role, placement, tie or clock" [dict size $groups] [dict size $role_cells] \
+    $spare_count [llength $registers] [llength $spare_faults]]
+}
+
+# Reach
+set centres {}
+dict for {group members} $groups {
+  set boxes [lmap inst [dict values $members] {$inst getBBox}]
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend centres [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}] $group]
+}
+set centres [lsort -integer -index 0 $centres]
+set registers [lsort -integer -index 0 $registers]
+foreach {kind points} [list group $centres register $registers] {
+  if {[llength $points] == 0 || [llength $logic] == 0} {
+    judge spares 0 "no spare $kind or no standard cell to measure the reach"
+    continue
+  }
+  set farthest {-1}
+  foreach cell $logic {
+    lassign $cell x y
+    lassign [nearest_point $points $x $y] distance nearest
+    if {$distance > [lindex $farthest 0]} {
+      set farthest [list $distance {*}$cell $nearest]
+    }
+  }
+  lassign $farthest distance x y cell nearest
+  set reach [expr {double($distance) / $dbu}]
+  note [format "spares reach %s %.2f um from %s at (%s, %s) um to %s" $kind $reach $cell [um $x] [um $y] $nearest]
+  if {$kind eq "group"} {
+    judge spares [expr {$reach <= $spare_reach}] [format "every one of %d cells within %.2f um of a group centre\
+      (farthest %s at %s %s um), at most %s um" [llength $logic] $reach $cell [um $x] [um $y] $spare_reach]
+  }
+}
+
+# Held since the spare stage
+set reference [reference_spares $spares_reference]
+set changes {moved {} resized {} removed {} added {}}
+set compared 0
+foreach inst $spares {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  set orient [dict get $def_orients [$inst getOrient]]
+  if {![dict exists $reference $name]} {
+    dict lappend changes added "$name added as $master at [um $x] [um $y] $orient"
+    continue
+  }
+  incr compared
+  lassign [dict get $reference $name] master_then x_then y_then orient_then
+  if {$master ne $master_then} {
+    dict lappend changes resized "$name resized from $master_then to $master"
+  }
+  if {$x ne $x_then || $y ne $y_then || $orient ne $orient_then} {
+    set then [expr {$x_then eq "" ? "unplaced" : "[um $x_then] [um $y_then] $orient_then"}]
+    dict lappend changes moved "$name moved from $then to [um $x] [um $y] $orient"
+  }
+  dict unset reference $name
+}
+foreach name [dict keys $reference] {
+  dict lappend changes removed "$name removed"
+}
+set held_faults [concat {*}[dict values $changes]]
+foreach fault [lrange $held_faults 0 19] {
+  note "spare fault: $fault"
+}
+judge spares [expr {$compared > 0 && [llength $held_faults] == 0}] \
+  [format "%d spares compared with %s: %s" $compared $spares_reference \
+    [join [lmap {kind list} $changes {format "%d %s" [llength $list] $kind}] {, }]]
 
 # REPORT
 file mkdir [file dirname $report_file]

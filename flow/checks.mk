@@ -103,12 +103,16 @@ TARGETS_DB_capstan_dru ?= $(BUILD)/capstan_dru/final/capstan_dru.odb
 TARGETS_PARASITICS_dru_bank ?= $(BUILD)/dru_bank/final/dru_bank.spef
 TARGETS_PARASITICS_capstan_dru ?= $(BUILD)/capstan_dru/final/capstan_dru.spef
 TARGETS_BANK_VIEW ?= $(BUILD)/dru_bank/views/dru_bank_slow.lib
+# Spares are compared with the spare stage's DEF, or with a spares list
+TARGETS_SPARES_REFERENCE_dru_bank ?= $(BUILD)/dru_bank/spares/dru_bank.def
+TARGETS_SPARES_REFERENCE_capstan_dru ?= $(BUILD)/capstan_dru/spares/capstan_dru.def
 TARGETS_LIBERTY_dru_bank = $(TIMING_LIBERTY_slow)
 TARGETS_LIBERTY_capstan_dru = $(TIMING_LIBERTY_slow) $(TARGETS_BANK_VIEW)
 
 # $(call targets_env,LEVEL,EDIT)
 targets_env = TARGETS_LEVEL=$(1) TARGETS_DB=$(TARGETS_DB_$(1)) TARGETS_PARASITICS=$(TARGETS_PARASITICS_$(1)) \
   TARGETS_SDC=constraints/$(1)_func.sdc TARGETS_LIBERTY="$(TARGETS_LIBERTY_$(1))" \
+  TARGETS_SETTINGS=flow/$(1)/settings.tcl TARGETS_SPARES_REFERENCE=$(TARGETS_SPARES_REFERENCE_$(1)) \
   TARGETS_REPORT=$(TARGETS_OUT)/$(1)$(if $(2),_$(basename $(notdir $(2)))).rpt TARGETS_EDIT=$(2) \
   PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -116,7 +120,7 @@ targets_env = TARGETS_LEVEL=$(1) TARGETS_DB=$(TARGETS_DB_$(1)) TARGETS_PARASITIC
 define targets_level
   log=$(TARGETS_OUT)/$(1).log; code=0; \
   $(call run_check_targets,$(1),) > $$log 2>&1 || code=$$?; \
-  grep -h -E '^(PASS|FAIL|TARGETS|band) |registers, latency|without spares' $$log || true; \
+  grep -h -E '^(PASS|FAIL|TARGETS|band|spares) |registers, latency|without spares' $$log || true; \
   if [ $$code -ne 0 ]; then \
     grep -h -m 3 '^Error' $$log || true; echo "see $$log"; status=1; \
   fi;
@@ -129,8 +133,8 @@ check-targets: $(CLOCK_GATE_LIBERTY)
 	$(call targets_level,capstan_dru) \
 	exit $$status
 
-# Each case targets_bad_LEVEL_RULE.tcl (LEVEL bank or top) edits one level's database in memory, and the check
-# must then fail that rule, which the unedited level passes.
+# Each case targets_bad_LEVEL_RULE.tcl or targets_bad_LEVEL_RULE_WHAT.tcl (LEVEL bank or top) edits one level's
+# database in memory, and the check must then fail that rule, which the unedited level passes.
 TARGETS_BAD_CASES = $(wildcard tests/cases/targets_bad_*.tcl)
 case_level = $(if $(filter targets_bad_bank_%,$(1)),dru_bank,$(if $(filter targets_bad_top_%,$(1)),capstan_dru))
 case_rule = $(word 4,$(subst _, ,$(1)))
