@@ -4,8 +4,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # HAND-OFF VIEWS
 # Every view of both levels is written from the final databases and
 # gathered in one folder, with a manifest of sizes and checksums. The pin
-# order files are also copied to doc/, where they are kept under version
-# control.
+# order and spares list files are also copied to doc/, where they are kept
+# under version control.
 VIEWS_DIR = $(BUILD)/views
 VIEW_LEVELS = capstan_dru dru_bank
 VIEW_CORNERS = slow typical fast
@@ -41,6 +41,15 @@ endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call pin_order_rule,$(level))))
 
+# Every spare cell with its place and, for registers, its clock leaf net
+define spares_list_rule
+$(VIEWS_DIR)/$(1)_spares.txt: $(call content,$(BUILD)/$(1)/final/$(1).def flow/$(1)/settings.tcl scripts/spares_list.py)
+	@mkdir -p $$(@D)
+	python3 scripts/spares_list.py $(BUILD)/$(1)/final/$(1).def flow/$(1)/settings.tcl $$@ "the final DEF of $(1)"
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(eval $(call spares_list_rule,$(level))))
+
 # COPIES
 # $(call view_copy,SOURCE,NAME)
 define view_copy
@@ -58,7 +67,7 @@ $(foreach level,$(VIEW_LEVELS),\
   $(eval $(call view_copy,$(BUILD)/$(level)/final/$(level).spef,$(level).spef)) \
   $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,$(BUILD)/$(level)/views/$(level)_$(corner).lib,$(level)_$(corner).lib))) \
   $(foreach mode,$(VIEW_MODES),$(eval $(call view_copy,$(BUILD)/$(level)/views/$(level)_$(mode).sdc,$(level)_$(mode).sdc))) \
-  $(eval VIEW_FILES += $(VIEWS_DIR)/$(level)_pins.txt))
+  $(eval VIEW_FILES += $(VIEWS_DIR)/$(level)_pins.txt $(VIEWS_DIR)/$(level)_spares.txt))
 # The bank's budgets as its own constraints give them, widened where flat timing of the signed-off layouts shows
 # the top taking more, so the views follow make signoff.
 define widened_budgets_rule
@@ -82,8 +91,10 @@ $(VIEWS_DIR)/MANIFEST.txt: $(VIEW_FILES)
 
 views: $(VIEWS_DIR)/MANIFEST.txt
 	@for level in $(VIEW_LEVELS); do \
-	  cmp -s $(VIEWS_DIR)/$${level}_pins.txt doc/pins_$$level.txt \
-	    || { cp $(VIEWS_DIR)/$${level}_pins.txt doc/pins_$$level.txt; echo "doc/pins_$$level.txt rewritten"; }; \
+	  for list in pins spares; do \
+	    cmp -s $(VIEWS_DIR)/$${level}_$$list.txt doc/$${list}_$$level.txt \
+	      || { cp $(VIEWS_DIR)/$${level}_$$list.txt doc/$${list}_$$level.txt; echo "doc/$${list}_$$level.txt rewritten"; }; \
+	  done; \
 	done
 
 # INTEGRATOR LOAD
@@ -196,8 +207,9 @@ check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES
 	  $(CORRELATION_DIR)/correlation.txt $(CORRELATION_DIR)/correlation.rst) \
 	exit $$status
 
-# Each case spoils one view, or gives the pin order a pin off every edge,
-# and the step must stop with its own message.
+# Each case spoils one view, gives the pin order a pin off every edge, or
+# leaves a spare group without one role, and the step must stop with its own
+# message.
 VIEWS_BAD_DIR = $(VIEWS_LOAD_DIR)/bad
 
 # $(call views_bad_case,NAME,COMMAND,MESSAGE)
@@ -223,6 +235,8 @@ check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_F
 	  $(CORRELATION_SIGNOFF_DIR) $(VIEWS_BAD_DIR)/correlation.txt $(VIEWS_BAD_DIR)/correlation.rst,in the router with inputs one by one)
 	@$(call views_bad_case,pin_order_bad_inner_pin,python3 scripts/pin_order.py tests/cases/pin_order_bad_inner_pin.def \
 	  $(VIEWS_BAD_DIR)/pins.txt case,does not lie on exactly one edge)
+	@$(call views_bad_case,spares_list_bad_missing_role,python3 scripts/spares_list.py \
+	  tests/cases/spares_list_bad_missing_role.def flow/dru_bank/settings.tcl $(VIEWS_BAD_DIR)/spares.txt case,lacks role xor0)
 
 # ACCESS FROM A PARENT
 # The top's abstract is placed in a parent outline and a sample of its pins
