@@ -314,9 +314,8 @@ foreach clock [all_clocks] {
 # with its inputs on the group's tie net and its registers on leaves of a
 # clock tree. Reach is measured from the centre of every other standard cell
 # with signal pins (logic, clock tree, repair buffers and tie cells, but no
-# fill, decap or tap) to the nearest group centre, which spare_reach bounds.
-# The distance to the nearest spare register is reported only. It can exceed
-# the reach by half a group, since the registers close each group's row.
+# fill, decap or tap) to the nearest group centre and to the nearest spare
+# register, and spare_reach bounds both.
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -582,10 +581,8 @@ foreach {kind points} [list group $centres register $registers] {
   lassign $farthest distance x y cell nearest
   set reach [expr {double($distance) / $dbu}]
   note [format "spares reach %s %.2f um from %s at (%s, %s) um to %s" $kind $reach $cell [um $x] [um $y] $nearest]
-  if {$kind eq "group"} {
-    judge spares [expr {$reach <= $spare_reach}] [format "every one of %d cells within %.2f um of a group centre\
-      (farthest %s at %s %s um), at most %s um" [llength $logic] $reach $cell [um $x] [um $y] $spare_reach]
-  }
+  judge spares [expr {$reach <= $spare_reach}] [format "every one of %d cells within %.2f um of a spare %s\
+    (farthest %s at %s %s um), at most %s um" [llength $logic] $reach $kind $cell [um $x] [um $y] $spare_reach]
 }
 
 # Held since the spare stage
