@@ -55,14 +55,20 @@ foreach bank $banks {
 
 # Drivers of unloaded nets and tie cells have no parasitics in either file,
 # so a few hundred stay bare. A file that missed a level would leave
-# thousands, so more than 1% of the cells stops the run.
+# thousands, so more than 1% of the cells stops the run. Spare cells' outputs
+# are left open by design and are counted apart.
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 write_text $prefix.annotation.rpt $annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "no annotation count in $prefix.annotation.rpt"
 }
 set cell_count [llength [get_cells -hierarchical *]]
-puts "$unannotated of $cell_count cells drive nets without parasitics"
+set spare_outputs 0
+foreach line [split $annotation \n] {
+  incr spare_outputs [regexp {^\s*(\S+/)?spare_\d+_\d+_[a-z]+\d+/(Y|QN)$} $line]
+}
+set unannotated [expr {$unannotated - $spare_outputs}]
+puts "$unannotated of $cell_count cells drive nets without parasitics, besides $spare_outputs open spare outputs"
 if {$unannotated > 0.01 * $cell_count} {
   error "$unannotated drivers have no parasitics, see $prefix.annotation.rpt"
 }
