@@ -143,8 +143,16 @@ endef
 $(eval $(call routed_picture,dru_bank,))
 $(eval $(call routed_picture,capstan_dru,$(BUILD)/dru_bank/views/dru_bank.lef))
 
+# The top's spare groups, highlighted on the routed top without its wires
+$(PICTURE_DIR)/capstan_dru_spares.png: $(BUILD)/capstan_dru/final/capstan_dru.odb scripts/pictures.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/capstan_dru/final/capstan_dru.def PICTURE_PNG=$(abspath $@) \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(BUILD)/dru_bank/views/dru_bank.lef" PICTURE_HEATMAP=0 PICTURE_SPARES=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/pictures.tcl > $(BUILD)/capstan_dru/picture_spares.log 2>&1
+	@test -s $@ || { tail -5 $(BUILD)/capstan_dru/picture_spares.log; exit 1; }
+
 pictures: $(PICTURE_DIR)/dru_bank_placed.png $(PICTURE_DIR)/capstan_dru_placed.png \
-  $(PICTURE_DIR)/dru_bank_routed.png $(PICTURE_DIR)/capstan_dru_routed.png
+  $(PICTURE_DIR)/dru_bank_routed.png $(PICTURE_DIR)/capstan_dru_routed.png $(PICTURE_DIR)/capstan_dru_spares.png
 
 # FLOW GUARDS
 # Each case breaks the placed bank in one way that a stage must stop on, and

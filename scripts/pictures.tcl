@@ -10,7 +10,9 @@ read_def $::env(PICTURE_DEF)
 
 # Cells, macros, pins and signal wires only: the rails would cover the cells.
 # A placed design shows its density map, a routed one its wires.
+# The spares picture hides the wires and highlights every spare cell.
 set heatmap [expr {![info exists ::env(PICTURE_HEATMAP)] || $::env(PICTURE_HEATMAP)}]
+set spares [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)}]
 gui::show "
   gui::set_display_controls {Nets/Power} visible false
   gui::set_display_controls {Nets/Ground} visible false
@@ -19,6 +21,10 @@ gui::show "
   if {$heatmap} {
     gui::set_display_controls {Heat Maps/Placement Density} visible true
     gui::set_heatmap Placement rebuild
+  }
+  if {$spares} {
+    gui::set_display_controls {Nets/*} visible false
+    select -type Inst -name spare_* -highlight 0
   }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 " false
