@@ -10,6 +10,8 @@ plan. A second review of the plan, by reading alone, added cases C1 to C4. Rows 
 the specification and the RTL, and in the first layouts and runs. Rows S1 and S2 come from the review of the skewed
 flow table, which read only the requirements and the changed plan. Rows Q1 to Q4 come from the review of the square
 die of release 1.1, which read the requirements, the changed plan and the released floorplan, egress and crossbar.
+Rows T1 to T6 come from the review of the spare cells of release 1.2, which read the requirements and the changed
+plan, with the kit's LEF and Liberty for sizes.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +217,45 @@ die of release 1.1, which read the requirements, the changed plan and the releas
      - The flow SRAMs move east, ``flow_lo`` to 0.13 of the width, which leaves about 2,649 um2 with ``flow_hi``
        still west of the middle.
      - placement density and the worst ingress and dispatch paths at placement; run record Square die
+   * - T1
+     - A spare register with its clock pin on the tie-low net carries no clock, so the timer lists it as an
+       unclocked register and sign-off's check that nothing is unconstrained fails in the bank, at the top and in
+       flat timing. A later register ECO would add a sink to the released tree, often on a gated leaf.
+     - high
+     - Spare registers join ``clk``'s net before the tree is built, as ordinary sinks without dont_touch. Data,
+       scan enable and scan input stay tied low, and each register's leaf net is recorded.
+     - sign-off's clocks and constraint checks at both levels and flat timing with spares in; the spares report and
+       the spares lists (``doc/spares_*.txt``); run record Spare cells
+   * - T2
+     - With the master name as the last field of a spare's name, a group's two registers get one name and the
+       database refuses the second.
+     - low
+     - The last field is the role with an index (``reg0``, ``reg1``, ``nand0``).
+     - the spare stage creating every group; the spares report counting each group's roles
+   * - T3
+     - 25 to 30 groups of 1.9 um2 take 47 to 56 um2 of a bank whose standard cells cover about 2,500 um2: about 2%,
+       not 1%, and 0.3 points of utilization.
+     - low
+     - The plan states about 2% in the bank and about 55.6% routed, inside the 54% target's 3 points.
+     - the layout target check's utilization with spares in, and the run record's before and after table
+   * - T4
+     - The south ports' buffers would sit about 112 um below the band at the die's south edge, and the grid skips
+       the channel, so a fix at a scan or ring port buffer has no group within 20 um.
+     - low
+     - The plan's group at the corridor's south end was not placed: the top's channels hold no rows, so those
+       buffers stand in the band's south rows at the corridor's north end (``port_buffer_609`` of ``rst_n`` at
+       111.78 um, release 1.1), within reach of the band's groups (specification, section Spare cells).
+     - the spares report's largest distance from any standard cell to its nearest group, port buffers included
+   * - T5
+     - A group has three cells that add delay and none stands inside an SRAM halo, while each bank SRAM has about
+       265 inputs. A hold miss across one SRAM's data inputs cannot be mended in metal.
+     - low
+     - The specification and the integration notes state that a metal-only hold fix covers single paths, and a
+       bus-wide one needs base layers.
+     - integration notes, section Spare cells and metal-only ECOs
+   * - T6
+     - With SLVT the most used flavour at a level near the 35% cap, about 880 SLVT spares would raise the share by
+       about a point.
+     - low
+     - The spares take the most used flavour other than SLVT (RVT at both levels).
+     - the layout target check's SLVT share with spares in

@@ -444,6 +444,45 @@ on ``eg_data[441]`` in the release 1.1 run): that is its way of counting the bud
 hides, and the port budget row above does not cover it. Sign-off and the views agree
 with OpenSTA's single-input reading, and the block passes sign-off without the margins.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels hold groups of spare cells for changes after tape-out that keep every base layer: 28 groups in each bank
+and 56 in the top's band, 2,688 spare cells in the block in all. A group is one run of 16 RVT cells in one row:
+two inverters (``INVx1``, ``INVx3``), two buffers (``BUFx2``, ``BUFx4``), ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
+``OR2x2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, the hold buffer ``HB4xp67``, two ``SDFHx1`` registers
+and a ``TIELOx1`` that holds every spare input low. Spare outputs are open. Groups stand on a 20 um grid, so that
+every standard cell lies within 20 um (Manhattan) of a group and of a spare register. The specification (section
+Spare cells) derives the grid and the group.
+
+``doc/spares_dru_bank.txt`` and ``doc/spares_capstan_dru.txt`` list every spare with its cell, origin, orientation,
+group and role, and for each register the clock leaf net that it hangs on. A spare is named
+``spare_<row>_<column>_<role><index>`` (``spare_2_10_nand0``), so a script finds the groups near a change by name or
+place. The spares are FIRM in the databases and no stage after the spare stage moves, sizes or removes them, which
+the layout target check confirms against the spare stage.
+
+The spare registers sit on the ungated core clock as ordinary leaves of the released tree (56 in each bank, 112 at
+the top). They are off the scan chains, and the timers see them as clocked registers with a constant input. A
+register ECO rewires only D (and SE and SI where the register must join a chain), so the clock tree stays as
+released. A register that must sit behind a clock gate cannot come from a spare.
+
+A metal-only ECO on this release goes as follows:
+
+- Start from the released database of the level, rebuilt from the release commit. The release record gives the
+  checksums of each level's released DEF and GDS, so that the ECO can show it starts from them.
+- Map the patch onto named spares within reach of the changed logic. Take each used input off its group's tie net
+  and onto the patch's nets, and join the used outputs to their loads. A patch larger than a group takes cells from
+  neighbouring groups.
+- Route the changed nets again, with no cell added, moved, resized or removed, and fill left as it is.
+- Judge the result with a sign-off configuration of its own with the same limits, and sign-off's frozen check with
+  ``keep = ["base_layers", ...]`` against the released database. This release writes no such configuration.
+
+The spares can mend a few gates of control logic, a slew or load problem on one net, a hold miss on one path (up to
+about 100 ps at FF with ``hold0`` and the buffers of one group), and one or two registers. They cannot mend a hold
+miss across a bus, such as the data inputs of an SRAM, because a group holds only three cells that add delay and no
+group stands inside an SRAM's halo. Such a fix needs base layers. A patch adds up to about 60 ps at SS for a gate
+20 um away, so a path with less setup slack than that needs a stronger spare or base layers.
+
 Known limits
 ------------
 

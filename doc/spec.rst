@@ -765,6 +765,159 @@ Sign-off draws each bank's current at one node of the bank's supply pins, so the
 the top's grid above them. With M8 and M9 straps 1.6 um wide at a pitch of 21.6 um the worst drop was 2.03% (VSS at
 ``u_bank0``, first top sign-off). At 10.8 um it is 1.39% on VDD and 1.45% on VSS (top sign-off, second pass).
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells at both levels, so that the changes this block is likely to need after tape-out
+can be made in metal alone: a few gates of control logic, a hold or slew fix on one path, one or two registers. The
+spares add no function. The RTL, the synthesized netlists and the equivalence proofs are as in release 1.1, and the
+cells appear only from the spare stage of the layout on.
+
+A group is one abutted run of 16 cells in one row, 7.884 um long (2.13 um2). The two registers flank the tie cell
+in the middle of the run, so that they lie as near every cell as the group's centre does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Serves
+   * - ``inv0``, ``inv1``
+     - ``INVx1``, ``INVx3``
+     - a changed polarity or enable, and a stronger inverter for a net with many loads
+   * - ``buf0``, ``buf1``
+     - ``BUFx2``, ``BUFx4``
+     - a slew fix on a long net, a split of a net's loads, and extra delay for a hold fix
+   * - ``nand0``, ``nor0``, ``and0``, ``or0``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - an added term of a condition, or a qualified enable
+   * - ``aoi0``, ``oai0``
+     - ``AOI22x1``, ``OAI22x1``
+     - a two-level AND-OR or OR-AND, and with ``inv0`` a two-input multiplexer
+   * - ``xor0``, ``xnor0``
+     - ``XOR2x2``, ``XNOR2x2``
+     - a compare bit, a parity bit or a conditional inversion
+   * - ``hold0``
+     - ``HB4xp67``
+     - a hold fix on one path (about 35 ps at FF, the longest of the kit's hold buffers)
+   * - ``reg0``, ``reg1``
+     - ``SDFHx1``
+     - one or two registers, of the scan flop that every register of the design maps to
+   * - ``tie0``
+     - ``TIELOx1``
+     - holds every spare input of the group low
+
+We checked the mix against the functions that each level's synthesized netlist uses most (release 1.1, registers
+aside). In the bank these are INV (1,732), OAI22 (1,301), AO32 (768), OA222 (660), OA211, AND2 and OA331, and in the
+top INV (9,172), AO32 (5,285), OA222 (3,412), OR2 (1,795), AO221 (1,789), OA331, AND4 and NAND2. Inverters, OAI22,
+AND2, OR2 and NAND2 are in the group. The complex AND-OR cells (AO32, OA222, AO221, OA211, OA331) are how synthesis
+packs sums of products, and a patch builds the same function from two or three of the group's gates, or from a
+neighbouring group's. Buffers are not in the synthesized netlist but are the commonest cell of the routed top (7,263
+``BUFx2``), since repair uses them for slew and hold.
+
+All spares are RVT. RVT is the flavour that each level's logic uses most after SLVT (release 1.1: 12,677 of 13,282
+cells in the bank, 50,681 of 60,912 in the top), and a metal-only change cannot change an implant later. SLVT is
+left out so that the spares never move the SLVT share towards its cap (design review T6).
+
+Reach
+~~~~~
+
+A patch takes a signal from a driver near the changed logic to a spare gate and back to the load. With the spare at
+a Manhattan distance R from both, the patch adds about 2R of wire. At SS with RVT cells and the platform's mean
+signal wire (32.3 ohm and 0.173 fF per um), the added delay is made of three parts:
+
+- the driver's extra load of R um of wire, at about 6.4 ps per fF for an x1 driver, 1.1 ps per um
+- the spare gate itself, ``NAND2x1`` with R um of wire and one pin as load (31 ps at 2.9 fF, 6.4 ps per fF more)
+- the wire's own RC delay, 0.4 R squared fs per um squared on each leg, 0.4 ps at R = 20 um
+
+That is about 60 ps at R = 20 um, 75 ps at 25 um and 88 ps at 30 um. We take a patch to be for paths that keep at
+least 10% of the period (83 ps) of setup slack at SS, and keep 20 ps of that for the slew that the longer wires cost
+on the driver's other loads. So a patch may add about 60 ps, which gives R = 20 um. Paths with less slack need a
+stronger spare (``buf1``, ``inv1``) in the patch or a base-layer change.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+Square tiles of 20 um cover the rows of each level, aligned to the middle of the rows' bounding box. A group is
+placed in each tile at the free row stretch nearest the tile's centre, with the group's centre inside the tile, so
+that every cell lies within about half a tile in each direction, R in all, of a group. A stretch is free when it
+holds no tap, no SRAM or bank with its halo (2 um) and no pin front (3 um from a die edge over the span of that
+edge's pins), and, at the top, lies outside the channels between banks. Tiles over SRAMs and banks get no group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tiles
+     - Groups
+     - Cells
+     - Spare area
+     - Share of standard-cell area
+   * - ``dru_bank``
+     - 48 (8 by 6)
+     - 28
+     - 448
+     - 59.6 um2
+     - 2.2%
+   * - ``capstan_dru``
+     - 60 (15 by 4, band only)
+     - 56
+     - 896
+     - 119.2 um2
+     - 1.1%
+
+The figures are from the spare stage of the release 1.2 layout, and the shares are of the routed standard cells with
+spares in (2,658.6 and 11,072.8 um2). The bank's share is about twice the top's because its logic is denser. The
+bank's utilization rises by about 0.4 points, inside the 54% target's 3 points (design review T3).
+
+The plan called for one group at the south end of the pin corridor between the south banks, since the south ports'
+buffers would lie about 112 um from the band (design review T4). In this layout the channels hold no rows (section
+Floorplan), so the buffers of the clock, reset, ring and scan ports stand in the band's south rows, at the corridor's
+north end, within reach of the band's groups. No group is placed in the corridor, and the spares report counts
+those buffers with every other cell when it measures the reach.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low through the group's own ``TIELOx1`` on the net ``spare_<row>_<column>_tie_net``,
+31 inputs in all (the registers' D, SE and SI included). Spare outputs stay open. The spare registers' clock pins
+are joined to ``clk``'s net before the clock tree is built, so the tree builder takes them as ordinary sinks: 56 in
+each bank and 112 at the top, 336 in all on 36,445 functional registers. They carry no dont_touch, because the tree
+builder refuses a sink that has one. The gates and tie nets do carry dont_touch, so repair neither sizes, buffers nor
+removes them. An ECO that uses a register changes only its data wiring, the released tree stays as it is, and no
+spare register shows as unclocked to a timer (design review T1). The register's leaf net is recorded in the spares
+list.
+
+Spare registers are not on the scan chains. The scan flow and the scan shift check recognize them by name, and the
+shift check still counts the functional registers (45 chains, 36,445 flops) and reports the spare registers apart.
+
+Names and status
+~~~~~~~~~~~~~~~~
+
+A spare is named ``spare_<row>_<column>_<role><index>`` after its tile and role (``spare_3_5_reg1``), so every name
+is unique and an ECO finds a group by query (design review T2). The groups are placed after global placement and
+the scan stitch, before detailed placement, and are FIRM from then on, so legalization, the clock tree, repair and
+routing leave them where the spares list says. The hand-off files ``doc/spares_dru_bank.txt`` and
+``doc/spares_capstan_dru.txt`` list every spare with its cell, place, orientation and, for registers, clock leaf net.
+The spares report compares the final database with the spare stage and fails on any spare moved, resized, added or
+removed.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO maps its patch onto named spares, rewires them and the changed nets, and keeps every base layer.
+Sign-off's own frozen check judges it, with ``base_layers`` kept against the released database, whose checksums the
+release record gives. The spares cover:
+
+- a few gates of control logic within reach of the change, with the neighbouring groups for larger patches
+- a slew fix or a load split on one net
+- a hold fix on one path, with ``hold0`` and the buffers (up to about 100 ps at FF from one group)
+- one or two registers on the ungated clock, two in every group
+
+They cannot mend a hold miss across a bus (the 256 data inputs of an SRAM, say): a group holds three cells that add
+delay and none stands inside an SRAM halo, so such a fix needs base layers (design review T5). A register that must
+sit behind a clock gate cannot be made from a spare either, since the spares hang on the ungated clock.
+
 Partition budgets
 -----------------
 
