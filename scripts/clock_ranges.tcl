@@ -41,6 +41,34 @@ foreach clock {clk ring_clk} {
       set latest [list [get_full_name $pin] $arrival]
     }
   }
-  puts [format "RANGE %s %s: %d pins, earliest %.1f ps at %s, latest %.1f ps at %s" $clock $::env(RANGES_CORNER) \
-    [llength $pins] [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0]]
+
+  # The hand-off constraints' mean arrival is taken over the top's own
+  # registers, midway between early and late, where the 5% derates cancel.
+  # Their late mean is printed beside it, since the range is late.
+  set late_values {}
+  set midway_values {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_bank* [get_full_name $cell]] || [get_property $cell is_memory]
+        || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      error "no arrival of $clock at [get_full_name $pin]"
+    }
+    lappend late_values $late
+    lappend midway_values [expr {($early + $late) / 2.0}]
+  }
+  if {[llength $late_values] == 0} {
+    error "no top register of $clock"
+  }
+  set count [llength $late_values]
+
+  puts [format "RANGE %-8s %-6s %6d %9.1f %9.1f %9d %9.1f %11.1f" $clock $::env(RANGES_CORNER) [llength $pins] \
+    [lindex $earliest 1] [lindex $latest 1] $count [expr {[tcl::mathop::+ {*}$late_values] / $count}] \
+    [expr {[tcl::mathop::+ {*}$midway_values] / $count}]]
+  puts "PINS $clock $::env(RANGES_CORNER): earliest at [lindex $earliest 0], latest at [lindex $latest 0]"
 }
+puts "CLOCK RANGES DONE $::env(RANGES_CORNER)"
