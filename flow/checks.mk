@@ -95,6 +95,70 @@ flat-timing-bad: $(CLOCK_GATE_LIBERTY)
 	@$(call flat_bad_case,flat_bad_uncertainty,FLAT_SDC_func=tests/cases/flat_bad_uncertainty.sdc,^setup_wns_ps -)
 	@$(call flat_bad_case,flat_bad_no_reference,FLAT_SDC_func=tests/cases/flat_bad_no_reference.sdc,placed no port budget)
 
+# CLOCK RANGES
+# The late arrival of each clock's rising edge at every register and SRAM clock pin of both levels, timed flat on
+# a sign-off run folder's netlists and parasitics under the top's hand-off constraints, one corner a session. The
+# top's registers are also given as the hand-off constraints' mean takes them, late and midway between early and
+# late.
+CLOCK_RANGES_RUN ?= $(BUILD)/signoff
+CLOCK_RANGES_SDC ?= $(BUILD)/views/capstan_dru_func.sdc
+CLOCK_RANGES_CORNERS ?= SS TT FF
+CLOCK_RANGES_THREADS ?= 4
+CLOCK_RANGES_OUT ?= $(LAYOUT_CHECKS_OUT)/clock_ranges
+CLOCK_RANGES_TOP_NETLIST ?= $(CLOCK_RANGES_RUN)/capstan_dru/layout/final.v
+CLOCK_RANGES_BANK_NETLIST ?= $(CLOCK_RANGES_RUN)/dru_bank/layout/final.v
+CLOCK_RANGES_TOP_SPEF_SS ?= $(CLOCK_RANGES_RUN)/capstan_dru/parasitics/SS.spef
+CLOCK_RANGES_TOP_SPEF_TT ?= $(CLOCK_RANGES_RUN)/capstan_dru/parasitics/TT.spef
+CLOCK_RANGES_TOP_SPEF_FF ?= $(CLOCK_RANGES_RUN)/capstan_dru/parasitics/FF.spef
+CLOCK_RANGES_BANK_SPEF_SS ?= $(CLOCK_RANGES_RUN)/dru_bank/parasitics/SS.spef
+CLOCK_RANGES_BANK_SPEF_TT ?= $(CLOCK_RANGES_RUN)/dru_bank/parasitics/TT.spef
+CLOCK_RANGES_BANK_SPEF_FF ?= $(CLOCK_RANGES_RUN)/dru_bank/parasitics/FF.spef
+CLOCK_RANGES_LIBERTY = $(filter $(LAYOUT_CHECKS_OUT)/%,$(foreach corner,$(CLOCK_RANGES_CORNERS),$(call cell_liberty,$(corner))))
+
+# $(call clock_ranges_session,CORNER): one session with its log, which sets status unless it ends
+define clock_ranges_session
+  log=$(CLOCK_RANGES_OUT)/$(1).log; code=0; \
+  RANGES_CORNER=$(1) RANGES_LIBERTY="$(call cell_liberty,$(1)) $(SRAM_LIBERTY)" \
+    RANGES_TOP_NETLIST=$(CLOCK_RANGES_TOP_NETLIST) RANGES_BANK_NETLIST=$(CLOCK_RANGES_BANK_NETLIST) \
+    RANGES_TOP_SPEF=$(CLOCK_RANGES_TOP_SPEF_$(1)) RANGES_BANK_SPEF=$(CLOCK_RANGES_BANK_SPEF_$(1)) \
+    RANGES_SDC=$(CLOCK_RANGES_SDC) \
+    sta -no_init -no_splash -threads $(CLOCK_RANGES_THREADS) -exit scripts/clock_ranges.tcl > $$log 2>&1 || code=$$?; \
+  if [ $$code -eq 0 ] && grep -q '^CLOCK RANGES DONE $(1)$$' $$log; then \
+    sed -n 's/^RANGE //p' $$log; \
+  else \
+    grep -h -m 3 '^Error' $$log || tail -n 5 $$log; echo "$(1) did not finish, see $$log"; status=1; \
+  fi;
+endef
+
+.PHONY: clock-ranges clock-ranges-bad
+
+clock-ranges: $(CLOCK_RANGES_LIBERTY)
+	@mkdir -p $(CLOCK_RANGES_OUT)
+	@printf '%-8s %-6s %6s %9s %9s %9s %9s %11s\n' clock corner pins earliest latest "top regs" "top late" "top midway"
+	@status=0; \
+	$(foreach corner,$(CLOCK_RANGES_CORNERS),$(call clock_ranges_session,$(corner))) \
+	exit $$status
+
+# Each case must stop the session with its own message: a missing parasitics file of the bank, and a bank netlist
+# whose module is not dru_bank.
+CLOCK_RANGES_BAD_OUT = $(CLOCK_RANGES_OUT)/bad
+
+# $(call clock_ranges_bad_case,NAME,OVERRIDES,MESSAGE)
+define clock_ranges_bad_case
+  log=$(CLOCK_RANGES_BAD_OUT)/$(1).log; \
+  if ($(MAKE) --no-print-directory -f flow/checks.mk clock-ranges PLATFORM_DIR=$(PLATFORM_DIR) \
+      CLOCK_RANGES_OUT=$(CLOCK_RANGES_BAD_OUT)/$(1) CLOCK_RANGES_CORNERS=SS $(2)) > $$log 2>&1; then \
+    echo "FAIL $(1) passed the clock ranges"; exit 1; \
+  fi; \
+  grep -q "$(3)" $$log || { echo "FAIL $(1) did not stop on '$(3)'"; tail -n 5 $$log; exit 1; }; \
+  echo "$(1) stops on '$(3)' as expected";
+endef
+
+clock-ranges-bad: $(CLOCK_RANGES_LIBERTY)
+	@mkdir -p $(CLOCK_RANGES_BAD_OUT)
+	@$(call clock_ranges_bad_case,ranges_bad_missing_spef,CLOCK_RANGES_BANK_SPEF_SS=$(CLOCK_RANGES_BAD_OUT)/missing.spef,is missing or empty)
+	@$(call clock_ranges_bad_case,ranges_bad_bank_module,CLOCK_RANGES_BANK_NETLIST=tests/cases/flat_bad_bank_module.v,does not link)
+
 # TARGETS
 # The routed database of each level with its extracted parasitics, and the bank's slow view for the top.
 TARGETS_OUT = $(LAYOUT_CHECKS_OUT)/targets
