@@ -166,14 +166,17 @@ hung on the top's tree as sinks with their own insertion delay.
 The mean arrivals are those that the release 1.1 constraints state in their header, from the router's timing of the
 top's registers. The ranges are the late arrival of the rising edge at every register and SRAM clock pin of both
 levels (35,904 pins of ``clk``, 560 of ``ring_clk``), timed flat in OpenSTA with sign-off's parasitics of both
-levels and the top's hand-off constraints (``scripts/clock_ranges.tcl`` on the clean checkout run of release 1.1).
-The ``ring_clk`` range lies above its mean. The two come from different timers and extractions, and we did not
-look further. At every corner the earliest ``clk`` pin is the clock pin of an SRAM in ``u_bank1``, with the bank's
-own insertion included. The latest is the clock pin of flow-table SRAM B (``u_flow_table.u_flow_hi``) at SS and an
-ingress register at TT and FF. For ``ring_clk`` the earliest pin is a register of a bank's ring node and the latest
-a reset stage of the top. The timing views carry the insertion as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on both clock pins, so that the chip's tree builder can balance the block against its
-own registers.
+levels and the top's hand-off constraints (``make clock-ranges`` on the clean checkout run of release 1.1). The
+``ring_clk`` range lies above its mean because the two measure different things. The mean is taken over the top's
+own registers midway between the early and late arrival, where the 5% derates cancel, and the range is the late
+arrival with its derate. In the same run at SS the top's ``ring_clk`` registers average 285.7 ps late and 267.7 ps
+midway (``clk``: 410.5 and 383.5 ps). With the hand-off SPEF of both levels in place of sign-off's, the midway means
+are the header's 266.2 and 380.3 ps, and at TT and FF they are within 0.1 ps of the header. At every corner the
+earliest ``clk`` pin is the clock pin of an SRAM in ``u_bank1``, with the bank's own insertion included. The latest
+is the clock pin of flow-table SRAM B (``u_flow_table.u_flow_hi``) at SS and an ingress register at TT and FF. For
+``ring_clk`` the earliest pin is a register of a bank's ring node and the latest a reset stage of the top. The
+timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins, so
+that the chip's tree builder can balance the block against its own registers.
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. An input with a
 budget of 330 ps must be stable 330 ps after the clock edge reaches the block's registers on average, that is

@@ -141,14 +141,19 @@ Not run or not checked
 ----------------------
 
 - The typical corner and the ends beyond each session's twenty are not compared between the timers.
-- ``scripts/clock_ranges.tcl`` has no make target and no bad case: it reports figures and judges nothing, and it
-  stops on a missing input or a clock pin without arrival.
+- ``scripts/clock_ranges.tcl`` had no make target and no bad case in this run. ``make clock-ranges`` now runs it
+  on a sign-off run folder, and ``make clock-ranges-bad`` shows it stopping on a missing SPEF and on a bank
+  netlist that does not link.
 - The clock ranges in the integration notes were measured again on this run's sign-off netlists and parasitics
   by ``scripts/clock_ranges.tcl`` in OpenSTA, one corner a session (``RANGES_*`` variables name the inputs: both
   levels' netlists and SPEF of the corner, the cells' Liberty of the corner and the top's hand-off constraints of
   the functional mode). At SS ``clk`` reaches its 35,904 pins from 294.5 to 423.1 ps and ``ring_clk`` its 560 pins
-  from 271.4 to 287.6 ps. The ``ring_clk`` range lies above the router's mean arrival of 266.2 ps, which we did
-  not look into.
+  from 271.4 to 287.6 ps. The ``ring_clk`` range lies above the router's mean arrival of 266.2 ps, which is taken
+  midway between early and late arrival over the top's registers alone. ``make clock-ranges`` on this run's
+  sign-off folder and hand-off constraints reproduces the ranges and gives, at SS, a late mean of 285.7 ps and a
+  midway mean of 267.7 ps over the top's 368 ``ring_clk`` registers (``clk``: 18,113 registers, 410.5 and
+  383.5 ps). With the hand-off SPEF of both levels as ``CLOCK_RANGES_TOP_SPEF_*`` and ``CLOCK_RANGES_BANK_SPEF_*``
+  the midway means are 266.2 and 380.3 ps at SS, those of the header, and within 0.1 ps of it at TT and FF.
 - Pin access was routed for 71 sampled pins only, with the router's rules.
 
 CI (``.ci/run`` on a clean clone with an empty home folder) passed on commit ``ae591c5`` in 15 minutes 41 seconds,
