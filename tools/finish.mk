@@ -19,9 +19,10 @@ FINISH_SETTINGS ?= set_signoff_parts -noise_cures 0
 
 # laypnr times the inputs of a gate that carry one net as switching
 # together, which sign-off's timer and the integrator's do not: on the top's
-# worst path that added 20.4 ps in three cells with tied inputs. The view
-# sessions time them one by one, so that the views and the slack they record
-# agree with those timers. The layout stages keep the tool's default.
+# worst path that added 20.5 ps, most of it in three cells with tied
+# inputs. The view sessions time them one by one, so that the views and the
+# slack they record agree with those timers. The layout stages keep the
+# tool's default.
 VIEW_SETTINGS ?= $(FINISH_SETTINGS); set_joint_inputs 0
 
 # laypnr's hold repair also pads ends that already meet its margin, unless
