@@ -64,7 +64,9 @@ bench-bad:
 
 # Each case assert_bad_RUN.MODULES.ASSERTION.sed edits a copy of rtl/MODULE.sv for each module of MODULES, which are
 # joined by '+'. Run RUN of the bench built on the copy must then fail on that RTL assertion. The run goes on past
-# the first failed assertion, because a fault can trip checks nearer its cause first.
+# the first failed assertion, because a fault can trip checks nearer its cause first. A case can also add a display
+# to its copy that tells what the assertion saw, in lines that begin with the time in brackets and the assertion's
+# name. The first such line is shown.
 ASSERT_BAD_CASES ?= $(wildcard tests/cases/assert_bad_*.sed)
 
 assert-bad:
@@ -87,6 +89,7 @@ assert-bad:
 	    echo "FAIL $$case: $$assertion did not fail in run $$run (exit $$code, see $$log)"; exit 1; fi; \
 	  echo "$$case fails $$assertion in run $$run as expected:"; \
 	  grep -m 1 "Assertion failed in .*\.$$assertion:" $$log; \
+	  grep -m 1 "^\[[0-9]*\] $$assertion: " $$log || true; \
 	  echo "first failed assertion of the run:"; grep -m 1 'Assertion failed' $$log; \
 	done
 
