@@ -55,9 +55,9 @@ assertion, and passes only when the named assertion fails.
 
 No edit of the release arbiter alone can make two grants one cycle apart. A request is fetched only in an A cycle,
 and the commit stage grants one cycle after the fetch, so a request issued for a B cycle is dropped. The case
-``assert_bad_workload.dru_release_arb+dru_commit.one_bank_drives`` therefore lets the arbiter issue in every cycle
-and the commit stage fetch in every cycle. Run ``workload`` then grants banks in consecutive cycles, and their beats
-meet in the merge:
+``assert_bad_workload.dru_release_arb+dru_commit+dru_egress.one_bank_drives`` therefore lets the arbiter issue in
+every cycle and the commit stage fetch in every cycle. Run ``workload`` then grants banks in consecutive cycles, and
+their beats meet in the merge:
 
 .. code-block:: none
 
@@ -69,8 +69,18 @@ The phase checks of the arbiter and the commit stage (``request_in_read_phase``,
 descriptor check fail first, from the first request in a B cycle on, because they sit nearer the fault.
 ``grants_apart`` fails on the first two grants one cycle apart, and ``one_bank_drives`` four cycles later, when the
 second bank's beat 0 meets the first bank's beat 1 (g + 5 in section Release to egress of the specification). The
-bench's own data check fails later in the run. Which two banks met was not recorded, since the assertion does
-not name them, so the run shows the check on any two banks and not on the west pair in particular.
+bench's own data check fails later in the run. The assertion does not name the banks, so the case's copy of
+``dru_egress`` displays them in every cycle that it fails, and ``make assert-bad`` shows the first line. In the run
+of ``make assert-bad`` at commit ``04a754b`` the case fails ``one_bank_drives`` three times, on banks 0 and 3 (1297
+and 1338 ns) and on banks 0 and 1 (1336 ns):
+
+.. code-block:: none
+
+   [1297000] %Error: dru_egress.sv:208: Assertion failed in capstan_dru_tb.dut.u_egress.one_bank_drives: 'assert' failed.
+   [1297000] one_bank_drives: beats of banks 0 and 3 meet (eg_valid 1001)
+
+Each time the two banks belong to different pairs, so the run shows the check on any two banks and not on two
+banks of one pair, whose data the pair's OR would mix.
 
 The case ``assert_bad_workload.dru_bank_store.idle_bank_low`` stops clocking a bank's egress data register in the
 cycle after its last beat, so the bank keeps that beat while idle. It is caught by the pair merge's check, before any
