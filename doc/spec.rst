@@ -770,8 +770,10 @@ Spare cells
 
 Release 1.2 adds groups of spare cells at both levels, so that the changes this block is likely to need after tape-out
 can be made in metal alone: a few gates of control logic, a hold or slew fix on one path, one or two registers. The
-spares add no function. The RTL, the synthesized netlists and the equivalence proofs are as in release 1.1, and the
-cells appear only from the spare stage of the layout on.
+spares add no function. The RTL and the bank's synthesized netlist are as in release 1.1, and the spare cells
+appear only from the spare stage of the layout on. The top is synthesized again, because its synthesis reads the
+bank's slow timing view, which changes with the bank's new layout (47,766 cells against 47,817). Sign-off's
+equivalence and RTL checks compare both final netlists, spares included, with the RTL.
 
 A group is one abutted run of 16 cells in one row, 7.884 um long (2.13 um2). The two registers flank the tie cell
 in the middle of the run, so that they lie as near every cell as the group's centre does:
