@@ -41,7 +41,8 @@ endef
 
 $(eval $(call layout_stages,dru_bank,$(BANK_NETLIST) $(BANK_SDC) constraints/dru_bank_common.sdc,\
   flow/dru_bank/settings.tcl $(LAYOUT_COMMON)))
-$(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/views/dru_bank_slow.lib,\
+$(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/views/dru_bank_slow.lib \
+  flow/capstan_dru/pins_release_1.1.txt,\
   flow/capstan_dru/settings.tcl $(LAYOUT_COMMON) $(BUILD)/dru_bank/views/dru_bank_slow.lib))
 
 # The early constraint check takes the bank's placed DEF.

@@ -194,13 +194,30 @@ place_north_pins [lsort -dictionary $north_dispatch] 5.0 [expr {$bank_width - 1.
 place_north_pins [lsort -dictionary $north_return] [expr {$bank_width + $channel_width + 1.0}] [expr {$width - 5.0}]
 
 # SIDE PINS
-# Ingress and egress pins stay within the band.
-set band_low [expr {$bank_height + 1.0}]
-set band_high [expr {$height - $bank_height - 1.0}]
-set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names $east -region right:$band_low-$band_high
-place_pins -hor_layers $side_pin_layers -ver_layers $north_pin_layer \
-  -min_distance 1 -min_distance_in_tracks
+# The ingress and egress pins keep the order, layers and places of release
+# 1.1, to which the chip is routed. The pin placer had put them within the
+# band, and its choice follows the netlist, which is synthesized again
+# whenever the bank's timing view changes. They are read from that release's
+# pin order file.
+set side_pins {}
+set channel [open [file join $flow_dir capstan_dru $side_pin_file]]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(west|east) \d+ (\S+) \S+ (M\d) ([0-9.]+)$} $line -> edge name layer offset]} {
+    dict set side_pins $name [list $edge $layer $offset]
+  }
+}
+close $channel
+if {[lsort [dict keys $side_pins]] ne [lsort [concat $west $east]]} {
+  error "$side_pin_file does not list exactly the west and east pins of the netlist"
+}
+dict for {name place} $side_pins {
+  lassign $place edge layer offset
+  if {($edge eq "west") != ($name in $west)} {
+    error "$side_pin_file puts $name on the $edge edge"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {$edge eq "west" ? 0 : $width}] $offset] \
+    -pin_size [dict get $side_pin_sizes $layer] -force_to_die_boundary
+}
 
 # REPORT
 set channel [open [report_file floorplan outline.rpt] w]

@@ -30,7 +30,8 @@ set macro_halo 2.0
 set bank_orientations {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX}
 set macro_orientations {R0 MX MY}
 set north_pin_layer M7
-set side_pin_layers {M4 M6}
+set side_pin_file pins_release_1.1.txt
+set side_pin_sizes {M4 {0.084 0.024} M6 {0.069 0.032}}
 set south_pin_layers {M5 M7}
 
 # ROUTING
