@@ -743,6 +743,10 @@ check-crossing``) counts them, and the run record Square die gives each cut befo
   which leave M7 free. Their first and last registers sit on the band's north side.
 - ``in_*`` on the west edge within the band and ``out_*`` on the east edge within the band, on M4 and M6. Ring, test,
   clock and reset pins on the south edge at the south channel.
+- From release 1.2 on, the west and east pins are placed from release 1.1's pin order file
+  (``flow/capstan_dru/pins_release_1.1.txt``), so they keep the order, layers and places that the chip is routed
+  to. The pin placer had chosen them for release 1.1's netlist, and its choice would move with each new synthesis
+  of the top.
 
 The bank is 144.72 by 111.78 um, sized for 54% utilization with its SRAMs (54.4% after the first placement, 56.3%
 after routing in the bank's sign-off). Its four SRAMs stand in two columns at its left and right sides, against the
