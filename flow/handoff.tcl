@@ -61,6 +61,27 @@ dict for {name note} $clock_notes {
 }
 append report [format "setup_wns_slow_ps %.1f\nhold_wns_slow_ps %.1f\nhold_wns_fast_ps %.1f\n" \
   [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+# The view check compares the worst slack between registers and SRAMs with
+# OpenSTA's on the views. Port ends are left to the correlation check, which
+# reads them like for like, because the router counts a budget from its
+# reference pin's early arrival with reconvergence credit.
+proc register_slack {side corner} {
+  set worst ""
+  foreach path [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+      -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed path between registers at the $corner corner"
+  }
+  return $worst
+}
+append report [format "register_setup_wns_slow_ps %.1f\nregister_hold_wns_slow_ps %.1f\n" \
+  [register_slack max slow] [register_slack min slow]]
 write_report [file join $view_dir ${design}_$mode.clocks.rpt] $report
 
 # WRITTEN CONSTRAINTS

@@ -207,7 +207,8 @@ check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES
 	  $(CORRELATION_DIR)/correlation.txt $(CORRELATION_DIR)/correlation.rst) \
 	exit $$status
 
-# Each case spoils one view, gives the pin order a pin off every edge, or
+# Each case spoils one view, gives the bank a setup uncertainty that moves its
+# slack between registers off the writer's, gives the pin order a pin off every edge, or
 # leaves a spare group without one role, and the step must stop with its own
 # message.
 VIEWS_BAD_DIR = $(VIEWS_LOAD_DIR)/bad
@@ -231,6 +232,7 @@ check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_F
 	@sed -f tests/cases/correlation_bad_uncertainty.sed $(VIEWS_DIR)/dru_bank_func.sdc > $(VIEWS_BAD_DIR)/dru_bank_func.sdc
 	@rm -rf $(VIEWS_BAD_DIR)/correlation && cp -r $(CORRELATION_DIR) $(VIEWS_BAD_DIR)/correlation
 	@$(call correlation_sta,dru_bank,slow,$(VIEWS_BAD_DIR)/dru_bank_func.sdc,$(CORRELATION_DIR)/dru_bank_func_slow.router.txt,$(VIEWS_BAD_DIR)/correlation/dru_bank_func_slow.sta.txt)
+	@$(call views_bad_case,views_bad_register_slack,$(call load_netlist,dru_bank,func,$(VIEWS_BAD_DIR)/dru_bank_func.sdc),FAIL register_setup)
 	@$(call views_bad_case,correlation_bad_uncertainty,python3 scripts/correlation_table.py $(VIEWS_BAD_DIR)/correlation \
 	  $(CORRELATION_SIGNOFF_DIR) $(VIEWS_BAD_DIR)/correlation.txt $(VIEWS_BAD_DIR)/correlation.rst,in the router with inputs one by one)
 	@$(call views_bad_case,pin_order_bad_inner_pin,python3 scripts/pin_order.py tests/cases/pin_order_bad_inner_pin.def \

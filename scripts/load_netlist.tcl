@@ -41,15 +41,33 @@ if {$unmatched > 0} {
 }
 
 # SLACK AGAINST THE WRITER'S
+# Between registers and SRAMs only: at a port the two timers count the
+# budget from the reference pin in different ways, and the correlation check
+# compares port ends like for like.
+proc register_slack {side} {
+  set worst ""
+  foreach path [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+      -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed path between registers"
+  }
+  return $worst
+}
+
 set channel [open $clock_report]
 set written [read $channel]
 close $channel
 set status 0
-foreach {name side} {setup_wns_slow_ps max hold_wns_slow_ps min} {
+foreach {name side} {register_setup_wns_slow_ps max register_hold_wns_slow_ps min} {
   if {![regexp -line "^$name (-?\[0-9.\]+)$" $written -> expected]} {
     error "$clock_report has no $name"
   }
-  set measured [format %.1f [worst_slack -$side]]
+  set measured [format %.1f [register_slack $side]]
   set state PASS
   if {abs($measured - $expected) > $tolerance} {
     set state FAIL
