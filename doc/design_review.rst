@@ -243,8 +243,8 @@ plan, with the kit's LEF and Liberty for sizes.
        the channel, so a fix at a scan or ring port buffer has no group within 20 um.
      - low
      - The plan's group at the corridor's south end was not placed: the top's channels hold no rows, so those
-       buffers stand in the band's south rows at the corridor's north end (``port_buffer_609`` of ``rst_n`` at
-       111.78 um, release 1.1), within reach of the band's groups (specification, section Spare cells).
+       buffers stand in the band's south rows at the corridor's north end (``port_buffer_631`` of ``rst_n`` at
+       y = 111.78 um, release 1.2), within reach of the band's groups (specification, section Spare cells).
      - the spares report's largest distance from any standard cell to its nearest group, port buffers included
    * - T5
      - A group has three cells that add delay and none stands inside an SRAM halo, while each bank SRAM has about

@@ -6,14 +6,13 @@ Capstan-DRU (``capstan_dru``) is the dispatch and reorder unit of one engine clu
 notes are written for the chip team. Ports, registers and the protocol on each edge are given in the interface
 specification, and the pipeline, clocking and reset in the specification.
 
-These notes describe release 1.1. Its figures come from the clean checkout run of the release (run record Release
-1.1), in which ``make signoff`` gave SIGNOFF PASS at both levels and ``make views`` and ``make check-views`` wrote and
-checked the views, unless a figure names another run. Release 1.1 brings the outline to a square die of 89,766 um2,
-7.3% less than release 1.0.1's 299.52 by 323.46 um. Its band of top logic is 76.14 um tall instead of 99.9 um, each
-bank pair merges its egress beats beside the pair, and the top's SRAMs stand in new places (run record Square
-die). The pins keep their edges, layers and order. The west and east pins are spread over the shorter band, and
-the north pins keep their places along the edge. The bank is release 1.0.1's, with the same layout, abstract, timing
-views and pins. Its budgets files follow the new top (section Views).
+These notes describe release 1.2. Its figures come from the clean checkout run of the release (run record Release
+1.2), in which ``make signoff`` gave SIGNOFF PASS at both levels and ``make views`` and ``make check-views`` wrote and
+checked the views, unless a figure names another run. Release 1.2 adds spare cells at both levels for metal-only
+ECOs (section Spare cells and metal-only ECOs). Its outline, pins and function are release 1.1's: a square die of
+299.52 by 299.70 um (89,766 um2) with a band of top logic 76.14 um tall, and every pin in the order, layer and place
+of release 1.1's pin order files. Both levels were laid out again, so the timing views, budgets, abstracts and GDS
+are new.
 
 Outline and pins
 ----------------
@@ -51,8 +50,8 @@ Every signal pin lies on the outline, and all pins of one interface share one ed
      - 633
      - 117.8 to 186.9 um
 
-Pin counts, spans and strap positions are from the views of release 1.1. The north and south pins and the M9
-straps are where release 1.0.1 had them. The pin order of each level is in
+Pin counts, spans and strap positions are from the views of release 1.1, and release 1.2's pin order files are
+line for line the same. The north and south pins and the M9 straps are where release 1.0.1 had them. The pin order of each level is in
 ``doc/pins_capstan_dru.txt`` and ``doc/pins_dru_bank.txt``. They list every pin by edge, in order along the edge, with
 its layer, its direction and the offset of its centre in um from the west end (north and south edges) or the south end
 (east and west edges). Both files are written from the final DEF by ``make views`` and must not be edited. Offsets are
@@ -111,17 +110,16 @@ some points of a strap, the drop along M9 between them comes out of what the top
      - Run
    * - top, fed at every M9 strap
      - 2%
-     - ``VDD`` 1.590%, ``VSS`` 1.489%
-     - top sign-off of the release 1.1 run
+     - ``VDD`` 1.592%, ``VSS`` 1.491%
+     - top sign-off of the release 1.2 run
    * - bank, fed at every M6 strap
      - 1%
-     - ``VDD`` 0.464%, ``VSS`` 0.438%
-     - bank sign-off of the release 1.1 run
+     - ``VDD`` 0.336%, ``VSS`` 0.333%
+     - bank sign-off of the release 1.2 run
 
-The drop along M9 between bumps was not measured. At these figures it must stay within 0.41% on ``VDD``. The block
-drew 197.0 mW at TT on the sustained workload (top sign-off of the release 1.1 run). One bank drew 33.8 mW at TT on
-its own workload, 25.7 mW of it in the SRAMs (bank sign-off of the clean checkout of ``fc749cd``, whose bank layout
-releases 1.0.1 and 1.1 keep, and 33.8 mW again in the release 1.1 run).
+The drop along M9 between bumps was not measured. At these figures it must stay within 0.40% on ``VDD``. The block
+drew 197.1 mW at TT on the sustained workload, 0.44 mW of it leakage (top sign-off of the release 1.2 run). One bank
+drew 33.8 mW at TT on its own workload, 25.7 mW of it in the SRAMs (bank sign-off of the same run).
 
 Clocks
 ------
@@ -140,41 +138,41 @@ hung on the top's tree as sinks with their own insertion delay.
      - Earliest and latest clock pin, banks' registers and SRAMs included
    * - ``clk``
      - SS
-     - 380.3 ps
-     - 294.5 to 423.1 ps
+     - 355.2 ps
+     - 365.0 to 396.0 ps
    * - ``clk``
      - TT
-     - 281.6 ps
-     - 220.2 to 315.9 ps
+     - 266.2 ps
+     - 268.0 to 300.1 ps
    * - ``clk``
      - FF
-     - 227.0 ps
-     - 178.5 to 256.9 ps
+     - 217.7 ps
+     - 212.0 to 248.5 ps
    * - ``ring_clk``
      - SS
-     - 266.2 ps
-     - 271.4 to 287.6 ps
+     - 290.9 ps
+     - 298.4 to 313.9 ps
    * - ``ring_clk``
      - TT
-     - 201.7 ps
-     - 207.3 to 219.8 ps
+     - 222.1 ps
+     - 224.1 to 241.8 ps
    * - ``ring_clk``
      - FF
-     - 166.3 ps
-     - 172.1 to 183.2 ps
+     - 183.7 ps
+     - 182.6 to 202.9 ps
 
-The mean arrivals are those that the release 1.1 constraints state in their header, from the router's timing of the
+The mean arrivals are those that the release 1.2 constraints state in their header, from the router's timing of the
 top's registers. The ranges are the late arrival of the rising edge at every register and SRAM clock pin of both
-levels (35,904 pins of ``clk``, 560 of ``ring_clk``), timed flat in OpenSTA with sign-off's parasitics of both
-levels and the top's hand-off constraints (``make clock-ranges`` on the clean checkout run of release 1.1). The
-``ring_clk`` range lies above its mean because the two measure different things. The mean is taken over the top's
-own registers midway between the early and late arrival, where the 5% derates cancel, and the range is the late
-arrival with its derate. In the same run at SS the top's ``ring_clk`` registers average 285.7 ps late and 267.7 ps
-midway (``clk``: 410.5 and 383.5 ps). With the hand-off SPEF of both levels in place of sign-off's, the midway means
-are the header's 266.2 and 380.3 ps, and at TT and FF they are within 0.1 ps of the header. At every corner the
-earliest ``clk`` pin is the clock pin of an SRAM in ``u_bank1``, with the bank's own insertion included. The latest
-is the clock pin of flow-table SRAM B (``u_flow_table.u_flow_hi``) at SS and an ingress register at TT and FF. For
-``ring_clk`` the earliest pin is a register of a bank's ring node and the latest a reset stage of the top. The
+levels (36,240 pins of ``clk`` with the 336 spare registers, 560 of ``ring_clk``), timed flat in OpenSTA with
+sign-off's parasitics of both levels and the top's hand-off constraints (``make clock-ranges`` on the clean checkout
+run of release 1.2). The ranges lie at or above the means because the two measure different things. The mean is
+taken over the top's own registers midway between the early and late arrival, where the 5% derates cancel, and the
+range is the late arrival with its derate. In the same run at SS the top's ``clk`` registers average 386.6 ps late
+and 361.0 ps midway (``ring_clk``: 312.6 and 293.1 ps). With the hand-off SPEF of both levels in place of
+sign-off's, the midway means at SS are 355.1 and 290.9 ps, the header's figures within 0.1 ps, so the rest is the
+difference between the two extractions. At every corner the earliest ``clk`` pin is a register of ``u_bank1``, with
+the bank's own insertion included, and the latest an ingress register of the top. For ``ring_clk`` the earliest pin
+is a register of a bank's ring node and the latest a configuration or output register of the top's ring node. The
 timing views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock pins, so
 that the chip's tree builder can balance the block against its own registers.
 
@@ -228,7 +226,7 @@ reset synchronizers inactive, and ``scan_en`` selects every flop's scan input an
    * - 0 to 19
      - the top's own
      - ``clk``
-     - 18,113 in all, 876 to 933 a chain
+     - 18,113 in all, 889 to 931 a chain
    * - 20
      - the top's ring node
      - ``ring_clk``
@@ -236,15 +234,15 @@ reset synchronizers inactive, and ``scan_en`` selects every flop's scan input an
    * - 21 + 6b + i, i = 0 to 4
      - chain i of bank b
      - ``clk``
-     - 882 to 894 each
+     - 874 to 914 each
    * - 21 + 6b + 5
      - the ring chain of bank b
      - ``ring_clk``
      - 48
 
-The 45 chains hold 36,445 scan flops (18,481 in the top and 4,491 in each bank). The counts are from the chain
-reports of the release 1.1 run, whose chains are ordered by clock leaf. No chain inverts from end to end. The scan
-shift simulation traced and shifted every chain in that run. Every scan port is on the south edge, with no register between the
+The 45 chains hold 36,445 scan flops (18,481 in the top and 4,491 in each bank). The 336 spare registers are on
+no chain. The counts are from the chain reports of the release 1.2 run, whose chains are ordered by clock leaf. No
+chain inverts from end to end. The scan shift simulation traced and shifted every chain in that run. Every scan port is on the south edge, with no register between the
 port and its chain, so the chip's test logic should sit near the south channel.
 
 Routing layers
@@ -275,7 +273,7 @@ the ends of each row among them, and north pins under the M9 straps) and from pa
 strap. Eight of the north nets have a port on each side edge of the parent, level with an M8 gap, so that their
 routes cross the block on M8 and M9. On the near-square outline of release 1.1 a single side port let the router
 take all eight round the block through the margin, and the check failed. With ports on both sides every net routed
-in the release 1.1 run, the router's DRC found no fault, no pin was left open, and all eight crossed the block on
+in the release 1.2 run, as in release 1.1, the router's DRC found no fault, no pin was left open, and all eight crossed the block on
 M8 or M9, five of them coming down onto their pin with a via from M8. The check used the router's own rules from the technology LEF, not a DRC deck on a GDS (run record
 Access to the top's abstract).
 
@@ -283,11 +281,11 @@ Views
 -----
 
 ``make views`` builds every view of both levels from the final databases into ``build/views``, with a manifest of
-sizes and checksums, and rewrites the two pin order files in ``doc/``. It runs only the steps whose inputs have
+sizes and checksums, and rewrites the pin order and spares list files in ``doc/``. It runs only the steps whose inputs have
 changed. ``make check-views`` then loads the top's views as a chip would and checks each GDS, and
 ``make check-views-bad`` shows each of those steps failing on a spoiled view.
 
-.. list-table:: Views of the release 1.1 run
+.. list-table:: Views of the release 1.2 run
    :header-rows: 1
 
    * - File
@@ -295,28 +293,28 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
      - Size
    * - ``capstan_dru.gds``
      - the top with the banks' layout inside
-     - 128.8 MB
+     - 128.6 MB
    * - ``capstan_dru.lef``
      - outline, pins with layer and place, obstructions on M1 to M7, the M8 and M9 straps as supply pins
-     - 458 kB
+     - 457 kB
    * - ``capstan_dru_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views at SS (0.63 V, 100 C), TT and FF, each written with that corner alone
-     - 7.8 to 7.9 MB
+     - 7.7 to 7.9 MB
    * - ``capstan_dru.v``
-     - the top's final netlist, the banks as instances of ``dru_bank``
-     - 8.0 MB
+     - the top's final netlist, the banks as instances of ``dru_bank``, spares included
+     - 8.1 MB
    * - ``capstan_dru.spef``
      - the top's extracted parasitics
-     - 132.3 MB
+     - 133.4 MB
    * - ``capstan_dru_func.sdc``, ``_shift.sdc``
      - the top's constraints of each mode, with the budgets resolved
      - 1.2 MB each
    * - ``dru_bank.gds``, ``dru_bank.lef``, ``dru_bank_*.lib``
      - the bank's layout, abstract and timing views at SS, TT and FF
-     - 25.5 MB, 139 kB, 2.4 to 2.6 MB
+     - 25.6 MB, 139 kB, 2.5 to 2.6 MB
    * - ``dru_bank.v``, ``dru_bank.spef``
      - the bank's final netlist and parasitics
-     - 1.8 MB, 27.0 MB
+     - 1.8 MB, 27.3 MB
    * - ``dru_bank_func.sdc``, ``_shift.sdc``
      - the bank's constraints of each mode, with the budgets resolved
      - 373 kB each
@@ -326,6 +324,9 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
    * - ``capstan_dru_pins.txt``, ``dru_bank_pins.txt``
      - pin order, as in ``doc/``
      - 120 kB, 38 kB
+   * - ``capstan_dru_spares.txt``, ``dru_bank_spares.txt``
+     - every spare cell with its place and, for registers, its clock leaf net, as in ``doc/``
+     - 65 kB, 32 kB
 
 - The constraints read without the sign-off installation. They are written from the final design with the clocks
   propagated and every port budget tied to a named register clock pin by ``-reference_pin``. Their header states
@@ -339,18 +340,16 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
 - The bank's budgets start from the bank's own constraints (330 ps for return beats, commands and the reset,
   500 ps for the other clocked groups, half a ``ring_clk`` period on the ring) and are widened where flat timing of
   the signed-off layouts shows the top taking more, to what it takes at the worst bank and corner plus 5 ps. Each
-  file's header lists the budgets it widened. In release 1.1, return beats and commands take up to 479.0 ps and
-  360.6 ps of the cycle on their way in, against 330 ps. The top needs 131.4 ps more than the 500 ps output budget
-  on promotions and done reports and 46.6 ps more on the return credit. On the hold side it needs the promotion and
-  done outputs to stay 15.6 ps and the egress outputs 18.4 ps after the clock edge at the reference pin, where the
-  bank's constraints ask for none. The bank's layout and views are release 1.0.1's, but its budgets files follow
-  the top: against release 1.0.1's files the return credit output needs 17.8 ps more and the egress output hold
-  2.2 ps more, and every other group less. ``make check-budgets`` times the bank alone under each file
-  and compares each port group with flat timing through the same pins of all four banks (run record Bank port
-  budgets against flat timing). It passed in the release 1.1 run.
+  file's header lists the budgets it widened. In release 1.2, return beats and commands take up to 487.2 ps and
+  341.0 ps of the cycle on their way in, against 330 ps. The top needs 121.0 ps more than the 500 ps output budget
+  on promotions and done reports, and the return credit now fits its 500 ps. On the hold side it needs the
+  promotion and done outputs to stay 23.0 ps and the egress outputs 22.0 ps after the clock edge at the reference
+  pin, where the bank's constraints ask for none. ``make check-budgets`` times the bank alone under each file and
+  compares each port group with flat timing through the same pins of all four banks (run record Bank port budgets
+  against flat timing). @BUDGETS@
 - ASAP7's extraction rules have one corner, so one SPEF of each level serves SS, TT and FF.
 - The netlists leave out fill, decap and tap cells, which have no timing view and no signal pin. The GDS holds them.
-- The integrator load in the release 1.1 run read the technology and cell LEFs, the top's abstract, the
+- The integrator load in the release 1.2 run read the technology and cell LEFs, the top's abstract, the
   cell and top Liberty of each corner and a wrapper of the top's netlist in OpenROAD, and found the 2,889 signal pins
   equal in LEF, Liberty and netlist, with ``VDD`` and ``VSS`` on M8 and M9. KLayout opened the GDS with one top cell of
   the outline's size, holding 4 banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32``, and the bank's GDS with 4
@@ -369,10 +368,10 @@ views: correlation with the final databases).
 in the router on the final database, as the layout stages time them and as the view sessions do, and in OpenSTA
 on the views. Where the router times inputs one by one, it agrees with OpenSTA within 1 ps on every end whose path
 runs between registers. Where port paths fill a session's ten worst ends, the next ten ends whose worst path starts
-at a register are compared as well. The full table of the release 1.1 run is in the run record Release 1.1. Its
+at a register are compared as well. The full table of the release 1.2 run is in the run record Release 1.2. Its
 worst slacks are:
 
-.. list-table:: Worst slack (ps), release 1.1 run
+.. list-table:: Worst slack (ps), release 1.2 run
    :header-rows: 1
 
    * - Level, mode, check
@@ -381,38 +380,42 @@ worst slacks are:
      - OpenSTA on the views
      - Sign-off
    * - top, functional, setup at SS
-     - +26.7
-     - +27.2
-     - +27.2
-     - +33.6
+     - +50.0
+     - +50.0
+     - +50.0
+     - +53.4
    * - top, functional, hold at FF
-     - +4.6
-     - +4.6
-     - +4.6
-     - +2.8
-   * - top, shift, setup at SS
-     - +308.8
-     - +308.8
-     - +309.1
-     - +298.0
-   * - bank, functional, setup at SS
-     - +43.8
-     - +43.8
-     - +44.0
-     - +51.6
-   * - bank, functional, hold at FF
-     - +8.9
-     - +8.9
      - +8.8
-     - +8.3
+     - +8.9
+     - +8.7
+     - +5.8
+   * - top, shift, setup at SS
+     - +339.9
+     - +339.9
+     - +340.2
+     - +325.2
+   * - bank, functional, setup at SS
+     - +47.4
+     - +47.4
+     - +48.6
+     - +57.9
+   * - bank, functional, hold at FF
+     - +8.2
+     - +8.2
+     - +7.7
+     - +7.4
 
 Sign-off extracts the layout again with its own rules, which moves its figures by a few ps from both timers. Its
 worst ends are not always the timers' worst ends. The top's shift setup end in all four is the first stage of the
-core reset synchronizer, fed from ``rst_n``, whose budget counts from the reference pin. The top's worst hold end in
-all four is ``in_data[371]`` into the ingress header store.
+core reset synchronizer, fed from ``rst_n``, whose budget counts from the reference pin. Sign-off's worst hold end
+of the top is ``in_data[404]`` into the ingress header store, and the timers' is ``in_data[398]`` into the same
+store. The bank's worst setup end in the router is an egress output (``eg_data[299]``), which the router counts from
+the reference pin's early arrival with reconvergence credit. OpenSTA reads that end 24.4 ps better, and like for
+like the two agree within 0.2 ps, so OpenSTA's worst is a register end (``u_order.cand_slot[2]``, 48.6 ps in both
+timers with inputs one by one).
 
 We suggest these guard bands for timing the block from its views with OpenSTA or another timer that reads each
-input alone. Each comes from the largest gap in the table of the release 1.1 run, where OpenSTA on the views read
+input alone. Each comes from the largest gap in the table of the release 1.2 run, where OpenSTA on the views read
 more slack than the router or sign-off on the same end or level:
 
 .. list-table::
@@ -423,28 +426,30 @@ more slack than the router or sign-off on the same end or level:
      - Hold
      - Basis
    * - Paths between registers inside the block (netlist, SPEF and constraints)
-     - 14 ps
+     - 5 ps
      - 1 ps
-     - setup: the router's reading of gates with tied inputs, 14.0 ps on ``u_select.counter[15]`` (7.4 ps in release
-       1.0.1); hold: the router read ``u_xbar.spare_data[999]`` 0.6 ps below OpenSTA
+     - setup: the router's reading of gates with tied inputs, 4.5 ps on ``u_commit.next_block[1]`` (14.0 ps in
+       release 1.1); hold: the router read ``u_xbar.spare_data[624]`` 0.7 ps below OpenSTA
    * - Port budgets, timed by the block's constraints in another timer
-     - 12 ps
-     - 2 ps
-     - setup: sign-off read the top's shift setup from ``rst_n`` 11.1 ps below OpenSTA; where both timers count a
-       budget from the late arrival at its reference pin with no reconvergence credit, the router and OpenSTA agree
-       within 0.2 ps on every budgeted port end; hold: sign-off read ``in_data[371]`` 1.8 ps below OpenSTA
+     - 15 ps
+     - 3 ps
+     - setup: sign-off read the top's shift setup from ``rst_n`` 15.0 ps below OpenSTA (11.1 ps in release 1.1);
+       where both timers count a budget from the late arrival at its reference pin with no reconvergence credit,
+       the router and OpenSTA agree within 0.2 ps on every budgeted port end; hold: sign-off read the top's worst
+       hold 2.9 ps below OpenSTA, both on the ingress header store's inputs
    * - Arcs of the timing views at the block's pins
-     - 8 ps
-     - 13 ps at SS, 7 ps at FF
+     - 5 ps
+     - 12 ps at SS, 4 ps at FF
      - the largest fall of a setup or hold constraint table of the top's SS and FF views against views written
-       from the same database with the router's layout setting (7.8, 12.7 and 6.5 ps; 8.2, 11.6 and 5.7 ps in
-       release 1.0.1); no delay table changed
+       from the same database with the router's layout setting (4.25, 11.82 and 3.70 ps; 7.77, 12.70 and 6.53 ps
+       in release 1.1); no delay or slew table changed
 
 With these margins, a timer that reads tied inputs as switching together will not find a miss that OpenSTA hides
 on the ends we compared. A timer that counts a budget from the reference pin's early arrival with reconvergence
-credit, as the router does, reads the bank's output budgets up to 25 ps tighter than OpenSTA and sign-off (24.9 ps
-on ``eg_data[441]`` in the release 1.1 run): that is its way of counting the budget, not a miss that OpenSTA
-hides, and the port budget row above does not cover it. Sign-off and the views agree
+credit, as the router does, reads the bank's output budgets up to 25 ps tighter than OpenSTA and sign-off (24.6 ps
+on ``cand_slot[3]`` in the release 1.2 run): that is its way of counting the budget, not a miss that OpenSTA
+hides, and the port budget row above does not cover it. The view check therefore compares the worst slack between
+registers and SRAMs with the writer's, and leaves port ends to the correlation check. Sign-off and the views agree
 with OpenSTA's single-input reading, and the block passes sign-off without the margins.
 
 Spare cells and metal-only ECOs
@@ -512,5 +517,7 @@ Known limits
 - Pin access was routed for 71 of the 2,889 signal pins only, with the router's rules and not a DRC deck.
 - Only the ten worst setup and hold ends of each level and mode were compared between the timers, at SS and FF.
   The typical corner was not compared.
-- Both levels passed sign-off in the release 1.1 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels. The
+- Both levels passed sign-off in the release 1.2 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels. The
   turnover rate above stands as the project's open item.
+- No metal-only ECO has been made on the spares. The reach of 20 um and the patch delay behind it are derived in the
+  specification from Liberty and the platform's wire figures, not measured on a patch.

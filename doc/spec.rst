@@ -834,7 +834,7 @@ signal wire (32.3 ohm and 0.173 fF per um), the added delay is made of three par
 
 - the driver's extra load of R um of wire, at about 6.4 ps per fF for an x1 driver, 1.1 ps per um
 - the spare gate itself, ``NAND2x1`` with R um of wire and one pin as load (31 ps at 2.9 fF, 6.4 ps per fF more)
-- the wire's own RC delay, 0.4 R squared fs per um squared on each leg, 0.4 ps at R = 20 um
+- the wire's own RC delay, half of 5.6 fs per um squared times R squared on each leg, 1.1 ps at R = 20 um
 
 That is about 60 ps at R = 20 um, 75 ps at 25 um and 88 ps at 30 um. We take a patch to be for paths that keep at
 least 10% of the period (83 ps) of setup slack at SS, and keep 20 ps of that for the slew that the longer wires cost
@@ -864,7 +864,7 @@ edge's pins), and, at the top, lies outside the channels between banks. Tiles ov
      - 28
      - 448
      - 59.6 um2
-     - 2.2%
+     - 2.3%
    * - ``capstan_dru``
      - 60 (15 by 4, band only)
      - 56
@@ -872,9 +872,11 @@ edge's pins), and, at the top, lies outside the channels between banks. Tiles ov
      - 119.2 um2
      - 1.1%
 
-The figures are from the spare stage of the release 1.2 layout, and the shares are of the routed standard cells with
-spares in (2,658.6 and 11,072.8 um2). The bank's share is about twice the top's because its logic is denser. The
-bank's utilization rises by about 0.4 points, inside the 54% target's 3 points (design review T3).
+The figures are from the release 1.2 layout, and the shares are of the routed standard cells with spares in
+(2,641.8 and 11,102.0 um2, layout target check of the release run). The bank's share is about twice the top's,
+because the grid follows area and the bank's rows are emptier: its cells fill about 27% of the rows beside its
+SRAMs, against about 57% in the band. The bank's utilization rises by about 0.4 points, inside the 54% target's 3 points
+(design review T3).
 
 The plan called for one group at the south end of the pin corridor between the south banks, since the south ports'
 buffers would lie about 112 um from the band (design review T4). In this layout the channels hold no rows (section

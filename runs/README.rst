@@ -46,7 +46,8 @@ the build folder; the writer stops on any other absolute path (``make signoff-ex
 The release 1.0.1 excerpts were written again so from the clean checkout run of ``e644505``
 (``make signoff-excerpt BUILD=/var/cache/capstan-clean3 EXCERPT_NAME=2026-12-21-release-1.0.1``); only the DRC
 markers line changed. The release 1.1 excerpts come from the clean checkout run of ``4dfbe43`` in the same way,
-with ``EXCERPT_LOGS`` naming that run's log folder.
+with ``EXCERPT_LOGS`` naming that run's log folder. The release 1.2 excerpts come from the clean checkout run of ``aeb009a`` in
+the same way.
 
 Six older excerpts still give the DRC markers file by the build machine's absolute path, as the writer printed it
 then. Their runs are gone from the machine (``/var/cache/capstan-clean`` no longer exists, and

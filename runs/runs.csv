@@ -50,3 +50,10 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-21,release-1.1-clean-top-route,capstan_dru,routing,26.7,0.0,7.6,1,0,11010.5,60821,
 2026-12-21,release-1.1-clean-signoff,dru_bank,sign-off,51.6,0.0,8.3,0,0,2606.6,13282,
 2026-12-21,release-1.1-clean-signoff,capstan_dru,sign-off,33.6,0.0,2.8,1,0,11014.0,60821,
+2026-12-21,spare-cells-first,dru_bank,routing,38.6,0.0,7.8,0,0,2658.6,13765,
+2026-12-21,spare-cells-first,capstan_dru,routing,32.2,0.0,6.7,1,0,11072.8,61401,
+2026-12-21,spare-cells-middle-registers,dru_bank,routing,46.5,0.0,8.1,0,0,2641.8,13670,
+2026-12-21,spare-cells-middle-registers,capstan_dru,routing,50.4,0.0,9.1,2,0,11095.1,61674,
+2026-12-21,spare-cells-pins-release-1.1,capstan_dru,routing,50.0,0.0,9.0,2,0,11102.0,61668,
+2026-12-21,release-1.2-clean-signoff,dru_bank,sign-off,57.9,0.0,7.4,0,0,2641.8,13670,
+2026-12-21,release-1.2-clean-signoff,capstan_dru,sign-off,53.4,0.0,5.8,2,0,11102.0,61668,
