@@ -405,6 +405,11 @@ Top registers (hop 0)
      - read/write
      - 0xFFFF
      - bit e enables engine e for selection
+   * - 0x01
+     - ``REVISION``
+     - read
+     - 0x0121
+     - release of the design: bits [11:8] major, [7:4] minor, [3:0] patch, [15:12] zero (release 1.2.1)
    * - 0x08 + c (c = 0..7)
      - ``CLASS_COST[c]``
      - read/write
@@ -419,8 +424,25 @@ Top registers (hop 0)
      - ``FULL_SET_WAITS``
      - read
      - 0
-     - commit (B) cycles in which the header in the commit stage has no hit and four valid ways, whether or not
-       something else also holds it, saturating at 0xFFFF
+     - headers that met a full set, saturating at 0xFFFF (below)
+
+A header meets a full set when it stands in the commit stage in a B cycle with no hit and all four of its
+candidate ways valid. ``FULL_SET_WAITS`` counts each such header once, in the first B cycle in which it meets a
+full set, however many B cycles it then waits and whatever else also holds it. The header is marked as counted, and
+the mark clears when the header commits and on a core reset. Two headers that wait one after the other in the
+commit stage count two. At 0xFFFF the count holds, and the mark is still set and cleared as above.
+
+A core reset drops the header waiting in the commit stage with every flow, clears the mark and clears the core's
+count. The ring side shows the value of its last status copy, as for every status register. A read in the first ring
+cycle after the core reset ends returns the count from before the reset, or 0 where a copy fell within the reset. A
+read after the next copy returns 0, until a header meets a full set again. Copies follow each other about every
+eight ring cycles (below).
+
+``REVISION`` is a constant of the top's ring node and reads 0x0121 from the first ring cycle after a ring reset
+ends. A write to it is ignored, and the frame is marked done like any other. Release 1.2 and earlier have no
+register at 0x01 and read 0 there, and there ``FULL_SET_WAITS`` counted commit (B) cycles in which the header in
+the commit stage had no hit and four valid ways. Software tells the two meanings apart by reading ``REVISION``
+first.
 
 Bank registers (hop 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
