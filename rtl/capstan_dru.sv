@@ -104,7 +104,8 @@ module capstan_dru
     .STATUS_REGS (2),
     .CFG_ADDR    (TOP_CFG_ADDR),
     .CFG_RESET   (TOP_CFG_RESET),
-    .STATUS_BASE (8'h10)
+    .STATUS_BASE (8'h10),
+    .REVISION    (16'h0121)
   ) u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_top_n),

@@ -274,10 +274,25 @@ module dru_commit
 
   // FULL SET WAITS
 
+  // A header counts once however many B cycles it waits, so its mark holds
+  // until it commits.
+  logic full_set_meet;
+  logic full_set_counted;
+
+  assign full_set_meet = ~read_phase & cmp_valid & cm_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_set_counted <= 1'b0;
+    end else begin
+      full_set_counted <= (full_set_counted | full_set_meet) & ~commit_fire;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_set_waits <= '0;
-    end else if (!read_phase && cmp_valid && cm_full && full_set_waits != 16'hFFFF) begin
+    end else if (full_set_meet && !full_set_counted && full_set_waits != 16'hFFFF) begin
       full_set_waits <= full_set_waits + 16'd1;
     end
   end

@@ -5,7 +5,8 @@ module dru_ring_node #(
   localparam int CFG_SLOTS   = (CFG_REGS > 0) ? CFG_REGS : 1,
   parameter  logic [CFG_SLOTS-1:0][7:0]  CFG_ADDR  = '0,
   parameter  logic [CFG_SLOTS-1:0][15:0] CFG_RESET = '0,
-  parameter  logic [7:0] STATUS_BASE = 8'h10
+  parameter  logic [7:0] STATUS_BASE = 8'h10,
+  parameter  logic [15:0] REVISION = '0     // 0: no REVISION register
 ) (
   input  logic                          ring_clk,
   input  logic                          ring_rst_n,
@@ -26,6 +27,8 @@ module dru_ring_node #(
   localparam logic [1:0] OP_READ  = 2'b10;
   localparam logic [1:0] OP_DONE  = 2'b11;
 
+  localparam logic [7:0] REVISION_ADDR = 8'h01;
+
   // RING FRAMING
 
   logic [1:0]  in_op;
@@ -38,6 +41,7 @@ module dru_ring_node #(
   logic        target_write;
   logic [7:0]  target_addr;
   logic [15:0] read_value;
+  logic [15:0] revision_word;
   logic [15:0] word_out;
 
   assign in_op     = ring_in_data[15:14];
@@ -68,7 +72,7 @@ module dru_ring_node #(
       target_addr    <= '0;
     end else begin
       ring_out_valid <= ring_in_valid;
-      ring_out_data  <= word_out;
+      ring_out_data  <= word_out | revision_word;
       target         <= here;
       if (here) begin
         target_write <= in_op == OP_WRITE;
@@ -76,6 +80,10 @@ module dru_ring_node #(
       end
     end
   end
+
+  // The revision is ORed into the read word as the node passes it on, so a
+  // metal change of the value only moves the OR gates.
+  assign revision_word = (data_word && !target_write && target_addr == REVISION_ADDR) ? REVISION : '0;
 
   // REGISTER FILE
 
