@@ -11,7 +11,8 @@ the specification and the RTL, and in the first layouts and runs. Rows S1 and S2
 flow table, which read only the requirements and the changed plan. Rows Q1 to Q4 come from the review of the square
 die of release 1.1, which read the requirements, the changed plan and the released floorplan, egress and crossbar.
 Rows T1 to T6 come from the review of the spare cells of release 1.2, which read the requirements and the changed
-plan, with the kit's LEF and Liberty for sizes.
+plan, with the kit's LEF and Liberty for sizes. Rows U1 to U5 come from the review of the first metal-only ECO of
+release 1.2.1, which read the requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +260,42 @@ plan, with the kit's LEF and Liberty for sizes.
      - low
      - The spares take the most used flavour other than SLVT (RVT at both levels).
      - the layout target check's SLVT share with spares in
+   * - U1
+     - On a clean checkout the top's ordinary flow synthesizes the new RTL and lays out a new top, which no frozen
+       check constrains, while the ECO stage needs the release commit, which a shallow clone or an exported tree
+       lacks.
+     - serious
+     - From release 1.2.1 on, the top's signed-off database is the ECO stage's output on the base, and the base is
+       rebuilt by the release commit's own sources and flow, taken from the history. A missing commit stops the
+       build with its reason.
+     - ``make signoff`` on a clean clone with sign-off's frozen check against the rebuilt base; ``make base-bad``
+       (a commit that is not in the history must stop the build)
+   * - U2
+     - If the GDS writer put the time in its headers, or a tool version or thread count changed, a rebuilt base
+       would not match the recorded checksum and the ECO would never run.
+     - low
+     - The release record gives the tool versions and thread counts that the base needs. A mismatch stops the build
+       with its reason and is never taken as a match.
+     - the base step's checksum comparison in the clean run; ``make base-bad`` (one recorded checksum changed)
+   * - U3
+     - A core reset drops the header waiting in the commit stage, so no header waits across it, and a read of
+       ``FULL_SET_WAITS`` in the first ring cycle after the reset can still return the last copied count.
+     - medium
+     - The mark clears on commit and on core reset. The core's count clears in reset, and the ring side shows it
+       with its next status copy, as for every status register (interface specification, section Top registers).
+     - testbench cases for a core reset in mid-traffic with a header waiting, with reads of 0x11 in the first ring
+       cycle after the reset and after the next copy
+   * - U4
+     - A tie cell and a gate for each of the 16 bits of ``REVISION``, with an inverter for each 1 bit since groups
+       tie low only, would take about 32 spares, most beyond 20 um of the ring node.
+     - medium
+     - The address match is ORed into read-data bits 8, 5 and 0, with no tie cell. A later metal revision moves
+       those gates or adds spare ones.
+     - the spares report's list of used spares with their function; the testbench's reads of 0x01
+   * - U5
+     - The used spare register joins a chain whose neighbour sits on another clock leaf and misses hold at FF, and a
+       fallback that leaves it off the chains gives up full scan.
+     - medium
+     - No fallback. The register joins the nearest chain, and a hold miss on the join is fixed with the hold
+       buffers of the nearest unused group.
+     - the scan shift check with the register on its chain; sign-off's shift mode timing at FF

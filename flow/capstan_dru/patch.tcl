@@ -1,0 +1,449 @@
+source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join $flow_dir capstan_dru settings.tcl]
+
+# BASE
+# The released top of release 1.2, as its DEF was checked against the
+# release record.
+read_cell_lefs
+read_def [file join $build_dir base $design.def]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# A bad case may name the spare to take for a use of the patch.
+set forced_spares [dict create]
+if {[info exists ::env(PATCH_CASE)] && $::env(PATCH_CASE) ne ""} {
+  source $::env(PATCH_CASE)
+}
+
+set changed_nets [dict create]
+set used_spares {}
+set reach_lines {}
+
+# BASE NETS
+# Each net that the patch joins is named as the released netlist names it and
+# checked by its driver, so that a different base stops the patch here.
+proc base_net {name driver master_pattern} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "base net $name is missing"
+  }
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set found [$iterm getInst]
+    }
+  }
+  if {$found eq "" || [$found getName] ne $driver || ![string match $master_pattern [[$found getMaster] getName]]} {
+    error "base net $name is not driven by $driver ($master_pattern)"
+  }
+  return $net
+}
+
+# Follows buffers and inverters back from a net to the register that drives
+# it, and returns the register's name, with a leading ! where the net
+# carries its inverse. The scan flop's only output is inverted.
+proc true_register {net} {
+  set inversions 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [expr {$inversions % 2 == 1 ? "" : "!"}][$inst getName]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc register_pin_net {register pin} {
+  set inst [[ord::get_db_block] findInst $register]
+  if {$inst eq "NULL"} {
+    error "base register $register is missing"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "base register $register has no net on $pin"
+  }
+  return $net
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Manhattan distance in um from a spare to the nearest cell or port of a net
+proc distance_to_net {spare net} {
+  global dbu
+  lassign [center $spare] x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $spare} {
+      continue
+    }
+    lassign [center $inst] px py
+    set d [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+    if {$best eq "" || $d < $best} {
+      set best $d
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found px py
+    if {$found} {
+      set d [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+      if {$best eq "" || $d < $best} {
+        set best $d
+      }
+    }
+  }
+  return $best
+}
+
+# SPARES
+# A spare is free while its inputs are on its group's tie net and its output
+# is open.
+proc spare_is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {$net eq "NULL" || ![is_tie_net $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc is_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc distance_to_inst {spare inst} {
+  global dbu
+  lassign [center $spare] x y
+  lassign [center $inst] px py
+  return [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+}
+
+# Takes the free spare of a role nearest to the base nets it joins and to
+# the patch cells it is wired to. Every joined net must have a cell or port,
+# and every such patch cell must lie, within the reach of the spare, so that
+# no patch wire is longer than the reach that the specification derives.
+proc take_spare {use role master nets {anchors {}}} {
+  global spare_reach forced_spares used_spares reach_lines
+  set block [ord::get_db_block]
+  if {[dict exists $forced_spares $use]} {
+    set candidates [list [$block findInst [dict get $forced_spares $use]]]
+  } else {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^spare_\\d+_\\d+_$role\$" [$inst getName]]} {
+        lappend candidates $inst
+      }
+    }
+  }
+  set best ""
+  set best_reach ""
+  foreach inst $candidates {
+    if {$inst eq "NULL" || ![spare_is_free $inst] || [lsearch -index 0 $used_spares [$inst getName]] >= 0} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {![string match ${master}_ASAP7_75t_* $master_name]} {
+      error "spare [$inst getName] is a $master_name, and $use needs a $master"
+    }
+    set worst 0.0
+    foreach net $nets {
+      set d [distance_to_net $inst $net]
+      if {$d ne "" && $d > $worst} {
+        set worst $d
+      }
+    }
+    foreach anchor $anchors {
+      set d [distance_to_inst $inst $anchor]
+      if {$d > $worst} {
+        set worst $d
+      }
+    }
+    if {$best eq "" || $worst < $best_reach} {
+      set best $inst
+      set best_reach $worst
+    }
+  }
+  if {$best eq ""} {
+    error "no free $master spare for $use"
+  }
+  if {$best_reach > $spare_reach} {
+    error [format "spare %s lies %.2f um from a net or cell that %s joins, beyond the reach of %.1f um" \
+      [$best getName] $best_reach $use $spare_reach]
+  }
+  lappend used_spares [list [$best getName] [[$best getMaster] getName] $use]
+  lappend reach_lines [format "%-24s %-22s %6.2f um" $use [$best getName] $best_reach]
+  return $best
+}
+
+# Moves a pin onto a net. The nets it leaves and joins are routed again.
+proc join_pin {inst pin net} {
+  global changed_nets
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set changed_nets [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set changed_nets [$net getName] 1
+}
+
+proc new_net {name} {
+  global changed_nets
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  dict set changed_nets $name 1
+  return $net
+}
+
+proc base_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "base instance $name is missing"
+  }
+  return $inst
+}
+
+# FULL SET WAITS COUNTS HEADERS
+# meet is ~read_phase & cmp_valid & cm_full, which enables the count. The
+# mark register gates it and holds until the header commits:
+#   count enable = meet & ~counted
+#   counted next = ~(counted_n & ~meet | reset | commit_fire)
+set meet [base_net _35904_ _65340_ AND3x1_*]
+set count_enable_gate [base_inst remap15509]
+set reset_n [base_net _22711_ _52273_ INVx4_*]
+set commit_fire_n [base_net _22577_ _52160_ INVx6_*]
+set meet_inputs {}
+foreach pin {A B C} {
+  lappend meet_inputs [true_register [[[base_inst _65340_] findITerm $pin] getNet]]
+}
+if {[lsort $meet_inputs] ne [lsort {u_commit.cmp_valid$_DFFE_PP_ u_flow_table.cm_full$_DFFE_PP_ !u_commit.read_phase$_DFF_P_}]} {
+  error "base net _35904_ is not the full set condition: it reads $meet_inputs"
+}
+if {[true_register $reset_n] ne {u_reset.rst_top_n$_DFF_P_}} {
+  error "base net _22711_ is not the top's synchronized reset"
+}
+if {[[$count_enable_gate findITerm A] getNet] ne $meet && [[$count_enable_gate findITerm B] getNet] ne $meet} {
+  error "remap15509 does not read the full set condition"
+}
+
+set counted [take_spare counted_register reg\[01\] SDFHx1 [list $meet $reset_n $commit_fire_n]]
+set count_and [take_spare count_enable and0 AND2x2 [list $meet] [list $counted]]
+set meet_inv [take_spare meet_inverted inv0 INVx1 [list $meet] [list $counted]]
+set clear_nand [take_spare reset_or_commit nand0 NAND2x1 [list $reset_n $commit_fire_n] [list $counted]]
+set counted_aoi [take_spare counted_next aoi0 AOI22x1 {} [list $counted $meet_inv $clear_nand]]
+
+set counted_n [new_net eco_full_set_counted_n]
+set count_enable [new_net eco_full_set_count_enable]
+set meet_n [new_net eco_full_set_meet_n]
+set clear [new_net eco_full_set_clear]
+set counted_next [new_net eco_full_set_counted_next]
+
+join_pin $counted QN $counted_n
+join_pin $counted D $counted_next
+
+join_pin $count_and A $meet
+join_pin $count_and B $counted_n
+join_pin $count_and Y $count_enable
+foreach pin {A B} {
+  if {[[$count_enable_gate findITerm $pin] getNet] eq $meet} {
+    join_pin $count_enable_gate $pin $count_enable
+  }
+}
+
+join_pin $meet_inv A $meet
+join_pin $meet_inv Y $meet_n
+
+join_pin $clear_nand A $reset_n
+join_pin $clear_nand B $commit_fire_n
+join_pin $clear_nand Y $clear
+
+join_pin $counted_aoi A1 $counted_n
+join_pin $counted_aoi A2 $meet_n
+join_pin $counted_aoi B1 $clear
+join_pin $counted_aoi B2 $clear
+join_pin $counted_aoi Y $counted_next
+
+# SCAN JOIN
+# The mark register joins the clk chain of the nearest functional register
+# whose output feeds the next register's scan input, between the two. An
+# inverter after it keeps the chain's end-to-end polarity, since the scan
+# flop has only an inverted output, and adds delay to the shift path's hold.
+proc nearest_chain_link {spare} {
+  lassign [center $spare] x y
+  set best ""
+  set best_distance ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* $name]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![string match clknet_leaf_*_clk [$clock getName]]} {
+      continue
+    }
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set next ""
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      continue
+    }
+    lassign [center $inst] px py
+    set d [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $d < $best_distance} {
+      set best [list $inst $next]
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+lassign [nearest_chain_link $counted] chain_previous chain_next
+set scan_inv [take_spare scan_polarity inv1 INVx3 [list [[$chain_next findITerm SI] getNet]] [list $counted]]
+set scan_join [new_net eco_full_set_counted_scan]
+join_pin $counted SI [[$chain_previous findITerm QN] getNet]
+join_pin $counted SE [[$chain_previous findITerm SE] getNet]
+join_pin $scan_inv A $counted_n
+join_pin $scan_inv Y $scan_join
+join_pin $chain_next SI $scan_join
+puts "Scan join: [$chain_previous getName] -> [$counted getName] -> [$scan_inv getName] -> [$chain_next getName]"
+
+# REVISION READS 0x0121
+# revision_read = data_word & ~target_write & (target_addr == 0x01), ORed
+# into ring_out_data bits 8, 5 and 0 at their registers' D pins. The OR
+# comes after the registers' synchronous reset, so the ring reset gates it.
+# An OAI22 with its pairs joined serves as the second NAND2 of the group.
+#   low_nibble_one = (~a3 & ~a2) & (~a1 & a0)
+#   revision_read  = ~(~low_nibble_one | ~upper_nibble_zero | ~(read_data & ring_reset_n))
+set address_n {}
+foreach bit {0 1 2 3} {
+  lappend address_n [register_pin_net "u_ring.target_addr\[$bit\]\$_DFFE_PP_" QN]
+}
+set address_1 [base_net _27928_ _57406_ INVx1_*]
+set upper_nonzero [base_net _27912_ _57390_ OR4x1_*]
+set read_data [base_net _27905_ _57383_ INVx1_*]
+set ring_reset_n [base_net net4959 rebuffer4959 BUFx4_*]
+if {[true_register $ring_reset_n] ne {u_reset.ring_rst_top_n$_DFF_P_}} {
+  error "base net net4959 is not the top's synchronized ring reset"
+}
+
+set high_pair_and [take_spare address_bits_3_2_zero and0 AND2x2 [list [lindex $address_n 3] [lindex $address_n 2]]]
+set low_pair_nor [take_spare address_bits_1_0_one nor0 NOR2x1 [list $address_1 [lindex $address_n 0]] \
+  [list $high_pair_and]]
+set nibble_nand [take_spare low_nibble_not_one nand0 NAND2x1 {} [list $high_pair_and $low_pair_nor]]
+set read_nand [take_spare read_out_of_reset oai0 OAI22x1 [list $read_data $ring_reset_n] [list $nibble_nand]]
+set other_or [take_spare not_read_or_upper_address or0 OR2x2 [list $upper_nonzero] [list $read_nand]]
+set read_aoi [take_spare revision_read aoi0 AOI22x1 {} [list $nibble_nand $other_or]]
+
+set high_pair [new_net eco_revision_bits_3_2_zero]
+set low_pair [new_net eco_revision_bits_1_0_one]
+set nibble_n [new_net eco_revision_low_nibble_not_one]
+set other [new_net eco_revision_not_read_or_upper]
+set read_n [new_net eco_revision_not_read]
+set revision_read [new_net eco_revision_read]
+
+join_pin $high_pair_and A [lindex $address_n 3]
+join_pin $high_pair_and B [lindex $address_n 2]
+join_pin $high_pair_and Y $high_pair
+join_pin $low_pair_nor A $address_1
+join_pin $low_pair_nor B [lindex $address_n 0]
+join_pin $low_pair_nor Y $low_pair
+join_pin $nibble_nand A $high_pair
+join_pin $nibble_nand B $low_pair
+join_pin $nibble_nand Y $nibble_n
+join_pin $read_nand A1 $read_data
+join_pin $read_nand A2 $read_data
+join_pin $read_nand B1 $ring_reset_n
+join_pin $read_nand B2 $ring_reset_n
+join_pin $read_nand Y $read_n
+join_pin $other_or A $upper_nonzero
+join_pin $other_or B $read_n
+join_pin $other_or Y $other
+join_pin $read_aoi A1 $nibble_n
+join_pin $read_aoi A2 $nibble_n
+join_pin $read_aoi B1 $other
+join_pin $read_aoi B2 $other
+join_pin $read_aoi Y $revision_read
+
+foreach bit {0 5 8} {
+  set register [base_inst "u_ring.ring_out_data\[$bit\]\$_SDFF_PP0_"]
+  set word [[$register findITerm D] getNet]
+  set gate [take_spare revision_bit_$bit or0 OR2x2 [list $word]]
+  set merged [new_net eco_revision_word_$bit]
+  join_pin $gate A $word
+  join_pin $gate B $revision_read
+  join_pin $gate Y $merged
+  join_pin $register D $merged
+}
+
+# CHECKS
+# Wires of every changed net are taken away; the routing stage routes them
+# again and leaves every other net as released.
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getPlacementStatus] ni {PLACED FIRM FIXED LOCKED}} {
+      error "net $name reaches the unplaced cell [[$iterm getInst] getName]"
+    }
+  }
+}
+
+# RECORD
+file mkdir [file join $build_dir patch]
+set channel [open [file join $build_dir patch used_spares.txt] w]
+foreach used $used_spares {
+  puts $channel [join $used "\t"]
+}
+close $channel
+set channel [open [file join $build_dir patch changed_nets.txt] w]
+foreach name [lsort [dict keys $changed_nets]] {
+  puts $channel $name
+}
+close $channel
+puts "Spares used: [llength $used_spares]"
+puts "Nets changed: [dict size $changed_nets]"
+puts "Reach of each spare to the nets it joins, at most $spare_reach um:"
+puts [join $reach_lines "\n"]
+
+save_stage patch
