@@ -27,6 +27,7 @@ $(STAMP_DIR)/%.sha256: %
 -include flow/checks.mk
 -include flow/views.mk
 -include formal/formal.mk
+-include flow/eco.mk
 
 # SIGN-OFF
 # CI holds both levels to the locked limits, the design description, the bench, its coverage and its mutants,

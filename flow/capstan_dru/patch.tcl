@@ -174,7 +174,7 @@ proc take_spare {use role master nets {anchors {}}} {
     }
     set master_name [[$inst getMaster] getName]
     if {![string match ${master}_ASAP7_75t_* $master_name]} {
-      error "spare [$inst getName] is a $master_name, and $use needs a $master"
+      error "spare [$inst getName] is a $master_name, where $use needs a $master cell"
     }
     set worst 0.0
     foreach net $nets {
