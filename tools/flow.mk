@@ -21,8 +21,11 @@ define synthesize
 	@grep -h "FLOW-040\|PROOF-001" $(BUILD)/$(1)/synth/synth.log
 endef
 
+# With the release base installed, the bank's netlist is the base's and no rule builds it.
+ifeq ($(BASE_INSTALLED),)
 $(BANK_SYNTH): $(call content,tools/synth.tcl $(BANK_RTL) constraints/dru_bank_func.sdc constraints/dru_bank_common.sdc)
 	$(call synthesize,dru_bank)
+endif
 
 $(TOP_SYNTH): $(call content,tools/synth.tcl $(RTL) constraints/capstan_dru_func.sdc constraints/capstan_dru_common.sdc \
   $(BANK_SLOW_VIEW))
