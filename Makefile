@@ -18,6 +18,7 @@ $(STAMP_DIR)/%.sha256: %
 	@sha256sum $< | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+-include eco/base.mk
 -include tools/flow.mk
 -include flow/layout.mk
 -include tools/sim.mk
