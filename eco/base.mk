@@ -22,7 +22,7 @@ BASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
 # $(call base_compare,RECORD)
 base_compare = python3 scripts/compare_checksums.py $(1) $(BASE_SRC) $(BASE_FILES)
 
-.PHONY: base base-compare base-commit-force
+.PHONY: base base-compare base-bad base-commit-force
 
 # The commit is kept in a file that changes only with the commit, so that a commit given on the command line
 # counts as a changed input too.
@@ -62,3 +62,36 @@ base: $(BASE_VERIFIED)
 # The comparison alone, on the built base
 base-compare:
 	$(call base_compare,$(BASE_RECORD))
+
+# BAD INPUTS
+# A commit that is not in the history must stop the base before anything is taken from git, and copies of the
+# record with one checksum changed or one file left out must stop the comparison on the built base.
+BASE_BAD_OUT = $(BUILD)/base/bad
+BASE_BAD_COMMIT = tests/cases/base_bad_missing_commit.txt
+
+# $(call base_bad_case,NAME,COMMAND,MESSAGE)
+define base_bad_case
+  log=$(BASE_BAD_OUT)/$(1).log; \
+  if ($(2)) > $$log 2>&1; then echo "FAIL $(1) passed"; cat $$log; exit 1; fi; \
+  grep -q "$(3)" $$log || { echo "FAIL $(1) did not stop on '$(3)'"; tail -n 5 $$log; exit 1; }; \
+  echo "$(1) stops as expected:"; grep -h "$(3)" $$log
+endef
+
+# $(call base_bad_record,NAME): the record edited by tests/cases/NAME.sed
+define base_bad_record
+  sed -f tests/cases/$(1).sed $(BASE_RECORD) > $(BASE_BAD_OUT)/$(1).sha256; \
+  ! cmp -s $(BASE_RECORD) $(BASE_BAD_OUT)/$(1).sha256 || { echo "FAIL $(1) leaves the record as it was"; exit 1; }
+endef
+
+base-bad: $(BASE_VERIFIED)
+	@rm -rf $(BASE_BAD_OUT)
+	@mkdir -p $(BASE_BAD_OUT)
+	@commit=$$(cat $(BASE_BAD_COMMIT)); \
+	! git cat-file -e $$commit^{commit} 2> /dev/null || { echo "FAIL $(BASE_BAD_COMMIT) names a commit in the history"; exit 1; }; \
+	$(call base_bad_case,base_bad_missing_commit,make --no-print-directory base BASE_COMMIT=$$commit \
+	  BASE_DIR=$(BASE_BAD_OUT)/missing_commit,is not in this clone's history)
+	@test ! -e $(BASE_BAD_OUT)/missing_commit/src || { echo "FAIL base_bad_missing_commit extracted a tree"; exit 1; }
+	@$(call base_bad_record,base_bad_checksum); \
+	$(call base_bad_case,base_bad_checksum,$(call base_compare,$(BASE_BAD_OUT)/base_bad_checksum.sha256),: recorded .*built)
+	@$(call base_bad_record,base_bad_short_record); \
+	$(call base_bad_case,base_bad_short_record,$(call base_compare,$(BASE_BAD_OUT)/base_bad_short_record.sha256),has no checksum of)

@@ -1,0 +1,1 @@
+/dru_bank\.def$/d
