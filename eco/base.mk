@@ -22,7 +22,7 @@ BASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
 # $(call base_compare,RECORD)
 base_compare = python3 scripts/compare_checksums.py $(1) $(BASE_SRC) $(BASE_FILES)
 
-.PHONY: base base-compare base-bad base-commit-force
+.PHONY: base base-compare base-install base-bad base-commit-force
 
 # The commit is kept in a file that changes only with the commit, so that a commit given on the command line
 # counts as a changed input too.
@@ -63,9 +63,77 @@ base: $(BASE_VERIFIED)
 base-compare:
 	$(call base_compare,$(BASE_RECORD))
 
+# INSTALL
+# The main build takes the whole bank (synthesis, stages, final database and views), and the top's stage folders
+# up to the ECO stage, which the project checks and pictures read. The top's final database goes to capstan_dru/base
+# as the input of release 1.2.1's ECO stage. The top's synthesis and final folders stay the main build's own. The
+# copies get new dates, so that every content stamp taken from the files they replace is taken again.
+BASE_INSTALL_MARK = $(BUILD)/base/installed.sha256
+BASE_TOP_STAGES = floorplan scan taps grid place stitch spares detail cts route eco
+BASE_TOP_DIR = $(BUILD)/capstan_dru/base
+BASE_INSTALLED_FILES = build/dru_bank/final/dru_bank.def=dru_bank/final/dru_bank.def \
+  build/dru_bank/final/dru_bank.gds=dru_bank/final/dru_bank.gds \
+  build/capstan_dru/final/capstan_dru.def=capstan_dru/base/capstan_dru.def \
+  build/capstan_dru/final/capstan_dru.gds=capstan_dru/base/capstan_dru.gds
+
+# While the mark exists, the layout includes define no rule that builds the bank or the top's stages up to the
+# ECO stage, so no make can build them from the current sources over the base. A missing file stops the build.
+BASE_INSTALLED := $(wildcard $(BASE_INSTALL_MARK))
+
+# The rules of this make were read before the install, so it installs alone.
+ifneq ($(filter base-install $(BASE_INSTALL_MARK),$(MAKECMDGOALS)),)
+ifneq ($(filter-out base base-install $(BASE_INSTALL_MARK),$(MAKECMDGOALS)),)
+$(error make base-install runs alone or after make base, not with $(filter-out base base-install,$(MAKECMDGOALS)))
+endif
+endif
+
+# The mark lists the checksum of every installed database and view, taken in the base's build folder and
+# checked again on the copies.
+BASE_INSTALL_LIST = find dru_bank $(addprefix capstan_dru/,$(BASE_TOP_STAGES) final) -type f \
+  \( -name '*.odb' -o -name '*.def' -o -name '*.v' -o -name '*.gds' -o -name '*.spef' -o -name '*.lib' -o -name '*.lef' \)
+
+$(BASE_INSTALL_MARK): $(BASE_VERIFIED)
+	@rm -f $@
+	$(call base_compare,$(BASE_RECORD))
+	@echo "# $(BASE_RELEASE) from commit $(BASE_COMMIT), installed by make base-install" > $@.new
+	cd $(BASE_BUILD) && $(BASE_INSTALL_LIST) | sort | xargs sha256sum | sed 's|  capstan_dru/final/|  capstan_dru/base/|' >> $(abspath $@.new)
+	rm -rf $(BUILD)/dru_bank
+	cp -r $(BASE_BUILD)/dru_bank $(BUILD)/dru_bank
+	@mkdir -p $(BUILD)/capstan_dru
+	@for stage in $(BASE_TOP_STAGES); do \
+	  rm -rf $(BUILD)/capstan_dru/$$stage; \
+	  cp -r $(BASE_BUILD)/capstan_dru/$$stage $(BUILD)/capstan_dru/$$stage || exit 1; \
+	done
+	rm -rf $(BASE_TOP_DIR)
+	cp -r $(BASE_BUILD)/capstan_dru/final $(BASE_TOP_DIR)
+	@mv $@.new $@
+
+# $(call base_check_installed,MARK): the released files against the record and every installed file against
+# the mark
+base_check_installed = python3 scripts/compare_checksums.py $(BASE_RECORD) $(BUILD) $(BASE_INSTALLED_FILES) \
+  | grep -v '^match ' && python3 scripts/compare_checksums.py $(1) $(BUILD) | grep -v '^match '
+
+base-install: $(BASE_INSTALL_MARK)
+	@$(call base_check_installed,$(BASE_INSTALL_MARK)) \
+	  || { echo "FAIL base-install: the main build no longer holds the base; remove $(BASE_INSTALL_MARK) and install again"; \
+	       exit 1; }
+
+ifneq ($(BASE_INSTALLED),)
+# $(call base_frozen,FOLDER)
+define base_frozen
+$(1)/%:
+	@echo "FAIL $$@ is missing. $(1) comes from $(BASE_RELEASE) (make base-install), and this build makes none of it."
+	@echo "Remove $(BASE_INSTALL_MARK) and run make base-install again."
+	@exit 1
+endef
+$(eval $(call base_frozen,$(BUILD)/dru_bank))
+$(foreach stage,$(BASE_TOP_STAGES),$(eval $(call base_frozen,$(BUILD)/capstan_dru/$(stage))))
+endif
+
 # BAD INPUTS
 # A commit that is not in the history must stop the base before anything is taken from git, and copies of the
-# record with one checksum changed or one file left out must stop the comparison on the built base.
+# record with one checksum changed or one file left out must stop the comparison on the built base. A copy of the
+# install mark with the checksum of the bank's slow view changed must fail the check of the installed base.
 BASE_BAD_OUT = $(BUILD)/base/bad
 BASE_BAD_COMMIT = tests/cases/base_bad_missing_commit.txt
 
@@ -95,3 +163,8 @@ base-bad: $(BASE_VERIFIED)
 	$(call base_bad_case,base_bad_checksum,$(call base_compare,$(BASE_BAD_OUT)/base_bad_checksum.sha256),: recorded .*built)
 	@$(call base_bad_record,base_bad_short_record); \
 	$(call base_bad_case,base_bad_short_record,$(call base_compare,$(BASE_BAD_OUT)/base_bad_short_record.sha256),has no checksum of)
+	@test -f $(BASE_INSTALL_MARK) || { echo "FAIL base_bad_installed_view needs the installed base (make base-install)"; exit 1; }
+	@sed -f tests/cases/base_bad_installed_view.sed $(BASE_INSTALL_MARK) > $(BASE_BAD_OUT)/base_bad_installed_view.sha256; \
+	! cmp -s $(BASE_INSTALL_MARK) $(BASE_BAD_OUT)/base_bad_installed_view.sha256 \
+	  || { echo "FAIL base_bad_installed_view leaves the mark as it was"; exit 1; }; \
+	$(call base_bad_case,base_bad_installed_view,$(call base_check_installed,$(BASE_BAD_OUT)/base_bad_installed_view.sha256),dru_bank_slow.lib: recorded .*built)

@@ -18,12 +18,16 @@ TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fak
 # Clock tree, routing and the final database each read the stage before and
 # the extra inputs given, the bank's views among them at the top. The final
 # DEF is streamed to GDS with the cells' and blocks' own layouts.
-# $(call finish_stages,LEVEL,EXTRA_INPUTS,BLOCK_GDS,MACRO_LEFS)
+# $(call finish_stages,LEVEL,EXTRA_INPUTS)
 define finish_stages
 $(BUILD)/$(1)/cts/$(1).odb: $(call content,flow/$(1)/cts.tcl flow/finish.tcl $(BUILD)/$(1)/detail/$(1).odb $(2))
 	$$(call run_finish,$(1),cts,cts)
 $(BUILD)/$(1)/route/$(1).odb: $(call content,flow/$(1)/route.tcl $(BUILD)/$(1)/cts/$(1).odb $(2))
 	$$(call run_finish,$(1),route,route)
+endef
+
+# $(call final_stage,LEVEL,EXTRA_INPUTS,BLOCK_GDS,MACRO_LEFS)
+define final_stage
 $(BUILD)/$(1)/final/$(1).odb: $(call content,flow/$(1)/finish.tcl $(BUILD)/$(1)/$(FINAL_INPUT_$(1))/$(1).odb $(2))
 	$$(call run_finish,$(1),finish,final)
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/$(1).odb ;
@@ -36,25 +40,34 @@ endef
 FINAL_INPUT_dru_bank = route
 FINAL_INPUT_capstan_dru = eco
 
+BANK_FINISH_INPUTS = flow/common/scan_order.tcl flow/dru_bank/settings.tcl $(LAYOUT_COMMON)
+TOP_FINISH_INPUTS = $(BANK_VIEWS) flow/common/scan_order.tcl flow/capstan_dru/settings.tcl $(LAYOUT_COMMON)
+
+# Both clock tree stages also read the script that orders the scan chains
+# again, and every stage the level's settings and the common scripts. With
+# the release base installed, the bank and the top's stages up to the ECO
+# stage are the base's and no rule builds them.
+ifeq ($(BASE_INSTALLED),)
 $(BUILD)/capstan_dru/eco/capstan_dru.odb: $(call content,flow/capstan_dru/eco.tcl $(BUILD)/capstan_dru/route/capstan_dru.odb \
   $(BANK_VIEWS) flow/capstan_dru/settings.tcl $(LAYOUT_COMMON))
 	$(call run_finish,capstan_dru,eco,eco)
 
-# Both clock tree stages also read the script that orders the scan chains
-# again, and every stage the level's settings and the common scripts.
-$(eval $(call finish_stages,dru_bank,flow/common/scan_order.tcl flow/dru_bank/settings.tcl $(LAYOUT_COMMON),,\
-  $(BANK_MACRO_LEFS)))
-$(eval $(call finish_stages,capstan_dru,$(BANK_VIEWS) flow/common/scan_order.tcl flow/capstan_dru/settings.tcl \
-  $(LAYOUT_COMMON),$(BANK_GDS),$(TOP_MACRO_LEFS)))
+$(eval $(call finish_stages,dru_bank,$(BANK_FINISH_INPUTS)))
+$(eval $(call final_stage,dru_bank,$(BANK_FINISH_INPUTS),,$(BANK_MACRO_LEFS)))
+$(eval $(call finish_stages,capstan_dru,$(TOP_FINISH_INPUTS)))
+endif
+$(eval $(call final_stage,capstan_dru,$(TOP_FINISH_INPUTS),$(BANK_GDS),$(TOP_MACRO_LEFS)))
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session that loads that corner
 # alone. The slow session also writes the abstract. The view sessions take
 # their timer settings from the tool's make include, so it is an input too.
+ifeq ($(BASE_INSTALLED),)
 $(BANK_VIEW_DIR)/dru_bank_%.lib: $(call content,flow/dru_bank/views.tcl flow/finish.tcl tools/finish.mk flow/dru_bank/settings.tcl \
   $(BUILD)/dru_bank/final/dru_bank.odb)
 	$(call run_finish,dru_bank,views,views,VIEW_CORNER=$*,$*)
 $(BANK_VIEW_DIR)/dru_bank.lef: $(BANK_VIEW_DIR)/dru_bank_slow.lib ;
+endif
 
 # TARGETS
 .PHONY: bank-final bank-views top-final

@@ -39,11 +39,14 @@ $(BUILD)/$(1)/detail/$(1).odb: $(call content,flow/$(1)/detail.tcl $(BUILD)/$(1)
 	$$(call run_layout,$(1),detail)
 endef
 
+# With the release base installed, both levels' stages are the base's and no rule builds them.
+ifeq ($(BASE_INSTALLED),)
 $(eval $(call layout_stages,dru_bank,$(BANK_NETLIST) $(BANK_SDC) constraints/dru_bank_common.sdc,\
   flow/dru_bank/settings.tcl $(LAYOUT_COMMON)))
 $(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/views/dru_bank_slow.lib \
   flow/capstan_dru/pins_release_1.1.txt,\
   flow/capstan_dru/settings.tcl $(LAYOUT_COMMON) $(BUILD)/dru_bank/views/dru_bank_slow.lib))
+endif
 
 # The early constraint check takes the bank's placed DEF.
 BANK_EARLY_INPUT = $(BUILD)/dru_bank/place/dru_bank.def
