@@ -9,7 +9,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-F
 
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
-# Spare registers are placed for metal-only changes and stay off the chains.
+# Spare registers are placed for metal-only changes and stay off the chains. One that a patch uses is a
+# functional register from then on, and must be on a chain.
 SPARE_PREFIX = "spare_"
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB\d)")
@@ -405,19 +406,55 @@ def trace_chains(design, top, ring_chains, max_length):
     return chains, faults
 
 
-def count_flops(design, module, pattern, spare=False):
-    """Flops of the pattern below module, either the functional ones or the spare registers alone."""
+def count_flops(design, module, pattern, used, spare=False, prefix=""):
+    """Flops of the pattern below module, either the functional ones or the unused spare registers alone."""
     count = 0
     for cell, instance, _ in module.instances:
         if cell in design.modules:
-            count += count_flops(design, design.modules[cell], pattern, spare)
-        elif pattern.match(cell) and is_spare(instance) == spare:
+            count += count_flops(design, design.modules[cell], pattern, used, spare, f"{prefix}{instance}/")
+        elif pattern.match(cell) and is_unused_spare(prefix + instance, used) == spare:
             count += 1
     return count
 
 
 def is_spare(instance):
     return instance.lstrip("\\").startswith(SPARE_PREFIX)
+
+
+def is_unused_spare(flop, used):
+    return is_spare(flop.split("/")[-1]) and flop not in used
+
+
+# PATCH RECORD
+# One line for each spare that a metal-only patch used: instance, master and use, parted by tabs. The names are
+# those of the top module.
+
+def read_used_spares(path):
+    used = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 3 or not all(fields) or not is_spare(fields[0]):
+            raise NetlistError(f"{path} line {number} is not a spare's instance, master and use: {line!r}")
+        if fields[0] in used:
+            raise NetlistError(f"{path} lists {fields[0]} twice")
+        used[fields[0]] = {"master": fields[1], "use": fields[2]}
+    if not used:
+        raise NetlistError(f"{path} lists no spare")
+    return used
+
+
+def used_registers(top, used, faults):
+    """The used spares that are scan flops in the netlist, after checking each record line against it."""
+    cells = {instance: cell for cell, instance, _ in top.instances}
+    registers = {}
+    for instance, entry in used.items():
+        if instance not in cells:
+            faults.append(f"used spare {instance} ({entry['use']}) is not an instance of {top.name}")
+        elif cells[instance] != entry["master"]:
+            faults.append(f"used spare {instance} is a {cells[instance]}, not a {entry['master']} as recorded")
+        elif SCAN_FLOP.match(cells[instance]):
+            registers[instance] = entry["use"]
+    return registers
 
 
 # TESTBENCH FILES
@@ -459,6 +496,7 @@ def main():
     parser.add_argument("--models", action="append", default=[], help="cell or macro model, repeatable")
     parser.add_argument("--ring-chains", default="", help="comma-separated chains clocked by ring_clk")
     parser.add_argument("--max-length", type=int, default=1000)
+    parser.add_argument("--used-spares", help="patch record of the spares that a metal-only change used")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -476,21 +514,36 @@ def main():
         if args.top not in design.modules:
             raise NetlistError(f"no module {args.top} in {', '.join(args.netlist)}")
         top = design.modules[args.top]
+        used = read_used_spares(args.used_spares) if args.used_spares else {}
         chains, faults = trace_chains(design, top, ring_chains, args.max_length)
     except (NetlistError, OSError) as error:
         print(f"SCAN TRACE FAIL: {error}")
         return 2
 
-    scan_flops = count_flops(design, top, SCAN_FLOP)
-    plain_flops = count_flops(design, top, PLAIN_FLOP)
-    spare_flops = count_flops(design, top, SCAN_FLOP, spare=True)
+    registers = used_registers(top, used, faults)
+    scan_flops = count_flops(design, top, SCAN_FLOP, registers)
+    plain_flops = count_flops(design, top, PLAIN_FLOP, registers)
+    spare_flops = count_flops(design, top, SCAN_FLOP, registers, spare=True)
     chained = 0
+    places = []
+    joined = set()
     for chain in chains:
-        for flop, _ in chain["flops"]:
-            if is_spare(flop.split("/")[-1]):
-                faults.append(f"spare register {flop} is on chain {chain['index']}")
-            elif chain["inversions"] is not None:
+        flops = [flop for flop, _ in chain["flops"]]
+        for position, flop in enumerate(flops):
+            if is_unused_spare(flop, registers):
+                faults.append(f"spare register {flop} is on chain {chain['index']}"
+                              + (", and the patch record does not use it" if used else ""))
+                continue
+            if flop in registers:
+                joined.add(flop)
+                before = flops[position - 1] if position > 0 else "scan_in"
+                after = flops[position + 1] if position + 1 < len(flops) else "scan_out"
+                places.append(f"used spare register {flop} ({registers[flop]}) is flop {position + 1} of chain "
+                              f"{chain['index']}, between {before} and {after}")
+            if chain["inversions"] is not None:
                 chained += 1
+    for flop in sorted(set(registers) - joined):
+        faults.append(f"used spare register {flop} ({registers[flop]}) is on no chain")
     if not chains:
         faults.append("no scan chain found")
     if chained != scan_flops and all(chain["inversions"] is not None for chain in chains):
@@ -505,8 +558,10 @@ def main():
         inversions = "-" if chain["inversions"] is None else chain["inversions"]
         lines.append(f"{chain['index']:>5}  {chain['clock'] or 'broken':<10} {chain['length']:>5}  "
                      f"{inversions:>10}  {first} / {last}")
-    lines.append(f"{len(chains)} chains, {chained} of {scan_flops} scan flops chained, "
+    among = f" (used spare registers: {len(registers)})" if used else ""
+    lines.append(f"{len(chains)} chains, {chained} of {scan_flops} scan flops chained{among}, "
                  f"{plain_flops} flops without scan, {spare_flops} spare registers off the chains")
+    lines += places
     lines += [f"FAULT {fault}" for fault in faults]
     report = "\n".join(lines) + "\n"
     (out / "chains.rpt").write_text(report)

@@ -11,12 +11,14 @@ chained = [flop for flop in flops if not flop.group(1).lstrip("\\").startswith("
 if not spares or len(chained) < 101:
     sys.exit(f"{source} holds {len(spares)} spare registers and {len(chained)} other scan flops")
 
-# The spare takes the chain's net into the 100th flop, and that flop now
-# reads the spare's QN.
+# The spare takes the chain's net into the 100th flop and that flop's scan
+# enable, and the flop now reads the spare's QN.
 spare, victim = spares[0], chained[100]
 chain_net = re.search(r"\.SI\(\s*([^)\s]+)\s*\)", victim.group(2)).group(1)
+enable_net = re.search(r"\.SE\(\s*([^)\s]+)\s*\)", victim.group(2)).group(1)
 splice = "spare_on_chain"
-spare_pins = re.sub(r"\.SI\([^)]*\)", f".SI({chain_net})", spare.group(2), count=1) + f",\n    .QN({splice})"
+spare_pins = re.sub(r"\.SI\([^)]*\)", f".SI({chain_net})", spare.group(2), count=1)
+spare_pins = re.sub(r"\.SE\([^)]*\)", f".SE({enable_net})", spare_pins, count=1) + f",\n    .QN({splice})"
 victim_pins = re.sub(r"\.SI\([^)]*\)", f".SI({splice})", victim.group(2), count=1)
 edits = sorted([(spare.start(2), spare.end(2), spare_pins), (victim.start(2), victim.end(2), victim_pins)])
 for start, end, pins in reversed(edits):
