@@ -94,15 +94,18 @@ SCAN_STAGES ?= $(call checks_reverse,$(or $(LAYOUT_STAGES),stitch detail cts rou
 scan_netlist = $(firstword $(foreach stage,$(SCAN_STAGES),$(wildcard $(CHECKS_BUILD)/$(1)/$(stage)/$(1).v)))
 SCAN_BANK_NETLIST ?= $(call scan_netlist,dru_bank)
 SCAN_TOP_NETLIST ?= $(call scan_netlist,capstan_dru)
+# The spares that a metal-only patch of the top used. A used spare register counts as a functional register and
+# must be on a chain, and every other spare register must stay off the chains. The bank has no patch.
+SCAN_TOP_USED_SPARES ?= $(wildcard $(CHECKS_BUILD)/capstan_dru/patch/used_spares.txt)
 
-# $(call scan_run,NAME,TOP,TRACED,SIMULATED,RING_CHAINS): trace the chains of the netlists TRACED and shift
-# through the netlists SIMULATED. Leaves trace_code and sim_code behind, and sets status on a failure.
+# $(call scan_run,NAME,TOP,TRACED,SIMULATED,RING_CHAINS,USED_SPARES): trace the chains of the netlists TRACED
+# and shift through the netlists SIMULATED. Leaves trace_code and sim_code behind, and sets status on a failure.
 define scan_run
   dir=$(CHECKS_OUT)/scan_$(1); mkdir -p $$dir; trace_code=0; sim_code=none; \
   python3 tests/scan_shift_gen.py --top $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
     $(foreach model,$(GATE_MODELS),--models $(model)) --ring-chains $(5) --max-length $(SCAN_MAX_FLOPS) \
-    --out $$dir > $$dir/trace.log 2>&1 || trace_code=$$?; \
-  echo "Chains of $(2) in $(3):"; cat $$dir/trace.log; \
+    $(if $(6),--used-spares $(6)) --out $$dir > $$dir/trace.log 2>&1 || trace_code=$$?; \
+  echo "Chains of $(2) in $(3)$(if $(6), with the used spares of $(6)):"; cat $$dir/trace.log; \
   if [ $$trace_code -ne 0 ]; then echo "FAIL scan-shift $(1): chain trace (exit $$trace_code)"; status=1; fi; \
   if [ -f $$dir/scan_shift_chains.svh ]; then \
     printf '%s\n' $(4) $(GATE_MODELS) tests/scan_shift_tb.sv > $$dir/files.f; sim_code=0; \
@@ -127,14 +130,17 @@ scan-shift: checks-tools $(CELL_VARIANTS)
 	@status=0; \
 	$(call scan_run,bank,dru_bank,$(SCAN_BANK_NETLIST),$(SCAN_BANK_NETLIST),$(SCAN_BANK_RING_CHAINS)); \
 	$(call scan_run,top,capstan_dru,$(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST),$(SCAN_TOP_NETLIST) \
-	  $(SCAN_BANK_NETLIST),$(SCAN_TOP_RING_CHAINS)); \
+	  $(SCAN_BANK_NETLIST),$(SCAN_TOP_RING_CHAINS),$(SCAN_TOP_USED_SPARES)); \
 	exit $$status
 
 # The bank netlist with one SI pin rewired must fail the trace, and must fail the shift simulation when the
 # chains are taken from the intact netlist. The bank netlist with a spare register spliced into a chain must fail
-# the trace, which names the spare.
+# the trace, which names the spare. A patch record that names a spare register must fail the trace of the intact
+# netlist, where that register is on no chain, and must pass both steps on the spliced one when the record names
+# the spliced spare.
 SCAN_BAD = $(CHECKS_OUT)/scan_bad/dru_bank.v
 SCAN_SPARE_BAD = $(CHECKS_OUT)/scan_bad/dru_bank_spare_on_chain.v
+SCAN_USED_BAD = tests/cases/scan_bad_used_off_chain.txt
 
 scan-shift-bad: checks-tools $(CELL_VARIANTS)
 	@test -n "$(SCAN_BANK_NETLIST)" || { echo "FAIL scan-shift-bad: no netlist in $(CHECKS_BUILD)/dru_bank"; exit 1; }
@@ -157,3 +163,13 @@ scan-shift-bad: checks-tools $(CELL_VARIANTS)
 	grep -q '^FAULT spare register' $(CHECKS_OUT)/scan_bad_spare/trace.log \
 	  || { echo "FAIL the chain trace did not name the spare register on the chain"; exit 1; }; \
 	echo "The netlist with a spare register on a chain is refused by the chain trace as expected"
+	@status=0; \
+	$(call scan_run,bad_used,dru_bank,$(SCAN_BANK_NETLIST),$(SCAN_BANK_NETLIST),$(SCAN_BANK_RING_CHAINS),$(SCAN_USED_BAD)); \
+	if [ $$trace_code -eq 0 ]; then echo "FAIL a used spare register on no chain passed the chain trace"; exit 1; fi; \
+	grep -q '^FAULT used spare register .* is on no chain' $(CHECKS_OUT)/scan_bad_used/trace.log \
+	  || { echo "FAIL the chain trace did not name the used spare register on no chain"; exit 1; }; \
+	echo "A used spare register on no chain is refused by the chain trace as expected"
+	@status=0; \
+	$(call scan_run,used_on_chain,dru_bank,$(SCAN_SPARE_BAD),$(SCAN_SPARE_BAD),$(SCAN_BANK_RING_CHAINS),$(SCAN_USED_BAD)); \
+	if [ $$status -ne 0 ]; then echo "FAIL the spliced spare register named by the patch record was refused"; exit 1; fi; \
+	echo "The spliced spare register named by the patch record passes as a functional register"
