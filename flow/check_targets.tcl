@@ -7,6 +7,7 @@ set report_file [file normalize $::env(TARGETS_REPORT)]
 set edit_script [expr {[info exists ::env(TARGETS_EDIT)] ? $::env(TARGETS_EDIT) : ""}]
 set settings_file $::env(TARGETS_SETTINGS)
 set spares_reference $::env(TARGETS_SPARES_REFERENCE)
+set patch_record [expr {[info exists ::env(TARGETS_SPARES_USED)] ? $::env(TARGETS_SPARES_USED) : ""}]
 set_thread_count $::env(TARGETS_THREADS)
 
 set results {}
@@ -33,6 +34,9 @@ set inputs [list $db_file $sdc_file $settings_file $spares_reference {*}$liberty
 if {$parasitics ne "estimate"} {
   lappend inputs $parasitics
 }
+if {$patch_record ne ""} {
+  lappend inputs $patch_record
+}
 foreach path $inputs {
   if {![file isfile $path] || [file size $path] == 0} {
     error "input $path is missing or empty"
@@ -44,6 +48,7 @@ note "parasitics $parasitics"
 note "constraints $sdc_file"
 note "settings $settings_file"
 note "spare stage $spares_reference"
+note "patch record [expr {$patch_record eq "" ? "none, every spare unused" : $patch_record}]"
 
 # The settings also name the flow's inputs by environment. This check reads
 # none of them, so a stand-in is set where one is missing.
@@ -311,11 +316,13 @@ foreach clock [all_clocks] {
 
 # SPARES
 # Every group holds each role of the settings once, placed FIRM or FIXED,
-# with its inputs on the group's tie net and its registers on leaves of a
-# clock tree. Reach is measured from the centre of every other standard cell
-# with signal pins (logic, clock tree, repair buffers and tie cells, but no
-# fill, decap or tap) to the nearest group centre and to the nearest spare
-# register, and spare_reach bounds both.
+# with its registers on leaves of a clock tree. A spare is unused, with its
+# inputs on the group's tie net and its output open, unless the patch record
+# of a metal-only ECO names it. Reach is measured from the centre of every
+# other standard cell with signal pins (logic, clock tree, repair buffers, tie
+# cells and used spares, but no fill, decap or tap) to the nearest centre of a
+# group that still has unused cells and to the nearest unused spare register,
+# and spare_reach bounds both.
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -405,8 +412,9 @@ proc nearest_point {points x y} {
   return [list $best $nearest]
 }
 
-# Cells of the spare stage by name, as {master x y orient} in this database's
-# units, from its DEF or from a spares list in um.
+# Cells of the spare stage by name, as {master x y orient status} in this
+# database's units, from its DEF or from a spares list in um. A list gives no
+# status, and DEF writes FIRM as FIXED.
 proc reference_spares {path} {
   global dbu
   set channel [open $path]
@@ -416,7 +424,7 @@ proc reference_spares {path} {
   if {[file extension $path] ne ".def"} {
     foreach line [split $text \n] {
       if {[regexp {^(spare_\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+) (\S+)} $line -> name master x y orient]} {
-        dict set spares $name [list $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient]
+        dict set spares $name [list $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient ""]
       }
     }
     return $spares
@@ -431,17 +439,77 @@ proc reference_spares {path} {
   }
   set section [string range $text $start $end]
   foreach {-> name master tail} [regexp -all -inline -- {- (spare_\S+) (\S+)([^;]*);} $section] {
-    if {[regexp {\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $tail -> x y orient]} {
+    if {[regexp {\+ (FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $tail -> status x y orient]} {
       dict set spares $name [list $master [expr {round($x * $dbu / double($units))}] \
-        [expr {round($y * $dbu / double($units))}] $orient]
+        [expr {round($y * $dbu / double($units))}] $orient $status]
     } else {
-      dict set spares $name [list $master "" "" unplaced]
+      dict set spares $name [list $master "" "" unplaced UNPLACED]
     }
   }
   return $spares
 }
 
 set def_orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+set def_status {NONE UNPLACED UNPLACED UNPLACED SUGGESTED PLACED PLACED PLACED LOCKED FIXED FIRM FIXED FIXED FIXED
+  COVER COVER}
+
+# One line of instance, master and use, parted by tabs, for each spare that
+# the patch used.
+proc read_patch_record {path} {
+  set channel [open $path]
+  set text [string trimright [read $channel] \n]
+  close $channel
+  set used {}
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || "" in $fields || ![regexp {^spare_\d+_\d+_} [lindex $fields 0]]} {
+      error "$path line $number is not a spare's instance, master and use: $line"
+    }
+    lassign $fields name master use
+    if {[dict exists $used $name]} {
+      error "$path lists $name twice"
+    }
+    dict set used $name [list $master $use]
+  }
+  return $used
+}
+
+# The pins that keep a spare from being unused, as text: an input other than
+# the clock off the group's tie net, an output that drives another pin, and
+# for the tie cell a pin outside its group on the tie net.
+proc spare_wiring {inst group tie_net} {
+  set wiring {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {[$iterm isInputSignal]} {
+      if {$pin ne "CLK" && $net_name ne $tie_net} {
+        lappend wiring "$pin on $net_name"
+      }
+      continue
+    }
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_name [[$other getInst] getName]
+      if {$other ne $iterm && ($net_name ne $tie_net || ![string match ${group}_* $other_name])} {
+        lappend wiring "$pin drives $other_name/[[$other getMTerm] getName] on $net_name"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend wiring "$pin drives port [$bterm getName] on $net_name"
+    }
+  }
+  return $wiring
+}
+
 set role_cells {}
 foreach {role cell} $spare_roles {
   dict set role_cells $role $cell
@@ -496,26 +564,55 @@ dict for {group members} $groups {
   }
 }
 
-# Placement, ties and clocks
+# Placement, ties, use and clocks
+set used_spares {}
+if {$patch_record ne ""} {
+  set used_spares [read_patch_record $patch_record]
+}
+set unmatched $used_spares
+set free {}
+set clocked 0
 set registers {}
 set leaf_nets {}
 foreach inst $spares {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] ni {FIRM FIXED}} {
     lappend spare_faults "$name is [$inst getPlacementStatus]"
   }
   regexp {^(spare_\d+_\d+)_} $name -> group
   set tie_net ${group}_tie_net
+  set tie_cell [string match tie* [lindex [split $name _] end]]
   foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
-    if {[$iterm isInputSignal] && $pin ne "CLK" && $net_name ne $tie_net} {
-      lappend spare_faults "$name/$pin is on $net_name, not $tie_net"
+    if {$tie_cell && [$iterm isOutputSignal] && $net_name ne $tie_net} {
+      lappend spare_faults "$name/[[$iterm getMTerm] getName] drives $net_name, not $tie_net"
     }
-    if {[$iterm isOutputSignal] && [string match tie* [lindex [split $name _] end]] && $net_name ne $tie_net} {
-      lappend spare_faults "$name/$pin drives $net_name, not $tie_net"
+  }
+  set wiring [spare_wiring $inst $group $tie_net]
+  if {[dict exists $used_spares $name]} {
+    lassign [dict get $used_spares $name] recorded_master use
+    dict unset unmatched $name
+    note "spares used $name $master in $group for $use"
+    if {$master ne $recorded_master} {
+      lappend spare_faults "$name is a $master, not the $recorded_master of the patch record"
     }
+    if {[llength $wiring] == 0} {
+      lappend spare_faults "$name is in the patch record for $use, but still tied"
+    }
+    foreach pin [lsearch -all -inline $wiring "* on no net"] {
+      lappend spare_faults "$name is used for $use with [lindex $pin 0] open"
+    }
+    if {!$tie_cell && [llength $wiring] > 0 && [lsearch $wiring "* drives *"] < 0} {
+      lappend spare_faults "$name is used for $use but drives nothing"
+    }
+    lappend logic [list {*}[box_centre [$inst getBBox]] $name]
+  } elseif {[llength $wiring] > 0} {
+    set why [expr {$patch_record eq "" ? "and there is no patch record" : "but not in the patch record"}]
+    lappend spare_faults "$name is wired ([join $wiring {, }]) $why"
+  } elseif {!$tie_cell} {
+    dict lappend free $group $inst
   }
   if {![[$inst getMaster] isSequential]} {
     continue
@@ -531,9 +628,15 @@ foreach inst $spares {
     lappend spare_faults "$name/CLK is on [$net getName], which no buffer tree links to a clock port"
     continue
   }
-  lappend registers [list {*}[box_centre [$inst getBBox]] $name]
+  incr clocked
+  if {[dict exists $free $group] && $inst in [dict get $free $group]} {
+    lappend registers [list {*}[box_centre [$inst getBBox]] $name]
+  }
   dict set leaf_nets [$net getName] 1
   note "spare register $name on [$net getName] from $root"
+}
+foreach name [dict keys $unmatched] {
+  lappend spare_faults "$name of the patch record is not a spare of this database"
 }
 
 set spare_count [llength $spares]
@@ -541,35 +644,26 @@ note "spares groups [dict size $groups]"
 note "spares cells $spare_count ([join [lmap {role count} $role_counts {list $role $count}] {, }])"
 note [format "spares area %.1f um2, %.2f%% of %.1f um2 of standard cells (cells with signal pins, spares included,\
   SRAMs and blocks excluded)" $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}] $cell_area]
-note "spares registers [llength $registers] on [dict size $leaf_nets] clock leaf nets"
+note "spares registers $clocked on [dict size $leaf_nets] clock leaf nets, [llength $registers] of them unused"
 foreach fault [lrange $spare_faults 0 19] {
   note "spare fault: $fault"
 }
 if {$spare_count == 0} {
   judge spares 0 "no spare cells in the database"
 } else {
-  judge spares [expr {[llength $spare_faults] == 0}] [format "%d groups of %d roles, %d cells, %d registers on\
-    clock leaves, %d faults of role, placement, tie or clock" [dict size $groups] [dict size $role_cells] \
-    $spare_count [llength $registers] [llength $spare_faults]]
+  judge spares [expr {[llength $spare_faults] == 0}] [format "%d groups of %d roles, %d cells, %d used by the\
+    patch record, %d faults of role, placement, tie, use or clock" [dict size $groups] [dict size $role_cells] \
+    $spare_count [dict size $used_spares] [llength $spare_faults]]
 }
 
 # Reach
-set centres {}
-dict for {group members} $groups {
-  set boxes [lmap inst [dict values $members] {$inst getBBox}]
-  set x_low [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-  set x_high [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-  set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-  set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  lappend centres [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}] $group]
-}
-set centres [lsort -integer -index 0 $centres]
-set registers [lsort -integer -index 0 $registers]
-foreach {kind points} [list group $centres register $registers] {
-  if {[llength $points] == 0 || [llength $logic] == 0} {
-    judge spares 0 "no spare $kind or no standard cell to measure the reach"
-    continue
-  }
+# A group counts while it holds an unused gate or register, and the reach is
+# judged as the specification derives it, to the centre of such a group and
+# to an unused register. The reach to the nearest unused spare of each cell
+# is reported beside the same figure over every spare of that cell, and not
+# judged, because a patch can build most functions from other cells.
+proc farthest_cell {points} {
+  global logic
   set farthest {-1}
   foreach cell $logic {
     lassign $cell x y
@@ -578,16 +672,76 @@ foreach {kind points} [list group $centres register $registers] {
       set farthest [list $distance {*}$cell $nearest]
     }
   }
-  lassign $farthest distance x y cell nearest
+  return $farthest
+}
+
+set centres {}
+dict for {group members} $groups {
+  if {![dict exists $free $group]} {
+    continue
+  }
+  set boxes [lmap inst [dict values $members] {$inst getBBox}]
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend centres [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}] $group]
+}
+note "spares groups with unused cells [llength $centres] of [dict size $groups]"
+set centres [lsort -integer -index 0 $centres]
+set registers [lsort -integer -index 0 $registers]
+foreach {kind points} [list "a spare group with unused cells" $centres "an unused spare register" $registers] {
+  if {[llength $points] == 0 || [llength $logic] == 0} {
+    judge spares 0 "no $kind or no standard cell to measure the reach"
+    continue
+  }
+  lassign [farthest_cell $points] distance x y cell nearest
   set reach [expr {double($distance) / $dbu}]
-  note [format "spares reach %s %.2f um from %s at (%s, %s) um to %s" $kind $reach $cell [um $x] [um $y] $nearest]
-  judge spares [expr {$reach <= $spare_reach}] [format "every one of %d cells within %.2f um of a spare %s\
+  note [format "spares reach to %s %.2f um from %s at (%s, %s) um to %s" $kind $reach $cell [um $x] [um $y] \
+    $nearest]
+  judge spares [expr {$reach <= $spare_reach}] [format "every one of %d cells within %.2f um of %s\
     (farthest %s at %s %s um), at most %s um" [llength $logic] $reach $kind $cell [um $x] [um $y] $spare_reach]
+}
+
+set cell_roles {}
+foreach {role cell} $spare_roles {
+  if {![string match tie* $role]} {
+    dict lappend cell_roles $cell $role
+  }
+}
+dict for {cell roles} $cell_roles {
+  set every {}
+  set unused {}
+  dict for {group members} $groups {
+    foreach role $roles {
+      if {![dict exists $members $role]} {
+        continue
+      }
+      set inst [dict get $members $role]
+      set point [list {*}[box_centre [$inst getBBox]] [$inst getName]]
+      lappend every $point
+      if {[dict exists $free $group] && $inst in [dict get $free $group]} {
+        lappend unused $point
+      }
+    }
+  }
+  if {[llength $unused] == 0 || [llength $logic] == 0} {
+    note "spares reach by cell $cell: no unused spare"
+    continue
+  }
+  lassign [farthest_cell [lsort -integer -index 0 $unused]] distance x y from nearest
+  set text [format "spares reach by cell %s %.2f um from %s to %s, %d of %d unused" $cell \
+    [expr {double($distance) / $dbu}] $from $nearest [llength $unused] [llength $every]]
+  if {[llength $unused] < [llength $every]} {
+    set distance [lindex [farthest_cell [lsort -integer -index 0 $every]] 0]
+    append text [format " (%.2f um to any)" [expr {double($distance) / $dbu}]]
+  }
+  note $text
 }
 
 # Held since the spare stage
 set reference [reference_spares $spares_reference]
-set changes {moved {} resized {} removed {} added {}}
+set changes {moved {} resized {} "changed status" {} removed {} added {}}
 set compared 0
 foreach inst $spares {
   set name [$inst getName]
@@ -599,7 +753,11 @@ foreach inst $spares {
     continue
   }
   incr compared
-  lassign [dict get $reference $name] master_then x_then y_then orient_then
+  lassign [dict get $reference $name] master_then x_then y_then orient_then status_then
+  set status [dict get $def_status [$inst getPlacementStatus]]
+  if {$status_then ne "" && $status ne $status_then} {
+    dict lappend changes "changed status" "$name is [$inst getPlacementStatus], $status_then in the spare stage"
+  }
   if {$master ne $master_then} {
     dict lappend changes resized "$name resized from $master_then to $master"
   }

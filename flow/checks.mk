@@ -170,6 +170,9 @@ TARGETS_BANK_VIEW ?= $(BUILD)/dru_bank/views/dru_bank_slow.lib
 # Spares are compared with the spare stage's DEF, or with a spares list
 TARGETS_SPARES_REFERENCE_dru_bank ?= $(BUILD)/dru_bank/spares/dru_bank.def
 TARGETS_SPARES_REFERENCE_capstan_dru ?= $(BUILD)/capstan_dru/spares/capstan_dru.def
+# The spares that a metal-only patch used, from its record. Without one every spare must be unused.
+TARGETS_SPARES_USED_dru_bank ?=
+TARGETS_SPARES_USED_capstan_dru ?= $(wildcard $(BUILD)/capstan_dru/patch/used_spares.txt)
 TARGETS_LIBERTY_dru_bank = $(TIMING_LIBERTY_slow)
 TARGETS_LIBERTY_capstan_dru = $(TIMING_LIBERTY_slow) $(TARGETS_BANK_VIEW)
 
@@ -177,6 +180,7 @@ TARGETS_LIBERTY_capstan_dru = $(TIMING_LIBERTY_slow) $(TARGETS_BANK_VIEW)
 targets_env = TARGETS_LEVEL=$(1) TARGETS_DB=$(TARGETS_DB_$(1)) TARGETS_PARASITICS=$(TARGETS_PARASITICS_$(1)) \
   TARGETS_SDC=constraints/$(1)_func.sdc TARGETS_LIBERTY="$(TARGETS_LIBERTY_$(1))" \
   TARGETS_SETTINGS=flow/$(1)/settings.tcl TARGETS_SPARES_REFERENCE=$(TARGETS_SPARES_REFERENCE_$(1)) \
+  TARGETS_SPARES_USED=$(TARGETS_SPARES_USED_$(1)) \
   TARGETS_REPORT=$(TARGETS_OUT)/$(1)$(if $(2),_$(basename $(notdir $(2)))).rpt TARGETS_EDIT=$(2) \
   PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -198,7 +202,8 @@ check-targets: $(CLOCK_GATE_LIBERTY)
 	exit $$status
 
 # Each case targets_bad_LEVEL_RULE.tcl or targets_bad_LEVEL_RULE_WHAT.tcl (LEVEL bank or top) edits one level's
-# database in memory, and the check must then fail that rule, which the unedited level passes.
+# database in memory, and the check must then fail that rule, which the unedited level passes. The case that ties
+# a used spare again takes it from the top's patch record, and stops without one.
 TARGETS_BAD_CASES = $(wildcard tests/cases/targets_bad_*.tcl)
 case_level = $(if $(filter targets_bad_bank_%,$(1)),dru_bank,$(if $(filter targets_bad_top_%,$(1)),capstan_dru))
 case_rule = $(word 4,$(subst _, ,$(1)))
