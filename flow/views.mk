@@ -41,11 +41,17 @@ endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call pin_order_rule,$(level))))
 
-# Every spare cell with its place and, for registers, its clock leaf net
+# Every spare cell with its place, for registers its clock leaf net, and after a metal-only patch its use from the
+# patch record. The bank has no patch.
+SPARES_RECORD_dru_bank ?=
+SPARES_RECORD_capstan_dru ?= $(wildcard $(BUILD)/capstan_dru/patch/used_spares.txt)
+
 define spares_list_rule
-$(VIEWS_DIR)/$(1)_spares.txt: $(call content,$(BUILD)/$(1)/final/$(1).def flow/$(1)/settings.tcl scripts/spares_list.py)
+$(VIEWS_DIR)/$(1)_spares.txt: $(call content,$(BUILD)/$(1)/final/$(1).def flow/$(1)/settings.tcl scripts/spares_list.py \
+  $(SPARES_RECORD_$(1)))
 	@mkdir -p $$(@D)
-	python3 scripts/spares_list.py $(BUILD)/$(1)/final/$(1).def flow/$(1)/settings.tcl $$@ "the final DEF of $(1)"
+	python3 scripts/spares_list.py $(BUILD)/$(1)/final/$(1).def flow/$(1)/settings.tcl $$@ "the final DEF of $(1)" \
+	  $(SPARES_RECORD_$(1))
 endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call spares_list_rule,$(level))))
@@ -208,8 +214,9 @@ check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES
 	exit $$status
 
 # Each case spoils one view, gives the bank a setup uncertainty that moves its
-# slack between registers off the writer's, gives the pin order a pin off every edge, or
-# leaves a spare group without one role, and the step must stop with its own
+# slack between registers off the writer's, gives the pin order a pin off every edge,
+# leaves a spare group without one role, or gives the spares list a patch record
+# that names a spare the DEF does not hold, and the step must stop with its own
 # message.
 VIEWS_BAD_DIR = $(VIEWS_LOAD_DIR)/bad
 
@@ -239,6 +246,9 @@ check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_F
 	  $(VIEWS_BAD_DIR)/pins.txt case,does not lie on exactly one edge)
 	@$(call views_bad_case,spares_list_bad_missing_role,python3 scripts/spares_list.py \
 	  tests/cases/spares_list_bad_missing_role.def flow/dru_bank/settings.tcl $(VIEWS_BAD_DIR)/spares.txt case,lacks role xor0)
+	@$(call views_bad_case,spares_list_bad_unknown_spare,python3 scripts/spares_list.py \
+	  tests/cases/spares_list_bad_unknown_spare.def flow/dru_bank/settings.tcl $(VIEWS_BAD_DIR)/spares.txt case \
+	  tests/cases/spares_list_bad_unknown_spare.txt,spare_0_1_or0 of the patch record is not a spare of the DEF)
 
 # ACCESS FROM A PARENT
 # The top's abstract is placed in a parent outline and a sample of its pins
