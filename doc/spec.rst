@@ -841,6 +841,13 @@ least 10% of the period (83 ps) of setup slack at SS, and keep 20 ps of that for
 on the driver's other loads. So a patch may add about 60 ps, which gives R = 20 um. Paths with less slack need a
 stronger spare (``buf1``, ``inv1``) in the patch or a base-layer change.
 
+After an ECO the reach is judged as above over the spares it left unused: to the centre of a group that still holds
+an unused gate or register, and to an unused register. A group counts while any of its gates is free, because a
+patch can build most functions from the group's other cells. The reach to the nearest unused spare of each cell
+is reported beside it and not judged. It can lie above R even before any ECO, since a cell at the end of a group
+stands up to 3.9 um from the group's centre, and it grows where a patch takes the same cell from neighbouring
+groups.
+
 Grid and count
 ~~~~~~~~~~~~~~
 
@@ -898,6 +905,9 @@ list.
 
 Spare registers are not on the scan chains. The scan flow and the scan shift check recognize them by name, and the
 shift check still counts the functional registers (45 chains, 36,445 flops) and reports the spare registers apart.
+A spare register that a metal-only ECO uses is a functional register from then on and joins a chain of its clock,
+so the design stays full scan. The shift check takes the ECO's patch record, counts such a register with the
+functional ones and fails it if it is on no chain, while an unused spare register on a chain still fails.
 
 Names and status
 ~~~~~~~~~~~~~~~~
@@ -908,7 +918,12 @@ the scan stitch, before detailed placement, and are FIRM from then on, so legali
 routing leave them where the spares list says. The hand-off files ``doc/spares_dru_bank.txt`` and
 ``doc/spares_capstan_dru.txt`` list every spare with its cell, place, orientation and, for registers, clock leaf net.
 The spares report compares the final database with the spare stage and fails on any spare moved, resized, added or
-removed.
+removed, or whose placement status changed.
+
+A metal-only ECO writes a patch record with one line for each spare it uses: the instance, its cell and the function
+it serves. Every spare that the record names must be wired into the logic, and every other spare must stay tied,
+with each input on its group's tie net and its output open. Used spares stay where the spare stage put them, as
+every spare does. The spares report lists the used spares with their function, and the spares list marks them.
 
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
