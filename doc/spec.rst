@@ -941,6 +941,103 @@ They cannot mend a hold miss across a bus (the 256 data inputs of an SRAM, say):
 delay and none stands inside an SRAM halo, so such a fix needs base layers (design review T5). A register that must
 sit behind a clock gate cannot be made from a spare either, since the spares hang on the ungated clock.
 
+Release 1.2.1 metal-only ECO
+----------------------------
+
+Release 1.2.1 changes two registers of the top in metal alone, on release 1.2's released top, and shows that the
+spares serve. ``FULL_SET_WAITS`` counts headers that met a full set instead of commit cycles, because a count of
+cycles cannot tell a few long waits from many short ones, and the number of headers is what shows whether the
+table suits the traffic. ``REVISION`` at address 0x01 reads 0x0121, so software can tell the two meanings apart.
+The interface specification, section Top registers, gives both. The bank is release 1.2's.
+
+RTL
+~~~
+
+The RTL changed after its freeze for this release, with the reason above (section RTL freeze). The commit stage
+holds one more register, ``full_set_counted``, which marks that the header in the compare stage has been counted:
+
+- the count grows in a B cycle in which ``cmp_valid`` and ``cm_full`` are set and the mark is clear, and holds at
+  0xFFFF
+- the mark sets in any B cycle that meets a full set and clears when the header commits and on core reset
+
+``dru_ring_node`` gains a parameter ``REVISION``, 0 unless set. The node ORs it into the word that it passes on
+when it answers a read of address 0x01, after the word's own reset, so ``REVISION`` needs no tie cell and a later
+revision changes its value by moving the OR gates. Only the top sets it. The bank's node keeps 0, and the bank
+synthesized from the new RTL gives release 1.2's netlist byte for byte.
+
+Base
+~~~~
+
+The signed-off top of release 1.2.1 is the ECO stage's output on the base, never a new layout of the new RTL
+(design review U1). The base is release 1.2's, rebuilt by the release commit's own sources and flow. ``make base``
+takes the tree of commit ``aeb009a`` from git into the build folder, runs that tree's own make there, and compares
+the bank's and the top's final DEF and GDS with the checksums of the release record. A missing commit (a shallow
+clone, an exported tree) or any mismatch stops the build with its reason (design review U2). ``make base-install``
+then puts the base's bank, the top's stages and the top's final database into the build, and while it is installed
+no rule builds them from the current sources. The new top is synthesized on the base's bank views. Its netlist is
+the reference of sign-off's equivalence check and is not laid out.
+
+Patch
+~~~~~
+
+The patch stage (``flow/capstan_dru/patch.tcl``) reads the base's DEF and wires 15 spares of four groups into it.
+Each base net that it joins is named as the released netlist names it and checked by its driver and, where it
+carries a register's value, by the register behind it, so that a different base stops the stage. A spare is taken
+by query: the free spare of the needed cell nearest to the nets and patch cells it joins. The stage refuses a spare
+of another cell, and one that lies beyond the 20 um reach of any net or patch cell it joins (``make patch-bad``).
+No cell is added, removed, moved or resized, and the clock tree stays as released: the mark register is a spare
+register, already a sink of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Spare
+     - Function
+   * - ``counted_register``
+     - ``spare_1_6_reg0``
+     - ``full_set_counted``; QN is the mark's complement
+   * - ``count_enable``
+     - ``spare_1_6_and0``
+     - count enable = meet AND QN, cut into the released enable (meet = ~read_phase & cmp_valid & cm_full)
+   * - ``meet_inverted``
+     - ``spare_1_6_inv0``
+     - ~meet
+   * - ``reset_or_commit``
+     - ``spare_1_6_nand0``
+     - NAND of the synchronized reset (active low) and ~commit_fire
+   * - ``counted_next``
+     - ``spare_1_6_aoi0``
+     - D = ~(QN & ~meet | reset | commit_fire)
+   * - ``scan_polarity``
+     - ``spare_1_6_inv1``
+     - scan output of the mark register to the next flop of its chain
+   * - ``address_bits_3_2_zero``, ``address_bits_1_0_one``, ``low_nibble_not_one``
+     - ``spare_0_7_and0``, ``spare_0_7_nor0``, ``spare_0_7_nand0``
+     - ~(target_addr[3:0] == 1)
+   * - ``read_out_of_reset``
+     - ``spare_0_7_oai0``
+     - ~(read word & ring reset released), with its two input pairs joined as a NAND2
+   * - ``not_read_or_upper_address``, ``revision_read``
+     - ``spare_0_7_or0``, ``spare_0_7_aoi0``
+     - revision read = address 0x01 & read word & ring reset released
+   * - ``revision_bit_0``, ``revision_bit_5``, ``revision_bit_8``
+     - ``spare_1_7_or0``, ``spare_1_6_or0``, ``spare_3_5_or0``
+     - ring_out_data bits 0, 5 and 8: the released next word OR revision read
+
+The used spares are listed with their use in ``doc/spares_capstan_dru.txt`` and in the spares report. The unused
+ones stay tied and held.
+
+Scan join
+~~~~~~~~~
+
+The mark register joins the ``clk`` chain of the nearest functional register whose output feeds the next register's
+scan input. It takes its scan input from that register's output (``u_commit.full_set_waits[10]``) and its scan
+enable from that register's leaf of the ``scan_en`` tree, and its output reaches the next register
+(``full_set_waits[11]``) through ``spare_1_6_inv1``. The inverter keeps the chain's polarity from end to end, since
+``SDFHx1`` has only an inverted output, and adds delay to the shift path. All three registers hang on the same clock
+leaf. The design stays full scan, and the scan shift check counts 36,446 functional flops (design review U5).
+
 Partition budgets
 -----------------
 
@@ -1062,7 +1159,7 @@ RTL freeze
 The RTL was frozen at commit ``403b3a5`` after the first full pass. From there an RTL change needs a reason from a
 sign-off report, a review or a failing test, given in its commit message.
 
-Two changes have been made since. The first came when the sustained workload missed the rate (5.36 cycles per
+Three changes have been made since. The first came when the sustained workload missed the rate (5.36 cycles per
 header, 24 active flows) because five of its 64 flows shared one set of the single-index table (design review D4). The flow table became the
 skewed four-way table of section Flow table capacity, in commits ``49e93e7`` and ``1459d6e``, after its own review
 (design review S1 and S2) and after the commit-pipeline model had been brought to it. Only the flow hash, the flow
@@ -1075,3 +1172,9 @@ Top), and 1,024 of them are the egress beats of the two west banks. Each side's 
 beside the pair (section Egress), so 512 egress nets of the west side cross the band instead of 1,024. The change is
 purely structural and adds no register. The top's synthesized netlist and its RTL were proved equivalent to release
 1.0.1's RTL by the equivalence tool, with the banks and SRAMs compared at their pins (``make prove-top-release``).
+
+The third is release 1.2.1, a functional change made in metal alone (section Release 1.2.1 metal-only ECO):
+``FULL_SET_WAITS`` counts headers instead of cycles, in ``dru_commit``, and the top's ring node reads ``REVISION`` at
+address 0x01, in ``dru_ring_node`` and ``capstan_dru``. The RTL changes first, and its synthesized netlist is the
+reference that the patched layout is proved against. The release commit keeps the frozen RTL and scripts, so make
+still rebuilds release 1.2's databases from it.
