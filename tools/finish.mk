@@ -29,6 +29,11 @@ VIEW_SETTINGS ?= $(FINISH_SETTINGS); set_joint_inputs 0
 # -hold_missed_only is given. Every hold repair of the flow passes it on.
 FINISH_HOLD_OPTIONS ?= -hold_missed_only
 
+# laypnr's check_wiring finds opens and dead ends by metal alone, which the
+# router's rule check does not count. Scripts that need it read the command
+# from WIRING_CHECK and fail without it.
+FINISH_WIRING_CHECK ?= check_wiring -verbose
+
 # $(call run_finish,LEVEL,SCRIPT,FOLDER[,ENVIRONMENT[,LOG]]): run flow/LEVEL/SCRIPT.tcl with its log in
 # the stage's build folder
 define run_finish
@@ -37,25 +42,30 @@ define run_finish
 	@start=$$(date +%s); status=0; log=$(BUILD)/$(1)/$(3)/$(or $(5),$(1)).log; \
 	BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(FINISH_THREADS) \
 	CLOCK_TREE_OPTIONS="$(FINISH_TREE_OPTIONS)" TOOL_SETTINGS="$(if $(filter views,$(3)),$(VIEW_SETTINGS),$(FINISH_SETTINGS))" \
-	HOLD_REPAIR_OPTIONS="$(FINISH_HOLD_OPTIONS)" $(LAYOUT_ENV_$(1)) $(4) \
+	HOLD_REPAIR_OPTIONS="$(FINISH_HOLD_OPTIONS)" WIRING_CHECK="$(FINISH_WIRING_CHECK)" $(LAYOUT_ENV_$(1)) $(4) \
 	$(FINISH_TOOL) -no_init -no_splash -threads $(FINISH_THREADS) -exit flow/$(1)/$(2).tcl \
 	  > $$log 2>&1 || status=$$?; \
 	echo "$(1) $(2)$(if $(4), $(4)) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/stage_times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $$log; exit $$status; fi
 endef
 
-# $(call merge_gds,LEVEL,BLOCK_GDS,MACRO_LEFS): the final DEF streamed with the platform's layer map, cells
+# $(call merge_gds_file,DEF,GDS,BLOCK_GDS,MACRO_LEFS,LOG): a DEF streamed with the platform's layer map, cells
 # kept as instances and filled from the library GDS, hardened blocks from their own GDS
+define merge_gds_file
+	@$(GDS_TOOL) -r flow/merge_gds.py \
+	  -rd def_file=$(1) \
+	  -rd gds_file=$(2) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd "lef_files=$(CELL_LEFS) $(4)" \
+	  -rd "cell_gds_files=$(CELL_GDS)" \
+	  -rd "block_gds_files=$(3)" \
+	  -rd "allow_empty=fakeram7_*" \
+	  > $(5) 2>&1 || { tail -20 $(5); rm -f $(2); exit 1; }
+	@tail -1 $(5)
+endef
+
+# $(call merge_gds,LEVEL,BLOCK_GDS,MACRO_LEFS): the level's final DEF streamed to its final GDS
 define merge_gds
 	@echo "gds $(1)"
-	@$(GDS_TOOL) -r flow/merge_gds.py \
-	  -rd def_file=$(BUILD)/$(1)/final/$(1).def \
-	  -rd gds_file=$(BUILD)/$(1)/final/$(1).gds \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd "lef_files=$(CELL_LEFS) $(3)" \
-	  -rd "cell_gds_files=$(CELL_GDS)" \
-	  -rd "block_gds_files=$(2)" \
-	  -rd "allow_empty=fakeram7_*" \
-	  > $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/gds.log; rm -f $(BUILD)/$(1)/final/$(1).gds; exit 1; }
-	@tail -1 $(BUILD)/$(1)/final/gds.log
+	$(call merge_gds_file,$(BUILD)/$(1)/final/$(1).def,$(BUILD)/$(1)/final/$(1).gds,$(2),$(3),$(BUILD)/$(1)/final/gds.log)
 endef
