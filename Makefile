@@ -26,6 +26,7 @@ $(STAMP_DIR)/%.sha256: %
 -include flow/finish.mk
 -include flow/checks.mk
 -include flow/views.mk
+-include flow/eco.mk
 -include formal/formal.mk
 
 # SIGN-OFF

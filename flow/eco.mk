@@ -1,0 +1,95 @@
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# METAL-ONLY ECO OF THE TOP
+# A patch rewires spare cells in the released top and leaves a DEF whose
+# changed nets have no wires, with the list of those nets. The ECO routes
+# only those nets and holds every other wire and cell as released.
+# ECO_RELEASE_DIR is a build folder that holds the released files, which
+# must match the release record's checksums.
+ECO_RELEASE_DIR ?= $(BUILD)
+ECO_RELEASE_SUMS = flow/capstan_dru/release_1.2.sha256
+ECO_RELEASE_DEF = $(ECO_RELEASE_DIR)/capstan_dru/final/capstan_dru.def
+
+ECO_DIR = $(BUILD)/capstan_dru
+ECO_RELEASE_CHECKED = $(ECO_DIR)/eco_release/checksums.txt
+
+# Until a real patch is given, the stage runs on the synthetic patch of the
+# test cases.
+ECO_PATCH_DEF ?= $(ECO_DIR)/eco_patch/capstan_dru.def
+ECO_CHANGED_NETS ?= $(ECO_DIR)/eco_patch/changed_nets.txt
+
+# Lowest layers first: widen to M2-M4 only if the route does not close.
+ECO_ROUTE_LAYERS ?= M2-M3
+
+ECO_ROUTED_DEF = $(ECO_DIR)/patch_route/capstan_dru.def
+ECO_CHECKED = $(ECO_DIR)/patch_check/passed.txt
+
+# The layout scripts read the bank's abstract from the released build.
+ECO_LAYOUT_ENV = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BANK_DIR=$(ECO_RELEASE_DIR)/dru_bank
+ECO_ENV = ECO_PATCH_DEF=$(ECO_PATCH_DEF) ECO_CHANGED_NETS=$(ECO_CHANGED_NETS) ECO_ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) \
+  ECO_ROUTED_DEF=$(ECO_ROUTED_DEF)
+
+# $(call eco_step,NAME,COMMAND): a command of the ECO with its time in the level's stage times
+eco_step = start=$$(date +%s); $(2); echo "capstan_dru $(1) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/stage_times.txt
+
+$(ECO_RELEASE_CHECKED): $(ECO_RELEASE_SUMS)
+	@mkdir -p $(@D)
+	cd $(ECO_RELEASE_DIR) && sha256sum --check $(abspath $(ECO_RELEASE_SUMS)) > $(abspath $@).part
+	@mv $@.part $@
+
+# SYNTHETIC PATCH
+$(ECO_DIR)/eco_patch/capstan_dru.def: $(call content,tests/cases/eco_patch_synthetic.tcl flow/capstan_dru/settings.tcl \
+  $(LAYOUT_COMMON)) $(ECO_RELEASE_CHECKED)
+	@mkdir -p $(@D)
+	@echo "layout capstan_dru synthetic ECO patch"
+	@ECO_BASE_DEF=$(ECO_RELEASE_DEF) ECO_PATCH_DEF=$@ ECO_CHANGED_NETS=$(@D)/changed_nets.txt \
+	  $(call run_layout_script,capstan_dru,tests/cases/eco_patch_synthetic.tcl) > $(@D)/patch.log 2>&1 \
+	  || { tail -20 $(@D)/patch.log; exit 1; }
+	@grep "^spare_\|^changed nets" $(@D)/patch.log
+$(ECO_DIR)/eco_patch/changed_nets.txt: $(ECO_DIR)/eco_patch/capstan_dru.def ;
+
+# ROUTING
+# The router works in a scratch session where every other net is special,
+# and the changed nets' new wiring is spliced into the patched DEF.
+$(ECO_DIR)/patch_route/scratch.def: $(call content,flow/capstan_dru/patch_route.tcl flow/common/patch.tcl \
+  flow/capstan_dru/settings.tcl $(LAYOUT_COMMON) $(ECO_PATCH_DEF) $(ECO_CHANGED_NETS)) $(ECO_RELEASE_CHECKED)
+	$(call run_finish,capstan_dru,patch_route,patch_route,$(ECO_ENV))
+	@cat $(@D)/router_summary.rpt
+
+$(ECO_ROUTED_DEF): $(call content,$(ECO_DIR)/patch_route/scratch.def scripts/eco_splice.py scripts/def_entries.py)
+	@$(call eco_step,splice,python3 scripts/eco_splice.py $(ECO_PATCH_DEF) $(ECO_DIR)/patch_route/scratch.def \
+	  $(ECO_CHANGED_NETS) $@)
+
+# CHECKS
+# The spliced DEF is checked as a whole by the router's rules and the
+# wiring check, and the changed nets against the clock rule spacing.
+$(ECO_CHECKED): $(call content,flow/capstan_dru/patch_check.tcl flow/common/patch.tcl $(ECO_ROUTED_DEF) \
+  $(ECO_CHANGED_NETS))
+	$(call run_finish,capstan_dru,patch_check,patch_check,$(ECO_ENV))
+	@cat $(@D)/changed_nets.rpt
+	@touch $@
+
+# TARGETS
+.PHONY: eco-patch-synthetic eco-route eco eco-route-bad
+$(ECO_DIR)/eco_patch/capstan_dru.def $(ECO_DIR)/patch_route/scratch.def $(ECO_CHECKED) eco-route-bad: \
+  LAYOUT_ENV_capstan_dru = $(ECO_LAYOUT_ENV)
+
+eco-patch-synthetic: $(ECO_DIR)/eco_patch/capstan_dru.def
+eco-route: $(ECO_CHECKED)
+eco: eco-route
+
+# BAD CASES
+# The clock spacing case adds a wire to a changed net beside a clock rule
+# wire, which the check of the spliced DEF must refuse.
+ECO_BAD_DIR = $(ECO_DIR)/eco_bad
+
+eco-route-bad: $(ECO_CHECKED)
+	@mkdir -p $(ECO_BAD_DIR)
+	@python3 tests/cases/eco_check_bad_clock_spacing.py $(ECO_ROUTED_DEF) $(ECO_CHANGED_NETS) $(ECO_BAD_DIR)/clock_spacing.def
+	@log=$(ECO_BAD_DIR)/clock_spacing.log; \
+	if $(ECO_ENV) ECO_ROUTED_DEF=$(ECO_BAD_DIR)/clock_spacing.def ECO_CHECK_FOLDER=eco_bad \
+	  WIRING_CHECK="$(FINISH_WIRING_CHECK)" $(call run_layout_script,capstan_dru,flow/capstan_dru/patch_check.tcl) \
+	  > $$log 2>&1; then echo "the clock spacing case passed the check"; exit 1; fi; \
+	grep -q "^Clock rule spacing: " $$log || { echo "the clock spacing case did not fail on spacing"; tail -5 $$log; exit 1; }; \
+	echo "tests/cases/eco_check_bad_clock_spacing.py fails as expected: $$(grep -m1 '^Clock rule spacing: ' $$log)"
