@@ -24,11 +24,13 @@ ECO_ROUTE_LAYERS ?= M2-M3
 
 ECO_ROUTED_DEF = $(ECO_DIR)/patch_route/capstan_dru.def
 ECO_CHECKED = $(ECO_DIR)/patch_check/passed.txt
+ECO_LAYERS = $(ECO_DIR)/patch_check/layers.txt
 
 # The layout scripts read the bank's abstract from the released build.
 ECO_LAYOUT_ENV = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BANK_DIR=$(ECO_RELEASE_DIR)/dru_bank
 ECO_ENV = ECO_PATCH_DEF=$(ECO_PATCH_DEF) ECO_CHANGED_NETS=$(ECO_CHANGED_NETS) ECO_ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) \
   ECO_ROUTED_DEF=$(ECO_ROUTED_DEF)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # $(call eco_step,NAME,COMMAND): a command of the ECO with its time in the level's stage times
 eco_step = start=$$(date +%s); $(2); echo "capstan_dru $(1) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/stage_times.txt
@@ -63,12 +65,19 @@ $(ECO_ROUTED_DEF): $(call content,$(ECO_DIR)/patch_route/scratch.def scripts/eco
 
 # CHECKS
 # The spliced DEF is checked as a whole by the router's rules and the
-# wiring check, and the changed nets against the clock rule spacing.
+# wiring check, the changed nets against the clock rule spacing, and the
+# file against the released DEF.
 $(ECO_CHECKED): $(call content,flow/capstan_dru/patch_check.tcl flow/common/patch.tcl $(ECO_ROUTED_DEF) \
   $(ECO_CHANGED_NETS))
 	$(call run_finish,capstan_dru,patch_check,patch_check,$(ECO_ENV))
 	@cat $(@D)/changed_nets.rpt
 	@touch $@
+
+$(ECO_LAYERS): $(call content,scripts/eco_def_check.py scripts/def_entries.py $(ECO_ROUTED_DEF)) $(ECO_RELEASE_CHECKED)
+	@mkdir -p $(@D)
+	@$(call eco_step,def_check,python3 scripts/eco_def_check.py $(ECO_RELEASE_DEF) $(ECO_ROUTED_DEF) $(ECO_CHANGED_NETS) \
+	  --tech-lef $(TECH_LEF) --layers-out $@.part | tee $(@D)/def_check.log)
+	@mv $@.part $@
 
 # TARGETS
 .PHONY: eco-patch-synthetic eco-route eco eco-route-bad
@@ -76,16 +85,36 @@ $(ECO_DIR)/eco_patch/capstan_dru.def $(ECO_DIR)/patch_route/scratch.def $(ECO_CH
   LAYOUT_ENV_capstan_dru = $(ECO_LAYOUT_ENV)
 
 eco-patch-synthetic: $(ECO_DIR)/eco_patch/capstan_dru.def
-eco-route: $(ECO_CHECKED)
+eco-route: $(ECO_CHECKED) $(ECO_LAYERS)
 eco: eco-route
 
 # BAD CASES
-# The clock spacing case adds a wire to a changed net beside a clock rule
-# wire, which the check of the spliced DEF must refuse.
+# Each DEF case edits a copy of the routed DEF, or of the changed net list,
+# in one way that the DEF check must refuse; its name gives the rule. The
+# clock spacing case adds a wire to a changed net beside a clock rule wire,
+# which the check of the spliced DEF must refuse.
 ECO_BAD_DIR = $(ECO_DIR)/eco_bad
+ECO_DEF_CASES = $(wildcard tests/cases/eco_def_bad_*.sed) $(wildcard tests/cases/eco_list_bad_*.sed)
 
-eco-route-bad: $(ECO_CHECKED)
+eco-route-bad: $(ECO_CHECKED) $(ECO_LAYERS)
+	@test -n "$(ECO_DEF_CASES)" || { echo "no bad ECO cases"; exit 1; }
 	@mkdir -p $(ECO_BAD_DIR)
+	@for case in $(ECO_DEF_CASES); do \
+	  name=$$(basename $$case .sed); rule=$${name#eco_*_bad_}; rule=$${rule%%_*}; \
+	  def=$(ECO_ROUTED_DEF); nets=$(ECO_CHANGED_NETS); \
+	  case $$name in \
+	    eco_def_*) def=$(ECO_BAD_DIR)/$$name.def; sed -f $$case $(ECO_ROUTED_DEF) > $$def; \
+	      ! cmp -s $$def $(ECO_ROUTED_DEF) || { echo "$$case changes nothing"; exit 1; } ;; \
+	    *) nets=$(ECO_BAD_DIR)/$$name.txt; sed -f $$case $(ECO_CHANGED_NETS) > $$nets; \
+	      ! cmp -s $$nets $(ECO_CHANGED_NETS) || { echo "$$case changes nothing"; exit 1; } ;; \
+	  esac; \
+	  log=$(ECO_BAD_DIR)/$$name.log; \
+	  if python3 scripts/eco_def_check.py $(ECO_RELEASE_DEF) $$def $$nets --tech-lef $(TECH_LEF) > $$log 2>&1; then \
+	    echo "$$case passed the DEF check"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$rule:" $$log || { echo "$$case did not fail rule $$rule"; tail -5 $$log; exit 1; }; \
+	  echo "$$case fails as expected: $$(grep -m1 "^FAIL $$rule:" $$log)"; \
+	done
 	@python3 tests/cases/eco_check_bad_clock_spacing.py $(ECO_ROUTED_DEF) $(ECO_CHANGED_NETS) $(ECO_BAD_DIR)/clock_spacing.def
 	@log=$(ECO_BAD_DIR)/clock_spacing.log; \
 	if $(ECO_ENV) ECO_ROUTED_DEF=$(ECO_BAD_DIR)/clock_spacing.def ECO_CHECK_FOLDER=eco_bad \

@@ -1,0 +1,2 @@
+# The last changed net left off the list
+$d
