@@ -4,12 +4,16 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # METAL-ONLY ECO OF THE TOP
 # A patch rewires spare cells in the released top and leaves a DEF whose
 # changed nets have no wires, with the list of those nets. The ECO routes
-# only those nets and holds every other wire and cell as released.
-# ECO_RELEASE_DIR is a build folder that holds the released files, which
-# must match the release record's checksums.
+# only those nets, holds every other wire and cell as released, and streams
+# the result to GDS. ECO_RELEASE_DIR is a build folder that holds the
+# released files, which must match the release record's checksums.
 ECO_RELEASE_DIR ?= $(BUILD)
 ECO_RELEASE_SUMS = flow/capstan_dru/release_1.2.sha256
 ECO_RELEASE_DEF = $(ECO_RELEASE_DIR)/capstan_dru/final/capstan_dru.def
+ECO_RELEASE_GDS = $(ECO_RELEASE_DIR)/capstan_dru/final/capstan_dru.gds
+ECO_BANK_GDS = $(ECO_RELEASE_DIR)/dru_bank/final/dru_bank.gds
+ECO_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+  $(ECO_RELEASE_DIR)/dru_bank/views/dru_bank.lef
 
 ECO_DIR = $(BUILD)/capstan_dru
 ECO_RELEASE_CHECKED = $(ECO_DIR)/eco_release/checksums.txt
@@ -25,6 +29,8 @@ ECO_ROUTE_LAYERS ?= M2-M3
 ECO_ROUTED_DEF = $(ECO_DIR)/patch_route/capstan_dru.def
 ECO_CHECKED = $(ECO_DIR)/patch_check/passed.txt
 ECO_LAYERS = $(ECO_DIR)/patch_check/layers.txt
+ECO_GDS = $(ECO_DIR)/patch_gds/capstan_dru.gds
+ECO_MASKS = $(ECO_DIR)/patch_gds/masks.rpt
 
 # The layout scripts read the bank's abstract from the released build.
 ECO_LAYOUT_ENV = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BANK_DIR=$(ECO_RELEASE_DIR)/dru_bank
@@ -79,14 +85,28 @@ $(ECO_LAYERS): $(call content,scripts/eco_def_check.py scripts/def_entries.py $(
 	  --tech-lef $(TECH_LEF) --layers-out $@.part | tee $(@D)/def_check.log)
 	@mv $@.part $@
 
+# GDS AND MASKS
+# The GDS diff may only find layers that the changed nets use, before or
+# after the ECO.
+$(ECO_GDS): $(call content,$(ECO_ROUTED_DEF) flow/merge_gds.py) $(ECO_CHECKED) $(ECO_LAYERS)
+	@mkdir -p $(@D)
+	@echo "gds capstan_dru ECO"
+	$(call merge_gds_file,$(ECO_ROUTED_DEF),$@,$(ECO_BANK_GDS),$(ECO_MACRO_LEFS),$(@D)/gds.log)
+
+$(ECO_MASKS): $(call content,scripts/gds_mask_diff.py $(ECO_GDS)) $(ECO_LAYERS)
+	@$(call eco_step,masks,python3 scripts/gds_mask_diff.py $(ECO_RELEASE_GDS) $(ECO_GDS) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allowed $(ECO_LAYERS) --report $@.part)
+	@mv $@.part $@
+
 # TARGETS
-.PHONY: eco-patch-synthetic eco-route eco eco-route-bad
+.PHONY: eco-patch-synthetic eco-route eco-masks eco eco-route-bad eco-masks-bad
 $(ECO_DIR)/eco_patch/capstan_dru.def $(ECO_DIR)/patch_route/scratch.def $(ECO_CHECKED) eco-route-bad: \
   LAYOUT_ENV_capstan_dru = $(ECO_LAYOUT_ENV)
 
 eco-patch-synthetic: $(ECO_DIR)/eco_patch/capstan_dru.def
 eco-route: $(ECO_CHECKED) $(ECO_LAYERS)
-eco: eco-route
+eco-masks: $(ECO_MASKS)
+eco: eco-route eco-masks
 
 # BAD CASES
 # Each DEF case edits a copy of the routed DEF, or of the changed net list,
@@ -122,3 +142,15 @@ eco-route-bad: $(ECO_CHECKED) $(ECO_LAYERS)
 	  > $$log 2>&1; then echo "the clock spacing case passed the check"; exit 1; fi; \
 	grep -q "^Clock rule spacing: " $$log || { echo "the clock spacing case did not fail on spacing"; tail -5 $$log; exit 1; }; \
 	echo "tests/cases/eco_check_bad_clock_spacing.py fails as expected: $$(grep -m1 '^Clock rule spacing: ' $$log)"
+
+# The mask case draws one box on M6 into a copy of the ECO's GDS, which the
+# mask report must list and refuse.
+eco-masks-bad: $(ECO_MASKS)
+	@mkdir -p $(ECO_BAD_DIR)
+	@python3 tests/cases/eco_masks_bad_extra_layer.py $(ECO_GDS) $(ECO_BAD_DIR)/extra_layer.gds
+	@if python3 scripts/gds_mask_diff.py $(ECO_RELEASE_GDS) $(ECO_BAD_DIR)/extra_layer.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allowed $(ECO_LAYERS) > $(ECO_BAD_DIR)/extra_layer.log 2>&1; then \
+	  echo "the extra layer case passed the mask report"; exit 1; fi
+	@grep -q "^FAIL masks: layers outside the changed nets' layers differ: M6$$" $(ECO_BAD_DIR)/extra_layer.log \
+	  || { echo "the extra layer case did not fail on M6"; tail -5 $(ECO_BAD_DIR)/extra_layer.log; exit 1; }
+	@grep "masks to remake\|^FAIL" $(ECO_BAD_DIR)/extra_layer.log
