@@ -481,9 +481,62 @@ A metal-only ECO on this release goes as follows:
 - Map the patch onto named spares within reach of the changed logic. Take each used input off its group's tie net
   and onto the patch's nets, and join the used outputs to their loads. A patch larger than a group takes cells from
   neighbouring groups.
-- Route the changed nets again, with no cell added, moved, resized or removed, and fill left as it is.
+- Route the changed nets again, with no cell added, moved, resized or removed, and fill left as it is (``make
+  eco-route``, below).
+- Stream the routed DEF to GDS and list the masks that differ (``make eco-masks``).
 - Judge the result with a sign-off configuration of its own with the same limits, and sign-off's frozen check with
   ``keep = ["base_layers", ...]`` against the released database. This release writes no such configuration.
+
+ECO routing of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patch leaves a DEF of the top in which the changed nets have no wires, and a list of those nets, one a line.
+``make eco-route ECO_PATCH_DEF=FILE ECO_CHANGED_NETS=FILE ECO_RELEASE_DIR=DIR`` routes those nets alone and keeps
+every other wire of the release. ``ECO_RELEASE_DIR`` is a build folder with the released files, whose checksums
+must match the release record. Without a patch, the stage runs on ``tests/cases/eco_patch_synthetic.tcl``, a
+synthetic patch of two spares and seven changed nets (run record ECO routing).
+
+The router moves the wires of other nets to make way, whatever their wire type or dont_touch say. We therefore
+route in a scratch session read from the patched DEF, in which every other net is made special with its wires and
+vias copied shape for shape, so that the router sees them as fixed metal. Only the changed nets' new entries are
+taken from that session and put into the patched DEF, so every other net stays byte for byte as released. The
+changed nets route on M2 and M3 (``ECO_ROUTE_LAYERS``). A net that reaches a bank pin or a port above M3 needs the
+range widened to that layer, and ``ECO_ROUTE_LAYERS=M2-M4`` is the next step where the route does not close.
+
+Special wiring carries no non-default rule, so the clock nets' double spacing is lost in the scratch session. Near
+the changed nets, each ruled clock wire on the routing layers gets a blockage as much wider as the rule asks. The
+router counts these blockages against the held wires that they overlap, so the stage counts only the violations
+that name a changed net. The router's own rule check does not count the clock rule either, and the check of the
+spliced DEF measures it separately.
+
+.. list-table:: ECO checks (``make eco-route``, ``make eco-masks``)
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - Release files
+     - the released DEF and GDS of the top and the bank's GDS match release 1.2's checksums
+   * - Router in the scratch session
+     - no violation names a changed net, and every changed net with two pins or more has wires
+   * - Spliced DEF, whole die
+     - the router's rule check finds no violation, the wiring check no open or dead end, and no net breaks an
+       antenna rule
+   * - Clock rule spacing
+     - no metal of a changed net lies nearer a ruled clock wire than the rule's spacing (tapers at pins excluded)
+   * - DEF against the release (``scripts/eco_def_check.py``)
+     - every unlisted net, pin, supply net, via and rule is as released byte for byte, and every component keeps its
+       master, place, orientation and status
+   * - GDS against the release (``scripts/gds_mask_diff.py``)
+     - every instance and cell below the top is as released, and the top's shapes differ only on layers that the
+       changed nets used before or after the ECO
+
+The DEF check prints each changed net's layers before and after. The mask report lists every layer and datatype
+that differs, named from the platform's layer map, and this list is the set of masks that the revision remakes.
+Note that a changed net loses its old wires, so their layers change too. Every tie net of the top's spare groups
+reaches M4 in release 1.2, so a patch that frees a spare input remakes M4 and V3 even where the new wires keep to
+M3. A patch that kept a tie net's wires and cut only the via and stub to the freed pin would avoid that, but the
+stage routes every changed net from its pins and removes any wire left on it. ``make eco-route-bad`` and ``make eco-masks-bad`` show the checks
+failing on the bad cases ``tests/cases/eco_*``.
 
 The spares can mend a few gates of control logic, a slew or load problem on one net, a hold miss on one path (up to
 about 100 ps at FF with ``hold0`` and the buffers of one group), and one or two registers. They cannot mend a hold
