@@ -126,7 +126,8 @@ Traps
 -----
 
 - Special wiring drops the clock nets' non-default rule. Our first blockages for it covered every ruled clock wire
-  on M2 and M3, and the router then counted 3,362 violations between them and the held wires, none on a changed net.
+  on M2 and M3, and on the first draft of the patch (its buffer cut ``_17686_`` ahead of a scan input) the router
+  then counted 3,362 violations between them and the held wires, none on a changed net.
   The blockages now stand only within 10 um of the changed nets' pins and leave out tapers (68 such violations in
   the final run), and the stage counts only violations that name a changed net. Wide special boxes in place of
   blockages gave as many (3,371).
