@@ -23,8 +23,9 @@ ECO_RELEASE_CHECKED = $(ECO_DIR)/eco_release/checksums.txt
 ECO_PATCH_DEF ?= $(ECO_DIR)/eco_patch/capstan_dru.def
 ECO_CHANGED_NETS ?= $(ECO_DIR)/eco_patch/changed_nets.txt
 
-# Lowest layers first: widen to M2-M4 only if the route does not close.
-ECO_ROUTE_LAYERS ?= M2-M3
+# Layer ranges tried in turn until the changed nets route without a
+# violation: M4 only where M2 and M3 do not close.
+ECO_ROUTE_LAYERS ?= M2-M3 M2-M4
 
 ECO_ROUTED_DEF = $(ECO_DIR)/patch_route/capstan_dru.def
 ECO_CHECKED = $(ECO_DIR)/patch_check/passed.txt
@@ -34,7 +35,7 @@ ECO_MASKS = $(ECO_DIR)/patch_gds/masks.rpt
 
 # The layout scripts read the bank's abstract from the released build.
 ECO_LAYOUT_ENV = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BANK_DIR=$(ECO_RELEASE_DIR)/dru_bank
-ECO_ENV = ECO_PATCH_DEF=$(ECO_PATCH_DEF) ECO_CHANGED_NETS=$(ECO_CHANGED_NETS) ECO_ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) \
+ECO_ENV = ECO_PATCH_DEF=$(ECO_PATCH_DEF) ECO_CHANGED_NETS=$(ECO_CHANGED_NETS) ECO_ROUTE_LAYERS="$(ECO_ROUTE_LAYERS)" \
   ECO_ROUTED_DEF=$(ECO_ROUTED_DEF)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 

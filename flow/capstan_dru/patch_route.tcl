@@ -34,11 +34,17 @@ dict for {name net} $changed {
 # then no longer keeps. Their ruled shapes on the routing layers near the
 # changed nets are kept aside here and get blockages below, as much wider
 # as the rule's spacing exceeds the layer's.
-set layers $::env(ECO_ROUTE_LAYERS)
-lassign [split $layers -] bottom_layer top_layer
+set layer_ranges $::env(ECO_ROUTE_LAYERS)
 set tech [[ord::get_db] getTech]
-set lowest [[$tech findLayer $bottom_layer] getRoutingLevel]
-set highest [[$tech findLayer $top_layer] getRoutingLevel]
+set lowest 99
+set highest 0
+foreach range $layer_ranges {
+  foreach layer_name [split $range -] {
+    set level [[$tech findLayer $layer_name] getRoutingLevel]
+    set lowest [expr {min($lowest, $level)}]
+    set highest [expr {max($highest, $level)}]
+  }
+}
 set margin [expr {10 * [$block getDbUnitsPerMicron]}]   ;# around each changed net's pins
 set windows {}
 dict for {name net} $changed {
@@ -123,46 +129,64 @@ puts "Blockages for clock rule spacing: [llength $blockages]"
 
 # ROUTING
 # The patch nets stay on the lowest layers that reach their pins, so that a
-# revision remakes as few masks as it can.
-set_routing_layers -signal $layers -clock $layers
-global_route -congestion_report_file [report_file patch_route congestion.rpt] -allow_congestion
-set violations_report [report_file patch_route router_violations.rpt]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $violations_report -verbose 1
+# revision remakes as few masks as it can. Each range of ECO_ROUTE_LAYERS is
+# tried in turn, from the changed nets' pins again, until one leaves no
+# violation on a changed net.
+proc changed_net_violations {report changed} {
+  if {![file exists $report]} {
+    error "the router wrote no report of violations"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set count 0
+  set others 0
+  foreach item [regexp -all -inline -indices -line {^violation type:} $text] {
+    lassign $item from to
+    set next [string first "violation type:" $text [expr {$to + 1}]]
+    set sources [string range $text $from [expr {$next < 0 ? [string length $text] : $next - 1}]]
+    set hit 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $changed $name]} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      incr count
+    } else {
+      incr others
+    }
+  }
+  return [list $count $others]
+}
 
-# VIOLATIONS
+set violations_report [report_file patch_route router_violations.rpt]
+foreach layers $layer_ranges {
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lassign [split $layers -] bottom_layer top_layer
+  set_routing_layers -signal $layers -clock $layers
+  global_route -congestion_report_file [report_file patch_route congestion.rpt] -allow_congestion
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $violations_report -verbose 1
+  lassign [changed_net_violations $violations_report $changed] count others
+  puts "Routed on $layers: $count violations on changed nets"
+  if {$count == 0} {
+    break
+  }
+}
+
 set unrouted {}
 dict for {name net} $changed {
   if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
     lappend unrouted $name
   }
 }
-
-if {![file exists $violations_report]} {
-  error "the router wrote no report of violations"
-}
-set channel [open $violations_report]
-set text [read $channel]
-close $channel
-set count 0
-set others 0
-foreach item [regexp -all -inline -indices -line {^violation type:} $text] {
-  lassign $item from to
-  set next [string first "violation type:" $text [expr {$to + 1}]]
-  set sources [string range $text $from [expr {$next < 0 ? [string length $text] : $next - 1}]]
-  set hit 0
-  foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-    if {[dict exists $changed $name]} {
-      set hit 1
-    }
-  }
-  if {$hit} {
-    incr count
-  } else {
-    incr others
-  }
-}
-set summary "router_violations $count\nviolations_among_held_wires_and_blockages $others\nunrouted_nets [llength $unrouted]"
+set summary [join [list "layers $layers" "router_violations $count" "violations_among_held_wires_and_blockages $others" \
+  "unrouted_nets [llength $unrouted]"] \n]
 set channel [open [report_file patch_route router_summary.rpt] w]
 puts $channel $summary
 close $channel
