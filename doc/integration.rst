@@ -487,6 +487,12 @@ A metal-only ECO on this release goes as follows:
 - Judge the result with a sign-off configuration of its own with the same limits, and sign-off's frozen check with
   ``keep = ["base_layers", ...]`` against the released database. This release writes no such configuration.
 
+The spares can mend a few gates of control logic, a slew or load problem on one net, a hold miss on one path (up to
+about 100 ps at FF with ``hold0`` and the buffers of one group), and one or two registers. They cannot mend a hold
+miss across a bus, such as the data inputs of an SRAM, because a group holds only three cells that add delay and no
+group stands inside an SRAM's halo. Such a fix needs base layers. A patch adds up to about 60 ps at SS for a gate
+20 um away, so a path with less setup slack than that needs a stronger spare or base layers.
+
 ECO routing of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -500,8 +506,9 @@ The router moves the wires of other nets to make way, whatever their wire type o
 route in a scratch session read from the patched DEF, in which every other net is made special with its wires and
 vias copied shape for shape, so that the router sees them as fixed metal. Only the changed nets' new entries are
 taken from that session and put into the patched DEF, so every other net stays byte for byte as released. The
-changed nets route on M2 and M3 (``ECO_ROUTE_LAYERS``). A net that reaches a bank pin or a port above M3 needs the
-range widened to that layer, and ``ECO_ROUTE_LAYERS=M2-M4`` is the next step where the route does not close.
+changed nets route on M2 and M3 first, and on M2 to M4 if that leaves a violation on them (``ECO_ROUTE_LAYERS``
+lists the ranges in turn). A net that reaches a bank pin or a port above M4 needs a range up to that layer. The
+release 1.2.1 patch needs M4, because one pin that it joins is walled in on M2 and M3.
 
 Special wiring carries no non-default rule, so the clock nets' double spacing is lost in the scratch session. Near
 the changed nets, each ruled clock wire on the routing layers gets a blockage as much wider as the rule asks. The
@@ -534,15 +541,12 @@ The DEF check prints each changed net's layers before and after. The mask report
 that differs, named from the platform's layer map, and this list is the set of masks that the revision remakes.
 Note that a changed net loses its old wires, so their layers change too. Every tie net of the top's spare groups
 reaches M4 in release 1.2, so a patch that frees a spare input remakes M4 and V3 even where the new wires keep to
-M3. A patch that kept a tie net's wires and cut only the via and stub to the freed pin would avoid that, but the
-stage routes every changed net from its pins and removes any wire left on it. ``make eco-route-bad`` and ``make eco-masks-bad`` show the checks
-failing on the bad cases ``tests/cases/eco_*``.
+M3. The release 1.2.1 patch remakes M1 to M7 and V1 to V6, because six of its nets reached M5 to M7, and its
+longest nets run on M2 to M4 after the ECO (``_22577_`` grows from 142.6 to 176.9 um), which timing must confirm.
+A patch that kept the wires of nets that only gain pins, and of tie nets less the stub to each freed pin, would
+avoid most of that, but the stage routes every changed net from its pins and removes any wire left on it.
 
-The spares can mend a few gates of control logic, a slew or load problem on one net, a hold miss on one path (up to
-about 100 ps at FF with ``hold0`` and the buffers of one group), and one or two registers. They cannot mend a hold
-miss across a bus, such as the data inputs of an SRAM, because a group holds only three cells that add delay and no
-group stands inside an SRAM's halo. Such a fix needs base layers. A patch adds up to about 60 ps at SS for a gate
-20 um away, so a path with less setup slack than that needs a stronger spare or base layers.
+``make eco-route-bad`` and ``make eco-masks-bad`` show the checks failing on the bad cases ``tests/cases/eco_*``.
 
 Known limits
 ------------
