@@ -93,7 +93,10 @@ checks_reverse = $(if $(1),$(call checks_reverse,$(wordlist 2,$(words $(1)),$(1)
 SCAN_STAGES ?= $(call checks_reverse,$(or $(LAYOUT_STAGES),stitch detail cts route eco))
 scan_netlist = $(firstword $(foreach stage,$(SCAN_STAGES),$(wildcard $(CHECKS_BUILD)/$(1)/$(stage)/$(1).v)))
 SCAN_BANK_NETLIST ?= $(call scan_netlist,dru_bank)
-SCAN_TOP_NETLIST ?= $(call scan_netlist,capstan_dru)
+# A top patched in metal alone has no stage netlist ahead of fill: its final stage writes one without the cells
+# that have no logic.
+SCAN_TOP_NETLIST ?= $(if $(wildcard $(CHECKS_BUILD)/capstan_dru/patch/used_spares.txt),\
+  $(wildcard $(CHECKS_BUILD)/capstan_dru/final/capstan_dru.v),$(call scan_netlist,capstan_dru))
 # The spares that a metal-only patch of the top used. A used spare register counts as a functional register and
 # must be on a chain, and every other spare register must stay off the chains. The bank has no patch.
 SCAN_TOP_USED_SPARES ?= $(wildcard $(CHECKS_BUILD)/capstan_dru/patch/used_spares.txt)
