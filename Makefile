@@ -25,11 +25,11 @@ $(STAMP_DIR)/%.sha256: %
 -include model/model.mk
 -include tools/checks.mk
 -include flow/finish.mk
+-include flow/eco.mk
 -include flow/eco_route.mk
 -include flow/checks.mk
 -include flow/views.mk
 -include formal/formal.mk
--include flow/eco.mk
 
 # SIGN-OFF
 # CI holds both levels to the locked limits, the design description, the bench, its coverage and its mutants,

@@ -9,6 +9,8 @@ TOP_PATCH = $(BUILD)/capstan_dru/patch/capstan_dru.odb
 $(TOP_PATCH): $(call content,flow/capstan_dru/patch.tcl flow/capstan_dru/settings.tcl $(LAYOUT_COMMON) $(TOP_BASE_DEF) \
   $(BUILD)/dru_bank/views/dru_bank.lef)
 	$(call run_layout,capstan_dru,patch)
+$(BUILD)/capstan_dru/patch/capstan_dru.def $(BUILD)/capstan_dru/patch/changed_nets.txt \
+  $(BUILD)/capstan_dru/patch/used_spares.txt: $(TOP_PATCH) ;
 
 .PHONY: patch patch-bad
 patch: $(TOP_PATCH)

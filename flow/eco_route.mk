@@ -5,23 +5,22 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # A patch rewires spare cells in the released top and leaves a DEF whose
 # changed nets have no wires, with the list of those nets. The ECO routes
 # only those nets, holds every other wire and cell as released, and streams
-# the result to GDS. ECO_RELEASE_DIR is a build folder that holds the
-# released files, which must match the release record's checksums.
-ECO_RELEASE_DIR ?= $(BUILD)
-ECO_RELEASE_SUMS = flow/capstan_dru/release_1.2.sha256
-ECO_RELEASE_DEF = $(ECO_RELEASE_DIR)/capstan_dru/final/capstan_dru.def
-ECO_RELEASE_GDS = $(ECO_RELEASE_DIR)/capstan_dru/final/capstan_dru.gds
-ECO_BANK_GDS = $(ECO_RELEASE_DIR)/dru_bank/final/dru_bank.gds
+# the result to GDS. The released top and the bank are the base, which the
+# base step checked against the release record and installed.
+ECO_RELEASE_DEF = $(TOP_BASE_DEF)
+ECO_RELEASE_GDS = $(BUILD)/capstan_dru/base/capstan_dru.gds
+ECO_BANK_GDS = $(BUILD)/dru_bank/final/dru_bank.gds
 ECO_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-  $(ECO_RELEASE_DIR)/dru_bank/views/dru_bank.lef
+  $(BUILD)/dru_bank/views/dru_bank.lef
 
 ECO_DIR = $(BUILD)/capstan_dru
-ECO_RELEASE_CHECKED = $(ECO_DIR)/eco_release/checksums.txt
+ECO_RELEASE_CHECKED = $(BASE_INSTALL_MARK)
 
-# Until a real patch is given, the stage runs on the synthetic patch of the
-# test cases.
-ECO_PATCH_DEF ?= $(ECO_DIR)/eco_patch/capstan_dru.def
-ECO_CHANGED_NETS ?= $(ECO_DIR)/eco_patch/changed_nets.txt
+# The patch stage's DEF and changed nets. The synthetic patch of the test
+# cases stands in for them with ECO_PATCH_DEF=$(ECO_DIR)/eco_patch/capstan_dru.def
+# and ECO_CHANGED_NETS=$(ECO_DIR)/eco_patch/changed_nets.txt.
+ECO_PATCH_DEF ?= $(ECO_DIR)/patch/capstan_dru.def
+ECO_CHANGED_NETS ?= $(ECO_DIR)/patch/changed_nets.txt
 
 # Layer ranges tried in turn until the changed nets route without a
 # violation: M4 only where M2 and M3 do not close.
@@ -30,22 +29,16 @@ ECO_ROUTE_LAYERS ?= M2-M3 M2-M4
 ECO_ROUTED_DEF = $(ECO_DIR)/patch_route/capstan_dru.def
 ECO_CHECKED = $(ECO_DIR)/patch_check/passed.txt
 ECO_LAYERS = $(ECO_DIR)/patch_check/layers.txt
-ECO_GDS = $(ECO_DIR)/patch_gds/capstan_dru.gds
-ECO_MASKS = $(ECO_DIR)/patch_gds/masks.rpt
+ECO_FINAL = $(ECO_DIR)/final
+ECO_GDS = $(ECO_FINAL)/capstan_dru.gds
+ECO_MASKS = $(ECO_DIR)/patch_check/masks.rpt
 
-# The layout scripts read the bank's abstract from the released build.
-ECO_LAYOUT_ENV = NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) BANK_DIR=$(ECO_RELEASE_DIR)/dru_bank
 ECO_ENV = ECO_PATCH_DEF=$(ECO_PATCH_DEF) ECO_CHANGED_NETS=$(ECO_CHANGED_NETS) ECO_ROUTE_LAYERS="$(ECO_ROUTE_LAYERS)" \
   ECO_ROUTED_DEF=$(ECO_ROUTED_DEF)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # $(call eco_step,NAME,COMMAND): a command of the ECO with its time in the level's stage times
 eco_step = start=$$(date +%s); $(2); echo "capstan_dru $(1) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/stage_times.txt
-
-$(ECO_RELEASE_CHECKED): $(ECO_RELEASE_SUMS)
-	@mkdir -p $(@D)
-	cd $(ECO_RELEASE_DIR) && sha256sum --check $(abspath $(ECO_RELEASE_SUMS)) > $(abspath $@).part
-	@mv $@.part $@
 
 # SYNTHETIC PATCH
 $(ECO_DIR)/eco_patch/capstan_dru.def: $(call content,tests/cases/eco_patch_synthetic.tcl flow/capstan_dru/settings.tcl \
@@ -89,10 +82,25 @@ $(ECO_LAYERS): $(call content,scripts/eco_def_check.py scripts/def_entries.py $(
 # GDS AND MASKS
 # The GDS diff may only find layers that the changed nets use, before or
 # after the ECO.
-$(ECO_GDS): $(call content,$(ECO_ROUTED_DEF) flow/merge_gds.py) $(ECO_CHECKED) $(ECO_LAYERS)
+# FINAL DATABASE
+# The routed DEF, as its checks passed it, is the top's final DEF, and the
+# final stage writes the database, the netlists and the extracted timing
+# from it. Only with the base installed: otherwise the release flow's final
+# stage stands (flow/finish.mk).
+ifneq ($(BASE_INSTALLED),)
+$(ECO_FINAL)/capstan_dru.def: $(call content,$(ECO_ROUTED_DEF)) $(ECO_CHECKED) $(ECO_LAYERS)
 	@mkdir -p $(@D)
-	@echo "gds capstan_dru ECO"
-	$(call merge_gds_file,$(ECO_ROUTED_DEF),$@,$(ECO_BANK_GDS),$(ECO_MACRO_LEFS),$(@D)/gds.log)
+	cp $(ECO_ROUTED_DEF) $@
+
+$(ECO_FINAL)/capstan_dru.odb: $(call content,flow/capstan_dru/patch_final.tcl flow/finish.tcl tools/finish.mk \
+  flow/capstan_dru/settings.tcl $(LAYOUT_COMMON) $(ECO_FINAL)/capstan_dru.def $(BANK_VIEWS))
+	$(call run_finish,capstan_dru,patch_final,final)
+
+$(ECO_GDS): $(call content,$(ECO_FINAL)/capstan_dru.def flow/merge_gds.py $(BANK_GDS))
+	$(call merge_gds,capstan_dru,$(BANK_GDS),$(TOP_MACRO_LEFS))
+
+top-final: $(ECO_FINAL)/capstan_dru.odb $(ECO_GDS) $(ECO_MASKS)
+endif
 
 $(ECO_MASKS): $(call content,scripts/gds_mask_diff.py $(ECO_GDS)) $(ECO_LAYERS)
 	@$(call eco_step,masks,python3 scripts/gds_mask_diff.py $(ECO_RELEASE_GDS) $(ECO_GDS) \
@@ -101,8 +109,6 @@ $(ECO_MASKS): $(call content,scripts/gds_mask_diff.py $(ECO_GDS)) $(ECO_LAYERS)
 
 # TARGETS
 .PHONY: eco-patch-synthetic eco-route eco-masks eco eco-route-bad eco-masks-bad
-$(ECO_DIR)/eco_patch/capstan_dru.def $(ECO_DIR)/patch_route/scratch.def $(ECO_CHECKED) eco-route-bad: \
-  LAYOUT_ENV_capstan_dru = $(ECO_LAYOUT_ENV)
 
 eco-patch-synthetic: $(ECO_DIR)/eco_patch/capstan_dru.def
 eco-route: $(ECO_CHECKED) $(ECO_LAYERS)

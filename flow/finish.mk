@@ -56,7 +56,10 @@ $(eval $(call finish_stages,dru_bank,$(BANK_FINISH_INPUTS)))
 $(eval $(call final_stage,dru_bank,$(BANK_FINISH_INPUTS),,$(BANK_MACRO_LEFS)))
 $(eval $(call finish_stages,capstan_dru,$(TOP_FINISH_INPUTS)))
 endif
+# With the base installed, the top's final database is the ECO's (flow/eco_route.mk).
+ifeq ($(BASE_INSTALLED),)
 $(eval $(call final_stage,capstan_dru,$(TOP_FINISH_INPUTS),$(BANK_GDS),$(TOP_MACRO_LEFS)))
+endif
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session that loads that corner

@@ -15,6 +15,11 @@ if {[info exists ::env(PATCH_CASE)] && $::env(PATCH_CASE) ne ""} {
   source $::env(PATCH_CASE)
 }
 
+# The inverters of group 0_7 stand beside their neighbours' tied inputs, and
+# a net leaving either output met the tie net's end of line on M2 in every
+# route of the held session on M2 to M4. They are left unused.
+set avoided_spares {spare_0_7_inv0 spare_0_7_inv1}
+
 set changed_nets [dict create]
 set used_spares {}
 set reach_lines {}
@@ -57,7 +62,7 @@ proc true_register {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      return [expr {$inversions % 2 == 1 ? "" : "!"}][$inst getName]
+      return [expr {$inversions % 2 == 1 ? "" : "!"}][string map {\\[ [ \\] ]} [$inst getName]]
     }
     if {[string match INV* $master]} {
       incr inversions
@@ -150,9 +155,9 @@ proc distance_to_inst {spare inst} {
 }
 
 # Takes the free spare of a role nearest to the base nets it joins and to
-# the patch cells it is wired to. Every joined net must have a cell or port,
-# and every such patch cell must lie, within the reach of the spare, so that
-# no patch wire is longer than the reach that the specification derives.
+# the patch cells it is wired to. Every joined base net must have a cell or
+# port within the reach of the spare, so that no patch wire to the released
+# logic is longer than the reach that the specification derives.
 proc take_spare {use role master nets {anchors {}}} {
   global spare_reach forced_spares used_spares reach_lines
   set block [ord::get_db_block]
@@ -167,38 +172,37 @@ proc take_spare {use role master nets {anchors {}}} {
     }
   }
   set best ""
-  set best_reach ""
   foreach inst $candidates {
-    if {$inst eq "NULL" || ![spare_is_free $inst] || [lsearch -index 0 $used_spares [$inst getName]] >= 0} {
+    if {$inst eq "NULL" || ![spare_is_free $inst] || [lsearch -index 0 $used_spares [$inst getName]] >= 0
+        || [$inst getName] in $::avoided_spares} {
       continue
     }
     set master_name [[$inst getMaster] getName]
     if {![string match ${master}_ASAP7_75t_* $master_name]} {
       error "spare [$inst getName] is a $master_name, where $use needs a $master cell"
     }
-    set worst 0.0
+    set reach 0.0
     foreach net $nets {
       set d [distance_to_net $inst $net]
-      if {$d ne "" && $d > $worst} {
-        set worst $d
+      if {$d ne "" && $d > $reach} {
+        set reach $d
       }
     }
+    set score $reach
     foreach anchor $anchors {
-      set d [distance_to_inst $inst $anchor]
-      if {$d > $worst} {
-        set worst $d
-      }
+      set score [expr {max($score, [distance_to_inst $inst $anchor])}]
     }
-    if {$best eq "" || $worst < $best_reach} {
+    if {$best eq "" || $score < $best_score} {
       set best $inst
-      set best_reach $worst
+      set best_score $score
+      set best_reach $reach
     }
   }
   if {$best eq ""} {
     error "no free $master spare for $use"
   }
   if {$best_reach > $spare_reach} {
-    error [format "spare %s lies %.2f um from a net or cell that %s joins, beyond the reach of %.1f um" \
+    error [format "spare %s lies %.2f um from a net that %s joins, beyond the reach of %.1f um" \
       [$best getName] $best_reach $use $spare_reach]
   }
   lappend used_spares [list [$best getName] [[$best getMaster] getName] $use]
@@ -238,11 +242,13 @@ proc base_inst {name} {
 # meet is ~read_phase & cmp_valid & cm_full, which enables the count. The
 # mark register gates it and holds until the header commits:
 #   count enable = meet & ~counted
-#   counted next = ~(counted_n & ~meet | reset | commit_fire)
+#   counted next = ~(counted_n & ~meet | (reset | commit_fire))
+# Each base net is taken where its released wires stay on M1 to M4, so that
+# the nets routed again remake no mask above M4.
 set meet [base_net _35904_ _65340_ AND3x1_*]
 set count_enable_gate [base_inst remap15509]
-set reset_n [base_net _22711_ _52273_ INVx4_*]
-set commit_fire_n [base_net _22577_ _52160_ INVx6_*]
+set reset [base_net net8238 rebuffer8238 BUFx2_*]
+set commit_fire [base_net net8844 remap14365 AND2x2_*]
 set meet_inputs {}
 foreach pin {A B C} {
   lappend meet_inputs [true_register [[[base_inst _65340_] findITerm $pin] getNet]]
@@ -250,18 +256,21 @@ foreach pin {A B C} {
 if {[lsort $meet_inputs] ne [lsort {u_commit.cmp_valid$_DFFE_PP_ u_flow_table.cm_full$_DFFE_PP_ !u_commit.read_phase$_DFF_P_}]} {
   error "base net _35904_ is not the full set condition: it reads $meet_inputs"
 }
-if {[true_register $reset_n] ne {u_reset.rst_top_n$_DFF_P_}} {
-  error "base net _22711_ is not the top's synchronized reset"
+if {[true_register $reset] ne {!u_reset.rst_top_n$_DFF_P_}} {
+  error "base net net8238 is not the top's synchronized reset, active high"
 }
 if {[[$count_enable_gate findITerm A] getNet] ne $meet && [[$count_enable_gate findITerm B] getNet] ne $meet} {
   error "remap15509 does not read the full set condition"
 }
+if {[llength [$commit_fire getITerms]] != 2 || [[[base_inst _52160_] findITerm A] getNet] ne $commit_fire} {
+  error "base net net8844 does not reach the inverter _52160_ of commit_fire alone"
+}
 
-set counted [take_spare counted_register reg\[01\] SDFHx1 [list $meet $reset_n $commit_fire_n]]
+set counted [take_spare counted_register reg\[01\] SDFHx1 [list $meet $reset $commit_fire]]
 set count_and [take_spare count_enable and0 AND2x2 [list $meet] [list $counted]]
 set meet_inv [take_spare meet_inverted inv0 INVx1 [list $meet] [list $counted]]
-set clear_nand [take_spare reset_or_commit nand0 NAND2x1 [list $reset_n $commit_fire_n] [list $counted]]
-set counted_aoi [take_spare counted_next aoi0 AOI22x1 {} [list $counted $meet_inv $clear_nand]]
+set clear_or [take_spare reset_or_commit or0 OR2x2 [list $reset $commit_fire] [list $counted]]
+set counted_aoi [take_spare counted_next aoi0 AOI22x1 {} [list $counted $meet_inv $clear_or]]
 
 set counted_n [new_net eco_full_set_counted_n]
 set count_enable [new_net eco_full_set_count_enable]
@@ -284,9 +293,9 @@ foreach pin {A B} {
 join_pin $meet_inv A $meet
 join_pin $meet_inv Y $meet_n
 
-join_pin $clear_nand A $reset_n
-join_pin $clear_nand B $commit_fire_n
-join_pin $clear_nand Y $clear
+join_pin $clear_or A $reset
+join_pin $clear_or B $commit_fire
+join_pin $clear_or Y $clear
 
 join_pin $counted_aoi A1 $counted_n
 join_pin $counted_aoi A2 $meet_n
@@ -346,12 +355,14 @@ join_pin $chain_next SI $scan_join
 puts "Scan join: [$chain_previous getName] -> [$counted getName] -> [$scan_inv getName] -> [$chain_next getName]"
 
 # REVISION READS 0x0121
-# revision_read = data_word & ~target_write & (target_addr == 0x01), ORed
-# into ring_out_data bits 8, 5 and 0 at their registers' D pins. The OR
-# comes after the registers' synchronous reset, so the ring reset gates it.
-# An OAI22 with its pairs joined serves as the second NAND2 of the group.
+# The next word of ring_out_data bits 8, 5 and 0 is the inverse of an AND4
+# of OA222 terms; the patch gates the AND4's first term with ~revision_read,
+# which ORs revision_read into the word. The nets on both sides of the AND4
+# stretch to the register on M4 and M5, while the OA222 beside it meets the
+# AND4 on M3 at most.
 #   low_nibble_one = (~a3 & ~a2) & (~a1 & a0)
-#   revision_read  = ~(~low_nibble_one | ~upper_nibble_zero | ~(read_data & ring_reset_n))
+#   revision_read  = ~((~low_nibble_one | ~upper_nibble_zero) | ~(read_data & ring_reset_n))
+# An AOI22 with its pairs joined serves as a NOR2, and an OAI22 so as a NAND2.
 set address_n {}
 foreach bit {0 1 2 3} {
   lappend address_n [register_pin_net "u_ring.target_addr\[$bit\]\$_DFFE_PP_" QN]
@@ -359,25 +370,31 @@ foreach bit {0 1 2 3} {
 set address_1 [base_net _27928_ _57406_ INVx1_*]
 set upper_nonzero [base_net _27912_ _57390_ OR4x1_*]
 set read_data [base_net _27905_ _57383_ INVx1_*]
-set ring_reset_n [base_net net4959 rebuffer4959 BUFx4_*]
+set ring_reset_n [base_net net11363 rebuffer11363 BUFx3_*]
 if {[true_register $ring_reset_n] ne {u_reset.ring_rst_top_n$_DFF_P_}} {
-  error "base net net4959 is not the top's synchronized ring reset"
+  error "base net net11363 is not the top's synchronized ring reset"
+}
+if {[true_register [lindex $address_n 0]] ne {!u_ring.target_addr[0]$_DFFE_PP_}
+    || [true_register $address_1] ne {u_ring.target_addr[1]$_DFFE_PP_}} {
+  error "the address nets are not target_addr's"
 }
 
 set high_pair_and [take_spare address_bits_3_2_zero and0 AND2x2 [list [lindex $address_n 3] [lindex $address_n 2]]]
 set low_pair_nor [take_spare address_bits_1_0_one nor0 NOR2x1 [list $address_1 [lindex $address_n 0]] \
   [list $high_pair_and]]
 set nibble_nand [take_spare low_nibble_not_one nand0 NAND2x1 {} [list $high_pair_and $low_pair_nor]]
-set read_nand [take_spare read_out_of_reset oai0 OAI22x1 [list $read_data $ring_reset_n] [list $nibble_nand]]
-set other_or [take_spare not_read_or_upper_address or0 OR2x2 [list $upper_nonzero] [list $read_nand]]
-set read_aoi [take_spare revision_read aoi0 AOI22x1 {} [list $nibble_nand $other_or]]
+set address_or [take_spare address_not_one or0 OR2x2 [list $upper_nonzero] [list $nibble_nand]]
+set read_nand [take_spare read_not_allowed nand0 NAND2x1 [list $read_data $ring_reset_n]]
+set read_aoi [take_spare revision_read aoi0 AOI22x1 {} [list $address_or $read_nand]]
+set read_inv [take_spare revision_read_inverted inv1 INVx3 {} [list $read_aoi]]
 
 set high_pair [new_net eco_revision_bits_3_2_zero]
 set low_pair [new_net eco_revision_bits_1_0_one]
 set nibble_n [new_net eco_revision_low_nibble_not_one]
-set other [new_net eco_revision_not_read_or_upper]
-set read_n [new_net eco_revision_not_read]
+set address_n_one [new_net eco_revision_address_not_one]
+set read_n [new_net eco_revision_read_not_allowed]
 set revision_read [new_net eco_revision_read]
+set revision_read_n [new_net eco_revision_read_n]
 
 join_pin $high_pair_and A [lindex $address_n 3]
 join_pin $high_pair_and B [lindex $address_n 2]
@@ -388,29 +405,54 @@ join_pin $low_pair_nor Y $low_pair
 join_pin $nibble_nand A $high_pair
 join_pin $nibble_nand B $low_pair
 join_pin $nibble_nand Y $nibble_n
-join_pin $read_nand A1 $read_data
-join_pin $read_nand A2 $read_data
-join_pin $read_nand B1 $ring_reset_n
-join_pin $read_nand B2 $ring_reset_n
+join_pin $address_or A $nibble_n
+join_pin $address_or B $upper_nonzero
+join_pin $address_or Y $address_n_one
+join_pin $read_nand A $read_data
+join_pin $read_nand B $ring_reset_n
 join_pin $read_nand Y $read_n
-join_pin $other_or A $upper_nonzero
-join_pin $other_or B $read_n
-join_pin $other_or Y $other
-join_pin $read_aoi A1 $nibble_n
-join_pin $read_aoi A2 $nibble_n
-join_pin $read_aoi B1 $other
-join_pin $read_aoi B2 $other
+join_pin $read_aoi A1 $address_n_one
+join_pin $read_aoi A2 $address_n_one
+join_pin $read_aoi B1 $read_n
+join_pin $read_aoi B2 $read_n
 join_pin $read_aoi Y $revision_read
+join_pin $read_inv A $revision_read
+join_pin $read_inv Y $revision_read_n
 
-foreach bit {0 5 8} {
+# A bit's AND2 is the nearest free AND2 within reach, or else an OAI22 as a
+# NAND2 with a free inverter of its group.
+foreach {bit and4} {0 _57434_ 5 _57469_ 8 _57490_} {
   set register [base_inst "u_ring.ring_out_data\[$bit\]\$_SDFF_PP0_"]
   set word [[$register findITerm D] getNet]
-  set gate [take_spare revision_bit_$bit or0 OR2x2 [list $word]]
-  set merged [new_net eco_revision_word_$bit]
-  join_pin $gate A $word
-  join_pin $gate B $revision_read
-  join_pin $gate Y $merged
-  join_pin $register D $merged
+  set gate [base_inst $and4]
+  set found 0
+  foreach iterm [$word getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] findITerm A] getNet] eq [[$gate findITerm Y] getNet]} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    error "ring_out_data\[$bit\] is not driven by the inverse of $and4"
+  }
+  set term [[$gate findITerm A] getNet]
+  set gated [new_net eco_revision_term_$bit]
+  if {[catch {take_spare revision_bit_$bit and0 AND2x2 [list $term]} term_and]} {
+    set term_nand [take_spare revision_bit_$bit oai0 OAI22x1 [list $term]]
+    set term_inv [take_spare revision_bit_${bit}_inverted inv\[01\] INVx* {} [list $term_nand]]
+    set term_n [new_net eco_revision_term_${bit}_n]
+    join_pin $term_nand A1 $term
+    join_pin $term_nand A2 $term
+    join_pin $term_nand B1 $revision_read_n
+    join_pin $term_nand B2 $revision_read_n
+    join_pin $term_nand Y $term_n
+    join_pin $term_inv A $term_n
+    join_pin $term_inv Y $gated
+  } else {
+    join_pin $term_and A $term
+    join_pin $term_and B $revision_read_n
+    join_pin $term_and Y $gated
+  }
+  join_pin $gate A $gated
 }
 
 # CHECKS

@@ -170,10 +170,18 @@ foreach layers $layer_ranges {
   lassign [split $layers -] bottom_layer top_layer
   set_routing_layers -signal $layers -clock $layers
   global_route -congestion_report_file [report_file patch_route congestion.rpt] -allow_congestion
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $violations_report -verbose 1
-  lassign [changed_net_violations $violations_report $changed] count others
-  puts "Routed on $layers: $count violations on changed nets"
+  # The held wires' own markers against the blockages stay, so the router
+  # can stop early with a few markers left on changed nets. A further call
+  # goes on from its wires.
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $violations_report -verbose 1
+    lassign [changed_net_violations $violations_report $changed] count others
+    puts "Routed on $layers, call $call: $count violations on changed nets"
+    if {$count == 0} {
+      break
+    }
+  }
   if {$count == 0} {
     break
   }
