@@ -32,3 +32,21 @@ patch-bad: $(TOP_BASE_DEF)
 	  grep -F "$$expected" $$log || { echo "FAIL patch_bad_$$name stopped for another reason (see $$log)"; exit 1; }; \
 	  echo "patch_bad_$$name is refused as expected"; \
 	done
+
+# PATCH TIMING
+# The patch's own delay and slack on the extracted final top, against the
+# same pins of the base with its released parasitics, in both modes.
+PATCH_TIMING_DIR = $(BUILD)/capstan_dru/patch_timing
+# $(call patch_timing_env,LEVEL,MODE)
+patch_timing_env = PATCH_TIMING_DB=$(BUILD)/capstan_dru/$(1)/capstan_dru.odb \
+  PATCH_TIMING_SPEF=$(BUILD)/capstan_dru/$(1)/capstan_dru.spef SDC=constraints/capstan_dru_$(2).sdc \
+  PATCH_TIMING_OUT=$(PATCH_TIMING_DIR)/$(1)_$(2).txt PATCH_TIMING_USED=$(BUILD)/capstan_dru/patch/used_spares.txt
+
+.PHONY: patch-timing
+patch-timing: $(BUILD)/capstan_dru/final/capstan_dru.odb
+	@mkdir -p $(PATCH_TIMING_DIR)
+	$(call run_finish,capstan_dru,patch_timing,patch_timing,$(call patch_timing_env,base,func),base_func)
+	$(call run_finish,capstan_dru,patch_timing,patch_timing,$(call patch_timing_env,final,func),final_func)
+	$(call run_finish,capstan_dru,patch_timing,patch_timing,$(call patch_timing_env,base,shift),base_shift)
+	$(call run_finish,capstan_dru,patch_timing,patch_timing,$(call patch_timing_env,final,shift),final_shift)
+	@for run in base_func final_func base_shift final_shift; do echo $$run; cat $(PATCH_TIMING_DIR)/$$run.txt; done
