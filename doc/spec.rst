@@ -980,13 +980,19 @@ the reference of sign-off's equivalence check and is not laid out.
 Patch
 ~~~~~
 
-The patch stage (``flow/capstan_dru/patch.tcl``) reads the base's DEF and wires 15 spares of four groups into it.
+The patch stage (``flow/capstan_dru/patch.tcl``) reads the base's DEF and wires 18 spares of four groups into it.
 Each base net that it joins is named as the released netlist names it and checked by its driver and, where it
 carries a register's value, by the register behind it, so that a different base stops the stage. A spare is taken
-by query: the free spare of the needed cell nearest to the nets and patch cells it joins. The stage refuses a spare
-of another cell, and one that lies beyond the 20 um reach of any net or patch cell it joins (``make patch-bad``).
-No cell is added, removed, moved or resized, and the clock tree stays as released: the mark register is a spare
-register, already a sink of ``clk``.
+by query: the free spare of the needed cell nearest to the base nets and patch cells it joins. The stage refuses a
+spare of another cell, and one that lies beyond the 20 um reach of a base net it joins (``make patch-bad``). No cell
+is added, removed, moved or resized, and the clock tree stays as released: the mark register is a spare register,
+already a sink of ``clk``.
+
+Each base net is taken where its released wires stay on M1 to M4, so that the nets routed again remake no mask above
+M4. The register ahead of ``ring_out_data`` bits 0, 5 and 8 is the inverse of an AND4 of OA222 terms, and both of
+the AND4's own nets stretch to M5 in release 1.2. The patch therefore gates the AND4's first term, whose net stays
+on M3, with the inverse of the revision read, which ORs the read into the word. An AOI22 with its two pairs joined
+serves as a NOR2 and an OAI22 so as a NAND2, where a group's own NOR2 or NAND2 is taken.
 
 .. list-table::
    :header-rows: 1
@@ -995,48 +1001,100 @@ register, already a sink of ``clk``.
      - Spare
      - Function
    * - ``counted_register``
-     - ``spare_1_6_reg0``
-     - ``full_set_counted``; QN is the mark's complement
+     - ``spare_1_6_reg1``
+     - ``full_set_counted``, whose output QN is the mark's inverse
    * - ``count_enable``
      - ``spare_1_6_and0``
-     - count enable = meet AND QN, cut into the released enable (meet = ~read_phase & cmp_valid & cm_full)
+     - count enable = meet & QN, cut into the released enable (meet = ~read_phase & cmp_valid & cm_full)
    * - ``meet_inverted``
      - ``spare_1_6_inv0``
      - ~meet
    * - ``reset_or_commit``
-     - ``spare_1_6_nand0``
-     - NAND of the synchronized reset (active low) and ~commit_fire
+     - ``spare_1_6_or0``
+     - the synchronized reset (active high) OR commit_fire
    * - ``counted_next``
      - ``spare_1_6_aoi0``
      - D = ~(QN & ~meet | reset | commit_fire)
    * - ``scan_polarity``
      - ``spare_1_6_inv1``
-     - scan output of the mark register to the next flop of its chain
-   * - ``address_bits_3_2_zero``, ``address_bits_1_0_one``, ``low_nibble_not_one``
-     - ``spare_0_7_and0``, ``spare_0_7_nor0``, ``spare_0_7_nand0``
-     - ~(target_addr[3:0] == 1)
-   * - ``read_out_of_reset``
-     - ``spare_0_7_oai0``
-     - ~(read word & ring reset released), with its two input pairs joined as a NAND2
-   * - ``not_read_or_upper_address``, ``revision_read``
-     - ``spare_0_7_or0``, ``spare_0_7_aoi0``
-     - revision read = address 0x01 & read word & ring reset released
-   * - ``revision_bit_0``, ``revision_bit_5``, ``revision_bit_8``
-     - ``spare_1_7_or0``, ``spare_1_6_or0``, ``spare_3_5_or0``
-     - ring_out_data bits 0, 5 and 8: the released next word OR revision read
+     - the mark register's scan output to the next flop of its chain
+   * - ``address_bits_3_2_zero``, ``address_bits_1_0_one``, ``low_nibble_not_one``, ``address_not_one``
+     - ``spare_0_7_and0``, ``spare_0_7_nor0``, ``spare_0_7_nand0``, ``spare_0_7_or0``
+     - ~(target_addr == 0x01)
+   * - ``read_not_allowed``, ``revision_read``, ``revision_read_inverted``
+     - ``spare_1_7_nand0``, ``spare_1_7_aoi0``, ``spare_1_7_inv1``
+     - revision read = address 0x01 & read word & ring reset released, and its inverse
+   * - ``revision_bit_0``
+     - ``spare_1_7_and0``
+     - the first AND4 term of ring_out_data bit 0, AND ~revision read
+   * - ``revision_bit_5``, ``revision_bit_5_inverted``
+     - ``spare_0_7_oai0``, ``spare_0_8_inv0``
+     - the same for bit 5
+   * - ``revision_bit_8``, ``revision_bit_8_inverted``
+     - ``spare_1_6_oai0``, ``spare_1_7_inv0``
+     - the same for bit 8
 
-The used spares are listed with their use in ``doc/spares_capstan_dru.txt`` and in the spares report. The unused
-ones stay tied and held.
+The two inverters of group 0_7 are left unused: each output stands beside a neighbour's input on the tie net, and a
+net that left it met the tie net's end of line on M2 in every route that we tried on M2 to M4. The used spares are
+listed with their use in ``doc/spares_capstan_dru.txt`` and in the spares report. The unused ones stay tied and
+held.
+
+Wiring
+~~~~~~
+
+The 37 nets whose pins changed, and no other, are routed again (``make eco-route``). The router works in a scratch
+session in which every other net is special, with its wires copied shape for shape, and the changed nets' new
+wiring is spliced into the patched DEF, so every other net stays byte for byte as released (integration notes,
+section ECO routing of the top). The changed nets route on M2 and M3, the lowest range that closes. Their old wires
+reached M4, the tie nets' among them, so the revision remakes seven masks: M1 to M4 and V1 to V3 (``make
+eco-masks``).
 
 Scan join
 ~~~~~~~~~
 
 The mark register joins the ``clk`` chain of the nearest functional register whose output feeds the next register's
-scan input. It takes its scan input from that register's output (``u_commit.full_set_waits[10]``) and its scan
+scan input. It takes its scan input from that register's output (``u_commit.full_set_waits[7]``) and its scan
 enable from that register's leaf of the ``scan_en`` tree, and its output reaches the next register
-(``full_set_waits[11]``) through ``spare_1_6_inv1``. The inverter keeps the chain's polarity from end to end, since
+(``full_set_waits[8]``) through ``spare_1_6_inv1``. The inverter keeps the chain's polarity from end to end, since
 ``SDFHx1`` has only an inverted output, and adds delay to the shift path. All three registers hang on the same clock
 leaf. The design stays full scan, and the scan shift check counts 36,446 functional flops (design review U5).
+
+Timing
+~~~~~~
+
+``make patch-timing`` times each patch path on the extracted final top and the same pins on the base, at SS and FF
+in both modes. The patch's own delay is the latest arrival at the end less that at the base pin where the path
+leaves the released logic (run record Release 1.2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Patch delay at SS
+     - Setup slack
+     - Hold slack
+   * - meet to the count enable, through ``count_enable`` (6.2 um of new wire to the released gate)
+     - 58.0 ps (4.0 ps in the base)
+     - 142.7 ps (192.3 ps in the base)
+     - 96.6 ps
+   * - commit_fire to the mark's D, through ``reset_or_commit`` and ``counted_next``
+     - 125.6 ps
+     - 380.6 ps
+     - 36.4 ps
+   * - an OA222 term to its AND4, through the revision gates of bits 0, 5 and 8 (``ring_clk``)
+     - 50.5, 143.4 and 87.5 ps
+     - over 4,000 ps
+     - 123.9 ps at least
+   * - scan join, into and out of the mark register (shift mode)
+     - 0.3 and 23.3 ps
+     - over 9,800 ps
+     - 28.1 and 37.1 ps
+
+The one patch gate on a ``clk`` path with a base counterpart adds 58.0 ps, against about 60 ps that section Spare
+cells derives for a gate 20 um away, at a distance of 6.1 um from the gate it joins: the figure holds, with the
+AND2's own delay most of it. The mark's next state passes two gates and has the most setup slack of the patch's
+``clk`` paths, and the scan join holds without a hold buffer. The top's worst setup and hold stay as released (+50.0
+and +9.0 ps on the router's extraction), since no patch path comes near them.
 
 Partition budgets
 -----------------
