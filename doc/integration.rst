@@ -6,13 +6,32 @@ Capstan-DRU (``capstan_dru``) is the dispatch and reorder unit of one engine clu
 notes are written for the chip team. Ports, registers and the protocol on each edge are given in the interface
 specification, and the pipeline, clocking and reset in the specification.
 
-These notes describe release 1.2. Its figures come from the clean checkout run of the release (run record Release
-1.2), in which ``make signoff`` gave SIGNOFF PASS at both levels and ``make views`` and ``make check-views`` wrote and
-checked the views, unless a figure names another run. Release 1.2 adds spare cells at both levels for metal-only
-ECOs (section Spare cells and metal-only ECOs). Its outline, pins and function are release 1.1's: a square die of
-299.52 by 299.70 um (89,766 um2) with a band of top logic 76.14 um tall, and every pin in the order, layer and place
-of release 1.1's pin order files. Both levels were laid out again, so the timing views, budgets, abstracts and GDS
-are new.
+These notes describe release 1.2.1, a change of the top made in metal alone on release 1.2's base (section Release
+1.2.1). Its outline, pins, pin order and bank are release 1.2's, and release 1.2's are release 1.1's: a square die of
+299.52 by 299.70 um (89,766 um2) with a band of top logic 76.14 um tall. Figures come from the clean checkout run of
+the release (run record Release 1.2.1), unless a figure names another run. The bank's figures are release 1.2's,
+since its database and views are.
+
+Release 1.2.1
+-------------
+
+For software, two registers of the top's ring node change (interface specification, section Top registers):
+
+- ``FULL_SET_WAITS`` (0x11) counts headers that met a full set, once each, where release 1.2 counted the commit
+  cycles that they waited.
+- ``REVISION`` (0x01, read-only) reads 0x0121. Release 1.2 reads 0 there, as at any address without a register, so a
+  driver reads ``REVISION`` first to know which meaning of ``FULL_SET_WAITS`` applies.
+
+For the chip, only the top's GDS changes, and only on M1 to M4 and V1 to V3. Every cell, pin, supply strap and the
+clock tree are release 1.2's, and so are the bank's GDS, abstract, timing views and budgets. The top's timing
+views, netlist, SPEF and constraints are written again from the patched database. Its worst setup and hold ends are
+release 1.2's, since no patch path comes near them, and the views differ from release 1.2's only on the paths that
+the patch touches inside the block.
+
+The ECO was run as this section's procedure gives (section Spare cells and metal-only ECOs): 18 spares of four
+groups near the commit stage and the ring node, 37 nets routed again on M2 and M3, and sign-off's frozen check
+against release 1.2's rebuilt database with base layers, placement, pins, pin order, outline and clock tree kept.
+The specification (section Release 1.2.1 metal-only ECO) lists the spares and their functions.
 
 Outline and pins
 ----------------
@@ -474,18 +493,19 @@ the top). They are off the scan chains, and the timers see them as clocked regis
 register ECO rewires only D (and SE and SI where the register must join a chain), so the clock tree stays as
 released. A register that must sit behind a clock gate cannot come from a spare.
 
-A metal-only ECO on this release goes as follows:
+A metal-only ECO on this release goes as follows. Release 1.2.1 was made this way, and its make targets are named.
 
-- Start from the released database of the level, rebuilt from the release commit. The release record gives the
-  checksums of each level's released DEF and GDS, so that the ECO can show it starts from them.
-- Map the patch onto named spares within reach of the changed logic. Take each used input off its group's tie net
-  and onto the patch's nets, and join the used outputs to their loads. A patch larger than a group takes cells from
-  neighbouring groups.
+- Start from the released database of the level, rebuilt from the release commit and checked against the release
+  record's checksums of its DEF and GDS (``make base``, ``make base-install``). A missing commit or a mismatch stops.
+- Map the patch onto named spares within reach of the changed logic (``make patch``). Take each used input off its
+  group's tie net and onto the patch's nets, and join the used outputs to their loads. A patch larger than a group
+  takes cells from neighbouring groups. Prefer base nets whose wires stay on low layers: a changed net loses all its
+  old wires, so their layers change too.
 - Route the changed nets again, with no cell added, moved, resized or removed, and fill left as it is (``make
   eco-route``, below).
 - Stream the routed DEF to GDS and list the masks that differ (``make eco-masks``).
-- Judge the result with a sign-off configuration of its own with the same limits, and sign-off's frozen check with
-  ``keep = ["base_layers", ...]`` against the released database. This release writes no such configuration.
+- Judge the result with sign-off's frozen check with ``keep = ["base_layers", ...]`` against the released database
+  and the same limits. The top's configuration holds that check from release 1.2.1 on.
 
 The spares can mend a few gates of control logic, a slew or load problem on one net, a hold miss on one path (up to
 about 100 ps at FF with ``hold0`` and the buffers of one group), and one or two registers. They cannot mend a hold
@@ -497,18 +517,18 @@ ECO routing of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The patch leaves a DEF of the top in which the changed nets have no wires, and a list of those nets, one a line.
-``make eco-route ECO_PATCH_DEF=FILE ECO_CHANGED_NETS=FILE ECO_RELEASE_DIR=DIR`` routes those nets alone and keeps
-every other wire of the release. ``ECO_RELEASE_DIR`` is a build folder with the released files, whose checksums
-must match the release record. Without a patch, the stage runs on ``tests/cases/eco_patch_synthetic.tcl``, a
-synthetic patch of two spares and seven changed nets (run record ECO routing).
+``make eco-route`` routes those nets alone and keeps every other wire of the release; ``ECO_PATCH_DEF`` and
+``ECO_CHANGED_NETS`` name another patch. The release files are the installed base. A synthetic patch of two spares
+and seven changed nets (``tests/cases/eco_patch_synthetic.tcl``) served before the real patch existed (run record
+ECO routing).
 
 The router moves the wires of other nets to make way, whatever their wire type or dont_touch say. We therefore
 route in a scratch session read from the patched DEF, in which every other net is made special with its wires and
 vias copied shape for shape, so that the router sees them as fixed metal. Only the changed nets' new entries are
 taken from that session and put into the patched DEF, so every other net stays byte for byte as released. The
 changed nets route on M2 and M3 first, and on M2 to M4 if that leaves a violation on them (``ECO_ROUTE_LAYERS``
-lists the ranges in turn). A net that reaches a bank pin or a port above M4 needs a range up to that layer. The
-release 1.2.1 patch needs M4, because one pin that it joins is walled in on M2 and M3.
+lists the ranges in turn, and the router is called up to three times on a range before the next). A net that
+reaches a bank pin or a port above M4 needs a range up to that layer. The release 1.2.1 patch routes on M2 and M3.
 
 Special wiring carries no non-default rule, so the clock nets' double spacing is lost in the scratch session. Near
 the changed nets, each ruled clock wire on the routing layers gets a blockage as much wider as the rule asks. The
@@ -541,10 +561,11 @@ The DEF check prints each changed net's layers before and after. The mask report
 that differs, named from the platform's layer map, and this list is the set of masks that the revision remakes.
 Note that a changed net loses its old wires, so their layers change too. Every tie net of the top's spare groups
 reaches M4 in release 1.2, so a patch that frees a spare input remakes M4 and V3 even where the new wires keep to
-M3. The release 1.2.1 patch remakes M1 to M7 and V1 to V6, because six of its nets reached M5 to M7, and its
-longest nets run on M2 to M4 after the ECO (``_22577_`` grows from 142.6 to 176.9 um), which timing must confirm.
-A patch that kept the wires of nets that only gain pins, and of tie nets less the stub to each freed pin, would
-avoid most of that, but the stage routes every changed net from its pins and removes any wire left on it.
+M3. The release 1.2.1 patch joins only base nets whose wires stay on M1 to M4 and remakes seven masks, M1 to M4 and
+V1 to V3. A first mapping that joined nets on M5 to M7 (the inverted commit_fire, the reset's widest buffer, the
+read word's nets on either side of its AND4) would have remade thirteen. A patch that kept the wires of nets that
+only gain pins, and of tie nets less the stub to each freed pin, would remake fewer, but the stage routes every
+changed net from its pins and removes any wire left on it.
 
 ``make eco-route-bad`` and ``make eco-masks-bad`` show the checks failing on the bad cases ``tests/cases/eco_*``.
 
@@ -576,5 +597,9 @@ Known limits
   The typical corner was not compared.
 - Both levels passed sign-off in the release 1.2 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels. The
   turnover rate above stands as the project's open item.
-- No metal-only ECO has been made on the spares. The reach of 20 um and the patch delay behind it are derived in the
-  specification from Liberty and the platform's wire figures, not measured on a patch.
+- One metal-only ECO has been made, release 1.2.1. Its one ``clk`` gate on a released path added 58.0 ps at SS at
+  6.1 um, against the 60 ps that the specification derives for 20 um, so the reach of 20 um is confirmed on one
+  gate only.
+- The two inverters of the top's spare group 0_7 could not be routed on M2 to M4 beside their neighbours' tied
+  inputs, and release 1.2.1 left them unused. Other groups' inverters of the same place in the row routed; a patch
+  there should expect the same.
