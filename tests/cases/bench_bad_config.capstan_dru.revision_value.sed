@@ -1,0 +1,1 @@
+s/^    \.REVISION    (16'h0121)$/    .REVISION    (16'h0120)/

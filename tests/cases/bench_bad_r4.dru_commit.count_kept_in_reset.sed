@@ -1,0 +1,1 @@
+s/^      full_set_waits <= '0;$/      full_set_waits <= full_set_waits;/
