@@ -127,7 +127,7 @@ plan, with the kit's LEF and Liberty for sizes.
      - Skewed four-way table: SRAM A indexed by hash A and SRAM B by an independent hash B, a miss into the emptier
        of the key's two rows, a set being the key's four candidate ways (specification, Flow table capacity). It
        keeps the requirements' resources and stall rule. The architecture change had its own review (S1, S2).
-     - run ``workload`` (``full_set_wait_cycles`` 0, 2.0000 cycles per header in) and the commit pipeline model
+     - run ``workload`` (``full_set_waits`` 0, 2.0000 cycles per header in) and the commit pipeline model
    * - D5
      - The stretched core reset (8 cycles, 6.7 ns) is shorter than one ring cycle, so a reset-status level sent to the
        ring side can be missed, and the core never gets its configuration back.

@@ -454,11 +454,27 @@ through a full set, and run ``skew_full`` reaches it when its fill flows are com
 Run ``skew_full`` fills the four ways of a key with two flows that share only its row A and two that share only its
 row B, and in half of its cases one holder shares both rows. The fill flows commit one at a time or back to back.
 The key's header must hold ingress until one of the four is granted in cycle g, and commit in g + 1.
-``FULL_SET_WAITS`` must grow by the commit cycles it lost, and the key must take the freed way. Run ``turnover``
-gives each flow one to four headers before a new random key takes its place, so flows retire and start all through
-the run. It reports its rates and fails only on a functional error. Sign-off's bench takes twelve runs at most, so
-run ``r3`` also sends the cases of ``skew_full`` after its own, and ``turnover`` runs in the project's bench target
-alone.
+``FULL_SET_WAITS`` must grow by one for it, although it waits over 50 commit cycles, and the key must take the
+freed way. Run ``turnover`` gives each flow one to four headers before a new random key takes its place, so flows
+retire and start all through the run. It reports its rates and fails only on a functional error. Sign-off's bench
+takes twelve runs at most, so run ``r3`` also sends the cases of ``skew_full`` after its own, and ``turnover`` runs
+in the project's bench target alone. There ``skew_full`` also drives ``FULL_SET_WAITS`` to its limit. Five keys of
+one group take turns, one header each, so that every header after the first four waits a few cycles for the oldest
+flow of its set. The count must read 0xFFFE, then 0xFFFF, and stay at 0xFFFF. This takes about 300,000 cycles
+(5 s in Verilator, against 4 s for all twelve of sign-off's runs), and sign-off's gate-level and mutant checks repeat
+every run many times, so it stays out of them.
+
+Every run predicts ``FULL_SET_WAITS`` from the ports and reads it with the other status counts once the design is
+empty. The testbench replays the commits and grants since the last such read through the flow table of the
+reference model. A header met a full set if its four candidate ways held other flows in the first commit cycle in
+which it stood in the commit stage, since only grants change the table while it waits. A grant is taken as the
+first egress beat less 7 cycles, which holds while no egress beat has stalled since the buffer was last empty.
+Where a stall hides a grant (runs ``r2``, ``r3`` and ``backpressure``), the count is only bounded, from above by the
+headers whose set the flows inside could have filled. Run ``r3`` also sends two new flows of a full group back to
+back, which must count two. Run ``r4`` resets the core while a header waits on a full set. Reads posted as
+``rst_n`` rises must show the old count or 0, and 0 once a status copy has landed, and the same wait after the reset
+must count one. Run ``config`` reads ``REVISION`` after a write to it and in the first ring cycle after a ring
+reset, and reads every top address and address 0x01 of every bank against the reference model.
 
 Pipeline
 --------
