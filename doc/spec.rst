@@ -907,6 +907,12 @@ Floorplan), so the buffers of the clock, reset, ring and scan ports stand in the
 north end, within reach of the band's groups. No group is placed in the corridor, and the spares report counts
 those buffers with every other cell when it measures the reach.
 
+.. image:: pictures/capstan_dru_spares.png
+   :width: 400
+
+The picture shows the top's 56 groups, highlighted on the routed top without its wires, with the banks as
+abstracts (``make pictures``).
+
 Ties, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,7 +1,7 @@
 name,figure,value
 capstan_dru,bench_active_flows,64
-capstan_dru,bench_cycles,17093
-capstan_dru,bench_full_set_wait_cycles,0
+capstan_dru,bench_cycles,16889
+capstan_dru,bench_full_set_waits,0
 capstan_dru,bench_full_sets_at_fill,0
 capstan_dru,bench_in_cycles_per_header,2
 capstan_dru,bench_ingress_to_dispatch_cycles,6
@@ -17,14 +17,14 @@ capstan_dru,exceptions,12
 capstan_dru,hold_slack_ns,0.005814
 capstan_dru,max_delays_ns,0.833
 capstan_dru,period_ns,0.833
-capstan_dru,power_mw,197.111
-capstan_dru,setup_slack_ns,0.053353
-capstan_dru,synth_cells,47766
-capstan_dru,timed_endpoints,79858
-capstan_dru,wire_length_um,999046
+capstan_dru,power_mw,197.645
+capstan_dru,setup_slack_ns,0.054874
+capstan_dru,synth_cells,47942
+capstan_dru,timed_endpoints,79862
+capstan_dru,wire_length_um,999430
 dru_bank,bench_active_flows,64
-dru_bank,bench_cycles,17093
-dru_bank,bench_full_set_wait_cycles,0
+dru_bank,bench_cycles,16889
+dru_bank,bench_full_set_waits,0
 dru_bank,bench_full_sets_at_fill,0
 dru_bank,bench_in_cycles_per_header,2
 dru_bank,bench_ingress_to_dispatch_cycles,6
@@ -40,7 +40,7 @@ dru_bank,exceptions,6
 dru_bank,hold_slack_ns,0.007368
 dru_bank,max_delays_ns,0.833
 dru_bank,period_ns,0.833
-dru_bank,power_mw,33.8439
+dru_bank,power_mw,33.8916
 dru_bank,setup_slack_ns,0.057925
 dru_bank,synth_cells,11379
 dru_bank,timed_endpoints,21226
