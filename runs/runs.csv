@@ -58,3 +58,9 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-21,release-1.2-clean-signoff,dru_bank,sign-off,57.9,0.0,7.4,0,0,2641.8,13670,
 2026-12-21,release-1.2-clean-signoff,capstan_dru,sign-off,53.4,0.0,5.8,2,0,11102.0,61668,
 2026-12-22,eco-route-synthetic,capstan_dru,routing,,,,,0,11102.0,61668,
+2026-12-22,release-1.2.1-first-mapping,capstan_dru,sign-off,,,,,,11102.0,61668,
+2026-12-22,release-1.2.1-revision-reset,capstan_dru,routing,,,,,0,11102.0,61668,
+2026-12-22,release-1.2.1-low-nets,capstan_dru,routing,,,,,3,11102.0,61668,
+2026-12-22,release-1.2.1-patch-route,capstan_dru,routing,50.0,0.0,9.0,,0,11102.0,61668,
+2026-12-22,release-1.2.1-clean-signoff,dru_bank,sign-off,57.9,0.0,7.4,0,0,2641.8,13670,
+2026-12-22,release-1.2.1-clean-signoff,capstan_dru,sign-off,54.9,0.0,5.8,2,0,11102.0,61668,
