@@ -152,5 +152,21 @@ foreach {point end_net start_net} $points {
   puts $channel [format "%-16s %-34s %-30s %8s %8s %8s %8s %8s" $point $end $start [figure $arrival] \
     [figure $start_arrival] [figure $patch] [figure $setup] [figure $hold]]
 }
+# LOADED BASE NETS
+# Each base net that the patch joins drives more wire and pins, which the
+# released paths through its driver pay for. The worst slacks through the
+# driver, here and in the base's run, give that cost.
+puts $channel ""
+puts $channel [format "%-16s %-34s %8s %8s %8s" net driver arrival setup hold]
+foreach net_name {_35904_ net8844 net8238 net11363 net975 _04634_ _27905_ _27912_ _27928_ _17054_ _17056_ _17057_
+    _27921_ _27986_ _28007_} {
+  set pin [driver_pin $net_name]
+  set pins [get_pins -quiet $pin]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  puts $channel [format "%-16s %-34s %8s %8s %8s" $net_name $pin [figure [latest $pin arrival_max]] \
+    [figure [get_property $pins slack_max]] [figure [get_property $pins slack_min]]]
+}
 close $channel
 puts "Patch timing in $out"
