@@ -595,8 +595,8 @@ Known limits
 - Pin access was routed for 71 of the 2,889 signal pins only, with the router's rules and not a DRC deck.
 - Only the ten worst setup and hold ends of each level and mode were compared between the timers, at SS and FF.
   The typical corner was not compared.
-- Both levels passed sign-off in the release 1.2 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels. The
-  turnover rate above stands as the project's open item.
+- Both levels passed sign-off in the release 1.2.1 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels.
+  The turnover rate above stands as the project's open item.
 - One metal-only ECO has been made, release 1.2.1. Its one ``clk`` gate on a released path added 58.0 ps at SS at
   6.1 um, against the 60 ps that the specification derives for 20 um, so the reach of 20 um is confirmed on one
   gate only.
