@@ -58,7 +58,8 @@ Our own build ran ``make signoff`` at ``99e7bba`` as well (2,770 s, the same ver
 cases of every check that this release adds or changes: ``make patch-bad``, ``make base-bad``, ``make
 eco-route-bad``, ``make eco-masks-bad``, ``make check-targets-bad``, ``make scan-shift-bad`` and ``make
 check-views-bad``, each case failing its check as expected. The testbench's bad cases (``make bench-bad``, 16 cases)
-ran on its own branch before the merge.
+ran on the final testbench before the clean run, each
+caught by a check of the bench itself.
 
 Sign-off's frozen check against the rebuilt base, from the clean run:
 
