@@ -50,8 +50,8 @@ specification, the tools README and the recorded figures) ``make signoff`` does 
      - 2,348 s
      - SIGNOFF PASS ``capstan_dru``, 31 checks (the figures record and the frozen check among them)
    * - ``.ci/run`` on a clean clone with an empty home folder
-     - ``12ae28e``
-     - 504 s
+     - ``12ae28e``, ``5073382``
+     - 504 s, 466 s
      - passed
 
 Our own build ran ``make signoff`` at ``99e7bba`` as well (2,770 s, the same verdicts and figures), and the bad
