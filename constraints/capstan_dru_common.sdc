@@ -27,7 +27,6 @@ proc output_budget {clock latest ports} {
 
 # CLK
 set clk_outside [at_mean_arrival clk]
-set clk_period [get_property [get_clocks clk] period]
 
 # Ingress, west edge
 input_budget $clk_outside 330 [get_ports -filter "direction == input" in_*]
@@ -46,7 +45,7 @@ output_budget $clk_outside 330 [get_ports -filter "direction == output" out_*]
 input_budget $clk_outside 330 [get_ports out_ready]
 
 # Test controls
-input_budget $clk_outside [expr {0.4 * $clk_period}] [get_ports {scan_en test_mode}]
+input_budget $clk_outside $test_control_budget [get_ports {scan_en test_mode}]
 
 # RING_CLK
 set ring_outside [at_mean_arrival ring_clk]
@@ -60,17 +59,17 @@ output_budget $ring_outside 5000 [get_ports {ring_out_valid ring_out_data[*]}]
 # Chain 20 and chain 5 of each bank (26, 32, 38, 44) shift on ring_clk, the others on clk. Scan ports have no
 # register at the top and run straight to the south edge, up to 300 um from a bank. They carry chain data only in
 # shift mode, so they get 10% of their clock as the outside share: 1 ns of 10 ns in shift mode, and in functional
-# mode just enough to keep them constrained.
+# mode the clk chains keep just enough to stay constrained.
 for {set chain 0} {$chain < [llength [get_ports scan_in[*]]]} {incr chain} {
     if {$chain == 20 || ($chain > 20 && ($chain - 21) % 6 == 5)} {
         set clock $ring_outside
-        set period $ring_period
+        set budget [expr {0.1 * $ring_period}]
     } else {
         set clock $clk_outside
-        set period $clk_period
+        set budget $scan_port_budget
     }
-    input_budget $clock [expr {0.1 * $period}] [get_ports scan_in[$chain]]
-    output_budget $clock [expr {0.1 * $period}] [get_ports scan_out[$chain]]
+    input_budget $clock $budget [get_ports scan_in[$chain]]
+    output_budget $clock $budget [get_ports scan_out[$chain]]
 }
 
 # ASYNCHRONOUS RESETS
@@ -80,11 +79,11 @@ set_input_delay 0 {*}$clk_outside [get_ports rst_n]
 set_input_delay 0 {*}$ring_outside [get_ports ring_rst_n]
 # Bound the wire from the south edge to one core period, so that the synchronizer samples a falling rst_n on
 # the next clock edge.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so its path has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n reaches its ring_clk synchronizer under the same bound.
-set_max_delay 833 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n is asynchronous to ring_clk, so its path has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]
 
@@ -92,10 +91,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The ring node's status word and acknowledge cross from clk to ring_clk through two-flop synchronizers, with
 # the word held while its request is high. Bound the path to one core period so that the word settles before
 # the request can pass its synchronizer.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No edge of ring_clk relates to clk, so the crossing has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The configuration word and the request cross from ring_clk to clk in the same way, under the same bound.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No edge of clk relates to ring_clk, so the crossing has no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -10,4 +10,11 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode holds both reset synchronizers inactive during shift.
 set_case_analysis 1 [get_ports test_mode]
 
+# PROJECT BUDGETS
+# The reset and crossing bounds keep the functional core period. Scan ports get 10% of the shift clock and the
+# test controls 40%.
+set core_period 769
+set scan_port_budget 1000
+set test_control_budget 4000
+
 source [file join [file dirname [info script]] capstan_dru_common.sdc]

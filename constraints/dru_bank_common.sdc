@@ -29,7 +29,6 @@ proc output_budget {clock latest ports} {
 
 # CLK
 set clk_outside [at_mean_arrival clk]
-set clk_period [get_property [get_clocks clk] period]
 set near_budget 330
 set far_budget 500
 
@@ -53,11 +52,11 @@ output_budget $clk_outside $far_budget [get_ports {eg_valid eg_last eg_data[*]}]
 input_budget $clk_outside $near_budget [get_ports rst_n]
 
 # Test controls
-input_budget $clk_outside [expr {0.4 * $clk_period}] [get_ports {scan_en test_mode}]
+input_budget $clk_outside $test_port_budget [get_ports {scan_en test_mode}]
 
 # Scan chains 0 to 4
-input_budget $clk_outside [expr {0.4 * $clk_period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-output_budget $clk_outside [expr {0.4 * $clk_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+input_budget $clk_outside $test_port_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+output_budget $clk_outside $test_port_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
 # RING_CLK
 set ring_outside [at_mean_arrival ring_clk]
@@ -78,10 +77,10 @@ output_budget $ring_outside [expr {0.4 * $ring_period}] [get_ports scan_out[5]]
 # The ring node's status word and acknowledge cross from clk to ring_clk through two-flop synchronizers, with
 # the word held while its request is high. Bound the path to one core period so that the word settles before
 # the request can pass its synchronizer.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No edge of ring_clk relates to clk, so the crossing has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The configuration word and the request cross from ring_clk to clk in the same way, under the same bound.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No edge of clk relates to ring_clk, so the crossing has no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -8,4 +8,9 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Shift mode: every flop takes its scan input and the staging clock gates are held open.
 set_case_analysis 1 [get_ports scan_en]
 
+# PROJECT BUDGETS
+# The crossing bounds keep the functional core period. Test controls and scan ports get 40% of the shift clock.
+set core_period 769
+set test_port_budget 4000
+
 source [file join [file dirname [info script]] dru_bank_common.sdc]

@@ -135,7 +135,7 @@ puts "netlist $design: [dict size $bits] port bits"
 # TIMING THROUGH THE MODEL
 # The wrapper's ports meet the cluster's pins directly, so every input
 # ends at a check of the model and every output starts at an arc of it.
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 769 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports {clk ring_clk}]]
 set_output_delay 0 -clock clk [all_outputs]

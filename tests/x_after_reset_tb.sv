@@ -2,7 +2,7 @@
 
 module x_after_reset_tb;
 
-  localparam int CLK_PERIOD_PS = 833;
+  localparam int CLK_PERIOD_PS = 769;
   localparam int RING_PERIOD_PS = 10000;
   localparam int RUN_RING_CYCLES = 60;
   localparam int WAIT_LIMIT = 2000;       // clk cycles for any one step of the header

@@ -1,4 +1,4 @@
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 769 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Budgets counted from the clock's ideal edge, with no reference register
