@@ -2,7 +2,7 @@
 
 SIM_OUT ?= build/t
 SIM_THREADS ?= 4
-SIM_CLOCK_NS ?= 0.833
+SIM_CLOCK_NS ?= 0.769
 SIM_SEED ?= 1
 
 SIM_RTL = rtl/dru_pkg.sv $(filter-out rtl/dru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
