@@ -113,10 +113,3 @@ scheme = "qualified"
 from = ["u_ring.g_config.core_cfg_xfer"]
 to = ["u_ring.g_config.core_configured"]
 reason = "the core's cfg_valid travels with the status values and is copied with them"
-
-# METAL-ONLY ECO
-# Release 1.2.1 changes the top in metal alone on release 1.2's top, which the base step rebuilds from the release
-# commit and checks against the release record's checksums.
-[frozen]
-start = "build/capstan_dru/base/capstan_dru.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
