@@ -201,7 +201,7 @@ views-correlation: $(CORRELATION_FILES)
 	python3 scripts/correlation_table.py $(CORRELATION_DIR) $(CORRELATION_SIGNOFF_DIR) \
 	  $(CORRELATION_DIR)/correlation.txt $(CORRELATION_DIR)/correlation.rst
 
-check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES) check-budgets check-access
+check-views: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES) check-budgets check-access check-dropin
 	@mkdir -p $(VIEWS_LOAD_DIR)
 	@status=0; \
 	$(foreach corner,$(VIEW_CORNERS),$(call load_step,abstract_$(corner),$(call \
@@ -249,6 +249,53 @@ check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_F
 	@$(call views_bad_case,spares_list_bad_unknown_spare,python3 scripts/spares_list.py \
 	  tests/cases/spares_list_bad_unknown_spare.def flow/dru_bank/settings.tcl $(VIEWS_BAD_DIR)/spares.txt case \
 	  tests/cases/spares_list_bad_unknown_spare.txt,spare_0_1_or0 of the patch record is not a spare of the DEF)
+
+# DROP-IN FOR RELEASE 1.2.1
+# The block must take release 1.2.1's place on the chip with no change there, so both levels keep the released
+# outline and pins. Each level's abstract is written as a listing of its outline and of every pin with the shapes of
+# its ports, which must equal release 1.2.1's listing in eco/. Obstructions are left out, since they follow the
+# routing inside. Each pin order file must equal the release commit's byte for byte. The copy in doc/ is not
+# compared, because make views rewrites it. DROPIN_VIEWS can name the views folder of another build, which is then
+# only read.
+DROPIN_RELEASE = 1.2.1
+DROPIN_COMMIT = 12ae28eb6a5b1c779f81ed7d33ab28118721b901
+DROPIN_VIEWS ?= $(VIEWS_DIR)
+DROPIN_DIR = $(BUILD)/dropin
+dropin_reference = eco/release-$(DROPIN_RELEASE)-$(1)-abstract.txt
+
+# $(call dropin_abstract,LEVEL,LEF,LISTING)
+dropin_abstract = python3 scripts/lef_listing.py write $(2) $(3) "$(2)" \
+  && python3 scripts/lef_listing.py compare $(call dropin_reference,$(1)) $(3)
+
+# $(call dropin_pins,LEVEL,PINS)
+dropin_pins = released=$(DROPIN_DIR)/$(1)_pins_released.txt; \
+  git show $(DROPIN_COMMIT):doc/pins_$(1).txt > $$released \
+  || { echo "FAIL dropin $(1): this clone lacks commit $(DROPIN_COMMIT) (a shallow clone does)"; exit 1; }; \
+  if cmp -s $$released $(2); then echo "PASS dropin $(1): $(2) is release $(DROPIN_RELEASE)'s pin order"; \
+  else echo "FAIL dropin $(1): $(2) differs from release $(DROPIN_RELEASE)'s doc/pins_$(1).txt, first lines:"; \
+  diff $$released $(2) | grep '^[<>]' | head -n 6 || true; exit 1; fi
+
+.PHONY: check-dropin dropin-references
+
+check-dropin: $(foreach level,$(VIEW_LEVELS),$(DROPIN_VIEWS)/$(level).lef $(DROPIN_VIEWS)/$(level)_pins.txt \
+  $(call dropin_reference,$(level))) scripts/lef_listing.py
+	@mkdir -p $(DROPIN_DIR)
+	@status=0; \
+	for level in $(VIEW_LEVELS); do \
+	  ($(call dropin_abstract,$${level},$(DROPIN_VIEWS)/$${level}.lef,$(DROPIN_DIR)/$${level}.txt)) || status=1; \
+	  ($(call dropin_pins,$${level},$(DROPIN_VIEWS)/$${level}_pins.txt)) || status=1; \
+	done; \
+	exit $$status
+
+# References from release 1.2.1's own views folder, given as DROPIN_RELEASE_VIEWS
+dropin-references:
+	@test -n "$(DROPIN_RELEASE_VIEWS)" \
+	  || { echo "FAIL dropin-references: give DROPIN_RELEASE_VIEWS, release $(DROPIN_RELEASE)'s views folder"; exit 1; }
+	@commit=$(DROPIN_COMMIT); \
+	for level in $(VIEW_LEVELS); do \
+	  python3 scripts/lef_listing.py write $(DROPIN_RELEASE_VIEWS)/$${level}.lef $(call dropin_reference,$${level}) \
+	    "$${level}.lef of release $(DROPIN_RELEASE), views of commit $${commit:0:7} (make dropin-references)" || exit 1; \
+	done
 
 # ACCESS FROM A PARENT
 # The top's abstract is placed in a parent outline and a sample of its pins
