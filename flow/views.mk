@@ -228,7 +228,8 @@ define views_bad_case
   echo "$(1) stops on '$(3)' as expected";
 endef
 
-check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES) check-budgets-bad check-access-bad
+check-views-bad: $(VIEWS_DIR)/MANIFEST.txt $(CLOCK_GATE_LIBERTY) $(CORRELATION_FILES) check-budgets-bad check-access-bad \
+  check-dropin-bad
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@sed -f tests/cases/views_bad_liberty_pin.sed $(VIEWS_DIR)/capstan_dru_slow.lib > $(VIEWS_BAD_DIR)/capstan_dru_slow.lib
 	@sed -f tests/cases/views_bad_lef_size.sed $(VIEWS_DIR)/capstan_dru.lef > $(VIEWS_BAD_DIR)/capstan_dru.lef
@@ -275,7 +276,7 @@ dropin_pins = released=$(DROPIN_DIR)/$(1)_pins_released.txt; \
   else echo "FAIL dropin $(1): $(2) differs from release $(DROPIN_RELEASE)'s doc/pins_$(1).txt, first lines:"; \
   diff $$released $(2) | grep '^[<>]' | head -n 6 || true; exit 1; fi
 
-.PHONY: check-dropin dropin-references
+.PHONY: check-dropin check-dropin-bad dropin-references
 
 check-dropin: $(foreach level,$(VIEW_LEVELS),$(DROPIN_VIEWS)/$(level).lef $(DROPIN_VIEWS)/$(level)_pins.txt \
   $(call dropin_reference,$(level))) scripts/lef_listing.py
@@ -286,6 +287,24 @@ check-dropin: $(foreach level,$(VIEW_LEVELS),$(DROPIN_VIEWS)/$(level).lef $(DROP
 	  ($(call dropin_pins,$${level},$(DROPIN_VIEWS)/$${level}_pins.txt)) || status=1; \
 	done; \
 	exit $$status
+
+# Both cases move the north pin disp_credit[4] of the top by 96 nm along its edge, in the abstract and in the pin
+# order file, and the check must name it.
+DROPIN_BAD_DIR = $(DROPIN_DIR)/bad
+DROPIN_BAD_TOP = $(DROPIN_BAD_DIR)/capstan_dru
+
+# $(call dropin_spoil,CASE,FILE,COPY)
+dropin_spoil = sed -f tests/cases/$(1).sed $(2) > $(3); \
+  ! cmp -s $(2) $(3) || { echo "FAIL $(1) left $(notdir $(2)) as it was"; exit 1; }
+
+check-dropin-bad: $(DROPIN_VIEWS)/capstan_dru.lef $(DROPIN_VIEWS)/capstan_dru_pins.txt scripts/lef_listing.py
+	@mkdir -p $(DROPIN_BAD_DIR) $(VIEWS_BAD_DIR)
+	@$(call dropin_spoil,dropin_bad_pin_moved,$(DROPIN_VIEWS)/capstan_dru.lef,$(DROPIN_BAD_TOP).lef)
+	@$(call dropin_spoil,dropin_bad_pin_order,$(DROPIN_VIEWS)/capstan_dru_pins.txt,$(DROPIN_BAD_TOP)_pins.txt)
+	@$(call views_bad_case,dropin_bad_pin_moved,$(call \
+	  dropin_abstract,capstan_dru,$(DROPIN_BAD_TOP).lef,$(DROPIN_BAD_TOP).txt),1 pin changed: disp_credit\[4\])
+	@$(call views_bad_case,dropin_bad_pin_order,$(call \
+	  dropin_pins,capstan_dru,$(DROPIN_BAD_TOP)_pins.txt),> north 13 disp_credit\[4\] input M7 7.728)
 
 # References from release 1.2.1's own views folder, given as DROPIN_RELEASE_VIEWS
 dropin-references:
