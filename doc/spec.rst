@@ -5,8 +5,11 @@ Capstan-DRU is the dispatch and reorder unit of one engine cluster of the networ
 headers from the parser on the west edge, finds or creates each header's flow, allocates a buffer block for it and
 dispatches it to one of 16 engines on the north edge. Engines return processed headers on four north ports. The
 returned headers are held in four reorder banks and leave on the east edge once they are processed and are the
-oldest header of their flow. One cluster serves one 400GbE port, whose minimum-frame rate of 595.2 Mpps is carried
-at one header per two cycles of the 1.2 GHz core clock.
+oldest header of their flow. One cluster serves one 400GbE port, whose minimum-frame rate is 595.2 Mpps.
+
+The block comes in two speed grades of the same function, with the core clock at 833 ps (1.2 GHz, release 1.2.1) or
+at 769 ps (1.3 GHz, release 1.3). Either grade carries the port's rate at one header per two cycles, and the 1.3 GHz
+grade also carries it with flow turnover (section Release 1.3 speed grade).
 
 The design has two levels. ``capstan_dru`` is the top. ``dru_bank`` is the reorder-bank partition, hardened once
 and placed four times: ``u_bank0`` (north-west), ``u_bank1`` (north-east), ``u_bank2`` (south-west) and ``u_bank3``
@@ -24,8 +27,9 @@ Main sizes
      - Value
      - Derivation
    * - Core clock ``clk``
-     - 833 ps
-     - 595.2 Mpps at two cycles a header needs 1.19 GHz
+     - 833 ps, and 769 ps in the 1.3 GHz grade
+     - 595.2 Mpps at two cycles a header needs 1.19 GHz. The 1.3 GHz grade leaves room for the rate with flow
+       turnover as well (section Release 1.3 speed grade)
    * - Header
      - 1024 bits
      - two 512-bit beats in and out, four 256-bit beats on a return port
@@ -613,7 +617,8 @@ Clocks and reset
 Clocks
 ~~~~~~
 
-``clk`` (833 ps) drives every register but the ring's. ``ring_clk`` (10 ns) is asynchronous to it and drives the
+``clk`` (833 ps, or 769 ps in the 1.3 GHz grade) drives every register but the ring's. ``ring_clk`` (10 ns) is
+asynchronous to it and drives the
 ring nodes' shift stage, their register files and the ring side of their crossings. Configuration crosses to
 ``clk`` in ``dru_ring_node`` by a four-phase request and acknowledge, both through two-flop synchronizers, with the
 data held stable in a transfer register while the request is high. Status crosses back the same way, in a
@@ -621,10 +626,31 @@ continuous loop that renews the ring side's copy about every eight ring cycles. 
 
 Each level has one ``clk`` tree. The banks hang on the top's tree as sinks with their own insertion delay, and the
 SRAMs' clock pins hang on the register tree, each behind a copy of the leaf buffer nearest to it. We hold the
-spread of ``clk`` over all registers of a level to 10% of the period (83.3 ps) and its insertion delay to half the
-period (416.5 ps). The 5% early and late derates turn a tenth of the tree's unshared delay into skew, which at half
-the period stays within 5% of the period, the bound that sign-off puts on port registers. The top's tree is built
-of LVT buffers, which brought its latest register from 489 to 412 ps (second pass record).
+spread of ``clk`` over all registers of a level to 10% of the period and its insertion delay to half the period.
+The 5% early and late derates turn a tenth of the tree's unshared delay into skew, which at half the period stays
+within 5% of the period, the bound that sign-off puts on port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - At 833 ps
+     - At 769 ps
+   * - Spread of ``clk`` over the registers of a level (10% of the period)
+     - 83.3 ps
+     - 76.9 ps
+   * - Insertion delay (half the period)
+     - 416.5 ps
+     - 384.5 ps
+   * - Skew from the derates on port registers (5% of the period)
+     - 41.7 ps
+     - 38.5 ps
+
+The top's tree is built of LVT buffers, which brought its latest register from 489 to 412 ps (second pass record).
+The latest ``clk`` pin of release 1.2 at SS, 396.0 ps (integration notes, section Clocks), lies above the bound at
+769 ps, so the trees of release 1.3 are built to the shorter bound. Release 1.3 gives an insertion delay of
+[[FIGURE: latest clk register at SS, top and bank, release 1.3]] and a spread of [[FIGURE: clk spread at SS, top and
+bank, release 1.3]].
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -643,12 +669,14 @@ agreeing that nothing is due.
 - The core's status request and configuration acknowledge have no reset. Each follows the other side's
   synchronized signal, so a core reset never cuts a handshake. A request that arrives during a core reset is
   acknowledged without a copy and is sent again, because the next status copy shows ``cfg_valid`` clear.
-- The stretched core reset (8 cycles, 6.7 ns) is shorter than a ring cycle, so the ring side cannot be relied on to
+- The stretched core reset (8 cycles, 6.7 ns at 833 ps and 6.2 ns at 769 ps) is shorter than a ring cycle, so the
+  ring side cannot be relied on to
   see a reset-status level fall. Carrying ``cfg_valid`` in the status copy avoids a third crossing. After a core reset
   alone the copy lands at most 16 ring cycles after E0, or after ``rst_n`` rises for a reset longer than that, and can
-  land as early as one ring cycle after ``rst_n`` rises. The testbench measured 5.5 to 11.4 ring cycles after E0 over
-  600 short resets (second pass record). After power-up it lands 6 ring cycles later. A second copy of the same values
-  can follow a core reset.
+  land as early as one ring cycle after ``rst_n`` rises. At 833 ps the testbench measured 5.5 to 11.4 ring cycles
+  after E0 over 600 short resets (second pass record), and at 769 ps [[FIGURE: ring cycles from E0 to the
+  configuration copy over short resets at 769 ps, with the run]]. After power-up it lands 6 ring cycles later. A
+  second copy of the same values can follow a core reset.
 - A second copy is started by a status copy that the core loaded before the first copy landed, so it reaches the core
   within eight ring cycles of the first. A core reset that comes later, with no configuration write or ring reset in
   between, finds no transfer under way. Its copy has to wait until a status copy loaded in the reset has crossed to
@@ -657,6 +685,49 @@ agreeing that nothing is due.
   transfer lands. After a core reset the core's copy is zero until the transfer lands.
 - The first status copy after a ring reset is discarded, so status registers read 0 for about the first 16 ring
   cycles.
+
+Figures counted in ring cycles fall on other ``clk`` cycles in each grade, and the testbench computes them from the
+clock period that it is given. Counts of the ``clk`` domain alone (the edges E0 to E4, the stretch of 8 cycles, the
+latencies) are the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Ring cycles
+     - Time
+     - ``clk`` cycles at 833 ps
+     - ``clk`` cycles at 769 ps
+   * - Configuration copy after a short core reset alone, latest, from E0
+     - 16
+     - 160 ns
+     - 192
+     - 208
+   * - Configuration copy after a core reset alone, earliest, from the rise of ``rst_n``
+     - 1
+     - 10 ns
+     - 12
+     - 13
+   * - Configuration copy after power-up
+     - 6
+     - 60 ns
+     - 72
+     - 78
+   * - Second copy of the same values, after the first
+     - at most 8
+     - 80 ns
+     - 96
+     - 104
+   * - Copy after a later core reset with no transfer under way, earliest, from E0
+     - 3
+     - 30 ns
+     - 36
+     - 39
+   * - Status copies, one after another
+     - about 8
+     - about 80 ns
+     - about 96
+     - about 104
 
 Resets
 ~~~~~~
@@ -679,12 +750,13 @@ Transfers accepted up to E2 go into logic that is still running and are then dis
 a transfer while the logic behind it is in reset. The first cycle after reset ends (the first cycle whose registers
 are out of reset) is a read cycle. ``retN_ready`` rises at the end of that cycle, so a return beat can be taken in
 the next one. ``in_ready`` and ``disp_open`` rise at the end of the first cycle after the configuration copy
-lands, which is several ring cycles after reset ends.
+lands, which is several ring cycles after reset ends and so a different number of ``clk`` cycles in each grade
+(section Configuration transfer).
 
 At power-up both resets are low. ``ring_clk`` must run and ``ring_rst_n`` must have been low for at least five
-``ring_clk`` cycles before ``rst_n`` is released, so that the ring side's configuration request is known when the
-core leaves reset. Otherwise the core can copy an unset transfer register, since neither side of the handshake can
-tell a request left over from power-up from a real one.
+``ring_clk`` cycles (50 ns in either grade) before ``rst_n`` is released, so that the ring side's configuration
+request is known when the core leaves reset. Otherwise the core can copy an unset transfer register, since neither
+side of the handshake can tell a request left over from power-up from a real one.
 
 A core reset alone clears every flow, block, counter, credit and the configuration copy, and leaves the ring's
 registers as they are. The ring side sees ``cfg_valid`` clear in the next status copy and sends the configuration.
@@ -853,9 +925,29 @@ signal wire (32.3 ohm and 0.173 fF per um), the added delay is made of three par
 - the wire's own RC delay, half of 5.6 fs per um squared times R squared on each leg, 1.1 ps at R = 20 um
 
 That is about 60 ps at R = 20 um, 75 ps at 25 um and 88 ps at 30 um. We take a patch to be for paths that keep at
-least 10% of the period (83 ps) of setup slack at SS, and keep 20 ps of that for the slew that the longer wires cost
-on the driver's other loads. So a patch may add about 60 ps, which gives R = 20 um. Paths with less slack need a
-stronger spare (``buf1``, ``inv1``) in the patch or a base-layer change.
+least 10% of the period of setup slack at SS, and keep 20 ps of that for the slew that the longer wires cost on the
+driver's other loads. What is left is the delay that a patch may add, and R is the distance at which it does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - 10% of the period
+     - Less 20 ps for slew
+     - R
+   * - 833 ps (releases 1.2 and 1.2.1)
+     - 83.3 ps
+     - 63.3 ps, taken as about 60 ps
+     - 20 um
+   * - 769 ps (release 1.3)
+     - 76.9 ps
+     - 56.9 ps, about 57 ps
+     - 19 um
+
+Near R = 20 um each um of R adds about 2.4 ps to the patch: 1.1 ps at the driver, 1.1 ps at the spare gate (6.4 ps
+per fF for 0.173 fF of wire) and 0.2 ps in the two legs' own RC (5.6 fs per um squared times 2R). At 769 ps a patch
+may add about 3 ps less than the 60 ps of R = 20 um, so R = 20 - 3 / 2.4 = 18.75 um, about 19 um. Paths with less
+slack need a stronger spare (``buf1``, ``inv1``) in the patch or a base-layer change.
 
 After an ECO the reach is judged as above over the spares it left unused: to the centre of a group that still holds
 an unused gate or register, and to an unused register. A group counts while any of its gates is free, because a
@@ -867,9 +959,10 @@ groups.
 Grid and count
 ~~~~~~~~~~~~~~
 
-Square tiles of 20 um cover the rows of each level, aligned to the middle of the rows' bounding box. A group is
-placed in each tile at the free row stretch nearest the tile's centre, with the group's centre inside the tile, so
-that every cell lies within about half a tile in each direction, R in all, of a group. A stretch is free when it
+Square tiles of side R (20 um up to release 1.2.1, 19 um from release 1.3) cover the rows of each level, aligned
+to the middle of the rows' bounding box. A group is placed in each tile at the free row stretch nearest the tile's
+centre, with the group's centre inside the tile, so that every cell lies within about half a tile in each
+direction, R in all, of a group. A stretch is free when it
 holds no tap, no SRAM or bank with its halo (2 um) and no pin front (3 um from a die edge over the span of that
 edge's pins), and, at the top, lies outside the channels between banks. Tiles over SRAMs and banks get no group.
 
@@ -877,26 +970,44 @@ edge's pins), and, at the top, lies outside the channels between banks. Tiles ov
    :header-rows: 1
 
    * - Level
+     - Release
      - Tiles
      - Groups
      - Cells
      - Spare area
      - Share of standard-cell area
    * - ``dru_bank``
+     - 1.2, 20 um
      - 48 (8 by 6)
      - 28
      - 448
      - 59.6 um2
      - 2.3%
    * - ``capstan_dru``
+     - 1.2, 20 um
      - 60 (15 by 4, band only)
      - 56
      - 896
      - 119.2 um2
      - 1.1%
+   * - ``dru_bank``
+     - 1.3, 19 um
+     - [[FIGURE: bank tiles at 19 um, release 1.3]]
+     - [[FIGURE: bank spare groups, release 1.3]]
+     - [[FIGURE: bank spare cells, release 1.3]]
+     - [[FIGURE: bank spare area, release 1.3]]
+     - [[FIGURE: bank spare share of routed standard-cell area, release 1.3]]
+   * - ``capstan_dru``
+     - 1.3, 19 um
+     - [[FIGURE: top tiles at 19 um, band only, release 1.3]]
+     - [[FIGURE: top spare groups, release 1.3]]
+     - [[FIGURE: top spare cells, release 1.3]]
+     - [[FIGURE: top spare area, release 1.3]]
+     - [[FIGURE: top spare share of routed standard-cell area, release 1.3]]
 
-The figures are from the release 1.2 layout, and the shares are of the routed standard cells with spares in
-(2,641.8 and 11,102.0 um2, layout target check of the release run). The bank's share is about twice the top's,
+The release 1.2 figures are from its layout, and the shares are of the routed standard cells with spares in
+(2,641.8 and 11,102.0 um2, layout target check of the release run). The release 1.3 figures are from
+[[FIGURE: run that gives the release 1.3 spare grid and shares]]. The bank's share is about twice the top's,
 because the grid follows area and the bank's rows are emptier: its cells fill about 27% of the rows beside its
 SRAMs, against about 57% in the band. The bank's utilization rises by about 0.4 points, inside the 54% target's 3 points
 (design review T3).
@@ -952,7 +1063,8 @@ Metal-only ECOs
 
 A metal-only ECO maps its patch onto named spares, rewires them and the changed nets, and keeps every base layer.
 Sign-off's own frozen check judges it, with ``base_layers`` kept against the released database, whose checksums the
-release record gives. The spares cover:
+release record gives. For the 1.3 GHz part that database is release 1.3's own (section Release 1.3 speed grade). The
+spares cover:
 
 - a few gates of control logic within reach of the change, with the neighbouring groups for larger patches
 - a slew fix or a load split on one net
@@ -1118,15 +1230,258 @@ AND2's own delay most of it. The mark's next state passes two gates and has the 
 ``clk`` paths, and the scan join holds without a hold buffer. The top's worst setup and hold stay as released (+50.0
 and +9.0 ps on the router's extraction), since no patch path comes near them.
 
+Release 1.3 speed grade
+-----------------------
+
+Release 1.3 is a faster grade of the same function, with ``clk`` at 769 ps (1.3 GHz) instead of 833 ps. At 833 ps
+the block carries the port's minimum-frame rate of 595.2 Mpps only while it takes exactly two cycles a header. With
+flow turnover the testbench's run ``turnover`` takes 2.0522 cycles a header in and 2.0481 out (design review S1),
+which at 833 ps falls short of the port. The rates below are derived from those cycle counts, at one header per
+cycle count times period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Cycles a header
+     - At 833 ps
+     - At 769 ps
+   * - Fixed group of 64 flows (run ``workload``), in and out
+     - 2.0000
+     - 1,666 ps, 600.2 Mpps
+     - 1,538 ps, 650.2 Mpps
+   * - Flow turnover (run ``turnover``), in
+     - 2.0522
+     - 1,709.5 ps, 585.0 Mpps
+     - 1,578.1 ps, 633.7 Mpps
+   * - Flow turnover, out
+     - 2.0481
+     - 1,706.1 ps, 586.1 Mpps
+     - 1,575.0 ps, 634.9 Mpps
+
+The port needs a header every 1,680.1 ps, which is 2.017 cycles at 833 ps and 2.185 cycles at 769 ps. The 1.3 GHz
+grade therefore carries the port's rate with turnover, 6.5% above it on ingress. The cycle counts are Verilator's,
+which sign-off uses. The simulator reads 2.0715 cycles in on the same run (run record Release 1.2.1), which gives
+627.8 Mpps at 769 ps and is above the port's rate as well. Design review S1 stays open as it is, since a full set
+must still stall ingress. The faster grade carries the line rate in headers per second, not in cycles.
+
+What stays
+~~~~~~~~~~
+
+The function is release 1.2.1's. The testbench, the reference model and the release latency test are held as
+released, and every port shows, cycle for cycle, what release 1.2.1 shows wherever the ``clk`` domain alone
+decides. The latencies stay 6 cycles from ingress to the first dispatch beat (at most 9) and 7 cycles from release
+grant to egress (at most 8), and the engine select still closes in two cycles. Events timed by the ring fall on
+other ``clk`` cycles, and section Configuration transfer gives them for both grades (design review V6).
+
+``REVISION`` still reads 0x0121. It names the function and the register map that software sees, which this release
+leaves as they are (interface specification, section Top registers). The grade is a property of the part and its
+clock, and the integration notes and the release record state it.
+
+Timing is judged as before, at SS (0.63 V, 100 C) with 5% OCV and 25 ps of setup uncertainty, and for hold also at
+FF with 10 ps. ``clk`` is 769 ps in functional mode at both levels and in flat timing. Shift mode and ``ring_clk``
+stay at 10 ns.
+
+The port budgets stay in picoseconds: 330 ps on the west and east edges, 460 ps on the north edge and 5 ns on the
+ring. They stand for the neighbours' logic and the wires across the cluster, which a faster grade does not shorten.
+The project's own budgets also stay as released. In functional mode the top's scan ports keep 83.3 ps and its test
+controls 333.2 ps, and the bank's test controls and ``clk`` scan ports keep 333.2 ps (10% and 40% of 833 ps).
+Shift mode keeps its budgets against 10 ns clocks. The bounds meant as one core period, on ``rst_n``,
+``ring_rst_n`` and both clock crossings, follow the functional period and are 769 ps in both modes (design review
+V4).
+
+Drop-in for the chip
+~~~~~~~~~~~~~~~~~~~~
+
+The chip takes the views of release 1.3 in place of release 1.2.1's without a change of its floorplan. These stay
+as released:
+
+- the die, 299.52 by 299.70 um
+- the bank outline, 144.72 by 111.78 um, and the banks' places and orientations
+- every pin's edge, order, layer and shape
+- the power grid and the supply pins
+- the SRAMs and their places
+
+The pin order files of both levels are compared byte for byte with release 1.2.1's, and the LEF outline and pins by
+[[FIGURE: make target that compares the LEF outline and pins with release 1.2.1's, and its result]].
+
+Room inside the block
+~~~~~~~~~~~~~~~~~~~~~
+
+With the budgets fixed, the room left inside the block is the period less the budget and the 25 ps of setup
+uncertainty, and it falls by the whole 64 ps. For an input it runs from the port to the first register, less that
+register's setup, and for an output from the last register's clock edge to the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Budget
+     - Room at 833 ps
+     - Room at 769 ps
+   * - West, in
+     - ``in_valid``, ``in_last``, ``in_data``, ``in_key``, ``in_class``, ``in_length``
+     - 330 ps
+     - 478 ps
+     - 414 ps
+   * - West, out
+     - ``in_ready``
+     - 330 ps
+     - 478 ps
+     - 414 ps
+   * - East, in
+     - ``out_ready``
+     - 330 ps
+     - 478 ps
+     - 414 ps
+   * - East, out
+     - ``out_valid``, ``out_last``, ``out_data``
+     - 330 ps
+     - 478 ps
+     - 414 ps
+   * - North, in
+     - ``disp_credit``, ``retN_valid``, ``retN_last``, ``retN_block``, ``retN_data``
+     - 460 ps
+     - 348 ps
+     - 284 ps
+   * - North, out
+     - ``disp_open``, ``disp_valid``, ``disp_last``, ``disp_engine``, ``disp_block``, ``disp_data``, ``retN_ready``
+     - 460 ps
+     - 348 ps
+     - 284 ps
+   * - Ring, in and out
+     - ``ring_in_*``, ``ring_out_*``
+     - 5 ns of ``ring_clk``
+     - 4,975 ps
+     - 4,975 ps
+
+The north pins stand above the north banks, which span y = 187.92 to 299.70 um, so every dispatch and return net
+crosses a bank on M7 for about 112 um between its pin and the band. The top has no rows over the banks, so no
+repeater can stand on that wire, and the drop-in floorplan opens no bay for one. The wire is a fixed cost inside
+the 284 ps, and the north paths close inside the band (design review V3):
+
+- the port registers stand on the band's north side, under their pins' columns
+- the drivers and receivers at the band's edge are sized for the wire
+- no logic stands ahead of the first register of an input or after the last register of an output
+
+In the first run at 769 ps the wire took [[FIGURE: M7 wire delay of the worst north input and output paths at SS,
+first run at 769 ps]] of the window.
+
+Engine select
+~~~~~~~~~~~~~
+
+The select's two cycles form a loop of two registers. The counters feed the group minima of the compare cycle
+(``group_key_q`` and ``group_pick_q``), and these feed the final minimum and the counter update of the commit
+cycle. In such a loop the two cycles' slacks add up to twice the period less the logic and register delays,
+whatever the clock arrivals or the place of the cut. Release 1.2.1's timing less 64 ps misses in both cycles, so
+neither skew nor a new split of the two cycles can close the loop, and its delay must fall. The means are sizing,
+SLVT, a compact placement of ``u_select`` or a faster minimum within the same two cycles (design review V2). Release
+1.3 uses [[FIGURE: the select loop's fixes in release 1.3 and what each gained]].
+
+.. list-table:: Worst setup slack at 769 ps
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2.1 less 64 ps
+     - Release 1.3
+   * - North inputs and outputs, sign-off of the top
+     - -9.1 ps (``ret3_last`` to ``u_xbar.head_last[3]``, the top's worst path)
+     - [[FIGURE: worst setup slack on ret* and disp_* at SS, top sign-off at 769 ps]]
+   * - Select loop into the counters, the router's timing
+     - -14 ps
+     - [[FIGURE: worst setup slack into the engine counters at SS, release 1.3]]
+   * - Select loop into ``group_pick_q``, ``group_key_q`` and ``slot_loss_q``, the router's timing
+     - -9 to -11 ps
+     - [[FIGURE: worst setup slack into the select's first-cycle registers at SS, release 1.3]]
+   * - Bank, sign-off
+     - -6.1 ps
+     - [[FIGURE: bank worst setup slack at SS, bank sign-off at 769 ps]]
+   * - Top, sign-off, every path
+     - -9.1 ps (the north return above)
+     - [[FIGURE: top worst setup slack at SS, top sign-off at 769 ps]]
+   * - Flat timing across both levels, functional mode
+     - -13.8 ps
+     - [[FIGURE: flat timing worst setup slack at SS, func, release 1.3]]
+
+Hold does not depend on the period, and the trees and sizing of release 1.3 give [[FIGURE: worst hold slack at FF,
+bank, top and flat, release 1.3]]. The SLVT share is [[FIGURE: SLVT share of cells, bank and top, release 1.3]]
+against the cap of 35% (release 1.2.1: 0.5% and 5.1%), and the routed cell counts are [[FIGURE: routed cells, bank
+and top, release 1.3]]. The first run at 769 ps used the released flow unchanged and counted failing ends and total
+negative slack by class (run record [[FIGURE: run record name of the first run at 769 ps]]).
+
+Spares
+~~~~~~
+
+The spare groups stay at both levels, on a grid drawn again for the reach at 769 ps, 19 um (sections Reach and Grid
+and count). Release 1.2.1 measured 19.84 um in the bank and 19.98 um at the top, within 20 um but not within 19
+(design review V5). The spares report judges release 1.3 against 19 um and gives [[FIGURE: spare reach after layout,
+bank and top, to a group and to a register, release 1.3]]. A spare's name follows its tile, so release 1.3's
+spares are named on the new grid.
+
+ECO stage and release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 lays out both levels again from the RTL. No freeze of base layers against release 1.2 can hold such a
+top, so the top's sign-off configuration no longer carries the frozen check (design review V1). A patch on release
+1.2's base cannot serve instead. That base misses setup by 9.1 ps at 769 ps, which metal alone cannot win back, and
+a new synthesis does not keep the names by which a patch finds its base nets.
+
+The metal-only ECO stage stays for the 1.3 GHz part. Its base is release 1.3's own database, rebuilt from the
+release 1.3 commit ([[FIGURE: release 1.3 commit]]) and checked against the checksums of release 1.3's record by
+[[FIGURE: make target that rebuilds and checks release 1.3's base]]. A patch finds its base nets again by their 1.3
+names, and a later metal ECO puts the frozen check back into the top's configuration against that database. The
+stage's generic checks keep their bad cases: the routing of the changed nets alone, the DEF and mask comparisons and
+the spares report with a patch record.
+
+Release 1.2.1 stays buildable. [[FIGURE: make target that rebuilds release 1.2.1]] takes its commit ``99e7bba``
+from the history into the build folder, builds it there with that commit's own make and compares the bank's and the
+top's DEF and GDS with the checksums of run record Release 1.2.1. A missing commit or a mismatch stops the build
+with its reason, as for release 1.2's base. Release 1.2.1 was signed off at 833 ps, and the 833 ps part takes no
+further metal ECO. Its patch is history, since the 1.3 layouts take its function from the RTL.
+
+Power
+~~~~~
+
+Dynamic power rises with the clock by 833 / 769 = 1.083, about 8%. The energy of a header stays about the same,
+since at the same supply a header switches the same nets in the same number of cycles. On the sustained workload at
+TT the top of release 1.2.1 drew 197.6 mW with its four banks, at one header per 1,666 ps, which is 329 pJ a
+header. At 769 ps we expect about 214 mW for about the same energy. Static IR drop grows with the current, so the
+top's 1.59% would become about 1.72%, inside its share of 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.1 at 833 ps
+     - Release 1.3 at 769 ps
+   * - Top power at TT on the workload, banks included
+     - 197.6 mW
+     - [[FIGURE: top power at TT on the workload, release 1.3]]
+   * - Energy a header, top
+     - 329 pJ
+     - [[FIGURE: top energy per header at TT, release 1.3]]
+   * - Bank power at TT on its workload
+     - 33.9 mW
+     - [[FIGURE: bank power at TT on its workload, release 1.3]]
+   * - Static IR drop, top, worst rail (share 2%)
+     - 1.59%
+     - [[FIGURE: top static IR drop, worst rail, release 1.3]]
+   * - Static IR drop, bank, worst rail (share 1%)
+     - 0.34%
+     - [[FIGURE: bank static IR drop, worst rail, release 1.3]]
+
+Power and IR drop rest on the SRAMs' typical views, as in release 1.2.1, and are estimates.
+
 Partition budgets
 -----------------
 
 The bank's port budgets split each cycle that crosses its pin edge between the top and the bank. A budget is the
 share of the cycle outside the bank, counted like the top's own budgets from the mean clock arrival at the registers
 of the level being timed. The bank keeps the rest, less 25 ps of setup uncertainty. Every minimum delay is 0, so each
-level meets hold on its own.
+level meets hold on its own. The table gives the split of release 1.2.1, and release 1.3's follows below.
 
-.. list-table::
+.. list-table:: Release 1.2.1, ``clk`` at 833 ps
    :header-rows: 1
 
    * - Ports
@@ -1161,8 +1516,8 @@ level meets hold on its own.
      - previous or next ring node
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - in, out
-     - 40% of the clock
-     - 60% less 25 ps
+     - 333.2 ps (40% of 833 ps) on ``clk`` ports, 4 ns on the ``ring_clk`` chain and in shift mode
+     - 474.8 ps, and 5,975 ps against 10 ns
      - top scan ports with no register, and test controls that are constant in each mode
 
 The hand-off views give these budgets as SDC, one file for each mode, written from the final bank. There each
@@ -1172,17 +1527,30 @@ budget names as its reference the bank register whose clock arrives nearest the 
    :header-rows: 1
 
    * - Clock
+     - Release
      - Mean arrival at the bank's registers (SS, TT, FF)
      - Reference register
      - Run
    * - ``clk``
+     - 1.2
      - 204.2, 145.4 and 112.4 ps
      - ``u_stage.g_entry[4].data[8]``
      - views run
    * - ``ring_clk``
+     - 1.2
      - 69.2, 49.2 and 37.9 ps
      - ``u_ring.status_copy[9]``
      - views run
+   * - ``clk``
+     - 1.3
+     - [[FIGURE: mean clk arrival at the bank's registers at SS, TT and FF, release 1.3]]
+     - [[FIGURE: bank clk reference register, release 1.3]]
+     - [[FIGURE: run that wrote release 1.3's bank views]]
+   * - ``ring_clk``
+     - 1.3
+     - [[FIGURE: mean ring_clk arrival at the bank's registers at SS, TT and FF, release 1.3]]
+     - [[FIGURE: bank ring_clk reference register, release 1.3]]
+     - [[FIGURE: run that wrote release 1.3's bank views]]
 
 The floorplan is 299.52 by 299.70 um, with 144.72 by 111.78 um banks in the corners and a band of 76.14 um between
 them. The budgets were derived on release 1.0.1's band of 99.9 um, and the flat timing of release 1.1's layouts
@@ -1202,11 +1570,50 @@ the slow corner with 5% derate.
 - In shift mode the functional ports keep the same budgets in picoseconds against 10 ns clocks, and the bank's scan
   ports get 4 ns.
 - The top's own scan ports have no register and run up to 300 um to a bank, so the top gives them 10% of their
-  clock as the outside share (1 ns in shift mode). In functional mode they carry no data, and the budget only keeps
-  them constrained.
+  clock as the outside share, 83.3 ps in functional mode and 1 ns in shift mode. In functional mode they carry no
+  data, and the budget only keeps them constrained. Release 1.3 keeps 83.3 ps.
 
 330 + 478 + 25 = 833 ps and 500 + 308 + 25 = 833 ps. Flat timing across both levels checks the split, which neither
 level's sign-off judges.
+
+At 769 ps the top's shares of release 1.2.1 would leave the bank 769 - 330 - 25 = 414 ps on its near inputs and
+769 - 500 - 25 = 244 ps on the other clocked ports, and the slowest bank outputs took about 230 ps of 308 ps at the
+first placement. Release 1.3 therefore derives the bank's budgets again from flat timing at 769 ps. Every ``clk``
+row sums as before, outside + inside + 25 = 769 ps, and the ring and test rows keep their figures in picoseconds.
+
+.. list-table:: Release 1.3, ``clk`` at 769 ps
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Outside
+     - Inside
+   * - ``wr_valid``, ``wr_last``, ``wr_slot``, ``wr_data``, ``cmd_*``, ``rst_n``
+     - in
+     - [[FIGURE: bank budget outside for return beats, commands and reset at 769 ps]]
+     - [[FIGURE: bank room inside for return beats, commands and reset at 769 ps]]
+   * - ``cand_credit``
+     - in
+     - [[FIGURE: bank budget outside for cand_credit at 769 ps]]
+     - [[FIGURE: bank room inside for cand_credit at 769 ps]]
+   * - ``wr_credit``, ``cand_valid``, ``cand_slot``, ``prom_*``, ``done_*``
+     - out
+     - [[FIGURE: bank budget outside for credits, candidates, promotions and done reports at 769 ps]]
+     - [[FIGURE: bank room inside for credits, candidates, promotions and done reports at 769 ps]]
+   * - ``eg_valid``, ``eg_last``, ``eg_data``
+     - out
+     - [[FIGURE: bank budget outside for egress at 769 ps]]
+     - [[FIGURE: bank room inside for egress at 769 ps]]
+   * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
+     - in, out
+     - 5 ns of ``ring_clk``
+     - 4,975 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - in, out
+     - 333.2 ps on ``clk`` ports, 4 ns on the ``ring_clk`` chain and in shift mode
+     - 410.8 ps, and 5,975 ps against 10 ns
+
+The split comes from [[FIGURE: run record of the flat timing at 769 ps that set the bank budgets]].
 
 Budgets
 -------
@@ -1221,6 +1628,8 @@ Budgets
        about 25,000 by our count of its registers
    * - SRAMs
      - 16 ``fakeram7_64x256`` in the banks, 2 ``fakeram7_64x256`` and 1 ``fakeram7_256x32`` in the top
+   * - Clocks
+     - ``clk`` 833 ps up to release 1.2.1 and 769 ps from release 1.3, ``ring_clk`` 10 ns, both 10 ns in shift mode
    * - Timing
      - SS 0.63 V 100 C for setup, FF also for hold, 5% OCV, setup uncertainty 25 ps, hold 10 ps, SRAMs with 10%
        derate on their typical view
@@ -1231,7 +1640,9 @@ Budgets
    * - Latency
      - ingress to dispatch at most 9 cycles (5 or 6), release grant to egress at most 8 (7)
    * - Rate
-     - one header per two cycles in and out, with at least 64 active flows
+     - one header per two cycles in and out, with at least 64 active flows, and 595.2 Mpps at the port
+   * - Spare reach
+     - every standard cell within R of unused spares, 20 um at 833 ps and 19 um at 769 ps
 
 RTL freeze
 ----------
@@ -1258,3 +1669,8 @@ The third is release 1.2.1, a functional change made in metal alone (section Rel
 address 0x01, in ``dru_ring_node`` and ``capstan_dru``. The RTL changes first, and its synthesized netlist is the
 reference that the patched layout is proved against. The release commit keeps the frozen RTL and scripts, so make
 still rebuilds release 1.2's databases from it.
+
+Release 1.3 changes no function and lays out both levels again from the RTL as release 1.2.1 left it. An RTL change
+for timing needs a timing report as its reason and must leave every port's behaviour as it is, with equivalence and
+the RTL proof run against the new RTL. [[FIGURE: the sentence on RTL changes made for timing in release 1.3, with
+commit, report and proof, or that none was made]]
