@@ -10,7 +10,8 @@ of the specification. A transfer on a valid/ready port happens at the rising ``c
 Top level ports
 ---------------
 
-Every budget counts from the mean clock arrival at the port registers.
+Every budget counts from the mean clock arrival at the port registers. The budgets are the same in picoseconds in
+both speed grades, with ``clk`` at 833 ps (1.2 GHz, release 1.2.1) or 769 ps (1.3 GHz, release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,8 @@ Every budget counts from the mean clock arrival at the port registers.
      - in
      - 1
      - south
-     - 833 ps
-     - core clock
+     - 833 or 769 ps
+     - core clock, 833 ps in the 1.2 GHz grade and 769 ps in the 1.3 GHz grade
    * - ``rst_n``
      - in
      - 1
@@ -409,7 +410,8 @@ Top registers (hop 0)
      - ``REVISION``
      - read
      - 0x0121
-     - release of the design: bits [11:8] major, [7:4] minor, [3:0] patch, [15:12] zero (release 1.2.1)
+     - revision of the function and register map: bits [11:8] major, [7:4] minor, [3:0] patch, [15:12] zero
+       (1.2.1, in releases 1.2.1 and 1.3)
    * - 0x08 + c (c = 0..7)
      - ``CLASS_COST[c]``
      - read/write
@@ -444,6 +446,11 @@ register at 0x01 and read 0 there, and there ``FULL_SET_WAITS`` counted commit (
 the commit stage had no hit and four valid ways. Software tells the two meanings apart by reading ``REVISION``
 first.
 
+The value 0x0121 names the revision of the function and the register map that software sees, not the release of
+the part. Release 1.3, the 1.3 GHz grade, changes neither, so its ``REVISION`` stays 0x0121 as in release 1.2.1.
+The speed grade cannot be read in any register. It is a property of the part and its clock, given in the
+integration notes and the release record.
+
 Bank registers (hop 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -462,7 +469,7 @@ Bank registers (hop 1 to 4)
      - returns discarded because their block was not waiting for one, saturating at 0xFFFF
 
 Status registers are copied from the core about every eight ring cycles, so a read shows a value at most about
-100 ns old. A core reset clears the core's counts, which reach the ring side with the next copy.
+100 ns old in either speed grade. A core reset clears the core's counts, which reach the ring side with the next copy.
 
 Collisions
 ----------
