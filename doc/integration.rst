@@ -1,16 +1,148 @@
 Capstan-DRU integration notes
 =============================
 
-Capstan-DRU (``capstan_dru``) is the dispatch and reorder unit of one engine cluster, a hard block of 299.52 by
-299.70 um in ASAP7 with a core clock of 833 ps. The chip places eight of them, one for each 400GbE port, and these
+Capstan-DRU (``capstan_dru``) is the dispatch and reorder unit of one engine cluster, a hard block of 299.52 by 299.70
+um in ASAP7. It comes in two speed grades of the same function and floorplan, with the core clock at 833 ps (1.2 GHz,
+release 1.2.1) or 769 ps (1.3 GHz, release 1.3). The chip places eight of them, one for each 400GbE port, and these
 notes are written for the chip team. Ports, registers and the protocol on each edge are given in the interface
 specification, and the pipeline, clocking and reset in the specification.
 
-These notes describe release 1.2.1, a change of the top made in metal alone on release 1.2's base (section Release
-1.2.1). Its outline, pins, pin order and bank are release 1.2's, and release 1.2's are release 1.1's: a square die of
-299.52 by 299.70 um (89,766 um2) with a band of top logic 76.14 um tall. Figures come from the clean checkout run of
-the release (run record Release 1.2.1), unless a figure names another run. The bank's figures are release 1.2's,
-since its database and views are.
+These notes describe release 1.3, the 1.3 GHz grade, and release 1.2.1, a change of the top made in metal alone on
+release 1.2's base. Release 1.3 lays out both levels again at 769 ps and keeps the outline, pins, pin order, grid
+and SRAM places of release 1.2.1 (section Release 1.3). Release 1.2.1's outline, pins, pin order and bank are release
+1.2's, and release 1.2's are release 1.1's: a square die of 299.52 by 299.70 um (89,766 um2) with a band of top logic
+76.14 um tall. Outside section Release 1.3, figures come from the clean checkout run of release 1.2.1 (run record
+Release 1.2.1), unless a figure names another run. The bank's figures there are release 1.2's, since release
+1.2.1's bank database and views are.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.3 GHz grade of the block. Its function, ports, registers and cycle timing are release 1.2.1's,
+and ``clk`` runs at 769 ps instead of 833 ps. At two cycles a header it carries 650 Mpps, and with flow turnover
+(2.0522 cycles a header in the testbench's run ``turnover``) 634 Mpps, both above the port's 595.2 Mpps. At 833 ps
+the turnover rate is 585 Mpps (specification, section Release 1.3 speed grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - 1.2 GHz
+     - 1.3 GHz
+   * - Release
+     - 1.2.1
+     - 1.3
+   * - ``clk``
+     - 833 ps
+     - 769 ps
+   * - ``REVISION`` (0x01)
+     - 0x0121
+     - 0x0121
+   * - Headers at two cycles a header
+     - 600.2 Mpps
+     - 650.2 Mpps
+   * - Headers with flow turnover, in
+     - 585.0 Mpps
+     - 633.7 Mpps
+
+Software cannot tell the grades apart. ``REVISION`` names the function and register map, which are the same in
+both, and no register gives the grade (interface specification, section Top registers). The grade is a property of
+the part and its clock, and the release record gives it with the release's checksums.
+
+Timing views
+~~~~~~~~~~~~
+
+Every view of both levels is written again from release 1.3's databases, the bank's included, since the bank is
+hardened again at 769 ps. The functional constraints clock ``clk`` at 769 ps, and shift mode and ``ring_clk`` stay
+at 10 ns. The port budgets are release 1.2.1's in picoseconds (section Clocks), so the chip's side of every port
+keeps the time it had at 833 ps, and the block's side has 64 ps less. The bounds on the reset inputs are one core
+period, 769 ps in both modes. A chip that moves to release 1.3 takes the views of both levels from it and mixes none
+with release 1.2.1's.
+
+.. list-table:: Insertion delay, release 1.3
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the top's registers, and earliest and latest clock pin
+   * - ``clk``
+     - SS
+     - [[FIGURE: clk mean arrival and earliest to latest pin at SS, release 1.3]]
+   * - ``clk``
+     - TT
+     - [[FIGURE: clk mean arrival and earliest to latest pin at TT, release 1.3]]
+   * - ``clk``
+     - FF
+     - [[FIGURE: clk mean arrival and earliest to latest pin at FF, release 1.3]]
+   * - ``ring_clk``
+     - SS
+     - [[FIGURE: ring_clk mean arrival and earliest to latest pin at SS, release 1.3]]
+   * - ``ring_clk``
+     - TT
+     - [[FIGURE: ring_clk mean arrival and earliest to latest pin at TT, release 1.3]]
+   * - ``ring_clk``
+     - FF
+     - [[FIGURE: ring_clk mean arrival and earliest to latest pin at FF, release 1.3]]
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The chip takes release 1.3 without a change of its floorplan. The die, the bank outline, the banks' places and
+orientations, every pin's edge, order, layer and shape, the grid and supply pins and the SRAMs with their places are
+release 1.2.1's (sections Outline and pins, Supplies and Routing layers). ``make views`` writes the pin order files
+of both levels again, and they are compared byte for byte with release 1.2.1's. The LEF outline and pins of both
+levels are compared with release 1.2.1's by [[FIGURE: make target of the LEF outline and pin comparison]], and
+[[FIGURE: result of the pin order and LEF comparisons at release 1.3]].
+
+Reset and ring timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Cycle counts of the ``clk`` domain alone are release 1.2.1's, the reset edges and the latencies among them. Events
+timed by the ring land on other ``clk`` cycles. After a core reset alone, ``in_ready`` and ``disp_open`` rise once
+the configuration copy lands, at most 16 ring cycles (160 ns) after the reset is first sampled, which is about 208
+``clk`` cycles at 769 ps against 192 at 833 ps. After power-up it lands 6 ring cycles (60 ns) later, near ``clk``
+cycle 78 against 72. The stretched core reset takes 8 cycles, 6.2 ns at 769 ps. Status copies follow each other
+about every 80 ns in either grade. The specification (section Configuration transfer) gives every such figure at
+both grades.
+
+Power
+~~~~~
+
+Dynamic power rises with the clock by 833 / 769 = 1.083, about 8%, and the energy a header stays about the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.1 at 833 ps
+     - Release 1.3 at 769 ps
+   * - Block at TT on the sustained workload, four banks included
+     - 197.6 mW
+     - [[FIGURE: top power at TT on the workload, release 1.3]]
+   * - Energy a header at TT
+     - 329 pJ
+     - [[FIGURE: top energy per header at TT, release 1.3]]
+   * - One bank at TT on its own workload
+     - 33.9 mW
+     - [[FIGURE: bank power at TT on its workload, release 1.3]]
+   * - Static drop, top, worst rail (share 2%)
+     - 1.59%
+     - [[FIGURE: top static IR drop, worst rail, release 1.3]]
+   * - Static drop, bank, worst rail (share 1%)
+     - 0.34%
+     - [[FIGURE: bank static IR drop, worst rail, release 1.3]]
+
+The 1.2.1 figures are from its clean checkout run, and the energy is the power at one header per 1,666 ps. With the
+top's drop of release 1.3, the drop along M9 between bumps must stay within [[FIGURE: 2% less the top's static drop
+on VDD, release 1.3]] on ``VDD`` (section Supplies).
+
+ECOs
+~~~~
+
+A metal-only ECO of the 1.3 GHz part starts from release 1.3's own database (section Spare cells and metal-only
+ECOs). Release 1.2.1 takes no further metal ECO. It stays buildable from its commit, and
+[[FIGURE: make target that rebuilds release 1.2.1]] rebuilds it and checks its DEF and GDS against the recorded
+checksums.
 
 Release 1.2.1
 -------------
@@ -143,12 +275,13 @@ drew 33.8 mW at TT on its own workload, 25.7 mW of it in the SRAMs (bank sign-of
 Clocks
 ------
 
-``clk`` (833 ps) drives the core, and ``ring_clk`` (10 ns) the configuration ring. They are asynchronous to each
+``clk`` (833 ps in release 1.2.1, 769 ps in release 1.3) drives the core, and ``ring_clk`` (10 ns) the
+configuration ring. They are asynchronous to each
 other, and every crossing between them is inside the block. Both enter on M5 at the south edge (``clk`` at
 149.724 um, ``ring_clk`` at 145.740 um). The block holds its own clock trees, built from those pins, with the banks
 hung on the top's tree as sinks with their own insertion delay.
 
-.. list-table:: Insertion delay
+.. list-table:: Insertion delay, release 1.2
    :header-rows: 1
 
    * - Clock
@@ -198,8 +331,8 @@ that the chip's tree builder can balance the block against its own registers.
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. An input with a
 budget of 330 ps must be stable 330 ps after the clock edge reaches the block's registers on average, that is
 330 ps plus the mean arrival above after the edge at the ``clk`` pin. The budgets are 330 ps on the west and east
-edges, 460 ps on the north edge, half a ``ring_clk`` period (5 ns) on the ring, and 10% of the clock on the scan
-ports. They are given port by port in the interface specification (section Top level ports). The hand-off
+edges, 460 ps on the north edge, half a ``ring_clk`` period (5 ns) on the ring, and 83.3 ps on the scan ports in
+functional mode (1 ns in shift mode), the same in both grades. They are given port by port in the interface specification (section Top level ports). The hand-off
 constraints name, for each clock, the register clock pin nearest the mean arrival at all three corners as the
 reference of every budget. A timer then counts the budget from that pin's own arrival, which OpenSTA and sign-off
 take late on a setup check. That arrival need not equal the mean (the bank's reference pin at SS: 221.4 ps late, against
@@ -474,13 +607,31 @@ with OpenSTA's single-input reading, and the block passes sign-off without the m
 Spare cells and metal-only ECOs
 -------------------------------
 
-Both levels hold groups of spare cells for changes after tape-out that keep every base layer: 28 groups in each bank
-and 56 in the top's band, 2,688 spare cells in the block in all. A group is one run of 16 RVT cells in one row:
-two inverters (``INVx1``, ``INVx3``), two buffers (``BUFx2``, ``BUFx4``), ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
-``OR2x2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, the hold buffer ``HB4xp67``, two ``SDFHx1`` registers
-and a ``TIELOx1`` that holds every spare input low. Spare outputs are open. Groups stand on a 20 um grid, so that
-every standard cell lies within 20 um (Manhattan) of a group and of a spare register. The specification (section
-Spare cells) derives the grid and the group.
+Both levels hold groups of spare cells for changes after tape-out that keep every base layer. A group is one run of
+16 RVT cells in one row: two inverters (``INVx1``, ``INVx3``), two buffers (``BUFx2``, ``BUFx4``), ``NAND2x1``,
+``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, the hold buffer ``HB4xp67``,
+two ``SDFHx1`` registers and a ``TIELOx1`` that holds every spare input low. Spare outputs are open. Groups stand on
+a square grid of the reach R, so that every standard cell lies within R (Manhattan) of a group and of a spare
+register. The specification (section Spare cells) derives the reach from the clock period, the grid and the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Reach and grid
+     - Groups in each bank
+     - Groups in the top's band
+     - Spare cells in the block
+   * - 1.2.1
+     - 20 um
+     - 28
+     - 56
+     - 2,688
+   * - 1.3
+     - 19 um
+     - [[FIGURE: spare groups in each bank, release 1.3]]
+     - [[FIGURE: spare groups in the top's band, release 1.3]]
+     - [[FIGURE: spare cells in the block, release 1.3]]
 
 ``doc/spares_dru_bank.txt`` and ``doc/spares_capstan_dru.txt`` list every spare with its cell, origin, orientation,
 group and role, and for each register the clock leaf net that it hangs on. A spare is named
@@ -488,37 +639,45 @@ group and role, and for each register the clock leaf net that it hangs on. A spa
 place. The spares are FIRM in the databases and no stage after the spare stage moves, sizes or removes them, which
 the layout target check confirms against the spare stage.
 
-The spare registers sit on the ungated core clock as ordinary leaves of the released tree (56 in each bank, 112 at
-the top). They are off the scan chains, and the timers see them as clocked registers with a constant input. A
-register ECO rewires only D (and SE and SI where the register must join a chain), so the clock tree stays as
+The spare registers sit on the ungated core clock as ordinary leaves of the released tree, two for each group.
+They are off the scan chains, and the timers see them as clocked registers with a constant input. A register ECO
+rewires only D (and SE and SI where the register must join a chain), so the clock tree stays as
 released. A register that must sit behind a clock gate cannot come from a spare.
 
-A metal-only ECO on this release goes as follows. Release 1.2.1 was made this way, and its make targets are named.
+A metal-only ECO goes as follows. Release 1.2.1 was made this way on release 1.2's base, and the make targets
+named are those of its run. From release 1.3 on, the base of the 1.3 GHz part is release 1.3's own database.
 
 - Start from the released database of the level, rebuilt from the release commit and checked against the release
-  record's checksums of its DEF and GDS (``make base``, ``make base-install``). A missing commit or a mismatch stops.
-- Map the patch onto named spares within reach of the changed logic (``make patch``). Take each used input off its
-  group's tie net and onto the patch's nets, and join the used outputs to their loads. A patch larger than a group
-  takes cells from neighbouring groups. Prefer base nets whose wires stay on low layers: a changed net loses all its
-  old wires, so their layers change too.
+  record's checksums of its DEF and GDS. For the 1.3 GHz part that is release 1.3's database, rebuilt from the
+  release 1.3 commit by [[FIGURE: make target that rebuilds and checks release 1.3's base]]. Release 1.2.1 took
+  release 1.2's from ``make base`` and ``make base-install``. A missing commit or a mismatch stops.
+- Map the patch onto named spares within reach of the changed logic (``make patch`` in release 1.2.1). Take each used
+  input off its group's tie net and onto the patch's nets, and join the used outputs to their loads. A patch larger
+  than a group takes cells from neighbouring groups. Prefer base nets whose wires stay on low layers: a changed net
+  loses all its old wires, so their layers change too.
 - Route the changed nets again, with no cell added, moved, resized or removed, and fill left as it is (``make
   eco-route``, below).
 - Stream the routed DEF to GDS and list the masks that differ (``make eco-masks``).
 - Judge the result with sign-off's frozen check with ``keep = ["base_layers", ...]`` against the released database
-  and the same limits. The top's configuration holds that check from release 1.2.1 on.
+  and the same limits. The top's configuration held that check in release 1.2.1 against release 1.2's base.
+  Release 1.3 lays the top out again from the RTL, so its configuration carries no frozen check, and the next metal
+  ECO puts it back against release 1.3's database.
 
 The spares can mend a few gates of control logic, a slew or load problem on one net, a hold miss on one path (up to
 about 100 ps at FF with ``hold0`` and the buffers of one group), and one or two registers. They cannot mend a hold
 miss across a bus, such as the data inputs of an SRAM, because a group holds only three cells that add delay and no
-group stands inside an SRAM's halo. Such a fix needs base layers. A patch adds up to about 60 ps at SS for a gate
-20 um away, so a path with less setup slack than that needs a stronger spare or base layers.
+group stands inside an SRAM's halo. Such a fix needs base layers. A patch adds about 60 ps at SS for a gate 20 um
+away. At 769 ps a patch may add about 57 ps, which a gate about 19 um away takes, so a path of release 1.3 with
+less setup slack than that needs a stronger spare or base layers. Release 1.2.1 takes no further metal ECO (section
+Release 1.3).
 
 ECO routing of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The patch leaves a DEF of the top in which the changed nets have no wires, and a list of those nets, one a line.
 ``make eco-route`` routes those nets alone and keeps every other wire of the release; ``ECO_PATCH_DEF`` and
-``ECO_CHANGED_NETS`` name another patch. The release files are the installed base. A synthetic patch of two spares
+``ECO_CHANGED_NETS`` name another patch. The release files are the installed base, release 1.3's for the 1.3 GHz
+part. A synthetic patch of two spares
 and seven changed nets (``tests/cases/eco_patch_synthetic.tcl``) served before the real patch existed (run record
 ECO routing).
 
@@ -542,7 +701,8 @@ spliced DEF measures it separately.
    * - Check
      - Passes when
    * - Release files
-     - the released DEF and GDS of the top and the bank's GDS match release 1.2's checksums
+     - the released DEF and GDS of the top and the bank's GDS match the base release's checksums (release 1.2's for
+       release 1.2.1, release 1.3's from release 1.3 on)
    * - Router in the scratch session
      - no violation names a changed net, and every changed net with two pins or more has wires
    * - Spliced DEF, whole die
@@ -557,15 +717,15 @@ spliced DEF measures it separately.
      - every instance and cell below the top is as released, and the top's shapes differ only on layers that the
        changed nets used before or after the ECO
 
-The DEF check prints each changed net's layers before and after. The mask report lists every layer and datatype
-that differs, named from the platform's layer map, and this list is the set of masks that the revision remakes.
-Note that a changed net loses its old wires, so their layers change too. Every tie net of the top's spare groups
-reaches M4 in release 1.2, so a patch that frees a spare input remakes M4 and V3 even where the new wires keep to
-M3. The release 1.2.1 patch joins only base nets whose wires stay on M1 to M4 and remakes seven masks, M1 to M4 and
-V1 to V3. A first mapping that joined nets on M5 to M7 (the inverted commit_fire, the reset's widest buffer, the
-read word's nets on either side of its AND4) would have remade thirteen. A patch that kept the wires of nets that
-only gain pins, and of tie nets less the stub to each freed pin, would remake fewer, but the stage routes every
-changed net from its pins and removes any wire left on it.
+The DEF check prints each changed net's layers before and after. The mask report lists every layer and datatype that
+differs, named from the platform's layer map, and this list is the set of masks that the revision remakes. Note that a
+changed net loses its old wires, so their layers change too. Every tie net of the top's spare groups reaches M4 in
+release 1.2, so a patch that frees a spare input remakes M4 and V3 even where the new wires keep to M3. In release 1.3
+they reach [[FIGURE: highest layer of the top's spare tie nets, release 1.3]]. The release 1.2.1 patch joins only base
+nets whose wires stay on M1 to M4 and remakes seven masks, M1 to M4 and V1 to V3. A first mapping that joined nets on
+M5 to M7 (the inverted commit_fire, the reset's widest buffer, the read word's nets on either side of its AND4) would
+have remade thirteen. A patch that kept the wires of nets that only gain pins, and of tie nets less the stub to each
+freed pin, would remake fewer, but the stage routes every changed net from its pins and removes any wire left on it.
 
 ``make eco-route-bad`` and ``make eco-masks-bad`` show the checks failing on the bad cases ``tests/cases/eco_*``.
 
@@ -581,7 +741,8 @@ Known limits
   given in the specification (section Flow table capacity). In the testbench, a fixed group of 64 flows (run
   ``workload``) gave 2.0000 cycles per header in and out. Where flows keep starting and retiring (run
   ``turnover``, 77 flows active on average) it gave 2.0522 cycles per header in and 2.0481 out, just short of the
-  full rate. Traffic that starts new flows at a high rate should be budgeted at that figure.
+  full rate. Traffic that starts new flows at a high rate should be budgeted at that figure, which is 585.0 Mpps
+  at 833 ps and 633.7 Mpps at 769 ps.
 - The SRAMs (``fakeram7_64x256`` and ``fakeram7_256x32``) have a typical timing view only, used at every corner
   with a 10% derate, and no layout. Their cells are empty in both GDS files, and the chip must take their layout
   from the memory supplier. Every figure that rests on them is an estimate. These are setup and hold on SRAM paths
@@ -596,10 +757,12 @@ Known limits
 - Only the ten worst setup and hold ends of each level and mode were compared between the timers, at SS and FF.
   The typical corner was not compared.
 - Both levels passed sign-off in the release 1.2.1 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels.
-  The turnover rate above stands as the project's open item.
+  Release 1.3 gave [[FIGURE: sign-off result of release 1.3 at both levels at 769 ps, with its run]]. The turnover
+  rate above stands as the project's open item in cycles a header.
 - One metal-only ECO has been made, release 1.2.1. Its one ``clk`` gate on a released path added 58.0 ps at SS at
   6.1 um, against the 60 ps that the specification derives for 20 um, so the reach of 20 um is confirmed on one
-  gate only.
+  gate only. No metal-only ECO has been made on release 1.3, and its reach of 19 um rests on the specification's
+  derivation alone.
 - The two inverters of the top's spare group 0_7 could not be routed on M2 to M4 beside their neighbours' tied
   inputs, and release 1.2.1 left them unused. Other groups' inverters of the same place in the row routed; a patch
   there should expect the same.
