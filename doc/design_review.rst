@@ -14,6 +14,11 @@ Rows T1 to T6 come from the review of the spare cells of release 1.2, which read
 plan, with the kit's LEF and Liberty for sizes. Rows U1 to U5 come from the review of the first metal-only ECO of
 release 1.2.1, which read the requirements and the changed plan.
 
+Rows V1 to V6 come from the review of the 1.3 GHz speed grade of release 1.3, which read the requirements and the
+changed plan and worked the timing at 769 ps from release 1.2.1's reports. It found one serious case, two medium
+and three low, and the plan was changed for each. The specification gives the fixes (section Release 1.3 speed
+grade).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 28 20
@@ -299,3 +304,63 @@ release 1.2.1, which read the requirements and the changed plan.
      - No fallback. The register joins the nearest chain, and a hold miss on the join is fixed with the hold
        buffers of the nearest unused group.
      - the scan shift check with the register on its chain; sign-off's shift mode timing at FF
+   * - V1
+     - The top's sign-off configuration keeps its frozen check against the rebuilt release 1.2 base (base layers,
+       placement, clock tree), while release 1.3 lays the top out again from the RTL, so the check fails and SIGNOFF
+       PASS cannot be reached. A patch on the release 1.2 base cannot serve instead. That base misses setup by
+       9.1 ps at 769 ps, which metal alone cannot win back, and a patch finds its base nets by names that a new
+       synthesis does not keep.
+     - serious
+     - The frozen check leaves the top's configuration. The ECO stage's base becomes release 1.3's own database,
+       rebuilt from the release 1.3 commit and checked against its recorded checksums, and a later metal ECO puts
+       the check back against it. Release 1.2.1 is rebuilt only from its commit, and its patch is history.
+     - ``make signoff`` of release 1.3 at both levels without the frozen check, the rebuild of release 1.2.1
+       against its checksums, and the ECO stage's generic bad cases (``make eco-route-bad``, ``make eco-masks-bad``)
+   * - V2
+     - At 769 ps the engine select loop misses in both of its cycles, by 14 ps into the counters and 9 to 11 ps
+       into ``group_pick_q``, ``group_key_q`` and ``slot_loss_q`` (the router's timing of release 1.2.1 less
+       64 ps). In a loop of two registers the two slacks add up, so skew or a new split of the two cycles only moves
+       the miss. Delaying the counters' clock by 14 ps leaves the first cycle about 23 ps short.
+     - medium
+     - The loop's delay must fall, by sizing, SLVT, a compact placement of ``u_select`` or a faster minimum within
+       the same two cycles. Clock arrival is used only where one side of a register alone is short.
+     - sign-off's setup at SS at 769 ps, with the select loop's ends counted as a class in the first run and after
+       each fix
+   * - V3
+     - Every dispatch and return pin sits above a north bank (y 187.92 to 299.70 um), so each north net runs about
+       112 um on M7 over the bank, where the top has no rows. The nearest rows are in the 10.08 um channel, up to
+       145 um sideways from a pin, and the drop-in floorplan opens no bay, so no repeater can stand on the wire.
+     - medium
+     - The wire is a fixed cost in the 284 ps window of a north port. The north class closes inside the band, with
+       the port registers on the band's north side under their pins' columns, sized drivers and receivers, and no
+       logic ahead of the first register or after the last.
+     - sign-off's setup at SS on ``ret*`` and ``disp_*`` at 769 ps, and the first run's north class read stage by
+       stage with the wire's share
+   * - V4
+     - The constraints set the scan port budgets at 0.1 of the ``clk`` period at the top and 0.4 in the bank, which
+       is 76.9 and 307.6 ps at 769 ps, under the 83.3 and 333.2 ps that the sign-off configurations require. The
+       one-period bounds on ``rst_n``, ``ring_rst_n`` and the clock crossings are written as 833 ps.
+     - low
+     - The project's own port budgets stay in picoseconds as released (83.3 ps on the top's scan ports, 333.2 ps on
+       its test controls and on the bank's test and scan ports, in functional mode). The bounds meant as one core
+       period take the functional period, 769 ps, in both modes.
+     - sign-off's constraint check at both levels at 769 ps
+   * - V5
+     - The specification lets a patch add 10% of the period less 20 ps, about 60 ps at 833 ps, which gives the
+       reach of 20 um. At 769 ps that is about 57 ps, so about 19 um, and release 1.2.1 measured 19.98 um at the top
+       and 19.84 um in the bank.
+     - low
+     - The reach is derived again at 769 ps (19 um), and the spare grid of both levels is drawn again with 19 um
+       tiles.
+     - the spares report's reach at both levels against 19 um
+   * - V6
+     - After a core reset, ``in_ready`` and ``disp_open`` rise once the configuration copy lands, which is counted
+       in 10 ns ring cycles. A copy 60 ns after the reset lands near ``clk`` cycle 72 at 833 ps and near cycle 78
+       at 769 ps, and status copies move the same way, so "cycle for cycle as release 1.2.1" fails behind the ring
+       crossing.
+     - low
+     - The claim covers what the ``clk`` domain alone decides. Events timed by the ring fall on other ``clk``
+       cycles, as the testbench computes from the period it is given, and the specification gives the ring-timed
+       figures at both grades.
+     - sign-off's bench at 769 ps, which passes the clock period to the testbench, with the testbench held as
+       released
