@@ -133,8 +133,8 @@ Dynamic power rises with the clock by 833 / 769 = 1.083, about 8%, and the energ
      - [[FIGURE: bank static IR drop, worst rail, release 1.3]]
 
 The 1.2.1 figures are from its clean checkout run, and the energy is the power at one header per 1,666 ps. With the
-top's drop of release 1.3, the drop along M9 between bumps must stay within [[FIGURE: 2% less the top's static drop
-on VDD, release 1.3]] on ``VDD`` (section Supplies).
+top's drop of release 1.3, the drop along M9 between bumps must stay within
+[[FIGURE: 2% less the top's static drop on VDD, release 1.3]] on ``VDD`` (section Supplies).
 
 ECOs
 ~~~~

@@ -669,14 +669,13 @@ agreeing that nothing is due.
 - The core's status request and configuration acknowledge have no reset. Each follows the other side's
   synchronized signal, so a core reset never cuts a handshake. A request that arrives during a core reset is
   acknowledged without a copy and is sent again, because the next status copy shows ``cfg_valid`` clear.
-- The stretched core reset (8 cycles, 6.7 ns at 833 ps and 6.2 ns at 769 ps) is shorter than a ring cycle, so the
-  ring side cannot be relied on to
-  see a reset-status level fall. Carrying ``cfg_valid`` in the status copy avoids a third crossing. After a core reset
-  alone the copy lands at most 16 ring cycles after E0, or after ``rst_n`` rises for a reset longer than that, and can
-  land as early as one ring cycle after ``rst_n`` rises. At 833 ps the testbench measured 5.5 to 11.4 ring cycles
-  after E0 over 600 short resets (second pass record), and at 769 ps [[FIGURE: ring cycles from E0 to the
-  configuration copy over short resets at 769 ps, with the run]]. After power-up it lands 6 ring cycles later. A
-  second copy of the same values can follow a core reset.
+- The stretched core reset (8 cycles, 6.7 ns at 833 ps and 6.2 ns at 769 ps) is shorter than a ring cycle, so the ring
+  side cannot be relied on to see a reset-status level fall. Carrying ``cfg_valid`` in the status copy avoids a third
+  crossing. After a core reset alone the copy lands at most 16 ring cycles after E0, or after ``rst_n`` rises for a
+  reset longer than that, and can land as early as one ring cycle after ``rst_n`` rises. At 833 ps the testbench
+  measured 5.5 to 11.4 ring cycles after E0 over 600 short resets (second pass record), and at 769 ps
+  [[FIGURE: ring cycles from E0 to the configuration copy over short resets at 769 ps, with the run]]. After power-up
+  it lands 6 ring cycles later. A second copy of the same values can follow a core reset.
 - A second copy is started by a status copy that the core loaded before the first copy landed, so it reaches the core
   within eight ring cycles of the first. A core reset that comes later, with no configuration write or ring reset in
   between, finds no transfer under way. Its copy has to wait until a status copy loaded in the reset has crossed to
@@ -1365,19 +1364,20 @@ the 284 ps, and the north paths close inside the band (design review V3):
 - the drivers and receivers at the band's edge are sized for the wire
 - no logic stands ahead of the first register of an input or after the last register of an output
 
-In the first run at 769 ps the wire took [[FIGURE: M7 wire delay of the worst north input and output paths at SS,
-first run at 769 ps]] of the window.
+In the first run at 769 ps the wire took
+[[FIGURE: M7 wire delay of the worst north input and output paths at SS, first run at 769 ps]] of the window.
 
-Engine select
-~~~~~~~~~~~~~
+Timing at 769 ps
+~~~~~~~~~~~~~~~~
 
-The select's two cycles form a loop of two registers. The counters feed the group minima of the compare cycle
-(``group_key_q`` and ``group_pick_q``), and these feed the final minimum and the counter update of the commit
-cycle. In such a loop the two cycles' slacks add up to twice the period less the logic and register delays,
-whatever the clock arrivals or the place of the cut. Release 1.2.1's timing less 64 ps misses in both cycles, so
-neither skew nor a new split of the two cycles can close the loop, and its delay must fall. The means are sizing,
-SLVT, a compact placement of ``u_select`` or a faster minimum within the same two cycles (design review V2). Release
-1.3 uses [[FIGURE: the select loop's fixes in release 1.3 and what each gained]].
+Release 1.2.1's setup slacks less 64 ps show where the time must come from (table below), and the engine select needs
+the most care. Its two cycles form a loop of two registers. The counters feed the group minima of the compare cycle
+(``group_key_q`` and ``group_pick_q``), and these feed the final minimum and the counter update of the commit cycle.
+In such a loop the two cycles' slacks add up to twice the period less the logic and register delays, whatever the
+clock arrivals or the place of the cut. The loop misses in both cycles, so neither skew nor a new split of the two
+cycles can close it, and its delay must fall. The means are sizing, SLVT, a compact placement of ``u_select`` or a
+faster minimum within the same two cycles (design review V2). Release 1.3 uses
+[[FIGURE: the select loop's fixes in release 1.3 and what each gained]].
 
 .. list-table:: Worst setup slack at 769 ps
    :header-rows: 1
@@ -1404,20 +1404,21 @@ SLVT, a compact placement of ``u_select`` or a faster minimum within the same tw
      - -13.8 ps
      - [[FIGURE: flat timing worst setup slack at SS, func, release 1.3]]
 
-Hold does not depend on the period, and the trees and sizing of release 1.3 give [[FIGURE: worst hold slack at FF,
-bank, top and flat, release 1.3]]. The SLVT share is [[FIGURE: SLVT share of cells, bank and top, release 1.3]]
-against the cap of 35% (release 1.2.1: 0.5% and 5.1%), and the routed cell counts are [[FIGURE: routed cells, bank
-and top, release 1.3]]. The first run at 769 ps used the released flow unchanged and counted failing ends and total
-negative slack by class (run record [[FIGURE: run record name of the first run at 769 ps]]).
+Hold does not depend on the period, and the trees and sizing of release 1.3 give
+[[FIGURE: worst hold slack at FF, bank, top and flat, release 1.3]]. The SLVT share is
+[[FIGURE: SLVT share of cells, bank and top, release 1.3]] against the cap of 35% (0.5% and 5.1% in release 1.2.1),
+and the routed cell counts are [[FIGURE: routed cells, bank and top, release 1.3]]. The first run at 769 ps used the
+released flow unchanged and counted failing ends and total negative slack by class (run record
+[[FIGURE: run record name of the first run at 769 ps]]).
 
 Spares
 ~~~~~~
 
 The spare groups stay at both levels, on a grid drawn again for the reach at 769 ps, 19 um (sections Reach and Grid
 and count). Release 1.2.1 measured 19.84 um in the bank and 19.98 um at the top, within 20 um but not within 19
-(design review V5). The spares report judges release 1.3 against 19 um and gives [[FIGURE: spare reach after layout,
-bank and top, to a group and to a register, release 1.3]]. A spare's name follows its tile, so release 1.3's
-spares are named on the new grid.
+(design review V5). The spares report judges release 1.3 against 19 um and gives
+[[FIGURE: spare reach after layout, bank and top, to a group and to a register, release 1.3]]. A spare's name follows
+its tile, so release 1.3's spares are named on the new grid.
 
 ECO stage and release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1672,5 +1673,5 @@ still rebuilds release 1.2's databases from it.
 
 Release 1.3 changes no function and lays out both levels again from the RTL as release 1.2.1 left it. An RTL change
 for timing needs a timing report as its reason and must leave every port's behaviour as it is, with equivalence and
-the RTL proof run against the new RTL. [[FIGURE: the sentence on RTL changes made for timing in release 1.3, with
-commit, report and proof, or that none was made]]
+the RTL proof run against the new RTL.
+[[FIGURE: the sentence on RTL changes made for timing in release 1.3, with commit, report and proof, or that none was made]]
