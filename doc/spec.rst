@@ -646,11 +646,11 @@ within 5% of the period, the bound that sign-off puts on port registers.
      - 41.7 ps
      - 38.5 ps
 
-The top's tree is built of LVT buffers, which brought its latest register from 489 to 412 ps (second pass record).
-The latest ``clk`` pin of release 1.2 at SS, 396.0 ps (integration notes, section Clocks), lies above the bound at
-769 ps, so the trees of release 1.3 are built to the shorter bound. Release 1.3 gives an insertion delay of
-[[FIGURE: latest clk register at SS, top and bank, release 1.3]] and a spread of [[FIGURE: clk spread at SS, top and
-bank, release 1.3]].
+The top's tree is built of LVT buffers, which brought its latest register from 489 to 412 ps (second pass record). The
+latest ``clk`` pin of release 1.2 at SS, 396.0 ps (integration notes, section Clocks), lies above the bound at 769 ps,
+so the trees of release 1.3 are built to the shorter bound. Release 1.3 gives an insertion delay of
+[[FIGURE: latest clk register at SS, top and bank, release 1.3]] and a spread of
+[[FIGURE: clk spread at SS, top and bank, release 1.3]].
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
