@@ -35,9 +35,9 @@ $(BUILD)/$(1)/final/$(1).gds: $(call content,$(BUILD)/$(1)/final/$(1).def flow/m
 	$$(call merge_gds,$(1),$(3),$(4))
 endef
 
-# The top's routed database passes an ECO stage, which routes again the nets
-# of any router marker and repairs timing on extracted wires.
-FINAL_INPUT_dru_bank = route
+# Each level's routed database passes an ECO stage, which routes again the
+# nets of any router marker and repairs timing on extracted wires.
+FINAL_INPUT_dru_bank = eco
 FINAL_INPUT_capstan_dru = eco
 
 BANK_FINISH_INPUTS = flow/common/scan_order.tcl flow/dru_bank/settings.tcl $(LAYOUT_COMMON)
@@ -48,9 +48,12 @@ TOP_FINISH_INPUTS = $(BANK_VIEWS) flow/common/scan_order.tcl flow/capstan_dru/se
 # the release base installed, the bank and the top's stages up to the ECO
 # stage are the base's and no rule builds them.
 ifeq ($(BASE_INSTALLED),)
-$(BUILD)/capstan_dru/eco/capstan_dru.odb: $(call content,flow/capstan_dru/eco.tcl $(BUILD)/capstan_dru/route/capstan_dru.odb \
-  $(BANK_VIEWS) flow/capstan_dru/settings.tcl $(LAYOUT_COMMON))
+$(BUILD)/capstan_dru/eco/capstan_dru.odb: $(call content,flow/capstan_dru/eco.tcl flow/common/eco_repair.tcl \
+  $(BUILD)/capstan_dru/route/capstan_dru.odb $(BANK_VIEWS) flow/capstan_dru/settings.tcl $(LAYOUT_COMMON))
 	$(call run_finish,capstan_dru,eco,eco)
+$(BUILD)/dru_bank/eco/dru_bank.odb: $(call content,flow/dru_bank/eco.tcl flow/common/eco_repair.tcl \
+  $(BUILD)/dru_bank/route/dru_bank.odb flow/dru_bank/settings.tcl $(LAYOUT_COMMON))
+	$(call run_finish,dru_bank,eco,eco)
 
 $(eval $(call finish_stages,dru_bank,$(BANK_FINISH_INPUTS)))
 $(eval $(call final_stage,dru_bank,$(BANK_FINISH_INPUTS),,$(BANK_MACRO_LEFS)))

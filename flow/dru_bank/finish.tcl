@@ -3,7 +3,7 @@ source [file join $flow_dir dru_bank settings.tcl]
 source [file join $flow_dir finish.tcl]
 
 set macro_views [dict create slow $macro_libs fast $macro_libs]
-open_finish_stage route {slow fast} $macro_views
+open_finish_stage eco {slow fast} $macro_views
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FILL
