@@ -75,8 +75,9 @@ set spare_roles {
   inv0 INVx1 inv1 INVx3 buf0 BUFx2 buf1 BUFx4 nand0 NAND2x1 nor0 NOR2x1 and0 AND2x2 reg0 SDFHx1
   tie0 TIELOx1 reg1 SDFHx1 or0 OR2x2 aoi0 AOI22x1 oai0 OAI22x1 xor0 XOR2x2 xnor0 XNOR2x2 hold0 HB4xp67
 }
-set spare_pitch 20.0
-set spare_reach 20.0
+# At 769 ps a patch may add about 57 ps, which a gate reaches at about 19 um.
+set spare_pitch 19.0
+set spare_reach 19.0
 set spare_pin_front 3.0
 
 # SCAN
