@@ -15,9 +15,3 @@ define run_check_targets
 $(call targets_env,$(1),$(2)) TARGETS_THREADS=$(CHECKS_LAYOUT_THREADS) \
   $(CHECKS_LAYOUT_TOOL) -no_init -no_splash -threads $(CHECKS_LAYOUT_THREADS) -exit flow/check_targets.tcl
 endef
-
-# $(call run_checks_script,ENVIRONMENT,SCRIPT): any timing script of the checks with its environment
-define run_checks_script
-$(1) CLASS_THREADS=$(CHECKS_LAYOUT_THREADS) \
-  $(CHECKS_LAYOUT_TOOL) -no_init -no_splash -threads $(CHECKS_LAYOUT_THREADS) -exit $(2)
-endef
