@@ -96,25 +96,29 @@ flat-timing-bad: $(CLOCK_GATE_LIBERTY)
 	@$(call flat_bad_case,flat_bad_no_reference,FLAT_SDC_func=tests/cases/flat_bad_no_reference.sdc,placed no port budget)
 
 # SLACK BY CLASS
-# Failing setup endpoints at SS in mode func, counted by class with their total negative slack, and the worst path
-# of each class with its cell, wire and clock shares. Each level is timed on its sign-off run's netlist and
-# parasitics (the top on the bank's slow view), and both levels flat.
+# Setup endpoints at SS in mode func, counted by class: those that fail, with their total negative slack, and
+# those within CLASS_WINDOW_PS of failing. The worst path of each class is written with its cell, wire and clock
+# shares. Each level is timed on its sign-off run's netlist and parasitics (the top on the bank's slow view), and
+# both levels flat, in OpenSTA.
 CLASS_OUT ?= $(LAYOUT_CHECKS_OUT)/classes
 CLASS_BANK_VIEW ?= $(BUILD)/dru_bank/views/dru_bank_slow.lib
+CLASS_WINDOW_PS ?= 30
+CLASS_TOOL ?= taskset -c $(CHECKS_LAYOUT_CPUS) sta -no_init -exit
 # $(call class_env,LEVEL,NETLIST,SPEF,SDC)
 class_env = CLASS_LEVEL=$(1) CLASS_NETLIST=$(2) CLASS_SPEF=$(3) CLASS_SDC=$(4) CLASS_LIBERTY="$(TIMING_LIBERTY_slow)" \
+  CLASS_REFERENCE_SDC=$(dir $(2))../timing/func/SS/effective.sdc \
   CLASS_BANK_VIEW=$(CLASS_BANK_VIEW) CLASS_BANK_NETLIST=$(FLAT_BANK_NETLIST) CLASS_BANK_SPEF=$(FLAT_BANK_SPEF_slow) \
-  CLASS_OUT=$(CLASS_OUT)/$(1)
+  CLASS_WINDOW_PS=$(CLASS_WINDOW_PS) CLASS_OUT=$(CLASS_OUT)/$(1)
 
 .PHONY: slack-classes
 slack-classes: $(CLOCK_GATE_LIBERTY)
 	@mkdir -p $(CLASS_OUT)
-	$(call run_checks_script,$(call class_env,dru_bank,$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF_slow),constraints/dru_bank_func.sdc),\
-	  flow/slack_classes.tcl) > $(CLASS_OUT)/dru_bank.log 2>&1 || { tail -5 $(CLASS_OUT)/dru_bank.log; exit 1; }
-	$(call run_checks_script,$(call class_env,capstan_dru,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_SDC_func)),\
-	  flow/slack_classes.tcl) > $(CLASS_OUT)/capstan_dru.log 2>&1 || { tail -5 $(CLASS_OUT)/capstan_dru.log; exit 1; }
-	$(call run_checks_script,$(call class_env,flat,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_SDC_func)),\
-	  flow/slack_classes.tcl) > $(CLASS_OUT)/flat.log 2>&1 || { tail -5 $(CLASS_OUT)/flat.log; exit 1; }
+	$(call class_env,dru_bank,$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF_slow),constraints/dru_bank_func.sdc) \
+	  $(CLASS_TOOL) flow/slack_classes.tcl > $(CLASS_OUT)/dru_bank.log 2>&1 || { tail -5 $(CLASS_OUT)/dru_bank.log; exit 1; }
+	$(call class_env,capstan_dru,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_SDC_func)) \
+	  $(CLASS_TOOL) flow/slack_classes.tcl > $(CLASS_OUT)/capstan_dru.log 2>&1 || { tail -5 $(CLASS_OUT)/capstan_dru.log; exit 1; }
+	$(call class_env,flat,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_SDC_func)) \
+	  $(CLASS_TOOL) flow/slack_classes.tcl > $(CLASS_OUT)/flat.log 2>&1 || { tail -5 $(CLASS_OUT)/flat.log; exit 1; }
 	@for level in dru_bank capstan_dru flat; do echo "$$level:"; cat $(CLASS_OUT)/$$level.classes.rpt; done
 
 # CLOCK RANGES

@@ -5,8 +5,42 @@ set sdc_file $::env(CLASS_SDC)
 set liberty_files $::env(CLASS_LIBERTY)
 set out_prefix [file normalize $::env(CLASS_OUT)]
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
-set_thread_count $::env(CLASS_THREADS)
 file mkdir [file dirname $out_prefix]
+
+# The script runs in OpenSTA, the timer of sign-off, because the layout tool counts a port budget from the
+# reference register's early arrival at outputs too, which read bank outputs 27 ps worse than sign-off. OpenSTA
+# has no tee, so a small one stands in.
+if {[info commands tee] eq ""} {
+  proc tee {args} {
+    set command [lindex $args end]
+    set variable ""
+    set path ""
+    set quiet 0
+    set options [lrange $args 0 end-1]
+    while {[llength $options] > 0} {
+      set options [lassign $options option]
+      switch -- $option {
+        -quiet { set quiet 1 }
+        -variable { set options [lassign $options variable] }
+        -file { set options [lassign $options path] }
+        default { error "tee: unknown option $option" }
+      }
+    }
+    with_output_to_variable text { uplevel #0 $command }
+    if {$variable ne ""} {
+      upvar 1 $variable target
+      set target $text
+    }
+    if {$path ne ""} {
+      set channel [open $path w]
+      puts -nonewline $channel $text
+      close $channel
+    }
+    if {!$quiet} {
+      puts -nonewline $text
+    }
+  }
+}
 
 # INPUTS
 # Flat timing reads the bank's netlist and parasitics for each instance, the top alone the bank's slow view.
@@ -45,16 +79,41 @@ if {$level eq "flat"} {
   }
 }
 
+# PORT BUDGET REFERENCE
+# Each level takes the reference registers of its sign-off run, from the constraints that run resolved, since
+# registers whose mean arrivals tie can differ by tens of picoseconds in their early and late arrivals. Flat timing
+# takes the top's register nearest the mean of the top's registers.
 set ::clock_tree_built 1
 if {$level eq "flat"} {
   source [file join [file dirname [info script]] top_reference.tcl]
   set ::top_references 0
-  trace add execution source leave replace_reference
+  set reference_trace replace_reference
+} else {
+  set channel [open $::env(CLASS_REFERENCE_SDC)]
+  set resolved [read $channel]
+  close $channel
+  set ::signoff_references [dict create]
+  foreach {match clock pin} [regexp -all -inline {get_clocks \{(\S+)\}\] -m[a-z]+ -add_delay -reference_pin \[get_pins \{([^\}]+)\}} $resolved] {
+    dict set ::signoff_references $clock $pin
+  }
+  if {![dict exists $::signoff_references clk]} {
+    error "no reference register of clk in $::env(CLASS_REFERENCE_SDC)"
+  }
+  proc signoff_reference {command code result operation} {
+    if {[string match */signoff/sdc.tcl [lindex $command end]]} {
+      proc ::at_mean_arrival {clock} {
+        if {![dict exists $::signoff_references $clock]} {
+          error "no reference register of $clock in the sign-off run's constraints"
+        }
+        return [list -clock $clock -reference_pin [get_pins [dict get $::signoff_references $clock]]]
+      }
+    }
+  }
+  set reference_trace signoff_reference
 }
+trace add execution source leave $reference_trace
 tee -variable sdc_messages [list read_sdc $sdc_file]
-if {$level eq "flat"} {
-  trace remove execution source leave replace_reference
-}
+trace remove execution source leave $reference_trace
 set unmatched [regexp -all -line {not found} $sdc_messages]
 if {$unmatched > 0} {
   error "$unmatched objects named in $sdc_file match nothing"
@@ -86,6 +145,17 @@ proc pin_label {pin} {
   return $name
 }
 
+proc pin_or_port {name} {
+  set found [get_pins -quiet $name]
+  if {$found eq ""} {
+    set found [get_ports -quiet $name]
+  }
+  if {$found eq ""} {
+    error "$name is neither a pin nor a port"
+  }
+  return $found
+}
+
 proc classify {start end} {
   foreach {class pattern} $::classes {
     if {[regexp $pattern $start] || [regexp $pattern $end]} {
@@ -95,7 +165,12 @@ proc classify {start end} {
   return other
 }
 
-set path_ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0]
+# Endpoints within the window are read too, so that each class shows its worst path even where it meets.
+# Times are in the library's unit, ps here, which the clock's period shows.
+set to_ps [expr {[get_property [get_clocks clk] period] > 10.0 ? 1.0 : 1000.0}]
+set window [expr {$::env(CLASS_WINDOW_PS) / $to_ps}]
+set path_ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $window]
+set failing [dict create]
 set counts [dict create]
 set tns [dict create]
 set worst [dict create]
@@ -105,73 +180,88 @@ foreach path_end $path_ends {
   set slack [expr {[get_property $path_end slack] * 1.0}]
   set class [classify $start $end]
   dict incr counts $class
-  dict set tns $class [expr {[dict exists $tns $class] ? [dict get $tns $class] + $slack : $slack}]
+  if {$slack < 0} {
+    dict incr failing $class
+    dict set tns $class [expr {[dict exists $tns $class] ? [dict get $tns $class] + $slack : $slack}]
+  }
   if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
     dict set worst $class [list $slack $start $end]
   }
 }
 
 # WORST PATH OF EACH CLASS
-# Shares of the data path from the launch register's clock pin: a line at an output pin is the cell before it, a
-# line at an input pin the wire. The clock share is the capture clock's arrival less the launch clock's.
-proc path_shares {text} {
+# Shares of a path in a full report: cells (clock to output of the launch register included) and wires of the data
+# path, the port budget outside the level, and the capture clock's arrival less the launch clock's.
+proc path_shares {text start} {
   set cell 0.0
   set wire 0.0
+  set outside 0.0
   set launch ""
   set capture ""
   set section launch
+  set in_data 0
   foreach line [split $text \n] {
     if {[string match "*data arrival time*" $line]} {
       set section capture
       continue
     }
+    if {[regexp {(-?[0-9]+\.[0-9]+)\s+(-?[0-9]+\.[0-9]+)\s+[\^v]?\s*(input|output) external delay} $line -> delay time]} {
+      set outside [expr {$outside + abs($delay)}]
+      if {$section eq "launch"} {
+        set launch [expr {$time - $delay}]
+      }
+      continue
+    }
     if {![regexp {(-?[0-9]+\.[0-9]+)\s+(-?[0-9]+\.[0-9]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $line -> delay time pin ref]} {
       continue
     }
-    set object [get_pins -quiet $pin]
-    if {$object eq ""} {
+    if {$section eq "capture"} {
+      if {[regexp {/CLK$} $pin]} {
+        set capture $time
+      }
       continue
     }
-    set is_clock [regexp {/(CLK|clk)$} $pin]
-    if {$section eq "launch"} {
+    if {!$in_data && $pin eq $start} {
+      set in_data 1
       if {$launch eq ""} {
-        if {$is_clock} {
-          set launch $time
-        }
-        continue
+        set launch [expr {$time - $delay}]
       }
-      if {[get_property $object direction] eq "output"} {
-        set cell [expr {$cell + $delay}]
-      } else {
-        set wire [expr {$wire + $delay}]
-      }
-    } elseif {$is_clock && $capture eq ""} {
-      set capture $time
+    }
+    if {!$in_data} {
+      continue
+    }
+    set object [get_pins -quiet $pin]
+    if {$object ne "" && [get_property $object direction] eq "output"} {
+      set cell [expr {$cell + $delay}]
+    } else {
+      set wire [expr {$wire + $delay}]
     }
   }
-  set skew [expr {($launch ne "" && $capture ne "") ? $capture - $launch : 0.0}]
-  return [format "cell %.1f ps, wire %.1f ps, capture minus launch clock %.1f ps" \
-    [expr {$cell * 1000.0}] [expr {$wire * 1000.0}] [expr {$skew * 1000.0}]]
+  if {$launch eq "" || $capture eq ""} {
+    return "shares not read: no launch or capture clock in the report"
+  }
+  set period [get_property [get_clocks clk] period]
+  set clock [expr {$capture - $period - $launch}]
+  return [format "cells %.1f ps, wires %.1f ps, port budget %.1f ps, capture less launch clock %.1f ps" \
+    [expr {$cell * $::to_ps}] [expr {$wire * $::to_ps}] [expr {$outside * $::to_ps}] [expr {$clock * $::to_ps}]]
 }
 
 set table [open $out_prefix.classes.rpt w]
-puts $table [format "%-20s %9s %11s %9s  %s" class endpoints tns_ps wns_ps "worst path"]
+puts $table [format "%-18s %7s %7s %9s %8s  %s" class failing within tns_ps wns_ps "worst path"]
 foreach class [concat [dict keys $classes] other] {
   if {![dict exists $counts $class]} {
-    puts $table [format "%-20s %9d %11.1f %9s" $class 0 0.0 met]
+    puts $table [format "%-18s %7d %7d %9.1f %8s" $class 0 0 0.0 "> $::env(CLASS_WINDOW_PS)"]
     continue
   }
+  set fail_count [expr {[dict exists $failing $class] ? [dict get $failing $class] : 0}]
+  set tns_ps [expr {[dict exists $tns $class] ? [dict get $tns $class] * $to_ps : 0.0}]
   lassign [dict get $worst $class] slack start end
-  puts $table [format "%-20s %9d %11.1f %9.1f  %s -> %s" $class [dict get $counts $class] \
-    [expr {[dict get $tns $class] * 1000.0}] [expr {$slack * 1000.0}] $start $end]
-  tee -quiet -variable text [list report_checks -path_delay max -from [get_pins -quiet $start] -to [get_pins -quiet $end] \
+  puts $table [format "%-18s %7d %7d %9.1f %8.1f  %s -> %s" $class $fail_count [dict get $counts $class] \
+    $tns_ps [expr {$slack * $to_ps}] $start $end]
+  tee -quiet -variable text [list report_checks -path_delay max -from [pin_or_port $start] -to [pin_or_port $end] \
     -format full_clock_expanded -fields {input_pin slew cap fanout} -digits 4]
-  if {[string trim $text] eq ""} {
-    tee -quiet -variable text [list report_checks -path_delay max -through [get_pins -quiet $end] \
-      -format full_clock_expanded -fields {input_pin slew cap fanout} -digits 4]
-  }
   set channel [open $out_prefix.$class.rpt w]
-  puts $channel [path_shares $text]
+  puts $channel [path_shares $text $start]
   puts $channel $text
   close $channel
 }
