@@ -98,12 +98,14 @@ flat-timing-bad: $(CLOCK_GATE_LIBERTY)
 # SLACK BY CLASS
 # Setup endpoints at SS in mode func, counted by class: those that fail, with their total negative slack, and
 # those within CLASS_WINDOW_PS of failing. The worst path of each class is written with its cell, wire and clock
-# shares. Each level is timed on its sign-off run's netlist and parasitics (the top on the bank's slow view), and
-# both levels flat, in OpenSTA.
+# shares. Each level is timed in OpenSTA on its sign-off run's netlist and parasitics (the top on the bank's slow
+# view), and both levels flat as the flat timing check times them.
 CLASS_OUT ?= $(LAYOUT_CHECKS_OUT)/classes
 CLASS_BANK_VIEW ?= $(BUILD)/dru_bank/views/dru_bank_slow.lib
 CLASS_WINDOW_PS ?= 30
 CLASS_TOOL ?= taskset -c $(CHECKS_LAYOUT_CPUS) sta -no_init -exit
+# Flat timing has no sign-off run to compare with, and runs in the timer of the project's flat timing check.
+CLASS_FLAT_TOOL ?= $(CHECKS_LAYOUT_TOOL) -no_init -no_splash -threads $(CHECKS_LAYOUT_THREADS) -exit
 # $(call class_env,LEVEL,NETLIST,SPEF,SDC)
 class_env = CLASS_LEVEL=$(1) CLASS_NETLIST=$(2) CLASS_SPEF=$(3) CLASS_SDC=$(4) CLASS_LIBERTY="$(TIMING_LIBERTY_slow)" \
   CLASS_REFERENCE_SDC=$(dir $(2))../timing/func/SS/effective.sdc \
@@ -118,7 +120,7 @@ slack-classes: $(CLOCK_GATE_LIBERTY)
 	$(call class_env,capstan_dru,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_SDC_func)) \
 	  $(CLASS_TOOL) flow/slack_classes.tcl > $(CLASS_OUT)/capstan_dru.log 2>&1 || { tail -5 $(CLASS_OUT)/capstan_dru.log; exit 1; }
 	$(call class_env,flat,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_SDC_func)) \
-	  $(CLASS_TOOL) flow/slack_classes.tcl > $(CLASS_OUT)/flat.log 2>&1 || { tail -5 $(CLASS_OUT)/flat.log; exit 1; }
+	  $(CLASS_FLAT_TOOL) flow/slack_classes.tcl > $(CLASS_OUT)/flat.log 2>&1 || { tail -5 $(CLASS_OUT)/flat.log; exit 1; }
 	@for level in dru_bank capstan_dru flat; do echo "$$level:"; cat $(CLASS_OUT)/$$level.classes.rpt; done
 
 # CLOCK RANGES

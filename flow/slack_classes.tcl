@@ -7,40 +7,9 @@ set out_prefix [file normalize $::env(CLASS_OUT)]
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 file mkdir [file dirname $out_prefix]
 
-# The script runs in OpenSTA, the timer of sign-off, because the layout tool counts a port budget from the
-# reference register's early arrival at outputs too, which read bank outputs 27 ps worse than sign-off. OpenSTA
-# has no tee, so a small one stands in.
-if {[info commands tee] eq ""} {
-  proc tee {args} {
-    set command [lindex $args end]
-    set variable ""
-    set path ""
-    set quiet 0
-    set options [lrange $args 0 end-1]
-    while {[llength $options] > 0} {
-      set options [lassign $options option]
-      switch -- $option {
-        -quiet { set quiet 1 }
-        -variable { set options [lassign $options variable] }
-        -file { set options [lassign $options path] }
-        default { error "tee: unknown option $option" }
-      }
-    }
-    with_output_to_variable text { uplevel #0 $command }
-    if {$variable ne ""} {
-      upvar 1 $variable target
-      set target $text
-    }
-    if {$path ne ""} {
-      set channel [open $path w]
-      puts -nonewline $channel $text
-      close $channel
-    }
-    if {!$quiet} {
-      puts -nonewline $text
-    }
-  }
-}
+# Each level is timed in OpenSTA, the timer of sign-off, because the layout tool counts a port budget from the
+# reference register's early arrival at outputs too, which read bank outputs 27 ps worse than sign-off. Flat
+# timing runs in the layout tool, as the flat timing check does.
 
 # INPUTS
 # Flat timing reads the bank's netlist and parasitics for each instance, the top alone the bank's slow view.
@@ -112,12 +81,9 @@ if {$level eq "flat"} {
   set reference_trace signoff_reference
 }
 trace add execution source leave $reference_trace
-tee -variable sdc_messages [list read_sdc $sdc_file]
+# Constraints that match nothing are left to flat timing and sign-off, which stop on them.
+read_sdc $sdc_file
 trace remove execution source leave $reference_trace
-set unmatched [regexp -all -line {not found} $sdc_messages]
-if {$unmatched > 0} {
-  error "$unmatched objects named in $sdc_file match nothing"
-}
 set_propagated_clock [all_clocks]
 
 # CLASSES
@@ -258,8 +224,11 @@ foreach class [concat [dict keys $classes] other] {
   lassign [dict get $worst $class] slack start end
   puts $table [format "%-18s %7d %7d %9.1f %8.1f  %s -> %s" $class $fail_count [dict get $counts $class] \
     $tns_ps [expr {$slack * $to_ps}] $start $end]
-  tee -quiet -variable text [list report_checks -path_delay max -from [pin_or_port $start] -to [pin_or_port $end] \
-    -format full_clock_expanded -fields {input_pin slew cap fanout} -digits 4]
+  set from [pin_or_port $start]
+  set to [pin_or_port $end]
+  # The body runs in the helper's own scope, so it is given as a list of values.
+  with_output_to_variable text [list report_checks -path_delay max -from $from -to $to -format full_clock_expanded \
+    -fields {input_pin slew cap fanout} -digits 4]
   set channel [open $out_prefix.$class.rpt w]
   puts $channel [path_shares $text $start]
   puts $channel $text

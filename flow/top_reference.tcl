@@ -15,7 +15,11 @@ proc top_mean_reference {clock} {
         || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
       continue
     }
-    tee -quiet -variable arrival [list report_arrival -digits 3 $pin]
+    if {[info commands tee] ne ""} {
+      tee -quiet -variable arrival [list report_arrival -digits 3 $pin]
+    } else {
+      with_output_to_variable arrival [list report_arrival -digits 3 $pin]
+    }
     if {![regexp $pattern $arrival -> early late]} {
       error "no arrival of $name at [get_full_name $pin]"
     }
