@@ -20,8 +20,10 @@ set channel_width 10.08
 # the band's cut lines against their free horizontal tracks.
 set band_min_height 0.0
 # At 0.55 the band's cells and SRAMs asked for 79.4 to 79.9 um. 0.58 is about
-# 64% once routed and brings the band to the square die's 76.14 um.
-set band_utilization 0.58             ;# ceiling for the band's cells and SRAMs
+# 64% once routed and brought the band to the square die's 76.14 um. At 769 ps
+# synthesis gives 0.6% more cell area, which at 0.58 asked for 76.68 um and a
+# die taller than the chip's. 0.59 keeps the released die.
+set band_utilization 0.59             ;# ceiling for the band's cells and SRAMs
 # The flow SRAMs stand east of the ingress header store, which needs about
 # 2,600 um2 at the band's west end in a 76 um band.
 set flow_lo_fraction 0.13             ;# of the die width, flow_lo's west edge
@@ -76,7 +78,9 @@ set spare_roles {
   tie0 TIELOx1 reg1 SDFHx1 or0 OR2x2 aoi0 AOI22x1 oai0 OAI22x1 xor0 XOR2x2 xnor0 XNOR2x2 hold0 HB4xp67
 }
 # At 769 ps a patch may add about 57 ps, which a gate reaches at about 19 um.
-set spare_pitch 19.0
+# Tiles of 19 um left cells beside the flow SRAMs' halos 19.9 um from the
+# nearest group, so the top's tiles are 18 um.
+set spare_pitch 18.0
 set spare_reach 19.0
 set spare_pin_front 3.0
 
