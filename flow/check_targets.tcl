@@ -84,12 +84,19 @@ if {$parasitics eq "estimate"} {
   estimate_parasitics -placement
 } else {
   read_spef $parasitics
-  tee -quiet -variable annotation {report_parasitic_annotation}
+  # Spare outputs are left open by design and are counted apart, since the
+  # top's spares alone come near 1% of its cells.
+  tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "no annotation count after reading $parasitics"
   }
+  set spare_outputs 0
+  foreach line [split $annotation \n] {
+    incr spare_outputs [regexp {^\s*spare_\d+_\d+_[a-z]+\d+/(Y|QN)$} $line]
+  }
+  set unannotated [expr {$unannotated - $spare_outputs}]
   set cell_count [llength [get_cells *]]
-  note "$unannotated of $cell_count cells drive nets without parasitics"
+  note "$unannotated of $cell_count cells drive nets without parasitics, besides $spare_outputs open spare outputs"
   if {$unannotated > 0.01 * $cell_count} {
     error "$unannotated drivers have no parasitics in $parasitics"
   }
