@@ -1,1 +1,6 @@
-/capstan_dru\.gds$/s/^099f4540b188/099f4540b189/
+# The first digit of the top GDS's checksum changed
+/capstan_dru\.gds$/{
+  s/^0/1/
+  t
+  s/^./0/
+}
