@@ -47,16 +47,14 @@ early: $(BANK_EARLY_INPUT) $(TOP_SYNTH)
 
 ci: signoff-ci prove-bank early layout-checks signoff-excerpt-bad
 
-# The bank and the top's base are release 1.2's, rebuilt from the release commit and checked against its record,
-# and the top's signed-off database is the output of release 1.2.1's ECO stage on that base. The new top is
-# synthesized on the base's bank views as the reference of the proofs. The bank is signed off first, since the top
-# reads its views. Every check runs even when an earlier one fails, each failure is noted, and the target fails at
-# the end if any was. A level whose run ends with open items exits 0, so its verdict line is read as well. Lines
-# that call make stay apart, since make runs them even under -n, and the install runs in a make of its own.
+# Both levels are laid out from the RTL, unless make base-install has put a release base in the build, whose bank and
+# top stages then stand and whose top the ECO stage patches. The bank is signed off first, since the top reads its
+# views, and the top is synthesized on them. Every check runs even when an earlier one fails, each failure is noted,
+# and the target fails at the end if any was. A level whose run ends with open items exits 0, so its verdict line is
+# read as well. Lines that call make stay apart, since make runs them even under -n.
 SIGNOFF_FAILED = $(BUILD)/logs/signoff-failed.txt
 
 signoff:
-	$(MAKE) base-install
 	$(MAKE) bank-final bank-views synth-top
 	$(MAKE) top-final
 	@mkdir -p $(BUILD)/logs
