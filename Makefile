@@ -25,7 +25,6 @@ $(STAMP_DIR)/%.sha256: %
 -include model/model.mk
 -include tools/checks.mk
 -include flow/finish.mk
--include flow/eco.mk
 -include flow/eco_route.mk
 -include flow/checks.mk
 -include flow/views.mk

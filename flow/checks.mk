@@ -170,9 +170,10 @@ TARGETS_BANK_VIEW ?= $(BUILD)/dru_bank/views/dru_bank_slow.lib
 # Spares are compared with the spare stage's DEF, or with a spares list
 TARGETS_SPARES_REFERENCE_dru_bank ?= $(BUILD)/dru_bank/spares/dru_bank.def
 TARGETS_SPARES_REFERENCE_capstan_dru ?= $(BUILD)/capstan_dru/spares/capstan_dru.def
-# The spares that a metal-only patch used, from its record. Without one every spare must be unused.
+# The spares that a metal-only patch used, from the record beside the final database (flow/eco_route.mk). Without
+# one every spare must be unused.
 TARGETS_SPARES_USED_dru_bank ?=
-TARGETS_SPARES_USED_capstan_dru ?= $(wildcard $(BUILD)/capstan_dru/patch/used_spares.txt)
+TARGETS_SPARES_USED_capstan_dru ?= $(TOP_PATCH_RECORD)
 TARGETS_LIBERTY_dru_bank = $(TIMING_LIBERTY_slow)
 TARGETS_LIBERTY_capstan_dru = $(TIMING_LIBERTY_slow) $(TARGETS_BANK_VIEW)
 

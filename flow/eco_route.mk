@@ -3,11 +3,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # METAL-ONLY ECO OF THE TOP
 # A patch rewires spare cells in the released top and leaves a DEF whose
-# changed nets have no wires, with the list of those nets. The ECO routes
-# only those nets, holds every other wire and cell as released, and streams
-# the result to GDS. The released top and the bank are the base, which the
-# base step checked against the release record and installed.
-ECO_RELEASE_DEF = $(TOP_BASE_DEF)
+# changed nets have no wires, the list of those nets and a record of the
+# spares it used. The ECO routes only those nets, holds every other wire and
+# cell as released, and streams the result to GDS. The released top and the
+# bank are the base, which the base step checked against the release record
+# and installed, the top's final database in capstan_dru/base.
+ECO_RELEASE_DEF = $(BUILD)/capstan_dru/base/capstan_dru.def
 ECO_RELEASE_GDS = $(BUILD)/capstan_dru/base/capstan_dru.gds
 ECO_BANK_GDS = $(BUILD)/dru_bank/final/dru_bank.gds
 ECO_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -16,11 +17,20 @@ ECO_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fak
 ECO_DIR = $(BUILD)/capstan_dru
 ECO_RELEASE_CHECKED = $(BASE_INSTALL_MARK)
 
-# The patch stage's DEF and changed nets. The synthetic patch of the test
-# cases stands in for them with ECO_PATCH_DEF=$(ECO_DIR)/eco_patch/capstan_dru.def
-# and ECO_CHANGED_NETS=$(ECO_DIR)/eco_patch/changed_nets.txt.
-ECO_PATCH_DEF ?= $(ECO_DIR)/patch/capstan_dru.def
-ECO_CHANGED_NETS ?= $(ECO_DIR)/patch/changed_nets.txt
+# PATCH
+# The folder of a patch's DEF, changed nets and patch record. The synthetic
+# patch of the test cases stands in with ECO_PATCH_DIR=$(ECO_DIR)/eco_patch.
+ECO_PATCH_DIR ?= $(ECO_DIR)/patch
+ECO_PATCH_DEF ?= $(ECO_PATCH_DIR)/capstan_dru.def
+ECO_CHANGED_NETS ?= $(ECO_PATCH_DIR)/changed_nets.txt
+ECO_USED_SPARES ?= $(ECO_PATCH_DIR)/used_spares.txt
+
+# No stage of this release writes a patch, so one must be given.
+$(ECO_DIR)/patch/%:
+	@echo "FAIL eco: $@ is missing, and no patch stage writes $(ECO_DIR)/patch."
+	@echo "Give ECO_PATCH_DIR, a folder with the patch's DEF, changed nets and used spares"
+	@echo "(make eco-patch-synthetic writes one in $(ECO_DIR)/eco_patch)."
+	@exit 1
 
 # Layer ranges tried in turn until the changed nets route without a
 # violation: M4 only where M2 and M3 do not close.
@@ -46,10 +56,11 @@ $(ECO_DIR)/eco_patch/capstan_dru.def: $(call content,tests/cases/eco_patch_synth
 	@mkdir -p $(@D)
 	@echo "layout capstan_dru synthetic ECO patch"
 	@ECO_BASE_DEF=$(ECO_RELEASE_DEF) ECO_PATCH_DEF=$@ ECO_CHANGED_NETS=$(@D)/changed_nets.txt \
+	  ECO_USED_SPARES=$(@D)/used_spares.txt \
 	  $(call run_layout_script,capstan_dru,tests/cases/eco_patch_synthetic.tcl) > $(@D)/patch.log 2>&1 \
 	  || { tail -20 $(@D)/patch.log; exit 1; }
 	@grep "^spare_\|^changed nets" $(@D)/patch.log
-$(ECO_DIR)/eco_patch/changed_nets.txt: $(ECO_DIR)/eco_patch/capstan_dru.def ;
+$(ECO_DIR)/eco_patch/changed_nets.txt $(ECO_DIR)/eco_patch/used_spares.txt: $(ECO_DIR)/eco_patch/capstan_dru.def ;
 
 # ROUTING
 # The router works in a scratch session where every other net is special,
@@ -85,11 +96,13 @@ $(ECO_LAYERS): $(call content,scripts/eco_def_check.py scripts/def_entries.py $(
 # FINAL DATABASE
 # The routed DEF, as its checks passed it, is the top's final DEF, and the
 # final stage writes the database, the netlists and the extracted timing
-# from it. Only with the base installed: otherwise the release flow's final
-# stage stands (flow/finish.mk).
+# from it. The patch record goes beside it, and the spares and scan checks
+# read it there. Only with the base installed: otherwise the final stage
+# of the layout from the RTL stands (flow/finish.mk).
 ifneq ($(BASE_INSTALLED),)
-$(ECO_FINAL)/capstan_dru.def: $(call content,$(ECO_ROUTED_DEF)) $(ECO_CHECKED) $(ECO_LAYERS)
+$(ECO_FINAL)/capstan_dru.def: $(call content,$(ECO_ROUTED_DEF) $(ECO_USED_SPARES)) $(ECO_CHECKED) $(ECO_LAYERS)
 	@mkdir -p $(@D)
+	cp $(ECO_USED_SPARES) $(@D)/used_spares.txt
 	cp $(ECO_ROUTED_DEF) $@
 
 $(ECO_FINAL)/capstan_dru.odb: $(call content,flow/capstan_dru/patch_final.tcl flow/finish.tcl tools/finish.mk \
@@ -101,6 +114,9 @@ $(ECO_GDS): $(call content,$(ECO_FINAL)/capstan_dru.def flow/merge_gds.py $(BANK
 
 top-final: $(ECO_FINAL)/capstan_dru.odb $(ECO_GDS) $(ECO_MASKS)
 endif
+
+# The patch record of the top's final database, while a base is installed
+TOP_PATCH_RECORD = $(if $(BASE_INSTALLED),$(wildcard $(ECO_FINAL)/used_spares.txt))
 
 $(ECO_MASKS): $(call content,scripts/gds_mask_diff.py $(ECO_GDS)) $(ECO_LAYERS)
 	@$(call eco_step,masks,python3 scripts/gds_mask_diff.py $(ECO_RELEASE_GDS) $(ECO_GDS) \

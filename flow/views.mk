@@ -44,7 +44,7 @@ $(foreach level,$(VIEW_LEVELS),$(eval $(call pin_order_rule,$(level))))
 # Every spare cell with its place, for registers its clock leaf net, and after a metal-only patch its use from the
 # patch record. The bank has no patch.
 SPARES_RECORD_dru_bank ?=
-SPARES_RECORD_capstan_dru ?= $(wildcard $(BUILD)/capstan_dru/patch/used_spares.txt)
+SPARES_RECORD_capstan_dru ?= $(TOP_PATCH_RECORD)
 
 define spares_list_rule
 $(VIEWS_DIR)/$(1)_spares.txt: $(call content,$(BUILD)/$(1)/final/$(1).def flow/$(1)/settings.tcl scripts/spares_list.py \

@@ -1,2 +1,6 @@
-# The first M4 segment of _00001_, which the ECO does not list, made 36 nm longer
-s/^\(      + ROUTED M4 ( 81009 181644 ) ( \)82053 \* )$/\182089 * )/
+# The first wire of the first net, which the ECO does not list, moved up to M5 (to M6 from M5)
+/^NETS /,/^      + ROUTED /{
+  s/^\(      + ROUTED \)M[1-46-9] /\1M5 /
+  t
+  s/^\(      + ROUTED \)M5 /\1M6 /
+}

@@ -1,4 +1,4 @@
-# Synthetic metal-only patch: a spare buffer cut into one net, and a spare NAND driving a spare inverter
+# Synthetic metal-only patch: a spare buffer cut into one net, and a spare NAND and inverter cut into another
 source [file join [file dirname [info script]] .. .. flow common flow.tcl]
 source [file join $flow_dir capstan_dru settings.tcl]
 
@@ -68,8 +68,16 @@ proc nearest_input {x y skip} {
   return $best
 }
 
+proc spare {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "$name is not a spare of the base"
+  }
+  return $inst
+}
+
 proc spare_input {inst_name pin} {
-  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+  set iterm [[spare $inst_name] findITerm $pin]
   set tie [$iterm getNet]
   if {$tie eq "NULL" || ![string match *_tie_net [$tie getName]]} {
     error "$inst_name/$pin is not on its tie net"
@@ -81,7 +89,7 @@ proc spare_input {inst_name pin} {
 set changed {}
 
 # BUFFER CUT INTO A NET
-set buffer [$block findInst spare_2_8_buf1]
+set buffer [spare spare_2_8_buf1]
 lassign [$buffer getLocation] bx by
 set load [nearest_input $bx $by {}]
 set cut_net [$load getNet]
@@ -93,18 +101,25 @@ $load connect $buffered_net
 lappend changed [$cut_net getName] [$buffered_net getName] spare_2_8_tie_net
 puts "spare_2_8_buf1 cut into [$cut_net getName] ahead of [[$load getInst] getName]/[[$load getMTerm] getName]"
 
-# NAND INTO A SPARE INVERTER
-set nand [$block findInst spare_1_8_nand0]
+# NAND AND INVERTER CUT INTO A NET
+# The NAND reads the net on both inputs, so the pair passes its value on.
+set nand [spare spare_1_8_nand0]
+set inverter [spare spare_1_8_inv0]
 lassign [$nand getLocation] nx ny
-set first [[nearest_input $nx $ny $changed] getNet]
-set second [[nearest_input $nx $ny [concat $changed [$first getName]]] getNet]
+set load [nearest_input $nx $ny $changed]
+set pair_net [$load getNet]
 set nand_net [odb::dbNet_create $block eco_nand_net]
-[spare_input spare_1_8_nand0 A] connect $first
-[spare_input spare_1_8_nand0 B] connect $second
+set inverted_net [odb::dbNet_create $block eco_inverted_net]
+$load disconnect
+$load connect $inverted_net
+[spare_input spare_1_8_nand0 A] connect $pair_net
+[spare_input spare_1_8_nand0 B] connect $pair_net
 [$nand findITerm Y] connect $nand_net
 [spare_input spare_1_8_inv0 A] connect $nand_net
-lappend changed [$first getName] [$second getName] [$nand_net getName] spare_1_8_tie_net
-puts "spare_1_8_nand0 reads [$first getName] and [$second getName] and drives spare_1_8_inv0"
+[$inverter findITerm Y] connect $inverted_net
+lappend changed [$pair_net getName] [$nand_net getName] [$inverted_net getName] spare_1_8_tie_net
+puts "spare_1_8_nand0 and spare_1_8_inv0 cut into [$pair_net getName] ahead of\
+  [[$load getInst] getName]/[[$load getMTerm] getName]"
 
 # OLD WIRES
 foreach name $changed {
@@ -119,3 +134,10 @@ set channel [open $::env(ECO_CHANGED_NETS) w]
 puts $channel [join [lsort $changed] \n]
 close $channel
 puts "changed nets: [llength $changed]"
+
+# PATCH RECORD
+set channel [open $::env(ECO_USED_SPARES) w]
+foreach {name use} {spare_2_8_buf1 eco_buffered_net spare_1_8_nand0 eco_nand_net spare_1_8_inv0 eco_inverted_net} {
+  puts $channel [join [list $name [[[spare $name] getMaster] getName] $use] \t]
+}
+close $channel
