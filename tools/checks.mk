@@ -95,11 +95,12 @@ scan_netlist = $(firstword $(foreach stage,$(SCAN_STAGES),$(wildcard $(CHECKS_BU
 SCAN_BANK_NETLIST ?= $(call scan_netlist,dru_bank)
 # A top patched in metal alone has no stage netlist ahead of fill: its final stage writes one without the cells
 # that have no logic.
-SCAN_TOP_NETLIST ?= $(if $(wildcard $(CHECKS_BUILD)/capstan_dru/patch/used_spares.txt),\
+SCAN_TOP_NETLIST ?= $(if $(TOP_PATCH_RECORD),\
   $(wildcard $(CHECKS_BUILD)/capstan_dru/final/capstan_dru.v),$(call scan_netlist,capstan_dru))
 # The spares that a metal-only patch of the top used. A used spare register counts as a functional register and
-# must be on a chain, and every other spare register must stay off the chains. The bank has no patch.
-SCAN_TOP_USED_SPARES ?= $(wildcard $(CHECKS_BUILD)/capstan_dru/patch/used_spares.txt)
+# must be on a chain, and every other spare register must stay off the chains. The record lies beside the final
+# database (flow/eco_route.mk). The bank has no patch.
+SCAN_TOP_USED_SPARES ?= $(TOP_PATCH_RECORD)
 
 # $(call scan_run,NAME,TOP,TRACED,SIMULATED,RING_CHAINS,USED_SPARES): trace the chains of the netlists TRACED
 # and shift through the netlists SIMULATED. Leaves trace_code and sim_code behind, and sets status on a failure.
