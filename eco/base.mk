@@ -157,8 +157,8 @@ endif
 
 # BAD INPUTS
 # A missing record, a record without a commit and one whose commit is not in the history must each stop the base
-# before anything is taken from git. Copies of the record with one checksum changed or one file left out must stop
-# the comparison on the built base.
+# before anything is taken from git. On the built base, the comparison must refuse that record, whose commit is not
+# the one built, and copies of the record with one checksum changed or one file left out.
 BASE_BAD_OUT = $(BUILD)/base/bad
 BASE_BAD_COMMIT = tests/cases/base_bad_missing_commit.txt
 
@@ -192,7 +192,8 @@ base-bad: $(BASE_VERIFIED)
 	@commit=$$(cat $(BASE_BAD_COMMIT)); \
 	! git cat-file -e $$commit^{commit} 2> /dev/null || { echo "FAIL $(BASE_BAD_COMMIT) names a commit in the history"; exit 1; }; \
 	$(call base_bad_record,base_bad_missing_commit,"s/^commit .*/commit $$commit/"); \
-	$(call base_bad_start,base_bad_missing_commit,$(BASE_BAD_OUT)/base_bad_missing_commit.sha256,is not in this clone's history)
+	$(call base_bad_start,base_bad_missing_commit,$(BASE_BAD_OUT)/base_bad_missing_commit.sha256,is not in this clone's history); \
+	$(call base_bad_case,base_bad_other_commit,$(call base_compare,$(BASE_BAD_OUT)/base_bad_missing_commit.sha256),were built from commit)
 	@$(call base_bad_record,base_bad_checksum); \
 	$(call base_bad_case,base_bad_checksum,$(call base_compare,$(BASE_BAD_OUT)/base_bad_checksum.sha256),: recorded .*built)
 	@$(call base_bad_record,base_bad_short_record); \
