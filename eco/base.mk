@@ -114,7 +114,13 @@ endif
 BASE_INSTALL_LIST = find dru_bank $(addprefix capstan_dru/,$(BASE_TOP_STAGES) final) -type f \
   \( -name '*.odb' -o -name '*.def' -o -name '*.v' -o -name '*.gds' -o -name '*.spef' -o -name '*.lib' -o -name '*.lef' \)
 
-$(BASE_INSTALL_MARK): $(BASE_VERIFIED)
+# The release asked for is kept like the commit, so that asking for another one installs it.
+$(BUILD)/base/release.txt: base-commit-force
+	@mkdir -p $(@D)
+	@echo $(BASE_RELEASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_INSTALL_MARK): $(BASE_VERIFIED) $(BUILD)/base/release.txt
 	@rm -f $@
 	$(call base_compare,$(BASE_RECORD))
 	@echo "# $(BASE_RELEASE) from commit $(BASE_COMMIT), installed by make base-install" > $@.new
@@ -135,10 +141,13 @@ $(BASE_INSTALL_MARK): $(BASE_VERIFIED)
 base_check_installed = python3 scripts/compare_checksums.py $(BASE_RECORD) $(BUILD) $(BASE_INSTALLED_FILES) \
   | grep -v '^match ' && python3 scripts/compare_checksums.py $(1) $(BUILD) | grep -v '^match '
 
+# $(call base_check_release,MARK): the mark names the release asked for
+base_check_release = grep -q "^\# $(BASE_RELEASE) from commit " $(1) || { \
+  echo "FAIL base-install: the main build holds another base ($$(head -n 1 $(1)))."; \
+  echo "Remove $(BASE_INSTALL_MARK) to install $(BASE_RELEASE)."; exit 1; }
+
 base-install: $(BASE_INSTALL_MARK)
-	@grep -q "^# $(BASE_RELEASE) from commit " $(BASE_INSTALL_MARK) || { \
-	  echo "FAIL base-install: the main build holds another base ($$(head -n 1 $(BASE_INSTALL_MARK)))."; \
-	  echo "Remove $(BASE_INSTALL_MARK) to install $(BASE_RELEASE)."; exit 1; }
+	@$(call base_check_release,$(BASE_INSTALL_MARK))
 	@$(call base_check_installed,$(BASE_INSTALL_MARK)) \
 	  || { echo "FAIL base-install: the main build no longer holds the base; remove $(BASE_INSTALL_MARK) and install again"; \
 	       exit 1; }
@@ -199,8 +208,8 @@ base-bad: $(BASE_VERIFIED)
 	@$(call base_bad_record,base_bad_short_record); \
 	$(call base_bad_case,base_bad_short_record,$(call base_compare,$(BASE_BAD_OUT)/base_bad_short_record.sha256),has no checksum of)
 
-# A copy of the install mark with the checksum of the bank's slow view changed must fail the check of the installed
-# base.
+# Copies of the install mark with the checksum of the bank's slow view changed, or naming another release, must fail
+# the checks of the installed base.
 base-install-bad:
 	@test -f $(BASE_INSTALL_MARK) || { echo "FAIL base_bad_installed_view needs the installed base (make base-install)"; exit 1; }
 	@mkdir -p $(BASE_BAD_OUT)
@@ -208,3 +217,7 @@ base-install-bad:
 	! cmp -s $(BASE_INSTALL_MARK) $(BASE_BAD_OUT)/base_bad_installed_view.sha256 \
 	  || { echo "FAIL base_bad_installed_view leaves the mark as it was"; exit 1; }; \
 	$(call base_bad_case,base_bad_installed_view,$(call base_check_installed,$(BASE_BAD_OUT)/base_bad_installed_view.sha256),dru_bank_slow.lib: recorded .*built)
+	@sed -f tests/cases/base_bad_installed_release.sed $(BASE_INSTALL_MARK) > $(BASE_BAD_OUT)/base_bad_installed_release.sha256; \
+	! cmp -s $(BASE_INSTALL_MARK) $(BASE_BAD_OUT)/base_bad_installed_release.sha256 \
+	  || { echo "FAIL base_bad_installed_release leaves the mark as it was"; exit 1; }; \
+	$(call base_bad_case,base_bad_installed_release,$(call base_check_release,$(BASE_BAD_OUT)/base_bad_installed_release.sha256),holds another base)
