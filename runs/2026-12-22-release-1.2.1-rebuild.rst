@@ -80,11 +80,11 @@ Release 1.3's record is written when the release is made, and until then ``make 
 
    FAIL base: eco/release-1.3.sha256 does not exist, so release-1.3 has no commit or checksums to be rebuilt against.
 
-To test the ECO stage, we built a stand-in base from the tree of ``a586288`` with a stand-in record in the build folder, given as
-``BASE_RECORD`` to every make below. The build of both levels from the RTL took 207 s. The first comparison failed
-on the record's placeholder checksums as it should, the record then took the built ones, and ``make base-install``
-installed the base. The synthetic patch cut ``spare_2_8_buf1`` into ``_000753_`` and the NAND and inverter of group
-1_8 into ``_048007_``, and wrote a patch record of the three spares. ``make top-final
+To test the ECO stage, we built a stand-in base from the tree of ``a586288`` with a stand-in record in the build
+folder, given as ``BASE_RECORD`` to every make below. The build of both levels from the RTL took 207 s. The first
+comparison failed on the record's placeholder checksums as it should, the record then took the built ones, and
+``make base-install`` installed the base. The synthetic patch cut ``spare_2_8_buf1`` into ``_000753_`` and the NAND
+and inverter of group 1_8 into ``_048007_``, and wrote a patch record of the three spares. ``make top-final
 ECO_PATCH_DIR=build/capstan_dru/eco_patch`` (187 s) routed the seven changed nets on M2 and M3:
 
 .. code-block:: text
@@ -101,12 +101,13 @@ Without ``ECO_PATCH_DIR`` the ECO stops on the missing patch folder, which no st
 eco-masks-bad`` failed every case on its own rule (the flipped spare AND on ``component``, the first wire of
 ``_000001_`` moved up a layer and the unlisted tie net on ``held-net``, the unknown net on ``net-list``, the wire
 beside ``_021255_`` on clock rule spacing, and the M6 box on masks). ``make base-install-bad`` refused the mark
-with the bank's slow view changed.
+with the bank's slow view changed and the mark naming another release.
 
-The spares report read the record beside the final database (``PASS spares: 56 groups of 16 roles, 896 cells, 3
-used by the patch record, 0 faults``), and so did the spares list and the scan check, which traced and shifted all
-45 chains of the patched top. ``make check-targets`` failed the top on two rules that the unpatched stand-in base
-fails too, so they come from the release 1.3 layout at ``a586288`` and not from the ECO:
+The spares report read the record beside the final database (``PASS spares: 56 groups of 16 roles, 896 cells, 3 used
+by the patch record, 0 faults``), and so did the spares list and the scan check, which traced and shifted all 45
+chains of the patched top. ``make scan-shift-bad`` still refused each of its bad netlists. ``make check-targets``
+failed the top on two rules that the unpatched stand-in base fails too, so they come from the release 1.3 layout at
+``a586288`` and not from the ECO:
 
 .. code-block:: text
 
@@ -132,6 +133,7 @@ Not run or not checked
   reason alone.
 - Release 1.2 was rebuilt only inside release 1.2.1's tree, not by ``make base BASE_RELEASE=release-1.2`` on its own.
 - The rebuild ran once, on one machine with one set of tool versions. ``make base`` and ``make base-bad`` are outside
-  CI.
+  CI. ``make ci`` passed on an empty build folder at ``a82e105`` in 8 min 29 s. Its first try was ended by a
+  signal from outside the run during the top's mutant check and was run again.
 - The stand-in base is not release 1.3, and its checksums are recorded nowhere. The die and spare reach failures of
   its top stand open for release 1.3. ``make check-targets-bad`` did not pass on it.
