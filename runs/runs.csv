@@ -68,3 +68,6 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-22,release-1.3-timing-first,capstan_dru,sign-off,3.8,0.0,7.5,,,,63084,
 2026-12-22,release-1.3-timing-second,dru_bank,sign-off,27.1,0.0,13.5,,,,13936,
 2026-12-22,release-1.3-timing-second,capstan_dru,sign-off,24.6,0.0,3.9,,,,62739,
+2026-12-22,release-1.2.1-rebuild,dru_bank,routing,,,,,,2641.8,13670,
+2026-12-22,release-1.2.1-rebuild,capstan_dru,routing,,,,,,11102.0,61668,
+2026-12-22,release-1.2.1-rebuild-eco-standin,capstan_dru,routing,,,,,0,,,
