@@ -78,8 +78,9 @@ set spare_roles {
   tie0 TIELOx1 reg1 SDFHx1 or0 OR2x2 aoi0 AOI22x1 oai0 OAI22x1 xor0 XOR2x2 xnor0 XNOR2x2 hold0 HB4xp67
 }
 # At 769 ps a patch may add about 57 ps, which a gate reaches at about 19 um.
-# Tiles of 19 um left cells beside the flow SRAMs' halos 19.9 um from the
-# nearest group, so the top's tiles are 18 um.
+# Tiles a little smaller than the reach leave room for groups that stand off
+# their grid points: at 19 um cells beside the flow SRAMs' halos lay 19.9 um
+# from a group.
 set spare_pitch 18.0
 set spare_reach 19.0
 set spare_pin_front 3.0

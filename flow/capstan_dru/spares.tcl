@@ -5,7 +5,7 @@ source [file join $flow_dir capstan_dru settings.tcl]
 open_stage stitch
 source $platform_dir/setRC.tcl
 
-insert_spare_groups $spare_roles $spare_pitch $macro_halo $spare_pin_front $channel_width clk \
+insert_spare_groups $spare_roles $spare_pitch $spare_reach $macro_halo $spare_pin_front $channel_width clk \
   [report_file spares groups.txt]
 
 estimate_parasitics -placement

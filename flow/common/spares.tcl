@@ -1,7 +1,9 @@
 # SPARE GROUPS
 # A group is one abutted run of cells in one row. Its cells take their names
 # from the group's place in the grid and their role, so that an ECO finds them
-# by query: spare_<row>_<column>_<role><index>.
+# by query: spare_<row>_<column>_<role><index>. Rows and columns count half
+# tiles, so a group of a grid point has even numbers and a fill-in group
+# between grid points may have odd ones.
 
 proc spare_name {row column role} {
   return [format "spare_%d_%d_%s" $row $column $role]
@@ -150,8 +152,13 @@ proc nearest_origin {stretches width x y} {
   set index 0
   foreach stretch $stretches {
     lassign $stretch low_y high_y low high orient row_x site
+    # The origin snaps down to a site, and up only where that leaves the
+    # stretch, so that a group clamped to a stretch's end still fits in it.
     set origin [expr {min(max($x - $width / 2, $low), $high - $width)}]
-    set origin [expr {$row_x + int(ceil(($origin - $row_x) / double($site))) * $site}]
+    set origin [expr {$row_x + int(floor(($origin - $row_x) / double($site))) * $site}]
+    if {$origin < $low} {
+      incr origin $site
+    }
     if {$origin + $width <= $high} {
       set distance [expr {abs($origin + $width / 2 - $x) + abs(($low_y + $high_y) / 2 - $y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -243,7 +250,7 @@ proc spare_flavour {} {
 # Tiles of pitch um cover the rows. Each tile whose centre lies outside the
 # channels gets one group at the free place nearest its centre, if that place
 # lies within the tile.
-proc insert_spare_groups {roles pitch halo pin_front channel_width clock_port report} {
+proc insert_spare_groups {roles pitch reach halo pin_front channel_width clock_port report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set flavour [spare_flavour]
@@ -288,6 +295,8 @@ proc insert_spare_groups {roles pitch halo pin_front channel_width clock_port re
   }
 
   set free [free_stretches [concat $keepouts $channels] $width]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set centres {}
   set channel [open $report w]
   puts $channel "# row column x_um y_um orient"
   set placed 0
@@ -302,19 +311,142 @@ proc insert_spare_groups {roles pitch halo pin_front channel_width clock_port re
     if {abs($origin_x + $width / 2 - $x) > $step / 2 || abs($origin_y - $y) > $step / 2} {
       continue
     }
+    lappend registers {*}[place_spare_group $group [expr {2 * $row}] [expr {2 * $column}] $origin_x $origin_y $orient L \
+      $clock_net]
+    set box [list $origin_x $origin_y [expr {$origin_x + $width}] [expr {$origin_y + 1}]]
+    set free [take_stretch $free $box $width]
+    puts $channel [format "%d %d %.3f %.3f %s" [expr {2 * $row}] [expr {2 * $column}] [expr {$origin_x / double($dbu)}] \
+      [expr {$origin_y / double($dbu)}] $orient]
+    lappend centres [list [expr {$origin_x + $width / 2}] [expr {$origin_y + $row_height / 2}]]
+    incr placed
+  }
+  if {$placed == 0} {
+    error "no spare group found a free place"
+  }
+  puts [format "Spare groups: %d of %d grid points, %d cells each, %.3f um wide, flavour %s" \
+    $placed [llength $points] [expr {[llength $group] / 2}] [expr {$width / double($dbu)}] $flavour]
+
+  # FILL-IN GROUPS
+  # A grid point with no free place within half a tile is skipped, beside
+  # SRAM halos and at the band's ends, and cells there can lie beyond the
+  # reach. A group is added at the free place nearest the farthest such cell,
+  # one at a time, and named after the nearest half tile that has no group. The cells
+  # are measured at their global placement, so the limit keeps 0.25 um for
+  # legalization. The registers flank the group's centre, and the nearer one
+  # lies no farther than the centre from a cell beside the group.
+  set limit [expr {round(($reach - 0.25) * $dbu)}]
+  # Global placement leaves some cells over an SRAM or its halo, and
+  # legalization moves them out, so they are not measured here.
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set margin [expr {round($halo * $dbu)}]
+      lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_spare $inst] || [$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cell_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cell_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set over_macro 0
+    foreach macro_box $macro_boxes {
+      if {[box_overlaps [list $cell_x $cell_y [expr {$cell_x + 1}] [expr {$cell_y + 1}]] $macro_box]} {
+        set over_macro 1
+        break
+      }
+    }
+    if {$over_macro} {
+      continue
+    }
+    lappend cells [list $cell_x $cell_y [nearest_distance $centres $cell_x $cell_y] [$inst getName]]
+  }
+  # A cell that no free place brings within the reach stays beyond it, and
+  # the target check judges it.
+  set added 0
+  set beyond {}
+  while {1} {
+    set farthest [lindex [lsort -integer -decreasing -index 2 $cells] 0]
+    lassign $farthest cell_x cell_y distance name
+    if {$distance <= $limit} {
+      break
+    }
+    set origin [nearest_origin $free $width $cell_x $cell_y]
+    set new_distance $distance
+    if {$origin ne ""} {
+      lassign $origin index origin_x origin_y orient
+      set centre_x [expr {$origin_x + $width / 2}]
+      set centre_y [expr {$origin_y + $row_height / 2}]
+      set new_distance [expr {abs($centre_x - $cell_x) + abs($centre_y - $cell_y)}]
+    }
+    if {$new_distance > $limit} {
+      lappend beyond [format "%s %.2f um" $name [expr {$distance / double($dbu)}]]
+      set cells [lmap cell $cells {
+        if {[lindex $cell 3] eq $name} {
+          continue
+        }
+        set cell
+      }]
+      continue
+    }
+    set half [expr {$step / 2.0}]
+    set tile_row [expr {int(floor(($centre_y - $y0) / $half + 0.5))}]
+    set tile_column [expr {int(floor(($centre_x - $x0) / $half + 0.5))}]
+    set tiles {}
+    foreach row_step {0 -1 1} {
+      foreach column_step {0 -1 1} {
+        set row [expr {$tile_row + $row_step}]
+        set column [expr {$tile_column + $column_step}]
+        if {$row < 0 || $column < 0 || [$block findInst [spare_name $row $column tie0]] ne "NULL"} {
+          continue
+        }
+        set gap [expr {abs($x0 + $column * $half - $centre_x) + abs($y0 + $row * $half - $centre_y)}]
+        lappend tiles [list $gap $row $column]
+      }
+    }
+    if {[llength $tiles] == 0} {
+      error "every half tile around the fill-in group near $name holds a group, so it has no name"
+    }
+    lassign [lindex [lsort -real -index 0 $tiles] 0] gap row column
     lappend registers {*}[place_spare_group $group $row $column $origin_x $origin_y $orient L $clock_net]
     set box [list $origin_x $origin_y [expr {$origin_x + $width}] [expr {$origin_y + 1}]]
     set free [take_stretch $free $box $width]
     puts $channel [format "%d %d %.3f %.3f %s" $row $column [expr {$origin_x / double($dbu)}] \
       [expr {$origin_y / double($dbu)}] $orient]
+    puts [format "Spare fill-in group %d %d for %s, %.2f um from the nearest group" $row $column $name \
+      [expr {$distance / double($dbu)}]]
+    set cells [lmap cell $cells {
+      lassign $cell x y nearest cell_name
+      set new [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+      list $x $y [expr {min($nearest, $new)}] $cell_name
+    }]
+    lappend centres [list $centre_x $centre_y]
+    incr added
     incr placed
   }
   close $channel
-  if {$placed == 0} {
-    error "no spare group found a free place"
+  puts [format "Spare groups: %d, %d of them fill-in, %d registers on %s" $placed $added [llength $registers] \
+    [$clock_net getName]]
+  foreach cell $beyond {
+    puts "Spare reach: no free place brings $cell within the reach"
   }
-  puts [format "Spare groups: %d of %d grid points, %d cells each, %.3f um wide, flavour %s, %d registers on %s" \
-    $placed [llength $points] [expr {[llength $group] / 2}] [expr {$width / double($dbu)}] $flavour \
-    [llength $registers] [$clock_net getName]]
   return $placed
+}
+
+proc nearest_distance {points x y} {
+  set best ""
+  foreach point $points {
+    lassign $point point_x point_y
+    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
 }

@@ -89,22 +89,22 @@ proc spare_input {inst_name pin} {
 set changed {}
 
 # BUFFER CUT INTO A NET
-set buffer [spare spare_2_8_buf1]
+set buffer [spare spare_4_16_buf1]
 lassign [$buffer getLocation] bx by
 set load [nearest_input $bx $by {}]
 set cut_net [$load getNet]
 set buffered_net [odb::dbNet_create $block eco_buffered_net]
 $load disconnect
 $load connect $buffered_net
-[spare_input spare_2_8_buf1 A] connect $cut_net
+[spare_input spare_4_16_buf1 A] connect $cut_net
 [$buffer findITerm Y] connect $buffered_net
-lappend changed [$cut_net getName] [$buffered_net getName] spare_2_8_tie_net
-puts "spare_2_8_buf1 cut into [$cut_net getName] ahead of [[$load getInst] getName]/[[$load getMTerm] getName]"
+lappend changed [$cut_net getName] [$buffered_net getName] spare_4_16_tie_net
+puts "spare_4_16_buf1 cut into [$cut_net getName] ahead of [[$load getInst] getName]/[[$load getMTerm] getName]"
 
 # NAND AND INVERTER CUT INTO A NET
 # The NAND reads the net on both inputs, so the pair passes its value on.
-set nand [spare spare_1_8_nand0]
-set inverter [spare spare_1_8_inv0]
+set nand [spare spare_2_16_nand0]
+set inverter [spare spare_2_16_inv0]
 lassign [$nand getLocation] nx ny
 set load [nearest_input $nx $ny $changed]
 set pair_net [$load getNet]
@@ -112,13 +112,13 @@ set nand_net [odb::dbNet_create $block eco_nand_net]
 set inverted_net [odb::dbNet_create $block eco_inverted_net]
 $load disconnect
 $load connect $inverted_net
-[spare_input spare_1_8_nand0 A] connect $pair_net
-[spare_input spare_1_8_nand0 B] connect $pair_net
+[spare_input spare_2_16_nand0 A] connect $pair_net
+[spare_input spare_2_16_nand0 B] connect $pair_net
 [$nand findITerm Y] connect $nand_net
-[spare_input spare_1_8_inv0 A] connect $nand_net
+[spare_input spare_2_16_inv0 A] connect $nand_net
 [$inverter findITerm Y] connect $inverted_net
-lappend changed [$pair_net getName] [$nand_net getName] [$inverted_net getName] spare_1_8_tie_net
-puts "spare_1_8_nand0 and spare_1_8_inv0 cut into [$pair_net getName] ahead of\
+lappend changed [$pair_net getName] [$nand_net getName] [$inverted_net getName] spare_2_16_tie_net
+puts "spare_2_16_nand0 and spare_2_16_inv0 cut into [$pair_net getName] ahead of\
   [[$load getInst] getName]/[[$load getMTerm] getName]"
 
 # OLD WIRES
@@ -137,7 +137,7 @@ puts "changed nets: [llength $changed]"
 
 # PATCH RECORD
 set channel [open $::env(ECO_USED_SPARES) w]
-foreach {name use} {spare_2_8_buf1 eco_buffered_net spare_1_8_nand0 eco_nand_net spare_1_8_inv0 eco_inverted_net} {
+foreach {name use} {spare_4_16_buf1 eco_buffered_net spare_2_16_nand0 eco_nand_net spare_2_16_inv0 eco_inverted_net} {
   puts $channel [join [list $name [[[spare $name] getMaster] getName] $use] \t]
 }
 close $channel
