@@ -91,7 +91,7 @@ The chip takes release 1.3 without a change of its floorplan. The die, the bank 
 orientations, every pin's edge, order, layer and shape, the grid and supply pins and the SRAMs with their places are
 release 1.2.1's (sections Outline and pins, Supplies and Routing layers). ``make views`` writes the pin order files
 of both levels again, and they are compared byte for byte with release 1.2.1's. The LEF outline and pins of both
-levels are compared with release 1.2.1's by [[FIGURE: make target of the LEF outline and pin comparison]], and
+levels are compared with release 1.2.1's by ``make check-dropin`` (run by ``make check-views``), and
 [[FIGURE: result of the pin order and LEF comparisons at release 1.3]].
 
 Reset and ring timing
@@ -141,7 +141,7 @@ ECOs
 
 A metal-only ECO of the 1.3 GHz part starts from release 1.3's own database (section Spare cells and metal-only
 ECOs). Release 1.2.1 takes no further metal ECO. It stays buildable from its commit, and
-[[FIGURE: make target that rebuilds release 1.2.1]] rebuilds it and checks its DEF and GDS against the recorded
+``make base BASE_RELEASE=release-1.2.1`` rebuilds it and checks its DEF and GDS against the recorded
 checksums.
 
 Release 1.2.1
@@ -649,7 +649,7 @@ named are those of its run. From release 1.3 on, the base of the 1.3 GHz part is
 
 - Start from the released database of the level, rebuilt from the release commit and checked against the release
   record's checksums of its DEF and GDS. For the 1.3 GHz part that is release 1.3's database, rebuilt from the
-  release 1.3 commit by [[FIGURE: make target that rebuilds and checks release 1.3's base]]. Release 1.2.1 took
+  release 1.3 commit by ``make base``. Release 1.2.1 took
   release 1.2's from ``make base`` and ``make base-install``. A missing commit or a mismatch stops.
 - Map the patch onto named spares within reach of the changed logic (``make patch`` in release 1.2.1). Take each used
   input off its group's tie net and onto the patch's nets, and join the used outputs to their loads. A patch larger

@@ -1302,7 +1302,7 @@ as released:
 - the SRAMs and their places
 
 The pin order files of both levels are compared byte for byte with release 1.2.1's, and the LEF outline and pins by
-[[FIGURE: make target that compares the LEF outline and pins with release 1.2.1's, and its result]].
+``make check-dropin``, which ``make check-views`` runs.
 
 Room inside the block
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1409,7 +1409,7 @@ Hold does not depend on the period, and the trees and sizing of release 1.3 give
 [[FIGURE: SLVT share of cells, bank and top, release 1.3]] against the cap of 35% (0.5% and 5.1% in release 1.2.1),
 and the routed cell counts are [[FIGURE: routed cells, bank and top, release 1.3]]. The first run at 769 ps used the
 released flow unchanged and counted failing ends and total negative slack by class (run record
-[[FIGURE: run record name of the first run at 769 ps]]).
+Release 1.3 timing at 769 ps).
 
 Spares
 ~~~~~~
@@ -1430,12 +1430,12 @@ a new synthesis does not keep the names by which a patch finds its base nets.
 
 The metal-only ECO stage stays for the 1.3 GHz part. Its base is release 1.3's own database, rebuilt from the
 release 1.3 commit ([[FIGURE: release 1.3 commit]]) and checked against the checksums of release 1.3's record by
-[[FIGURE: make target that rebuilds and checks release 1.3's base]]. A patch finds its base nets again by their 1.3
+``make base``. A patch finds its base nets again by their 1.3
 names, and a later metal ECO puts the frozen check back into the top's configuration against that database. The
 stage's generic checks keep their bad cases: the routing of the changed nets alone, the DEF and mask comparisons and
 the spares report with a patch record.
 
-Release 1.2.1 stays buildable. [[FIGURE: make target that rebuilds release 1.2.1]] takes its commit ``99e7bba``
+Release 1.2.1 stays buildable. ``make base BASE_RELEASE=release-1.2.1`` takes its commit ``99e7bba``
 from the history into the build folder, builds it there with that commit's own make and compares the bank's and the
 top's DEF and GDS with the checksums of run record Release 1.2.1. A missing commit or a mismatch stops the build
 with its reason, as for release 1.2's base. Release 1.2.1 was signed off at 833 ps, and the 833 ps part takes no
@@ -1577,10 +1577,13 @@ the slow corner with 5% derate.
 330 + 478 + 25 = 833 ps and 500 + 308 + 25 = 833 ps. Flat timing across both levels checks the split, which neither
 level's sign-off judges.
 
-At 769 ps the top's shares of release 1.2.1 would leave the bank 769 - 330 - 25 = 414 ps on its near inputs and
-769 - 500 - 25 = 244 ps on the other clocked ports, and the slowest bank outputs took about 230 ps of 308 ps at the
-first placement. Release 1.3 therefore derives the bank's budgets again from flat timing at 769 ps. Every ``clk``
-row sums as before, outside + inside + 25 = 769 ps, and the ring and test rows keep their figures in picoseconds.
+At 769 ps the same shares leave the bank 769 - 330 - 25 = 414 ps on its near inputs and 769 - 500 - 25 = 244 ps on
+the other clocked ports, and the slowest bank outputs took about 230 ps of 308 ps at the first placement. Release
+1.3 derived the split again from flat timing at 769 ps (run record Release 1.3 timing at 769 ps). At SS the paths
+through the banks' pins kept at least 110.9 ps of setup slack into the banks and 43.5 ps out of them, while the
+bank alone kept 27.1 ps with its outputs the worst. Both sides of every group meet with the shares of release
+1.2.1, so the budgets stay as they were. Every ``clk`` row sums as before, outside + inside + 25 = 769 ps, and the ring and test
+rows keep their figures in picoseconds.
 
 .. list-table:: Release 1.3, ``clk`` at 769 ps
    :header-rows: 1
@@ -1591,20 +1594,20 @@ row sums as before, outside + inside + 25 = 769 ps, and the ring and test rows k
      - Inside
    * - ``wr_valid``, ``wr_last``, ``wr_slot``, ``wr_data``, ``cmd_*``, ``rst_n``
      - in
-     - [[FIGURE: bank budget outside for return beats, commands and reset at 769 ps]]
-     - [[FIGURE: bank room inside for return beats, commands and reset at 769 ps]]
+     - 330 ps
+     - 414 ps
    * - ``cand_credit``
      - in
-     - [[FIGURE: bank budget outside for cand_credit at 769 ps]]
-     - [[FIGURE: bank room inside for cand_credit at 769 ps]]
+     - 500 ps
+     - 244 ps
    * - ``wr_credit``, ``cand_valid``, ``cand_slot``, ``prom_*``, ``done_*``
      - out
-     - [[FIGURE: bank budget outside for credits, candidates, promotions and done reports at 769 ps]]
-     - [[FIGURE: bank room inside for credits, candidates, promotions and done reports at 769 ps]]
+     - 500 ps
+     - 244 ps
    * - ``eg_valid``, ``eg_last``, ``eg_data``
      - out
-     - [[FIGURE: bank budget outside for egress at 769 ps]]
-     - [[FIGURE: bank room inside for egress at 769 ps]]
+     - 500 ps
+     - 244 ps
    * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
      - in, out
      - 5 ns of ``ring_clk``
@@ -1614,7 +1617,7 @@ row sums as before, outside + inside + 25 = 769 ps, and the ring and test rows k
      - 333.2 ps on ``clk`` ports, 4 ns on the ``ring_clk`` chain and in shift mode
      - 410.8 ps, and 5,975 ps against 10 ns
 
-The split comes from [[FIGURE: run record of the flat timing at 769 ps that set the bank budgets]].
+The hand-off budgets files are widened from the flat timing of the release run, as before (integration notes, section Views).
 
 Budgets
 -------
