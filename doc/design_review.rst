@@ -324,8 +324,8 @@ grade).
      - medium
      - The loop's delay must fall, by sizing, SLVT, a compact placement of ``u_select`` or a faster minimum within
        the same two cycles. Clock arrival is used only where one side of a register alone is short.
-     - sign-off's setup at SS at 769 ps, with the select loop's ends counted as a class in the first run and after
-       each fix
+     - sign-off's setup at SS at 769 ps, with the select loop's ends counted as a class in the first run (run record
+       Release 1.3 timing at 769 ps: no end failed, +47.1 ps, so no fix was needed)
    * - V3
      - Every dispatch and return pin sits above a north bank (y 187.92 to 299.70 um), so each north net runs about
        112 um on M7 over the bank, where the top has no rows. The nearest rows are in the 10.08 um channel, up to
@@ -335,7 +335,7 @@ grade).
        the port registers on the band's north side under their pins' columns, sized drivers and receivers, and no
        logic ahead of the first register or after the last.
      - sign-off's setup at SS on ``ret*`` and ``disp_*`` at 769 ps, and the first run's north class read stage by
-       stage with the wire's share
+       stage with the wire's share (run record Release 1.3 timing at 769 ps: 52 ps of wire, +3.8 ps)
    * - V4
      - The constraints set the scan port budgets at 0.1 of the ``clk`` period at the top and 0.4 in the bank, which
        is 76.9 and 307.6 ps at 769 ps, under the 83.3 and 333.2 ps that the sign-off configurations require. The
@@ -350,9 +350,9 @@ grade).
        reach of 20 um. At 769 ps that is about 57 ps, so about 19 um, and release 1.2.1 measured 19.98 um at the top
        and 19.84 um in the bank.
      - low
-     - The reach is derived again at 769 ps (19 um), and the spare grid of both levels is drawn again with 19 um
-       tiles.
-     - the spares report's reach at both levels against 19 um
+     - The reach is derived again at 769 ps (19 um), and the spare grid of both levels is drawn again, with 18 um
+       tiles and fill-in groups where a grid point finds no free place.
+     - the spares report's reach at both levels against 19 um (layout target check of the release run)
    * - V6
      - After a core reset, ``in_ready`` and ``disp_open`` rise once the configuration copy lands, which is counted
        in 10 ns ring cycles. A copy 60 ns after the reset lands near ``clk`` cycle 72 at 833 ps and near cycle 78

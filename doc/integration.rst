@@ -675,11 +675,13 @@ ECO routing of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The patch leaves a DEF of the top in which the changed nets have no wires, and a list of those nets, one a line.
-``make eco-route`` routes those nets alone and keeps every other wire of the release; ``ECO_PATCH_DEF`` and
-``ECO_CHANGED_NETS`` name another patch. The release files are the installed base, release 1.3's for the 1.3 GHz
-part. A synthetic patch of two spares
-and seven changed nets (``tests/cases/eco_patch_synthetic.tcl``) served before the real patch existed (run record
-ECO routing).
+``make eco-route`` routes those nets alone and keeps every other wire of the release. ``ECO_PATCH_DIR`` names the
+patch's folder, with its DEF, ``changed_nets.txt`` and the patch record ``used_spares.txt``, and the final stage
+keeps the record beside the final DEF, where the spares report, the spares list and the scan check read it while a
+base is installed. The release files are the installed base, release 1.3's for the 1.3 GHz
+part. A synthetic patch (``tests/cases/eco_patch_synthetic.tcl``: a buffer and a NAND and inverter pair cut into two
+nets, seven changed nets) served before the real patch existed (run record ECO routing), and it is the patch on
+which the stage's bad cases run on release 1.3's base (run record Release 1.2.1 rebuild).
 
 The router moves the wires of other nets to make way, whatever their wire type or dont_touch say. We therefore
 route in a scratch session read from the patched DEF, in which every other net is made special with its wires and

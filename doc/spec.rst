@@ -958,10 +958,15 @@ groups.
 Grid and count
 ~~~~~~~~~~~~~~
 
-Square tiles of side R (20 um up to release 1.2.1, 19 um from release 1.3) cover the rows of each level, aligned
-to the middle of the rows' bounding box. A group is placed in each tile at the free row stretch nearest the tile's
-centre, with the group's centre inside the tile, so that every cell lies within about half a tile in each
-direction, R in all, of a group. A stretch is free when it
+Square tiles cover the rows of each level, aligned to the middle of the rows' bounding box. A group is placed in
+each tile at the free row stretch nearest the tile's centre, with the group's centre inside the tile, so that every
+cell lies within about half a tile in each direction of a group. Up to release 1.2.1 the tiles were R (20 um) on a
+side. From release 1.3 they are 18 um for R = 19 um, because a group stands off its grid point by up to a row and a
+few sites, and tiles of 19 um left cells beside the flow SRAMs' halos 19.9 um from a group. Where a tile's point
+finds no free place within half a tile (over an SRAM's edge, at the band's ends), cells can still lie beyond R. After
+the grid, the cells are measured at their global placement, and a fill-in group is added at the free place nearest
+the farthest cell beyond R less 0.25 um, one at a time, until none is left. Cells that global placement leaves over
+an SRAM or its halo are not measured, since legalization moves them out. A stretch is free when it
 holds no tap, no SRAM or bank with its halo (2 um) and no pin front (3 um from a die edge over the span of that
 edge's pins), and, at the top, lies outside the channels between banks. Tiles over SRAMs and banks get no group.
 
@@ -990,14 +995,14 @@ edge's pins), and, at the top, lies outside the channels between banks. Tiles ov
      - 119.2 um2
      - 1.1%
    * - ``dru_bank``
-     - 1.3, 19 um
+     - 1.3, 18 um
      - [[FIGURE: bank tiles at 19 um, release 1.3]]
      - [[FIGURE: bank spare groups, release 1.3]]
      - [[FIGURE: bank spare cells, release 1.3]]
      - [[FIGURE: bank spare area, release 1.3]]
      - [[FIGURE: bank spare share of routed standard-cell area, release 1.3]]
    * - ``capstan_dru``
-     - 1.3, 19 um
+     - 1.3, 18 um
      - [[FIGURE: top tiles at 19 um, band only, release 1.3]]
      - [[FIGURE: top spare groups, release 1.3]]
      - [[FIGURE: top spare cells, release 1.3]]
@@ -1045,7 +1050,9 @@ Names and status
 ~~~~~~~~~~~~~~~~
 
 A spare is named ``spare_<row>_<column>_<role><index>`` after its tile and role (``spare_3_5_reg1``), so every name
-is unique and an ECO finds a group by query (design review T2). The groups are placed after global placement and
+is unique and an ECO finds a group by query (design review T2). From release 1.3 rows and columns count half
+tiles: a group of a grid point has even numbers (``spare_6_10_reg1``), and a fill-in group takes the nearest half
+tile that holds no group. The groups are placed after global placement and
 the scan stitch, before detailed placement, and are FIRM from then on, so legalization, the clock tree, repair and
 routing leave them where the spares list says. The hand-off files ``doc/spares_dru_bank.txt`` and
 ``doc/spares_capstan_dru.txt`` list every spare with its cell, place, orientation and, for registers, clock leaf net.
@@ -1082,6 +1089,10 @@ spares serve. ``FULL_SET_WAITS`` counts headers that met a full set instead of c
 cycles cannot tell a few long waits from many short ones, and the number of headers is what shows whether the
 table suits the traffic. ``REVISION`` at address 0x01 reads 0x0121, so software can tell the two meanings apart.
 The interface specification, section Top registers, gives both. The bank is release 1.2's.
+
+This section records release 1.2.1 as it was made at commit ``99e7bba``. Its patch stage and patch timing
+(``make patch``, ``make patch-bad``, ``make patch-timing``) are no longer in the flow, since release 1.3 takes the
+function from the RTL, and ``make base BASE_RELEASE=release-1.2.1`` rebuilds the release from that commit.
 
 RTL
 ~~~
@@ -1364,52 +1375,60 @@ the 284 ps, and the north paths close inside the band (design review V3):
 - the drivers and receivers at the band's edge are sized for the wire
 - no logic stands ahead of the first register of an input or after the last register of an output
 
-In the first run at 769 ps the wire took
-[[FIGURE: M7 wire delay of the worst north input and output paths at SS, first run at 769 ps]] of the window.
+In the first run at 769 ps the worst north input (``ret1_last`` into ``u_xbar.header_open[1]``) spent 52.0 ps in
+wires, most of it the M7 run over ``u_bank1``, and 158.8 ps in cells, and kept 3.8 ps of setup slack at the top and
+3.2 ps in flat timing, the least of any class.
 
 Timing at 769 ps
 ~~~~~~~~~~~~~~~~
 
-Release 1.2.1's setup slacks less 64 ps show where the time must come from (table below), and the engine select needs
+Release 1.2.1's setup slacks less 64 ps showed where the time would have to come from, and the engine select needed
 the most care. Its two cycles form a loop of two registers. The counters feed the group minima of the compare cycle
 (``group_key_q`` and ``group_pick_q``), and these feed the final minimum and the counter update of the commit cycle.
 In such a loop the two cycles' slacks add up to twice the period less the logic and register delays, whatever the
-clock arrivals or the place of the cut. The loop misses in both cycles, so neither skew nor a new split of the two
-cycles can close it, and its delay must fall. The means are sizing, SLVT, a compact placement of ``u_select`` or a
-faster minimum within the same two cycles (design review V2). Release 1.3 uses
-[[FIGURE: the select loop's fixes in release 1.3 and what each gained]].
+clock arrivals or the place of the cut, so neither skew nor a new split of the two cycles can close a miss, and the
+loop's delay has to fall: by sizing, SLVT, a compact placement of ``u_select`` or a faster minimum within the same
+two cycles (design review V2).
 
-.. list-table:: Worst setup slack at 769 ps
+The first run at 769 ps used the released flow unchanged and counted the setup endpoints by class (run record
+Release 1.3 timing at 769 ps). The layout flow repairs timing at the period that it is given, and with the clock at
+769 ps its sizing and threshold swaps closed every class: no endpoint failed. The select loop kept 47.1 ps into the
+counters, so no change of its logic or placement was made. The only misses were hold at 276 bank inputs (-27.3 ps
+at SS), because the bank's routed stage had counted its input budgets from another reference register than
+sign-off. The bank gained an ECO stage on extracted wires, as the top has, where the constraints are read again
+once the parasitics are loaded and hold is repaired to 15 ps.
+
+.. list-table:: Worst setup slack at 769 ps, SS
    :header-rows: 1
 
    * - Class
      - Release 1.2.1 less 64 ps
+     - First run at 769 ps
      - Release 1.3
-   * - North inputs and outputs, sign-off of the top
-     - -9.1 ps (``ret3_last`` to ``u_xbar.head_last[3]``, the top's worst path)
-     - [[FIGURE: worst setup slack on ret* and disp_* at SS, top sign-off at 769 ps]]
-   * - Select loop into the counters, the router's timing
-     - -14 ps
-     - [[FIGURE: worst setup slack into the engine counters at SS, release 1.3]]
-   * - Select loop into ``group_pick_q``, ``group_key_q`` and ``slot_loss_q``, the router's timing
-     - -9 to -11 ps
-     - [[FIGURE: worst setup slack into the select's first-cycle registers at SS, release 1.3]]
+   * - North inputs and outputs, top
+     - -9.1 ps (``ret3_last`` to ``u_xbar.head_last[3]``)
+     - +3.8 ps (``ret1_last`` to ``u_xbar.header_open[1]``)
+     - [[FIGURE: north class worst slack, top, release 1.3]]
+   * - Select loop, top
+     - -14 ps into the counters, -9 to -11 ps into the first-cycle registers (the router's timing)
+     - +47.1 ps (``u_select.slot_hit_q[60]`` to ``u_select.counter[129]``)
+     - [[FIGURE: select loop worst slack, top, release 1.3]]
    * - Bank, sign-off
      - -6.1 ps
+     - +7.1 ps
      - [[FIGURE: bank worst setup slack at SS, bank sign-off at 769 ps]]
    * - Top, sign-off, every path
-     - -9.1 ps (the north return above)
+     - -9.1 ps
+     - +3.8 ps
      - [[FIGURE: top worst setup slack at SS, top sign-off at 769 ps]]
    * - Flat timing across both levels, functional mode
      - -13.8 ps
+     - +3.2 ps
      - [[FIGURE: flat timing worst setup slack at SS, func, release 1.3]]
 
-Hold does not depend on the period, and the trees and sizing of release 1.3 give
-[[FIGURE: worst hold slack at FF, bank, top and flat, release 1.3]]. The SLVT share is
+Hold at FF is [[FIGURE: worst hold slack at FF, bank, top and flat, release 1.3]]. The SLVT share is
 [[FIGURE: SLVT share of cells, bank and top, release 1.3]] against the cap of 35% (0.5% and 5.1% in release 1.2.1),
-and the routed cell counts are [[FIGURE: routed cells, bank and top, release 1.3]]. The first run at 769 ps used the
-released flow unchanged and counted failing ends and total negative slack by class (run record
-Release 1.3 timing at 769 ps).
+and the routed cell counts are [[FIGURE: routed cells, bank and top, release 1.3]].
 
 Spares
 ~~~~~~
@@ -1418,7 +1437,7 @@ The spare groups stay at both levels, on a grid drawn again for the reach at 769
 and count). Release 1.2.1 measured 19.84 um in the bank and 19.98 um at the top, within 20 um but not within 19
 (design review V5). The spares report judges release 1.3 against 19 um and gives
 [[FIGURE: spare reach after layout, bank and top, to a group and to a register, release 1.3]]. A spare's name follows
-its tile, so release 1.3's spares are named on the new grid.
+its half tile, so release 1.3's spares are named on the new grid.
 
 ECO stage and release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1677,4 +1696,4 @@ still rebuilds release 1.2's databases from it.
 Release 1.3 changes no function and lays out both levels again from the RTL as release 1.2.1 left it. An RTL change
 for timing needs a timing report as its reason and must leave every port's behaviour as it is, with equivalence and
 the RTL proof run against the new RTL.
-[[FIGURE: the sentence on RTL changes made for timing in release 1.3, with commit, report and proof, or that none was made]]
+No such change was needed: release 1.3's RTL is release 1.2.1's.
