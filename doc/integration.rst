@@ -20,8 +20,8 @@ Release 1.3
 
 Release 1.3 is the 1.3 GHz grade of the block. Its function, ports, registers and cycle timing are release 1.2.1's,
 and ``clk`` runs at 769 ps instead of 833 ps. At two cycles a header it carries 650 Mpps, and with flow turnover
-(2.0522 cycles a header in the testbench's run ``turnover``) 634 Mpps, both above the port's 595.2 Mpps. At 833 ps
-the turnover rate is 585 Mpps (specification, section Release 1.3 speed grade).
+(2.0887 cycles a header in the testbench's run ``turnover`` at 769 ps) 623 Mpps, both above the port's 595.2 Mpps.
+At 833 ps the turnover rate is 585 Mpps (specification, section Release 1.3 speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,8 @@ the turnover rate is 585 Mpps (specification, section Release 1.3 speed grade).
      - 600.2 Mpps
      - 650.2 Mpps
    * - Headers with flow turnover, in
-     - 585.0 Mpps
-     - 633.7 Mpps
+     - 585.0 Mpps (2.0522 cycles)
+     - 622.6 Mpps (2.0887 cycles)
 
 Software cannot tell the grades apart. ``REVISION`` names the function and register map, which are the same in
 both, and no register gives the grade (interface specification, section Top registers). The grade is a property of
@@ -742,9 +742,9 @@ Known limits
   header stalls only when both of its rows are full. Its stall rates for fixed flows and with flow turnover are
   given in the specification (section Flow table capacity). In the testbench, a fixed group of 64 flows (run
   ``workload``) gave 2.0000 cycles per header in and out. Where flows keep starting and retiring (run
-  ``turnover``, 77 flows active on average) it gave 2.0522 cycles per header in and 2.0481 out, just short of the
-  full rate. Traffic that starts new flows at a high rate should be budgeted at that figure, which is 585.0 Mpps
-  at 833 ps and 633.7 Mpps at 769 ps.
+  ``turnover``, 77 flows active on average) it gave 2.0522 cycles per header in and 2.0481 out at 833 ps, and
+  2.0887 in and 2.0908 out at 769 ps, just short of the full rate. Traffic that starts new flows at a high rate
+  should be budgeted at those figures, which are 585.0 Mpps at 833 ps and 622.6 Mpps at 769 ps.
 - The SRAMs (``fakeram7_64x256`` and ``fakeram7_256x32``) have a typical timing view only, used at every corner
   with a 10% derate, and no layout. Their cells are empty in both GDS files, and the chip must take their layout
   from the memory supplier. Every figure that rests on them is an estimate. These are setup and hold on SRAM paths

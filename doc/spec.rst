@@ -1245,9 +1245,13 @@ Release 1.3 speed grade
 
 Release 1.3 is a faster grade of the same function, with ``clk`` at 769 ps (1.3 GHz) instead of 833 ps. At 833 ps
 the block carries the port's minimum-frame rate of 595.2 Mpps only while it takes exactly two cycles a header. With
-flow turnover the testbench's run ``turnover`` takes 2.0522 cycles a header in and 2.0481 out (design review S1),
-which at 833 ps falls short of the port. The rates below are derived from those cycle counts, at one header per
-cycle count times period.
+flow turnover the testbench's run ``turnover`` takes 2.0522 cycles a header in and 2.0481 out at 833 ps (design
+review S1), which falls short of the port. The rates below are derived from the cycle counts that the testbench
+measures at each period, at one header per cycle count times period. The turnover run's cycle count changes with
+the period: at 769 ps it measured 2.0887 cycles in and 2.0908 out, with 11 headers that met a full set against 5
+(``make bench`` at each period, Verilator). Its traffic is random, and the events that the ring times fall on other
+``clk`` cycles at 769 ps (design review V6), so the run is another sample of the same traffic. We did not trace
+which headers met the full sets.
 
 .. list-table::
    :header-rows: 1
@@ -1261,19 +1265,19 @@ cycle count times period.
      - 1,666 ps, 600.2 Mpps
      - 1,538 ps, 650.2 Mpps
    * - Flow turnover (run ``turnover``), in
-     - 2.0522
+     - 2.0522 at 833 ps, 2.0887 at 769 ps
      - 1,709.5 ps, 585.0 Mpps
-     - 1,578.1 ps, 633.7 Mpps
+     - 1,606.2 ps, 622.6 Mpps
    * - Flow turnover, out
-     - 2.0481
+     - 2.0481 at 833 ps, 2.0908 at 769 ps
      - 1,706.1 ps, 586.1 Mpps
-     - 1,575.0 ps, 634.9 Mpps
+     - 1,607.8 ps, 622.0 Mpps
 
 The port needs a header every 1,680.1 ps, which is 2.017 cycles at 833 ps and 2.185 cycles at 769 ps. The 1.3 GHz
-grade therefore carries the port's rate with turnover, 6.5% above it on ingress. The cycle counts are Verilator's,
-which sign-off uses. The simulator reads 2.0715 cycles in on the same run (run record Release 1.2.1), which gives
-627.8 Mpps at 769 ps and is above the port's rate as well. Design review S1 stays open as it is, since a full set
-must still stall ingress. The faster grade carries the line rate in headers per second, not in cycles.
+grade therefore carries the port's rate with turnover, 4.6% above it on ingress. The cycle counts are Verilator's,
+which sign-off uses. The simulator was not run on the turnover run at 769 ps; at 833 ps it read 2.0715 cycles in
+(run record Release 1.2.1). Design review S1 stays open as it is, since a full set must still stall ingress. The
+faster grade carries the line rate in headers per second, not in cycles.
 
 What stays
 ~~~~~~~~~~
