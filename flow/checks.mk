@@ -103,6 +103,7 @@ flat-timing-bad: $(CLOCK_GATE_LIBERTY)
 CLASS_OUT ?= $(LAYOUT_CHECKS_OUT)/classes
 CLASS_BANK_VIEW ?= $(BUILD)/dru_bank/views/dru_bank_slow.lib
 CLASS_WINDOW_PS ?= 30
+CLASS_BANK_SDC ?= constraints/dru_bank_func.sdc
 CLASS_TOOL ?= taskset -c $(CHECKS_LAYOUT_CPUS) sta -no_init -exit
 # Flat timing has no sign-off run to compare with, and runs in the timer of the project's flat timing check.
 CLASS_FLAT_TOOL ?= $(CHECKS_LAYOUT_TOOL) -no_init -no_splash -threads $(CHECKS_LAYOUT_THREADS) -exit
@@ -115,7 +116,7 @@ class_env = CLASS_LEVEL=$(1) CLASS_NETLIST=$(2) CLASS_SPEF=$(3) CLASS_SDC=$(4) C
 .PHONY: slack-classes
 slack-classes: $(CLOCK_GATE_LIBERTY)
 	@mkdir -p $(CLASS_OUT)
-	$(call class_env,dru_bank,$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF_slow),constraints/dru_bank_func.sdc) \
+	$(call class_env,dru_bank,$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF_slow),$(CLASS_BANK_SDC)) \
 	  $(CLASS_TOOL) flow/slack_classes.tcl > $(CLASS_OUT)/dru_bank.log 2>&1 || { tail -5 $(CLASS_OUT)/dru_bank.log; exit 1; }
 	$(call class_env,capstan_dru,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF_slow),$(FLAT_SDC_func)) \
 	  $(CLASS_TOOL) flow/slack_classes.tcl > $(CLASS_OUT)/capstan_dru.log 2>&1 || { tail -5 $(CLASS_OUT)/capstan_dru.log; exit 1; }

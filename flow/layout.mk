@@ -41,7 +41,7 @@ endef
 
 # With the release base installed, both levels' stages are the base's and no rule builds them.
 ifeq ($(BASE_INSTALLED),)
-$(eval $(call layout_stages,dru_bank,$(BANK_NETLIST) $(BANK_SDC) constraints/dru_bank_common.sdc,\
+$(eval $(call layout_stages,dru_bank,$(BANK_NETLIST) $(BANK_SDC) constraints/dru_bank_common.sdc flow/dru_bank/pins_release_1.2.1.txt,\
   flow/dru_bank/settings.tcl $(LAYOUT_COMMON)))
 $(eval $(call layout_stages,capstan_dru,$(TOP_NETLIST) $(TOP_SDC) constraints/capstan_dru_common.sdc $(BUILD)/dru_bank/views/dru_bank_slow.lib \
   flow/capstan_dru/pins_release_1.1.txt,\

@@ -84,47 +84,33 @@ foreach name $srams {
 check_macros $macro_orientations
 
 # PINS
-# Every pin is on the south edge, which faces the band at the top. The egress
-# halves sit under their SRAM columns and the return data and controls between
-# them, with clk fixed at the centre of the edge.
-set m5_pitch 0.048
-set clock_x [expr {0.012 + round(($width / 2 - 0.012) / $m5_pitch) * $m5_pitch}]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0] -force_to_die_boundary
-
-set egress_low {}
-set egress_high {}
-set return_data {}
-set controls {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
-    continue
-  }
-  if {[regexp {^eg_data\[(\d+)\]$} $name -> bit]} {
-    if {$bit < 256} {
-      lappend egress_low $name
-    } else {
-      lappend egress_high $name
-    }
-  } elseif {[string match {wr_data\[*} $name]} {
-    lappend return_data $name
-  } else {
-    lappend controls $name
+# Every pin is on the south edge, which faces the band at the top. The pins
+# keep the order, layers and places of release 1.2.1, to which the top is
+# routed: the pin placer's choice follows the netlist, and at 769 ps it moved
+# all 910 signal pins, by up to 33.4 um. They are read from that release's pin
+# order file.
+set bank_pins {}
+set channel [open [file join $flow_dir dru_bank $pin_file]]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^south \d+ (\S+) \S+ (M\d) ([0-9.]+)$} $line -> name layer offset]} {
+    dict set bank_pins $name [list $layer $offset]
   }
 }
-set egress_low [lsort -dictionary $egress_low]
-set egress_high [lsort -dictionary $egress_high]
-set return_data [lsort -dictionary $return_data]
-
-set west_end [expr {0.36 * $width}]
-set east_start [expr {0.64 * $width}]
-set_io_pin_constraint -pin_names $egress_low -region bottom:1-$west_end
-set_io_pin_constraint -pin_names $egress_high -region bottom:$east_start-[expr {$width - 1}]
-set_io_pin_constraint -pin_names [concat $return_data $controls] -region bottom:$west_end-$east_start
-set_io_pin_constraint -pin_names $egress_low -group -order
-set_io_pin_constraint -pin_names $egress_high -group -order
-set_io_pin_constraint -pin_names $return_data -group -order
-place_pins -hor_layers M4 -ver_layers $pin_layers
+close $channel
+set signal_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend signal_pins [$bterm getName]
+  }
+}
+if {[lsort [dict keys $bank_pins]] ne [lsort $signal_pins]} {
+  error "$pin_file does not list exactly the signal pins of the netlist"
+}
+dict for {name place} $bank_pins {
+  lassign $place layer offset
+  place_pin -pin_name $name -layer $layer -location [list $offset 0] -pin_size [dict get $pin_sizes $layer] \
+    -force_to_die_boundary
+}
 
 # REPORT
 set channel [open [report_file floorplan outline.rpt] w]

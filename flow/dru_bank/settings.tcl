@@ -9,8 +9,8 @@ set target_utilization 0.54
 set aspect_ratio 1.3                  ;# width over height
 set macro_halo 2.0                    ;# rows cut around each SRAM
 set macro_orientations {R0 MY}
-set pin_layers {M3 M5}
-set clock_pin_layer M5
+set pin_file pins_release_1.2.1.txt
+set pin_sizes {M3 {0.018 0.037} M5 {0.024 0.084}}
 
 # ROUTING
 set signal_layers M2-M6
