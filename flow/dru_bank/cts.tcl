@@ -15,7 +15,7 @@ buffer_logic_ports BUFx2_ASAP7_75t_R
 set_wire_rc -clock -layer M5
 set sram_clocks [detach_macro_clocks {fakeram7_64x256 clk}]
 
-clock_tree_synthesis {*}[clock_tree_options]
+clock_tree_synthesis {*}[clock_tree_options] -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 hang_macro_clocks $sram_clocks
 

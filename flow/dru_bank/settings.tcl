@@ -16,6 +16,16 @@ set pin_sizes {M3 {0.018 0.037} M5 {0.024 0.084}}
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# CLOCK TREE
+# The top's tree balances its registers against the banks' own, so the
+# bank's insertion delay is part of the top's. With the tree builder's RVT
+# buffers the bank took 218 ps and the top's latest register 386.4 ps at SS,
+# over the bound of half the period at 769 ps. The bank's tree takes the
+# top's LVT buffers.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
 # TAPS
 set tap_distance 25
 
