@@ -106,10 +106,22 @@ foreach bterm [$block getBTerms] {
 if {[lsort [dict keys $bank_pins]] ne [lsort $signal_pins]} {
   error "$pin_file does not list exactly the signal pins of the netlist"
 }
+# The shapes are drawn by odb, because place_pin rounds a pin's depth to an
+# even number of database units and the M3 pins are 37 deep.
+set tech [ord::get_db_tech]
 dict for {name place} $bank_pins {
   lassign $place layer offset
-  place_pin -pin_name $name -layer $layer -location [list $offset 0] -pin_size [dict get $pin_sizes $layer] \
-    -force_to_die_boundary
+  lassign [dict get $pin_sizes $layer] pin_width pin_depth
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set centre [expr {round($offset * $dbu)}]
+  set half_width [expr {round($pin_width * $dbu) / 2}]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$centre - $half_width}] 0 [expr {$centre + $half_width}] \
+    [expr {round($pin_depth * $dbu)}]
+  $bpin setPlacementStatus PLACED
 }
 
 # REPORT
