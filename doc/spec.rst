@@ -648,9 +648,9 @@ within 5% of the period, the bound that sign-off puts on port registers.
 
 The top's tree is built of LVT buffers, which brought its latest register from 489 to 412 ps (second pass record). The
 latest ``clk`` pin of release 1.2 at SS, 396.0 ps (integration notes, section Clocks), lies above the bound at 769 ps,
-so the trees of release 1.3 are built to the shorter bound. Release 1.3 gives an insertion delay of
-[[FIGURE: latest clk register at SS, top and bank, release 1.3]] and a spread of
-[[FIGURE: clk spread at SS, top and bank, release 1.3]].
+and the trees of release 1.3 have to meet the shorter bound with the same tree options. Release 1.3's latest ``clk``
+pin at SS is 381.0 ps at the top, 3.5 ps inside the bound, and 217.8 ps in the bank, with spreads of 19.1 and
+15.4 ps (layout target check of the release run).
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -673,8 +673,8 @@ agreeing that nothing is due.
   side cannot be relied on to see a reset-status level fall. Carrying ``cfg_valid`` in the status copy avoids a third
   crossing. After a core reset alone the copy lands at most 16 ring cycles after E0, or after ``rst_n`` rises for a
   reset longer than that, and can land as early as one ring cycle after ``rst_n`` rises. At 833 ps the testbench
-  measured 5.5 to 11.4 ring cycles after E0 over 600 short resets (second pass record), and at 769 ps
-  [[FIGURE: ring cycles from E0 to the configuration copy over short resets at 769 ps, with the run]]. After power-up
+  measured 5.5 to 11.4 ring cycles after E0 over 600 short resets (second pass record). That measurement was not
+  repeated at 769 ps, where the bounds in ring cycles are the same. After power-up
   it lands 6 ring cycles later. A second copy of the same values can follow a core reset.
 - A second copy is started by a status copy that the core loaded before the first copy landed, so it reaches the core
   within eight ring cycles of the first. A core reset that comes later, with no configuration write or ring reset in
@@ -996,22 +996,22 @@ edge's pins), and, at the top, lies outside the channels between banks. Tiles ov
      - 1.1%
    * - ``dru_bank``
      - 1.3, 18 um
-     - [[FIGURE: bank tiles at 19 um, release 1.3]]
-     - [[FIGURE: bank spare groups, release 1.3]]
-     - [[FIGURE: bank spare cells, release 1.3]]
-     - [[FIGURE: bank spare area, release 1.3]]
-     - [[FIGURE: bank spare share of routed standard-cell area, release 1.3]]
+     - 63 (9 by 7)
+     - 43
+     - 688
+     - 91.5 um2
+     - 3.4%
    * - ``capstan_dru``
      - 1.3, 18 um
-     - [[FIGURE: top tiles at 19 um, band only, release 1.3]]
-     - [[FIGURE: top spare groups, release 1.3]]
-     - [[FIGURE: top spare cells, release 1.3]]
-     - [[FIGURE: top spare area, release 1.3]]
-     - [[FIGURE: top spare share of routed standard-cell area, release 1.3]]
+     - 85 (17 by 5, band only)
+     - 83
+     - 1,328
+     - 176.7 um2
+     - 1.6%
 
 The release 1.2 figures are from its layout, and the shares are of the routed standard cells with spares in
 (2,641.8 and 11,102.0 um2, layout target check of the release run). The release 1.3 figures are from
-[[FIGURE: run that gives the release 1.3 spare grid and shares]]. The bank's share is about twice the top's,
+the layout target check of the release run (2,703.5 and 11,259.4 um2 of standard cells), where no fill-in group was needed at either level. The bank's share is about twice the top's,
 because the grid follows area and the bank's rows are emptier: its cells fill about 27% of the rows beside its
 SRAMs, against about 57% in the band. The bank's utilization rises by about 0.4 points, inside the 54% target's 3 points
 (design review T3).
@@ -1412,27 +1412,27 @@ once the parasitics are loaded and hold is repaired to 15 ps.
    * - North inputs and outputs, top
      - -9.1 ps (``ret3_last`` to ``u_xbar.head_last[3]``)
      - +3.8 ps (``ret1_last`` to ``u_xbar.header_open[1]``)
-     - [[FIGURE: north class worst slack, top, release 1.3]]
+     - +22.8 ps (``ret0_data[109]`` to ``u_xbar.head_data[109]``)
    * - Select loop, top
      - -14 ps into the counters, -9 to -11 ps into the first-cycle registers (the router's timing)
      - +47.1 ps (``u_select.slot_hit_q[60]`` to ``u_select.counter[129]``)
-     - [[FIGURE: select loop worst slack, top, release 1.3]]
+     - +37.1 ps (``u_select.slot_hit_q[51]`` to ``u_select.counter[28]``)
    * - Bank, sign-off
      - -6.1 ps
      - +7.1 ps
-     - [[FIGURE: bank worst setup slack at SS, bank sign-off at 769 ps]]
+     - +18.9 ps
    * - Top, sign-off, every path
      - -9.1 ps
      - +3.8 ps
-     - [[FIGURE: top worst setup slack at SS, top sign-off at 769 ps]]
+     - +22.8 ps
    * - Flat timing across both levels, functional mode
      - -13.8 ps
      - +3.2 ps
-     - [[FIGURE: flat timing worst setup slack at SS, func, release 1.3]]
+     - +23.3 ps
 
-Hold at FF is [[FIGURE: worst hold slack at FF, bank, top and flat, release 1.3]]. The SLVT share is
-[[FIGURE: SLVT share of cells, bank and top, release 1.3]] against the cap of 35% (0.5% and 5.1% in release 1.2.1),
-and the routed cell counts are [[FIGURE: routed cells, bank and top, release 1.3]].
+Hold at FF is met everywhere: +13.2 ps in the bank and +6.5 ps at the top (worst of SS, TT and FF in sign-off), +7.6 ps at FF and +7.0 ps at SS in flat timing. The SLVT share is
+1.4% in the bank and 8.1% at the top against the cap of 35% (0.5% and 5.1% in release 1.2.1),
+and the routed cell counts are 14,236 and 63,249 with the spares (13,670 and 61,668 in release 1.2.1).
 
 Spares
 ~~~~~~
@@ -1440,7 +1440,7 @@ Spares
 The spare groups stay at both levels, on a grid drawn again for the reach at 769 ps, 19 um (sections Reach and Grid
 and count). Release 1.2.1 measured 19.84 um in the bank and 19.98 um at the top, within 20 um but not within 19
 (design review V5). The spares report judges release 1.3 against 19 um and gives
-[[FIGURE: spare reach after layout, bank and top, to a group and to a register, release 1.3]]. A spare's name follows
+17.87 um to a group and 17.14 um to a register in the bank, and 18.14 and 17.50 um at the top. A spare's name follows
 its half tile, so release 1.3's spares are named on the new grid.
 
 ECO stage and release 1.2.1
