@@ -646,11 +646,13 @@ within 5% of the period, the bound that sign-off puts on port registers.
      - 41.7 ps
      - 38.5 ps
 
-The top's tree is built of LVT buffers, which brought its latest register from 489 to 412 ps (second pass record). The
-latest ``clk`` pin of release 1.2 at SS, 396.0 ps (integration notes, section Clocks), lies above the bound at 769 ps,
-and the trees of release 1.3 have to meet the shorter bound with the same tree options. Release 1.3's latest ``clk``
-pin at SS is 381.0 ps at the top, 3.5 ps inside the bound, and 217.8 ps in the bank, with spreads of 19.1 and
-15.4 ps (layout target check of the release run).
+The top's tree is built of LVT buffers, which brought its latest register from 489 to 412 ps (second pass record).
+The latest ``clk`` pin of release 1.2 at SS, 396.0 ps (integration notes, section Clocks), lies above the bound at
+769 ps. The top's tree balances its registers against the banks' own, so the bank's insertion delay is part of the
+top's: with the bank's tree on the tree builder's RVT buffers (218.3 ps) the top's latest register came 386.4 ps
+after ``clk`` in a layout of release 1.3. From release 1.3 the bank's tree takes the top's LVT buffers too. The
+latest ``clk`` pin at SS is then 331.0 ps at the top and 155.8 ps in the bank, with spreads of 15.6 and 22.6 ps
+(layout target check of the release run).
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1011,7 +1013,7 @@ edge's pins), and, at the top, lies outside the channels between banks. Tiles ov
 
 The release 1.2 figures are from its layout, and the shares are of the routed standard cells with spares in
 (2,641.8 and 11,102.0 um2, layout target check of the release run). The release 1.3 figures are from
-the layout target check of the release run (2,703.5 and 11,259.4 um2 of standard cells), where no fill-in group was needed at either level. The bank's share is about twice the top's,
+the layout target check of the release run (2,676.6 and 11,317.7 um2 of standard cells), where no fill-in group was needed at either level. The bank's share is about twice the top's,
 because the grid follows area and the bank's rows are emptier: its cells fill about 27% of the rows beside its
 SRAMs, against about 57% in the band. The bank's utilization rises by about 0.4 points, inside the 54% target's 3 points
 (design review T3).
@@ -1400,7 +1402,11 @@ Release 1.3 timing at 769 ps). The layout flow repairs timing at the period that
 counters, so no change of its logic or placement was made. The only misses were hold at 276 bank inputs (-27.3 ps
 at SS), because the bank's routed stage had counted its input budgets from another reference register than
 sign-off. The bank gained an ECO stage on extracted wires, as the top has, where the constraints are read again
-once the parasitics are loaded and hold is repaired to 15 ps.
+once the parasitics are loaded and hold is repaired to 15 ps. Three more changes keep the block a drop-in with its
+own targets met: the band's utilization ceiling rose from 0.58 to 0.59, because 0.6% more cell area at 769 ps asked
+the floorplan for a die 0.54 um taller; the bank's pins are placed from release 1.2.1's pin order file with that
+release's shapes, because the pin placer moved all 910 of them on the new netlist; and the bank's tree takes LVT
+buffers (section Clocks). The select loop and the north ports needed no change.
 
 .. list-table:: Worst setup slack at 769 ps, SS
    :header-rows: 1
@@ -1412,27 +1418,27 @@ once the parasitics are loaded and hold is repaired to 15 ps.
    * - North inputs and outputs, top
      - -9.1 ps (``ret3_last`` to ``u_xbar.head_last[3]``)
      - +3.8 ps (``ret1_last`` to ``u_xbar.header_open[1]``)
-     - +22.8 ps (``ret0_data[109]`` to ``u_xbar.head_data[109]``)
+     - +24.8 ps (``ret0_data[32]`` to ``u_xbar.spare_data[32]``)
    * - Select loop, top
      - -14 ps into the counters, -9 to -11 ps into the first-cycle registers (the router's timing)
      - +47.1 ps (``u_select.slot_hit_q[60]`` to ``u_select.counter[129]``)
-     - +37.1 ps (``u_select.slot_hit_q[51]`` to ``u_select.counter[28]``)
+     - +46.5 ps (``u_bank2/done_engine[3]`` to ``u_select.slot_loss_q[19]``)
    * - Bank, sign-off
      - -6.1 ps
      - +7.1 ps
-     - +18.9 ps
+     - +44.3 ps
    * - Top, sign-off, every path
      - -9.1 ps
      - +3.8 ps
-     - +22.8 ps
+     - +24.8 ps
    * - Flat timing across both levels, functional mode
      - -13.8 ps
      - +3.2 ps
-     - +23.3 ps
+     - +25.3 ps
 
-Hold at FF is met everywhere: +13.2 ps in the bank and +6.5 ps at the top (worst of SS, TT and FF in sign-off), +7.6 ps at FF and +7.0 ps at SS in flat timing. The SLVT share is
-1.4% in the bank and 8.1% at the top against the cap of 35% (0.5% and 5.1% in release 1.2.1),
-and the routed cell counts are 14,236 and 63,249 with the spares (13,670 and 61,668 in release 1.2.1).
+Hold at FF is met everywhere: +13.9 ps in the bank and +7.9 ps at the top (worst of SS, TT and FF in sign-off), +7.9 ps at FF and +16.1 ps at SS in flat timing. The SLVT share is
+3.5% in the bank and 14.6% at the top against the cap of 35% (0.5% and 5.1% in release 1.2.1),
+and the routed cell counts are 14,178 and 62,838 with the spares (13,670 and 61,668 in release 1.2.1).
 
 Spares
 ~~~~~~
@@ -1440,7 +1446,7 @@ Spares
 The spare groups stay at both levels, on a grid drawn again for the reach at 769 ps, 19 um (sections Reach and Grid
 and count). Release 1.2.1 measured 19.84 um in the bank and 19.98 um at the top, within 20 um but not within 19
 (design review V5). The spares report judges release 1.3 against 19 um and gives
-17.87 um to a group and 17.14 um to a register in the bank, and 18.14 and 17.50 um at the top. A spare's name follows
+17.74 um to a group and 17.12 um to a register in the bank, and 18.28 and 17.47 um at the top. A spare's name follows
 its half tile, so release 1.3's spares are named on the new grid.
 
 ECO stage and release 1.2.1
