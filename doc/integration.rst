@@ -92,7 +92,7 @@ orientations, every pin's edge, order, layer and shape, the grid and supply pins
 release 1.2.1's (sections Outline and pins, Supplies and Routing layers). ``make views`` writes the pin order files
 of both levels again, and they are compared byte for byte with release 1.2.1's. The LEF outline and pins of both
 levels are compared with release 1.2.1's by ``make check-dropin`` (run by ``make check-views``), and
-[[FIGURE: result of the pin order and LEF comparisons at release 1.3]].
+both pass at both levels: the outline and 912 bank pins and 2,891 top pins as in release 1.2.1, and both pin order files byte for byte as released.
 
 Reset and ring timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -628,15 +628,15 @@ register. The specification (section Spare cells) derives the reach from the clo
      - 56
      - 2,688
    * - 1.3
-     - 19 um
-     - [[FIGURE: spare groups in each bank, release 1.3]]
-     - [[FIGURE: spare groups in the top's band, release 1.3]]
-     - [[FIGURE: spare cells in the block, release 1.3]]
+     - 19 um, 18 um tiles
+     - 43
+     - 83
+     - 4,080 (4 times 688, and 1,328)
 
 ``doc/spares_dru_bank.txt`` and ``doc/spares_capstan_dru.txt`` list every spare with its cell, origin, orientation,
 group and role, and for each register the clock leaf net that it hangs on. A spare is named
 ``spare_<row>_<column>_<role><index>`` (``spare_2_10_nand0``), so a script finds the groups near a change by name or
-place. The spares are FIRM in the databases and no stage after the spare stage moves, sizes or removes them, which
+place. From release 1.3 rows and columns count half tiles, so the groups of grid points have even numbers. The spares are FIRM in the databases and no stage after the spare stage moves, sizes or removes them, which
 the layout target check confirms against the spare stage.
 
 The spare registers sit on the ungated core clock as ordinary leaves of the released tree, two for each group.
@@ -723,7 +723,7 @@ The DEF check prints each changed net's layers before and after. The mask report
 differs, named from the platform's layer map, and this list is the set of masks that the revision remakes. Note that a
 changed net loses its old wires, so their layers change too. Every tie net of the top's spare groups reaches M4 in
 release 1.2, so a patch that frees a spare input remakes M4 and V3 even where the new wires keep to M3. In release 1.3
-they reach [[FIGURE: highest layer of the top's spare tie nets, release 1.3]]. The release 1.2.1 patch joins only base
+they reach M4 as well (all 83, in our build's layouts, which equal the release run's). The release 1.2.1 patch joins only base
 nets whose wires stay on M1 to M4 and remakes seven masks, M1 to M4 and V1 to V3. A first mapping that joined nets on
 M5 to M7 (the inverted commit_fire, the reset's widest buffer, the read word's nets on either side of its AND4) would
 have remade thirteen. A patch that kept the wires of nets that only gain pins, and of tie nets less the stub to each

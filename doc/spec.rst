@@ -647,8 +647,8 @@ within 5% of the period, the bound that sign-off puts on port registers.
      - 38.5 ps
 
 The top's tree is built of LVT buffers, which brought its latest register from 489 to 412 ps (second pass record).
-The latest ``clk`` pin of release 1.2 at SS, 396.0 ps (integration notes, section Clocks), lies above the bound at
-769 ps. The top's tree balances its registers against the banks' own, so the bank's insertion delay is part of the
+Release 1.2's top reached its latest register 364.1 ps after ``clk`` at SS in the layout target check (396.0 ps in
+flat timing, integration notes, section Clocks), 20.4 ps inside the bound at 769 ps. The top's tree balances its registers against the banks' own, so the bank's insertion delay is part of the
 top's: with the bank's tree on the tree builder's RVT buffers (218.3 ps) the top's latest register came 386.4 ps
 after ``clk`` in a layout of release 1.3. From release 1.3 the bank's tree takes the top's LVT buffers too. The
 latest ``clk`` pin at SS is then 331.0 ps at the top and 155.8 ps in the bank, with spreads of 15.6 and 22.6 ps

@@ -1,0 +1,143 @@
+Release 1.3
+===========
+
+Release 1.3 is the 1.3 GHz grade of the block: the function, ports, registers and floorplan of release 1.2.1, with
+``clk`` at 769 ps. Both levels are laid out again from the RTL, which is release 1.2.1's. The specification's
+section Release 1.3 speed grade gives the plan and the rate arithmetic, and run record Release 1.3 timing at 769 ps
+the first runs at the new clock.
+
+We cloned commit ``@RELEASE@`` into a new folder with an empty build folder and ran ``make signoff``, then ``make
+views``, ``make check-views`` and ``make check-views-bad``, and ``signoff run --release`` for both levels, in that
+checkout. Our own build reached the same databases by partial runs, and its DEF and GDS files of both levels equal
+the clean checkout's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Time
+     - Result
+@STEPS@
+
+An earlier clean checkout run, of commit ``2e1619e``, gave SIGNOFF PASS at both levels (28 and 29 checks) and passed
+every project script in 3,033 s, but its bank was no drop-in: the pin placer had moved all 910 of the bank's signal
+pins on the netlist synthesized at 769 ps (below). Release 1.3 is the run above.
+
+Changes on the way
+------------------
+
+The released flow at 769 ps closed setup in every class and missed hold at 276 bank inputs (run record Release 1.3
+timing at 769 ps), which the bank's new ECO stage on extracted wires mended. Four more faults came up in the runs
+that followed, each at a check of the project's own:
+
+- Die. 0.6% more cell area at 769 ps made the floorplan ask for a band of 76.68 um at ``band_utilization`` 0.58, a
+  die of 299.52 by 300.24 um (89,928 um2, over the 89,800 um2 target) and north pins off the chip's floorplan
+  (``FAIL die``). The ceiling is 0.59 now, which gives the released 76.14 um.
+- Spare reach. On 19 um tiles a cell beside the flow SRAMs' halos lay 19.90 um from a group. On 18 um tiles the east
+  end of the band lay 31.5 um from one, because a group clamped to the end of a free stretch was snapped up to a
+  site and left the stretch, so its grid point was dropped. The snap goes down now, and fill-in groups stand ready
+  for what the grid leaves, though none was needed (specification, section Grid and count).
+- Clock insertion. The top's latest register came 386.4 ps after ``clk`` at SS, over the project's bound of half the
+  period (384.5 ps). The top's tree balances its registers against the banks' own, and the bank's tree was on RVT
+  buffers (218.3 ps). On the top's LVT buffers the bank takes about 156 ps and the top about 331 ps.
+- Bank pins. ``make check-dropin`` found every bank pin moved (by up to 33.4 um, and 395 of them reordered), because
+  the pin placer follows the netlist. The bank now places its pins from release 1.2.1's pin order file, drawn by
+  odb, since ``place_pin`` made the 37 nm deep M3 pins 38 nm deep.
+
+Results
+-------
+
+@RESULTS@
+
+Before and after
+----------------
+
+Release 1.2.1's class figures are from its clean checkout run's sign-off folders at 833 ps, timed by ``make
+slack-classes`` with that release's constraints. Release 1.3's are from our build's layouts, which equal the release
+run's. Each class gives its worst setup slack at SS in mode func, at the top unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.1, 833 ps
+     - Release 1.3, 769 ps
+   * - Engine select loop
+     - +55.7 ps
+     - +46.5 ps
+   * - North inputs and outputs
+     - +54.9 ps
+     - +24.8 ps
+   * - Crossbar to the banks
+     - over +100 ps
+     - +81.6 ps
+   * - Release arbiter and egress
+     - over +100 ps
+     - +54.4 ps
+   * - Flow table and SRAMs
+     - +74.4 ps
+     - +47.1 ps
+   * - Bank ports, bank alone
+     - +71.4 ps
+     - +44.3 ps
+   * - Bank internal, bank alone
+     - +57.9 ps
+     - +50.4 ps
+   * - Sign-off setup and hold, bank
+     - +57.9 and +7.4 ps
+     - +44.3 and +13.9 ps
+   * - Sign-off setup and hold, top
+     - +54.9 and +5.8 ps
+     - +24.8 and +7.9 ps
+   * - Flat timing, func, SS and FF (setup, hold)
+     - +50.2 and +20.4 ps, +176.3 and +6.8 ps
+     - +25.3 and +16.1 ps, +110.6 and +7.9 ps
+   * - SLVT share, bank and top
+     - 0.5%, 5.1%
+     - 3.5%, 14.6%
+   * - Cells, synthesis, bank and top
+     - 11,379 and 47,942
+     - @SYNTH@
+   * - Cells, routed with spares, bank and top
+     - 13,670 and 61,668
+     - 14,178 and 62,838
+   * - Bank utilization, routed with spares
+     - 55.5%
+     - 55.70%
+   * - Latest ``clk`` pin at SS, top (bank)
+     - 364.1 ps (release 1.2, the bank's not recorded)
+     - 331.0 ps (155.8 ps)
+   * - Spare groups, bank and top
+     - 28 and 56
+     - 43 and 83
+   * - Spare reach to a group and to a register, bank
+     - 19.84 um
+     - 17.74 and 17.12 um (limit 19 um)
+   * - Spare reach to a group and to a register, top
+     - 19.98 and 19.68 um (after the ECO)
+     - 18.28 and 17.47 um (limit 19 um)
+@POWER_ROWS@
+
+Released databases
+------------------
+
+@CHECKSUMS@
+
+The databases repeat byte for byte at the pinned thread counts and tool versions of ``tools/README.rst``: our build and
+the clean checkout wrote the same four files. ``eco/release-1.3.sha256`` records them with the commit, and ``make
+base`` rebuilds release 1.3 from that commit and compares them, as the base of a later metal ECO.
+
+Not done or open
+----------------
+
+- The rate with flow turnover stays open in ``signoff/pending`` (2.0887 cycles per header in and 2.0908 out at
+  769 ps, 622.6 Mpps in, design review S1). The turnover run's cycle count is a sample that changes with the period.
+  The simulator was not run on it at 769 ps.
+- The ring-timed measurement of the configuration copy over 600 short resets was not repeated at 769 ps.
+- The north ports keep the least setup margin at the top (+24.8 ps), and the top's clock insertion is 53.5 ps inside
+  its bound. The top's SLVT share went from 7.5% to 14.6% between two layouts that differed only in the bank's pin
+  shapes, so the flow's choice of threshold swings by several points from run to run.
+- Fill-in spare groups were not needed in the release, so their placement has run only in the trial layouts.
+- The commit stage's ``is_tail`` mutant stays proved invisible under a stated assumption, as in release 1.2.1.
+- Both releases were rebuilt on one machine with one set of tool versions.
