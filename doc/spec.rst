@@ -1027,7 +1027,7 @@ those buffers with every other cell when it measures the reach.
 .. image:: pictures/capstan_dru_spares.png
    :width: 400
 
-The picture shows the top's 56 groups, highlighted on the routed top without its wires, with the banks as
+The picture shows the top's 83 groups of release 1.3, highlighted on the routed top without its wires, with the banks as
 abstracts (``make pictures``).
 
 Ties, clocks and scan
