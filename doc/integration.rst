@@ -118,23 +118,26 @@ Dynamic power rises with the clock by 833 / 769 = 1.083, about 8%, and the energ
      - Release 1.3 at 769 ps
    * - Block at TT on the sustained workload, four banks included
      - 197.6 mW
-     - [[FIGURE: top power at TT on the workload, release 1.3]]
+     - 209.5 mW
    * - Energy a header at TT
      - 329 pJ
-     - [[FIGURE: top energy per header at TT, release 1.3]]
+     - 322 pJ
    * - One bank at TT on its own workload
      - 33.9 mW
-     - [[FIGURE: bank power at TT on its workload, release 1.3]]
+     - 35.5 mW
    * - Static drop, top, worst rail (share 2%)
      - 1.59%
-     - [[FIGURE: top static IR drop, worst rail, release 1.3]]
+     - 1.67% (``VDD``; ``VSS`` 1.57%)
    * - Static drop, bank, worst rail (share 1%)
      - 0.34%
-     - [[FIGURE: bank static IR drop, worst rail, release 1.3]]
+     - 0.31% (``VDD``; ``VSS`` 0.31%)
 
-The 1.2.1 figures are from its clean checkout run, and the energy is the power at one header per 1,666 ps. With the
+The 1.2.1 figures are from its clean checkout run and the 1.3 figures from release 1.3's (run record Release 1.3).
+The energy is the power at one header per two cycles, 1,666 ps and 1,538 ps. Power rose 6.0%, less than the clock's
+8.3%, and the energy a header fell 2%. 162.3 mW of the 209.5 mW is the four banks and three SRAMs as their views give
+it. With the
 top's drop of release 1.3, the drop along M9 between bumps must stay within
-[[FIGURE: 2% less the top's static drop on VDD, release 1.3]] on ``VDD`` (section Supplies).
+0.33% on ``VDD`` (section Supplies).
 
 ECOs
 ~~~~

@@ -1458,7 +1458,7 @@ top, so the top's sign-off configuration no longer carries the frozen check (des
 a new synthesis does not keep the names by which a patch finds its base nets.
 
 The metal-only ECO stage stays for the 1.3 GHz part. Its base is release 1.3's own database, rebuilt from the
-release 1.3 commit ([[FIGURE: release 1.3 commit]]) and checked against the checksums of release 1.3's record by
+release 1.3 commit (``b525c8c``) and checked against the checksums of release 1.3's record by
 ``make base``. A patch finds its base nets again by their 1.3
 names, and a later metal ECO puts the frozen check back into the top's configuration against that database. The
 stage's generic checks keep their bad cases: the routing of the changed nets alone, the DEF and mask comparisons and
@@ -1476,8 +1476,8 @@ Power
 Dynamic power rises with the clock by 833 / 769 = 1.083, about 8%. The energy of a header stays about the same,
 since at the same supply a header switches the same nets in the same number of cycles. On the sustained workload at
 TT the top of release 1.2.1 drew 197.6 mW with its four banks, at one header per 1,666 ps, which is 329 pJ a
-header. At 769 ps we expect about 214 mW for about the same energy. Static IR drop grows with the current, so the
-top's 1.59% would become about 1.72%, inside its share of 2%.
+header. At 769 ps we expected about 214 mW for about the same energy, and the top's 1.59% of static IR drop to become
+about 1.72%, inside its share of 2%. The release run gave less of both (table below, run record Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -1487,19 +1487,19 @@ top's 1.59% would become about 1.72%, inside its share of 2%.
      - Release 1.3 at 769 ps
    * - Top power at TT on the workload, banks included
      - 197.6 mW
-     - [[FIGURE: top power at TT on the workload, release 1.3]]
+     - 209.5 mW
    * - Energy a header, top
      - 329 pJ
-     - [[FIGURE: top energy per header at TT, release 1.3]]
+     - 322 pJ
    * - Bank power at TT on its workload
      - 33.9 mW
-     - [[FIGURE: bank power at TT on its workload, release 1.3]]
+     - 35.5 mW
    * - Static IR drop, top, worst rail (share 2%)
      - 1.59%
-     - [[FIGURE: top static IR drop, worst rail, release 1.3]]
+     - 1.67%
    * - Static IR drop, bank, worst rail (share 1%)
      - 0.34%
-     - [[FIGURE: bank static IR drop, worst rail, release 1.3]]
+     - 0.31%
 
 Power and IR drop rest on the SRAMs' typical views, as in release 1.2.1, and are estimates.
 
