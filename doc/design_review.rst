@@ -325,7 +325,8 @@ grade).
      - The loop's delay must fall, by sizing, SLVT, a compact placement of ``u_select`` or a faster minimum within
        the same two cycles. Clock arrival is used only where one side of a register alone is short.
      - sign-off's setup at SS at 769 ps, with the select loop's ends counted as a class in the first run (run record
-       Release 1.3 timing at 769 ps: no end failed, +47.1 ps, so no fix was needed)
+       Release 1.3 timing at 769 ps: no end failed, +47.1 ps, so no fix was needed; release 1.3's layouts +46.5 ps,
+       run record Release 1.3)
    * - V3
      - Every dispatch and return pin sits above a north bank (y 187.92 to 299.70 um), so each north net runs about
        112 um on M7 over the bank, where the top has no rows. The nearest rows are in the 10.08 um channel, up to
@@ -335,7 +336,8 @@ grade).
        the port registers on the band's north side under their pins' columns, sized drivers and receivers, and no
        logic ahead of the first register or after the last.
      - sign-off's setup at SS on ``ret*`` and ``disp_*`` at 769 ps, and the first run's north class read stage by
-       stage with the wire's share (run record Release 1.3 timing at 769 ps: 52 ps of wire, +3.8 ps)
+       stage with the wire's share (run record Release 1.3 timing at 769 ps: 52 ps of wire, +3.8 ps; release 1.3's layouts +24.8 ps, run record
+       Release 1.3)
    * - V4
      - The constraints set the scan port budgets at 0.1 of the ``clk`` period at the top and 0.4 in the bank, which
        is 76.9 and 307.6 ps at 769 ps, under the 83.3 and 333.2 ps that the sign-off configurations require. The
