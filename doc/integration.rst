@@ -67,22 +67,29 @@ with release 1.2.1's.
      - Mean arrival at the top's registers, and earliest and latest clock pin
    * - ``clk``
      - SS
-     - [[FIGURE: clk mean arrival and earliest to latest pin at SS, release 1.3]]
+     - 323.1 ps; 309.9 to 362.7 ps
    * - ``clk``
      - TT
-     - [[FIGURE: clk mean arrival and earliest to latest pin at TT, release 1.3]]
+     - 241.3 ps; 231.8 to 271.8 ps
    * - ``clk``
      - FF
-     - [[FIGURE: clk mean arrival and earliest to latest pin at FF, release 1.3]]
+     - 196.5 ps; 187.4 to 224.3 ps
    * - ``ring_clk``
      - SS
-     - [[FIGURE: ring_clk mean arrival and earliest to latest pin at SS, release 1.3]]
+     - 189.9 ps; 209.3 to 218.2 ps
    * - ``ring_clk``
      - TT
-     - [[FIGURE: ring_clk mean arrival and earliest to latest pin at TT, release 1.3]]
+     - 140.3 ps; 154.7 to 163.1 ps
    * - ``ring_clk``
      - FF
-     - [[FIGURE: ring_clk mean arrival and earliest to latest pin at FF, release 1.3]]
+     - 113.7 ps; 125.3 to 134.1 ps
+
+The mean arrivals are those that the top's release 1.3 constraints state in their header (``make views`` in the
+clean checkout run of commit ``b525c8c``), measured as for release 1.2 below. The ranges are the late arrival of the
+rising edge at every register and SRAM clock pin of both levels (36,415 pins of ``clk`` with the spare registers, 560
+of ``ring_clk``) by ``make clock-ranges`` in the same run, timed flat in OpenSTA with sign-off's parasitics. There the
+top's registers average 324.9 ps midway at SS for ``clk`` and 197.7 ps for ``ring_clk``, within 8 ps of the header.
+The ``ring_clk`` tree is about 100 ps shorter at SS than release 1.2's.
 
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
@@ -501,7 +508,12 @@ changed. ``make check-views`` then loads the top's views as a chip would and che
   promotion and done outputs to stay 23.0 ps and the egress outputs 22.0 ps after the clock edge at the reference
   pin, where the bank's constraints ask for none. ``make check-budgets`` times the bank alone under each file and
   compares each port group with flat timing through the same pins of all four banks (run record Bank port budgets
-  against flat timing). @BUDGETS@
+  against flat timing). In release 1.3 (``make views`` of the clean checkout run) return beats and commands take up
+  to 475.7 ps and 469.9 ps on their way in, against 330 ps, promotions and done reports 65.0 ps more than the 500 ps
+  output budget, the ring outputs 5,319.4 ps of their 5,000 ps and the test outputs 411.5 ps of 333.2 ps and 4,078.3 ps of
+  4,000 ps. On the
+  hold side the candidate, promotion and done, and egress outputs must stay 21.4 ps, 8.5 ps and 15.3 ps after the
+  clock edge at the reference pin.
 - ASAP7's extraction rules have one corner, so one SPEF of each level serves SS, TT and FF.
 - The netlists leave out fill, decap and tap cells, which have no timing view and no signal pin. The GDS holds them.
 - The integrator load in the release 1.2 run read the technology and cell LEFs, the top's abstract, the
@@ -762,8 +774,9 @@ Known limits
 - Only the ten worst setup and hold ends of each level and mode were compared between the timers, at SS and FF.
   The typical corner was not compared.
 - Both levels passed sign-off in the release 1.2.1 run, and ``signoff run --release`` gave SIGNOFF PASS at both levels.
-  Release 1.3 gave [[FIGURE: sign-off result of release 1.3 at both levels at 769 ps, with its run]]. The turnover
-  rate above stands as the project's open item in cycles a header.
+  Release 1.3 gave SIGNOFF PASS at both levels at 769 ps, 28 and 29 checks in ``make signoff`` and 29 and 30 in
+  ``signoff run --release`` (run record Release 1.3). The turnover rate above stands as the project's open item in
+  cycles a header.
 - One metal-only ECO has been made, release 1.2.1. Its one ``clk`` gate on a released path added 58.0 ps at SS at
   6.1 um, against the 60 ps that the specification derives for 20 um, so the reach of 20 um is confirmed on one
   gate only. No metal-only ECO has been made on release 1.3, and its reach of 19 um rests on the specification's

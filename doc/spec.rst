@@ -1573,14 +1573,14 @@ budget names as its reference the bank register whose clock arrives nearest the 
      - views run
    * - ``clk``
      - 1.3
-     - [[FIGURE: mean clk arrival at the bank's registers at SS, TT and FF, release 1.3]]
-     - [[FIGURE: bank clk reference register, release 1.3]]
-     - [[FIGURE: run that wrote release 1.3's bank views]]
+     - 144.4, 106.0 and 85.5 ps
+     - ``u_store.eg_data[84]``
+     - views run of release 1.3
    * - ``ring_clk``
      - 1.3
-     - [[FIGURE: mean ring_clk arrival at the bank's registers at SS, TT and FF, release 1.3]]
-     - [[FIGURE: bank ring_clk reference register, release 1.3]]
-     - [[FIGURE: run that wrote release 1.3's bank views]]
+     - 36.6, 26.7 and 21.6 ps
+     - ``u_ring.status_copy[12]``
+     - views run of release 1.3
 
 The floorplan is 299.52 by 299.70 um, with 144.72 by 111.78 um banks in the corners and a band of 76.14 um between
 them. The budgets were derived on release 1.0.1's band of 99.9 um, and the flat timing of release 1.1's layouts

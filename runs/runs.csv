@@ -71,3 +71,5 @@ date,run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,cells_wit
 2026-12-22,release-1.2.1-rebuild,dru_bank,routing,,,,,,2641.8,13670,
 2026-12-22,release-1.2.1-rebuild,capstan_dru,routing,,,,,,11102.0,61668,
 2026-12-22,release-1.2.1-rebuild-eco-standin,capstan_dru,routing,,,,,0,,,
+2026-12-22,release-1.3-clean-signoff,dru_bank,sign-off,44.3,0.0,13.9,,0,2676.58,14178,
+2026-12-22,release-1.3-clean-signoff,capstan_dru,sign-off,24.8,0.0,7.9,,0,11317.7,62838,
