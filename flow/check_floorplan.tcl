@@ -6,10 +6,11 @@ source [file join $flow_dir $design settings.tcl]
 # TARGETS
 # Floorplan and scan targets of the specification. The routing layers come
 # from the locked limits. The top is near square, and its band makes it 1.08
-# times taller than wide.
+# times taller than wide. The bank's utilization is the requirements' 54%
+# within the 3 points that the specification allows (section Floorplan).
 set targets {
   dru_bank {
-    utilization {53.0 55.0}
+    utilization {51.0 57.0}
     aspect {1.0 1.3}
     chains {clk 5 ring_clk 1}
     supply_layer M6

@@ -6,7 +6,7 @@ Release 1.3 is the 1.3 GHz grade of the block: the function, ports, registers an
 section Release 1.3 speed grade gives the plan and the rate arithmetic, and run record Release 1.3 timing at 769 ps
 the first runs at the new clock.
 
-We cloned commit ``@RELEASE@`` into a new folder with an empty build folder and ran ``make signoff``, then ``make
+We cloned commit ``b525c8c`` into a new folder with an empty build folder and ran ``make signoff``, then ``make
 views``, ``make check-views`` and ``make check-views-bad``, and ``signoff run --release`` for both levels, in that
 checkout. Our own build reached the same databases by partial runs, and its DEF and GDS files of both levels equal
 the clean checkout's byte for byte.
@@ -16,9 +16,40 @@ the clean checkout's byte for byte.
 
    * - Step
      - Commit
-     - Time
+     - Time, first run and repeat
      - Result
-@STEPS@
+   * - ``make signoff``
+     - ``b525c8c``
+     - 2,626 s; 4,839 s
+     - SIGNOFF PASS ``dru_bank`` (28 checks) and ``capstan_dru`` (29 checks); scan shift, four-state after reset, flat timing and layout targets pass
+   * - ``make views``
+     - ``b525c8c``
+     - 745 s; 1,196 s
+     - views of both levels written, pin order and spares lists as committed
+   * - ``make -j3 check-views``
+     - ``b525c8c``
+     - 928 s; 1,443 s
+     - PASS: budgets, loads of abstract, netlist and GDS, correlation, drop-in at both levels
+   * - ``make -j3 check-views-bad``
+     - ``b525c8c``
+     - 116 s; 189 s
+     - PASS: every bad case stops on its own message
+   * - ``signoff run --release``, ``dru_bank``
+     - ``b525c8c``
+     - 264 s; 557 s
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run --release``, ``capstan_dru``
+     - ``b525c8c``
+     - 2,249 s; @TOPREL@
+     - SIGNOFF PASS, 30 checks
+
+The first run's build folder was lost with the machine before its excerpts were written, so the commit was run
+again in a new clean checkout in a later session, with the same steps. The repeat wrote the same four database files
+(``sha256sum -c`` on ``eco/release-1.3.sha256``: all OK), the same ``runs/signoff.csv`` and the same pin order and
+spares lists. Its times are longer, and the first run's per-check times were not kept, so the cause was not read;
+in the repeat the top's sign-off took 3,660 s, its constraint checks ending after its DRC check. The excerpts ``runs/excerpts/2026-12-22-release-1.3-*-signoff.txt``
+are from the repeat's ``make signoff``, and ``make clock-ranges`` and the views' headers of the repeat give the
+clock figures of the integration notes.
 
 An earlier clean checkout run, of commit ``2e1619e``, gave SIGNOFF PASS at both levels (28 and 29 checks) and passed
 every project script in 3,033 s, but its bank was no drop-in: the pin placer had moved all 910 of the bank's signal
@@ -48,7 +79,24 @@ that followed, each at a check of the project's own:
 Results
 -------
 
-@RESULTS@
+- ``dru_bank``: SIGNOFF PASS, 28 checks by ``make signoff`` and 29 by ``signoff run --release``. Setup +44.3 ps at
+  SS and hold +13.9 ps at FF, 11,505 cells from synthesis and 14,178 routed with spares, utilization 55.70%, SLVT
+  3.5%, 35.5 mW at TT on the workload, static drop 0.31%.
+- ``capstan_dru``: SIGNOFF PASS, 29 checks by ``make signoff`` and 30 by ``signoff run --release``. Setup +24.8 ps
+  and hold +7.9 ps, 48,242 cells from synthesis and 62,838 routed with spares, SLVT 14.6%, 209.5 mW at TT with the
+  four banks (162.3 mW of it the banks and SRAMs as their views give it), static drop 1.67% on ``VDD``.
+- Project checks in ``make signoff``: scan shift through all 45 chains, the four-state run after reset, flat timing
+  (func: SS setup +25.3 ps and hold +16.1 ps, FF setup +110.6 ps and hold +7.9 ps; shift: setup +305.4 ps at SS and
+  +492.4 ps at FF) and the layout targets with the spares report (bank 43 groups of 16 cells, reach 17.74 um to a
+  group and 17.12 um to a register; top 83 groups, 18.28 and 17.47 um; limit 19 um) all passed.
+- ``make check-views`` passed: the budgets, abstract, netlist and GDS loads, the timer correlation, and ``make
+  check-dropin`` at both levels (outline and 912 bank pins, 2,891 top pins and both pin order files as release
+  1.2.1's). ``make check-views-bad`` passed, each bad case stopping on its own message.
+- ``make bench`` at 769 ps (our build, same RTL and testbench): every run passes; ``workload`` 2.0000 cycles a
+  header in and out with 64 flows, ``turnover`` 2.0887 in and 2.0908 out (11 headers met a full set), which is
+  622.6 and 622.0 Mpps. The release latency test gives 7 cycles from every bank.
+- Energy a header is the top's power at one header per two cycles (1,538 ps): 209.5 mW times 1.538 ns is 322 pJ,
+  against 329 pJ for release 1.2.1 at 1,666 ps. Power rose 6.0%, less than the clock's 8.3%.
 
 Before and after
 ----------------
@@ -98,7 +146,7 @@ run's. Each class gives its worst setup slack at SS in mode func, at the top unl
      - 3.5%, 14.6%
    * - Cells, synthesis, bank and top
      - 11,379 and 47,942
-     - @SYNTH@
+     - 11,505 and 48,242
    * - Cells, routed with spares, bank and top
      - 13,670 and 61,668
      - 14,178 and 62,838
@@ -117,12 +165,32 @@ run's. Each class gives its worst setup slack at SS in mode func, at the top unl
    * - Spare reach to a group and to a register, top
      - 19.98 and 19.68 um (after the ECO)
      - 18.28 and 17.47 um (limit 19 um)
-@POWER_ROWS@
+   * - Power at TT on the workload, bank and top (banks included)
+     - 33.9 and 197.6 mW
+     - 35.5 and 209.5 mW
+   * - Energy a header at TT, top
+     - 329 pJ
+     - 322 pJ
+   * - Static IR drop, worst rail, bank and top (shares 1% and 2%)
+     - 0.34% and 1.59%
+     - 0.31% and 1.67% (``VDD``; ``VSS`` 0.31% and 1.57%)
 
 Released databases
 ------------------
 
-@CHECKSUMS@
+.. list-table:: SHA-256 of the final databases (``eco/release-1.3.sha256``)
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``dru_bank.def``
+     - ``f9c621a6b9362d0aa0a9f355a884627175c400215007ebfcc17ceedaa1fffd30``
+   * - ``dru_bank.gds``
+     - ``dfbd7f65feff3060ea2f142d3d98c3c4a164b98a0f86ac0c51726f2f2964e78b``
+   * - ``capstan_dru.def``
+     - ``74ac97a9ea7c7e34bd90a6bc2429dfc0db68ad02b99af85600673e9c0265aa11``
+   * - ``capstan_dru.gds``
+     - ``55096b6257c54ed1f4e42ac2d30389e2241d5a3580c54922293de92aa55e9772``
 
 The databases repeat byte for byte at the pinned thread counts and tool versions of ``tools/README.rst``: our build and
 the clean checkout wrote the same four files. ``eco/release-1.3.sha256`` records them with the commit, and ``make
