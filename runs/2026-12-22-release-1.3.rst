@@ -40,7 +40,7 @@ the clean checkout's byte for byte.
      - SIGNOFF PASS, 29 checks
    * - ``signoff run --release``, ``capstan_dru``
      - ``b525c8c``
-     - 2,249 s; @TOPREL@
+     - 2,249 s; 4,006 s
      - SIGNOFF PASS, 30 checks
 
 The first run's build folder was lost with the machine before its excerpts were written, so the commit was run
@@ -48,7 +48,8 @@ again in a new clean checkout in a later session, with the same steps. The repea
 (``sha256sum -c`` on ``eco/release-1.3.sha256``: all OK), the same ``runs/signoff.csv`` and the same pin order and
 spares lists. Its times are longer, and the first run's per-check times were not kept, so the cause was not read;
 in the repeat the top's sign-off took 3,660 s, its constraint checks ending after its DRC check. The excerpts ``runs/excerpts/2026-12-22-release-1.3-*-signoff.txt``
-are from the repeat's ``make signoff``, and ``make clock-ranges`` and the views' headers of the repeat give the
+are from the repeat's ``make signoff``, and ``runs/excerpts/2026-12-22-release-1.3-release-*-signoff.txt`` from its
+``signoff run --release``, and ``make clock-ranges`` and the views' headers of the repeat give the
 clock figures of the integration notes.
 
 An earlier clean checkout run, of commit ``2e1619e``, gave SIGNOFF PASS at both levels (28 and 29 checks) and passed
@@ -209,3 +210,6 @@ Not done or open
 - Fill-in spare groups were not needed in the release, so their placement has run only in the trial layouts.
 - The commit stage's ``is_tail`` mutant stays proved invisible under a stated assumption, as in release 1.2.1.
 - Both releases were rebuilt on one machine with one set of tool versions.
+- CI (``.ci/run`` on a clean clone with an empty ``HOME``) failed on ``f788c42`` at the floorplan check, whose bank
+  utilization window was the project's own 53 to 55% (55.01% at detailed placement at 769 ps). The window is the
+  specification's 54% within 3 points since ``bd998e2``, and CI passed on ``bd998e2`` in 744 s.
