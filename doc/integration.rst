@@ -106,11 +106,13 @@ Reset and ring timing
 
 Cycle counts of the ``clk`` domain alone are release 1.2.1's, the reset edges and the latencies among them. Events
 timed by the ring land on other ``clk`` cycles. After a core reset alone, ``in_ready`` and ``disp_open`` rise once
-the configuration copy lands, at most 16 ring cycles (160 ns) after the reset is first sampled, which is about 208
-``clk`` cycles at 769 ps against 192 at 833 ps. After power-up it lands 6 ring cycles (60 ns) later, near ``clk``
-cycle 78 against 72. The stretched core reset takes 8 cycles, 6.2 ns at 769 ps. Status copies follow each other
-about every 80 ns in either grade. The specification (section Configuration transfer) gives every such figure at
-both grades.
+the configuration copy lands. For a core reset of at most 8 cycles that is at most 16 ring cycles (160 ns) after the
+reset is first sampled, which is about 208 ``clk`` cycles at 769 ps against 192 at 833 ps, and for a longer one at
+most 16 ring cycles after ``rst_n`` rises. After power-up the copy lands about 12 ring cycles (120 ns) after
+``ring_rst_n`` rises, near ``clk`` cycle 156 against 144, or, where the ring reset has ended before ``rst_n`` rises,
+as after a core reset alone. The stretched core reset takes 8 cycles, 6.2 ns at 769 ps. Status copies follow each
+other about every 60 ns in either grade. The specification (section Configuration transfer) gives every such figure
+at both grades.
 
 Power
 ~~~~~
@@ -363,9 +365,10 @@ Either domain can be reset alone, also in mid-traffic:
 
 - A core reset alone clears every flow, block, counter and credit and the core's copy of the configuration, and
   leaves the ring registers as they are. The ring side sends the configuration again, and ``in_ready`` and
-  ``disp_open`` rise once it lands, at most 16 ``ring_clk`` cycles after the reset is first sampled, or after
-  ``rst_n`` rises for a longer reset. When ``disp_open`` falls, the engines must drop every header they hold and
-  forget every credit. A header can be cut after its first beat on egress, and the traffic manager must drop it.
+  ``disp_open`` rise once it lands, at most 16 ``ring_clk`` cycles after the reset is first sampled for a core reset
+  of at most 8 cycles, or after ``rst_n`` rises for a longer one. When ``disp_open`` falls, the engines must drop
+  every header they hold and forget every credit. A header can be cut after its first beat on egress, and the
+  traffic manager must drop it.
 - A ring reset alone returns the ring registers to their defaults, which the ring side then sends to the core.
 
 Cycle numbers for each step are in the specification (sections Resets, Configuration transfer, Engines and reset,

@@ -141,7 +141,7 @@ both speed grades, with ``clk`` at 833 ps (1.2 GHz, release 1.2.1) or 769 ps (1.
      - 8
      - north
      - 460 ps
-     - block of the returned header, the same on all four beats
+     - block of the returned header, which must be the same on all four beats
    * - ``retN_data``
      - in
      - 256
@@ -244,7 +244,9 @@ Handshake rules
   15 credits.
 - An engine returns a header no earlier than the cycle after its last dispatch beat.
 - A return must carry a block that the DRU dispatched to that engine and that has not been returned yet. Any other
-  return is taken and discarded (see Collisions).
+  return is taken and discarded if its block is not waiting for a return (see Collisions). A return for a block
+  that is waiting for one is taken as that block's return, whichever engine sends it.
+- A valid may fall before its beat is taken, and no transfer happens then.
 
 Flows and ingress stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,7 +440,7 @@ A core reset drops the header waiting in the commit stage with every flow, clear
 count. The ring side shows the value of its last status copy, as for every status register. A read in the first ring
 cycle after the core reset ends returns the count from before the reset, or 0 where a copy fell within the reset. A
 read after the next copy returns 0, until a header meets a full set again. Copies follow each other about every
-eight ring cycles (below).
+six ring cycles (below).
 
 ``REVISION`` is a constant of the top's ring node and reads 0x0121 from the first ring cycle after a ring reset
 ends. A write to it is ignored, and the frame is marked done like any other. Release 1.2 and earlier have no
@@ -468,8 +470,9 @@ Bank registers (hop 1 to 4)
      - 0
      - returns discarded because their block was not waiting for one, saturating at 0xFFFF
 
-Status registers are copied from the core about every eight ring cycles, so a read shows a value at most about
-100 ns old in either speed grade. A core reset clears the core's counts, which reach the ring side with the next copy.
+Status registers are copied from the core about every six ring cycles, so a read shows a value at most 10 ring
+cycles (100 ns) old in either speed grade. A core reset clears the core's counts, which reach the ring side with the
+next copy.
 
 Collisions
 ----------
@@ -515,7 +518,8 @@ Each row names two requests that meet on one address or resource in one cycle, a
    * - A beat with ``in_last`` = 0 where a second beat is expected
      - Taken as the second beat. ``in_ready`` stays high while a second beat is expected.
    * - A return whose ``retN_block`` changes after its first beat
-     - All beats go to the first beat's bank, each with its own slot bits.
+     - Not allowed. The beats go to the first beat's bank, each at its own slot, and the blocks involved can stay
+       held until a core reset.
    * - A core reset between E2 and E4 with egress beats in flight
      - ``out_valid`` is held low and beats that reach the egress buffer in that window are dropped, so a header can
        be cut after its first beat.

@@ -201,14 +201,14 @@ write credit, and the bank then serves that port until the beat with ``retN_last
 for one bank, the bank's arbiter takes them round-robin, starting after the port it served last (port 0 first after
 reset). The release arbiter likewise serves bank 0 first after reset.
 
-In the bank, a return is accepted or discarded at its first beat, in the write register cycle, from the block's
-``busy`` and ``returned`` bits. It is accepted if the block is allocated and no return has yet started for it. The
-other beats follow that decision. A first beat in the cycle in which the alloc of its block takes effect is
-discarded. A discarded return is read whole and counted once in the bank's ``STALE_RETURNS`` register. The bank
-counts the beats of a return itself, so ``wr_last`` must come exactly on the fourth beat. Beat ``k`` of an
-accepted return is written to the bank's SRAM ``k`` at the block's slot, through the write staging. On the cycle
-after the last beat of an accepted return reaches the bank's write register, the bank reports ``done_*`` with the
-block's engine and cost.
+In the bank, a return is accepted or discarded at its first beat, in the write register cycle (r + 3 without
+contention, r being the transfer of that beat on ``retN_*``), from the block's ``busy`` and ``returned`` bits. It is
+accepted if the block is allocated and no return has yet started for it. The other beats follow that decision. A
+first beat in the cycle in which the alloc of its block takes effect is discarded. A discarded return is read whole
+and counted once in the bank's ``STALE_RETURNS`` register. The bank counts the beats of a return itself, so
+``wr_last`` must come exactly on the fourth beat. Beat ``k`` of an accepted return is written to the bank's SRAM
+``k`` at the block's slot, through the write staging. On the cycle after the last beat of an accepted return reaches
+the bank's write register, the bank reports ``done_*`` with the block's engine and cost.
 
 Ordering and release
 ~~~~~~~~~~~~~~~~~~~~
@@ -604,6 +604,9 @@ Cycle g is the release grant. It is an A cycle, and the descriptor was read in c
 The arbiter grants at most once in two cycles, which is the egress rate, so beats from different banks never meet
 in the merge (design review R2). The latency is the same from every bank, 7 cycles against the budget of 8.
 
+Without contention, a head block whose last return beat is transferred in cycle r is granted in the first A cycle
+from r + 10 on.
+
 Collisions in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -622,7 +625,7 @@ asynchronous to it and drives the
 ring nodes' shift stage, their register files and the ring side of their crossings. Configuration crosses to
 ``clk`` in ``dru_ring_node`` by a four-phase request and acknowledge, both through two-flop synchronizers, with the
 data held stable in a transfer register while the request is high. Status crosses back the same way, in a
-continuous loop that renews the ring side's copy about every eight ring cycles. These are the only crossings.
+continuous loop that renews the ring side's copy about every six ring cycles. These are the only crossings.
 
 Each level has one ``clk`` tree. The banks hang on the top's tree as sinks with their own insertion delay, and the
 SRAMs' clock pins hang on the register tree, each behind a copy of the leaf buffer nearest to it. We hold the
@@ -662,7 +665,8 @@ whenever a status copy shows the core's ``cfg_valid`` clear. When a transfer is 
 are both low, the ring side loads the transfer register from the live registers, clears the pending flag and raises
 the request. The core side copies the transfer register into its registers in one cycle when it sees the request
 high and its acknowledge low, and raises the acknowledge. The ring side drops the request when it sees the
-acknowledge, and the core side drops the acknowledge when it sees the request low.
+acknowledge, and the core side drops the acknowledge when it sees the request low. A configuration write reaches
+the core at most 8 ring cycles (80 ns) after its data word passes the top's node, unless a reset falls in between.
 
 The core side holds ``cfg_valid``, which clears in reset and sets on the first copy. ``in_ready`` and ``disp_open``
 stay low until it is set. A four-phase handshake has no toggle parity, so neither reset can leave the two sides
@@ -673,19 +677,20 @@ agreeing that nothing is due.
   acknowledged without a copy and is sent again, because the next status copy shows ``cfg_valid`` clear.
 - The stretched core reset (8 cycles, 6.7 ns at 833 ps and 6.2 ns at 769 ps) is shorter than a ring cycle, so the ring
   side cannot be relied on to see a reset-status level fall. Carrying ``cfg_valid`` in the status copy avoids a third
-  crossing. After a core reset alone the copy lands at most 16 ring cycles after E0, or after ``rst_n`` rises for a
-  reset longer than that, and can land as early as one ring cycle after ``rst_n`` rises. At 833 ps the testbench
-  measured 5.5 to 11.4 ring cycles after E0 over 600 short resets (second pass record). That measurement was not
-  repeated at 769 ps, where the bounds in ring cycles are the same. After power-up
-  it lands 6 ring cycles later. A second copy of the same values can follow a core reset.
+  crossing. After a core reset alone the copy lands at most 16 ring cycles after E0 for a pulse of at most 8
+  cycles, and at most 16 ring cycles after ``rst_n`` rises for a longer one. It can land as early as one ring cycle
+  after ``rst_n`` rises. At 833 ps the testbench measured 5.5 to 11.4 ring cycles after E0 over 600 core resets
+  (second pass record). That measurement was not repeated at 769 ps, where the bounds in ring cycles are the same.
+  After power-up the copy lands about 12 ring cycles after ``ring_rst_n`` rises, or, where the ring reset has ended
+  before ``rst_n`` rises, as after a core reset alone. A second copy of the same values can follow a core reset.
 - A second copy is started by a status copy that the core loaded before the first copy landed, so it reaches the core
   within eight ring cycles of the first. A core reset that comes later, with no configuration write or ring reset in
   between, finds no transfer under way. Its copy has to wait until a status copy loaded in the reset has crossed to
   the ring side and the request that it starts has crossed back, which takes at least three ring cycles from E0.
 - A read of a configuration register returns the ring-side value, which can be ahead of the core's copy until the
   transfer lands. After a core reset the core's copy is zero until the transfer lands.
-- The first status copy after a ring reset is discarded, so status registers read 0 for about the first 16 ring
-  cycles.
+- The first status copy after a ring reset is discarded, so status registers read 0 until the second status copy,
+  at most 20 ring cycles after ``ring_rst_n`` rises.
 
 Figures counted in ring cycles fall on other ``clk`` cycles in each grade, and the testbench computes them from the
 clock period that it is given. Counts of the ``clk`` domain alone (the edges E0 to E4, the stretch of 8 cycles, the
@@ -699,7 +704,7 @@ latencies) are the same in both grades.
      - Time
      - ``clk`` cycles at 833 ps
      - ``clk`` cycles at 769 ps
-   * - Configuration copy after a short core reset alone, latest, from E0
+   * - Configuration copy after a core reset of at most 8 cycles alone, latest, from E0
      - 16
      - 160 ns
      - 192
@@ -709,11 +714,11 @@ latencies) are the same in both grades.
      - 10 ns
      - 12
      - 13
-   * - Configuration copy after power-up
-     - 6
-     - 60 ns
-     - 72
-     - 78
+   * - Configuration copy after power-up, from the rise of ``ring_rst_n``
+     - about 12
+     - about 120 ns
+     - about 144
+     - about 156
    * - Second copy of the same values, after the first
      - at most 8
      - 80 ns
@@ -725,10 +730,10 @@ latencies) are the same in both grades.
      - 36
      - 39
    * - Status copies, one after another
-     - about 8
-     - about 80 ns
-     - about 96
-     - about 104
+     - about 6
+     - about 60 ns
+     - about 72
+     - about 78
 
 Resets
 ~~~~~~
@@ -746,6 +751,10 @@ Core reset, counting from the first ``clk`` edge E0 at which the synchronizer sa
 - E4: every other ``clk`` register of the top and the four banks is in reset, through a pipeline of the same depth to
   each of the five instances. The pipeline has two stages, one in the top and one at the bank's port, and the top's
   own copy has the same two. All five leave reset on the same edge (design review R5).
+
+Every register of a domain is last in reset at edge R + 10, R being the first edge of its clock that samples the
+reset input high, for a pulse of any length. ``retN_ready`` rises at R + 11, and the first ring word is taken at
+``ring_clk`` edge R + 11.
 
 Transfers accepted up to E2 go into logic that is still running and are then discarded by its reset. No port accepts
 a transfer while the logic behind it is in reset. The first cycle after reset ends (the first cycle whose registers
@@ -771,8 +780,9 @@ Engines and reset
 
 ``disp_open`` is low in reset and until the configuration has been copied. When it falls, an engine drops every
 header it holds and forgets every credit it has announced. While it is high, the engine announces each free buffer
-by one pulse on its ``disp_credit`` bit. A return for a block that is not waiting for one, for example from before a
-reset, is discarded and counted (design review R4).
+by one pulse on its ``disp_credit`` bit. A return for a block that is not waiting for one is discarded and counted
+(design review R4). A return from before a reset is discarded and counted while its block has not been allocated
+again.
 
 Port framing across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
