@@ -21,8 +21,8 @@ Release 1.3
 Release 1.3 is the 1.3 GHz grade of the block. Its function, ports, registers and cycle timing are release 1.2.1's,
 and ``clk`` runs at 769 ps instead of 833 ps. At two cycles a header it carries 650 Mpps. With flow turnover at one
 to four headers a flow (2.0887 cycles a header in the testbench's run ``turnover`` at 769 ps) it carries 623 Mpps,
-and with a new flow on every header about 608 Mpps (about 2.14 cycles), all above the port's 595.2 Mpps. At 833 ps
-the same traffic gives 585 and about 572 Mpps (specification, section Release 1.3 speed grade).
+and with a new flow on every header about 605 Mpps (about 2.15 cycles), all above the port's 595.2 Mpps. At 833 ps
+the same traffic gives 585 and about 558 Mpps (specification, section Release 1.3 speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +46,8 @@ the same traffic gives 585 and about 572 Mpps (specification, section Release 1.
      - 585.0 Mpps (2.0522 cycles)
      - 622.6 Mpps (2.0887 cycles)
    * - Headers with a new flow on every header, in and out (budget)
-     - about 572 Mpps (about 2.10 cycles)
-     - about 608 Mpps (about 2.14 cycles)
+     - about 558 Mpps (about 2.15 cycles)
+     - about 605 Mpps (about 2.15 cycles)
 
 Software cannot tell the grades apart. ``REVISION`` names the function and register map, which are the same in
 both, and no register gives the grade (interface specification, section Top registers). The grade is a property of
@@ -768,8 +768,8 @@ Known limits
   header 200 to 300 cycles) it gave 2.0522 cycles per header in and 2.0481 out at 833 ps, and 2.0887 in and 2.0908
   out at 769 ps, just short of the full rate. Traffic that starts a new flow with every header stalls about twice
   as often at the same number of active flows (specification, section Release 1.3 speed grade). Traffic that starts
-  new flows at a high rate should be budgeted at that figure, about 2.14 cycles a header in and out at 769 ps with
-  77 to 78 flows active (about 608 Mpps) and about 2.10 at 833 ps (about 572 Mpps).
+  new flows at a high rate should be budgeted at that figure, about 2.15 cycles a header in and out in either grade,
+  with 76 to 79 flows active (about 605 Mpps at 769 ps and about 558 Mpps at 833 ps).
 - The SRAMs (``fakeram7_64x256`` and ``fakeram7_256x32``) have a typical timing view only, used at every corner
   with a 10% derate, and no layout. Their cells are empty in both GDS files, and the chip must take their layout
   from the memory supplier. Every figure that rests on them is an estimate. These are setup and hold on SRAM paths

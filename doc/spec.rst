@@ -1266,12 +1266,34 @@ the period: at 769 ps it measured 2.0887 cycles in and 2.0908 out, with 11 heade
 which headers met the full sets. In that run each flow carries one to four headers (2.5 on average), so a flow
 starts every 2.5 headers, about 76 flows are active and the engines keep each header 200 to 300 cycles.
 
-Traffic that starts a flow with every header stalls about twice as often at the same number of active flows. With a
-new random key on every header, engines that return each header 137 cycles after its dispatch and ``out_ready``
-high, a simulation at the top-level ports gave 2.115 to 2.135 cycles a header in and 2.122 to 2.137 out at 769 ps
-with 76.7 to 78.3 flows active (three seeds), and 2.097 in and 2.095 out at 833 ps with 79.1 active (run record
-Release 1.3 port checks). The model of section Flow table capacity gives 2.12 at 80 active. Such traffic is budgeted
-at about 2.14 cycles a header in and out at 769 ps and about 2.10 at 833 ps.
+Traffic that starts a flow with every header stalls about twice as often at the same number of active flows. A
+simulation at the top-level ports offered 40,000 headers every two cycles, each with a new random key and a random
+class and length. Engines returned each header 137 cycles after its dispatch on a random one of the four return
+ports, and ``out_ready`` was high. The rate was measured over headers 1,000 to 39,000, in 72 runs with different
+seeds (run record Release 1.3 port checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Runs
+     - Cycles a header in
+     - Cycles a header out
+     - Flows active
+   * - 769 ps
+     - 38
+     - 2.0944 to 2.1416, mean 2.1155
+     - 2.0913 to 2.1446, mean 2.1160
+     - 76.3 to 79.3
+   * - 833 ps
+     - 34
+     - 2.0806 to 2.1259, mean 2.1123
+     - 2.0855 to 2.1330, mean 2.1118
+     - 76.7 to 79.2
+
+The model of section Flow table capacity gives 2.12 at 80 active. This traffic has no ring event, so its rate in
+cycles does not depend on the grade (section Configuration transfer). It is budgeted at about 2.15 cycles a header in
+and out in either grade, with 76 to 79 flows active (about 605 Mpps at 769 ps and about 558 Mpps at 833 ps).
 
 .. list-table::
    :header-rows: 1
@@ -1293,12 +1315,12 @@ at about 2.14 cycles a header in and out at 769 ps and about 2.10 at 833 ps.
      - 1,706.1 ps, 586.1 Mpps
      - 1,607.8 ps, 622.0 Mpps
    * - New flow on every header, in and out (budget)
-     - about 2.10 at 833 ps, about 2.14 at 769 ps
-     - about 1,749 ps, about 572 Mpps
-     - about 1,646 ps, about 608 Mpps
+     - about 2.15 in either grade
+     - about 1,791 ps, about 558 Mpps
+     - about 1,653 ps, about 605 Mpps
 
 The port needs a header every 1,680.1 ps, which is 2.017 cycles at 833 ps and 2.185 cycles at 769 ps. The 1.3 GHz
-grade therefore carries the port's rate with turnover, 4.6% above it on ingress, and about 2% above it with a new
+grade therefore carries the port's rate with turnover, 4.6% above it on ingress, and about 1.6% above it with a new
 flow on every header. The turnover run's cycle counts are Verilator's, which sign-off uses. The simulator was not
 run on the turnover run at 769 ps; at 833 ps it read 2.0715 cycles in (run record Release 1.2.1). Design review S1
 stays open as it is, since a full set must still stall ingress. The faster grade carries the line rate in headers

@@ -111,13 +111,70 @@ Changes
      - simulation only
 
 Nothing in the RTL, testbench, constraints or flow changed. The testbench is held as released and locked, so two of
-its comments still give the status copy interval as about eight ring cycles (tasks ``check_status`` and
-``status_after_ring_reset``). Its checks do not rest on that figure.
+its comments still gave the status copy interval as about eight ring cycles (tasks ``check_status`` and
+``status_after_ring_reset``). Its checks do not rest on that figure. The locked copy now says about six in both
+comments, with no change of code, and the repository's testbench was replaced by that copy unchanged.
+
+Budget for a new flow on every header, from more runs
+-----------------------------------------------------
+
+The budget above came from three runs at 769 ps and one at 833 ps, which was too few. The figure at 833 ps was
+false, and 2.14 at 769 ps left no room. The same simulation was repeated with 72 seeds, with the traffic above and
+each header also given a random class and length and a random one of the four return ports, the rate being
+measured over headers 1,000 to 39,000. Its results as reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Runs
+     - Cycles a header in
+     - Cycles a header out
+     - Flows active
+   * - 769 ps
+     - 38
+     - 2.0944 to 2.1416, mean 2.1155
+     - 2.0913 to 2.1446, mean 2.1160
+     - 76.3 to 79.3
+   * - 833 ps
+     - 34
+     - 2.0806 to 2.1259, mean 2.1123
+     - 2.0855 to 2.1330, mean 2.1118
+     - 76.7 to 79.2
+
+At 833 ps most runs were above 2.10 (for example 2.1106 and 2.1067 in, 2.1053 out), and the mean is 2.11 in both
+grades. At 769 ps the highest run, 2.1446 out, rounds to the budget of 2.14. This traffic has no ring event, so its
+rate in cycles does not depend on the grade (specification, section Configuration transfer), and two budgets in
+cycles for the two grades had no ground. One budget now stands for both, above the spread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget for a new flow on every header
+     - Before
+     - After
+   * - 769 ps
+     - about 2.14 cycles, about 1,646 ps, about 608 Mpps
+     - about 2.15 cycles, about 1,653 ps, about 605 Mpps
+   * - 833 ps
+     - about 2.10 cycles, about 1,749 ps, about 572 Mpps
+     - about 2.15 cycles, about 1,791 ps, about 558 Mpps
+   * - Flows active
+     - 77 to 78
+     - 76 to 79
+   * - Margin over the port's 595.2 Mpps at 769 ps
+     - about 2%
+     - about 1.6%
+
+The README (Status paragraph and targets table), the integration notes (Release 1.3 and Known limits), the
+specification (Release 1.3 speed grade, with the table above in place of the three-seed figures) and the pending
+row were changed to match.
 
 Not run
 -------
 
 No ``make bench``, sign-off or layout run was made for these changes, since they touch documents and comments
-only. The figures marked "simulation only" rest on the simulation above, whose bench is not in the repository. The
-budget of about 2.14 cycles comes from three seeds of one traffic mix. The open item of the turnover rate stays as
-listed.
+only. The figures marked "simulation only" rest on the simulation above, whose bench is not in the repository, and
+were not reproduced here, the 72 runs of the budget included. The budget of about 2.15 cycles rests on one traffic
+mix (a new random key on every header, engines holding each header 137 cycles). The open item of the turnover rate
+stays as listed.
